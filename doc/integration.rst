@@ -1,0 +1,170 @@
+QRX integration notes
+=====================
+
+QRX is delivered as one hard block, ``qrx_top``, 200 x 920 um in ASAP7, containing eight hardened copies of the partition ``qrx_pipe``.
+It ships in two revisions: the base, for the current chip floorplan, and the ECO, for the next one, in which the command bus moves to the south edge and the chip's port budgets are tighter.
+Both revisions are cycle-exact to each other.
+The ports and registers are specified in the QRX interface, and the structure, budgets and floorplans in the QRX specification.
+
+Deliverables
+------------
+
+Each view is built from the checkout by the build's hand-off target, for both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``qrx_pipe``
+     - ``qrx_top``
+   * - GDS
+     - yes, merged into the top
+     - merged, partitions included
+   * - LEF abstract
+     - yes, used by the top
+     - yes, for the chip
+   * - Liberty timing view
+     - SS, FF and TT, used by the top
+     - SS, FF and TT, for the chip
+   * - pin order
+     - yes
+     - yes
+   * - netlist (Verilog)
+     - routed, with scan
+     - routed, with scan, partitions as instances
+   * - SPEF
+     - SS and FF
+     - SS and FF
+   * - SDC
+     - modes ``func`` and ``shift``
+     - modes ``func`` and ``shift``
+
+The timing views rest on the kit's SRAM models, which have a typical view only, so timing through the SRAMs at SS and FF is an estimate in every view.
+
+Clocks and resets
+-----------------
+
+The chip must provide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - mode ``func``
+     - mode ``shift``
+     - requirement
+   * - ``clk``
+     - 941 ps
+     - 10 ns
+     - enters at the middle of the west edge
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - asynchronous to ``clk``, north edge
+   * - ``rst_n``
+     - at least 32 ``clk`` cycles low
+     -
+     - may assert and release asynchronously
+   * - ``ring_rst_n``
+     - at least 8 ``ring_clk`` cycles low
+     -
+     - may assert and release asynchronously
+
+Every flop has a synchronous reset behind a synchronizer, so both clocks must run while their resets are held.
+The resets can assert and release in any order (QRX interface, section Clocks and resets).
+Until the third edge of its clock after a reset falls, a port shows what the logic behind it was doing, and after power-up that is undefined.
+The chip's logic on the other side must therefore ignore the ports during its own power-up reset.
+No reset path is a timing exception.
+The ring request and response words cross between the clocks under a datapath-only maximum delay of one ``clk`` period, because they are held stable while the synchronized request and acknowledge cross.
+
+Port budgets
+------------
+
+The chip's budgets for the logic outside the block are given in the QRX specification, section Timing budgets, for both revisions.
+Each ready takes the budget of its bus.
+Every port has a buffer at the top.
+
+Floorplan and pins
+------------------
+
+The block is 200 x 920 um with the partitions stacked, pipe 0 at the south.
+It routes signals up to M7, and M8 and M9 carry its power grid, so the chip routes no signal over it.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+
+   * - ports
+     - base
+     - ECO
+   * - ``ingress{n}_*``
+     - west, beside pipe ``n``
+     - west, beside pipe ``n``
+   * - ``egress{n}_*``, ``egress{n}_desc_*``
+     - east, beside pipe ``n``
+     - east, beside pipe ``n``
+   * - ``cmd_data``, ``cmd_valid``, ``cmd_ready``
+     - north
+     - south
+   * - ``miss_*``
+     - north
+     - north
+   * - ``ring_*``, ``ring_clk``, ``ring_rst_n``
+     - north
+     - north
+   * - ``clk``, ``rst_n``
+     - west, middle
+     - west, middle
+   * - ``scan_in``, ``scan_out`` of pipe ``n``
+     - west, beside pipe ``n``
+     - west, beside pipe ``n``
+   * - ``scan_en``, top core chains
+     - west, middle
+     - west, middle
+   * - ring chain
+     - north
+     - north
+
+Pipe ``n`` occupies the rows from ``18 + 112 n`` um to ``118 + 112 n`` um from the south edge.
+The pin order of each revision is delivered with it.
+
+Scan
+----
+
+The block has ``K`` = 72 chains.
+``scan_en`` is held low in mode ``func``.
+In mode ``shift`` both clocks run at 10 ns, and the ring chain shifts on ``ring_clk``, every other chain on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - chain
+     - length (estimate)
+   * - ``8 n`` to ``8 n + 7`` (``n`` = 0 to 7)
+     - chains 0 to 7 of ``u_pipe{n}``, passed through
+     - about 750 flops
+   * - 64 to 70
+     - the top's own core chains
+     - at most about 1,000 flops
+   * - 71
+     - the ring chain
+     - about 300 flops
+
+The ECO adds the moved command flops to an existing top core chain and takes them from another, so chain lengths differ between the revisions.
+Each revision's chain lengths are delivered with its netlist.
+
+Power
+-----
+
+The supply is 0.63 V at SS, and the static drop inside the block stays within 2% per rail.
+The block expects one bump per rail every 50 um each way, each on a 15 um pad over the M9 straps.
+Each pipe's east macro column draws about 9 mW on 34 x 84 um, and bump rows or wider M9 straps line up over those columns.
+The SRAMs draw 15 mW per pipe, 120 mW in all.
+The block's total power is not yet known and comes from the testbench's workload run.
+
+Status
+------
+
+No view is built yet.
+The RTL, testbench, flows and models are in progress, and no synthesis, placement or sign-off run has been made.
+Every length, power and area above is an estimate until the first runs.
