@@ -58,7 +58,10 @@ module qrx_lookup
   logic [1:0][63:0]      engine_result;
   logic [1:0][127:0]     write_key;
   logic [1:0][63:0]      write_result;
-  logic [1:0][KEY_BITS-1:0] hash_key;
+  logic                  key_stage;
+  logic                  key_stage_select;
+  logic [KEY_BITS-1:0]   key_stage_value;
+  logic                  key_load;
   logic [63:0]           engine_cid;
   logic                  tables_ready;
   logic [3:0]            stash_valid;
@@ -69,39 +72,55 @@ module qrx_lookup
   logic [23:0]           inflight_result;
 
   qrx_insert u_insert (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .head_valid      (head_valid),
-    .head_opcode     (head_opcode),
-    .head_operand    (head_operand),
-    .pop             (pop),
-    .op_request      (op_request),
-    .op_hash         (op_hash),
-    .op_write        (op_write),
-    .op_bucket       (op_bucket),
-    .op_issue        (op_issue),
-    .op_execute      (op_execute),
-    .hash_bucket     (hash_bucket),
-    .read_key        (engine_key),
-    .read_result     (engine_result),
-    .write_key       (write_key),
-    .write_result    (write_result),
-    .hash_key        (hash_key),
-    .engine_cid      (engine_cid),
-    .tables_ready    (tables_ready),
-    .stash_valid     (stash_valid),
-    .stash_cid       (stash_cid),
-    .stash_result    (stash_result),
-    .inflight_valid  (inflight_valid),
-    .inflight_cid    (inflight_cid),
-    .inflight_result (inflight_result),
-    .evt_cmd         (evt_cmd),
-    .entries         (entries),
-    .stash_count     (stash_count)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .head_valid       (head_valid),
+    .head_opcode      (head_opcode),
+    .head_operand     (head_operand),
+    .pop              (pop),
+    .op_request       (op_request),
+    .op_hash          (op_hash),
+    .op_write         (op_write),
+    .op_bucket        (op_bucket),
+    .op_issue         (op_issue),
+    .op_execute       (op_execute),
+    .hash_bucket      (hash_bucket),
+    .read_key         (engine_key),
+    .read_result      (engine_result),
+    .write_key        (write_key),
+    .write_result     (write_result),
+    .key_stage        (key_stage),
+    .key_stage_select (key_stage_select),
+    .key_stage_value  (key_stage_value),
+    .key_load         (key_load),
+    .engine_cid       (engine_cid),
+    .tables_ready     (tables_ready),
+    .stash_valid      (stash_valid),
+    .stash_cid        (stash_cid),
+    .stash_result     (stash_result),
+    .inflight_valid   (inflight_valid),
+    .inflight_cid     (inflight_cid),
+    .inflight_result  (inflight_result),
+    .evt_cmd          (evt_cmd),
+    .entries          (entries),
+    .stash_count      (stash_count)
   );
 
   // HASHES
+  logic [1:0][KEY_BITS-1:0] hash_key;
+
+  qrx_hash_keys u_hash_keys (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .stage        (key_stage),
+    .stage_select (key_stage_select),
+    .stage_key    (key_stage_value),
+    .load         (key_load),
+    .active_key   (hash_key)
+  );
+
   // The engine borrows the hashes in cycles without a lookup request.
   logic [63:0] hash_cid;
 
