@@ -16,11 +16,11 @@ module qrx_hash_keys
 
   localparam logic [1:0][KEY_BITS-1:0] RESET_KEY = {KEY1_RESET, KEY0_RESET};
 
-  logic [1:0][KEY_BITS-1:0] staged_key;
-
   for (genvar t = 0; t < 2; t++) begin : g_key
-    logic staged_clk;
-    logic active_clk;
+    logic                staged_clk;
+    logic                active_clk;
+    logic [KEY_BITS-1:0] staged;
+    logic [KEY_BITS-1:0] active;
 
     qrx_clock_gate u_staged_gate (
       .clk         (clk),
@@ -38,21 +38,23 @@ module qrx_hash_keys
 
     always_ff @(posedge staged_clk) begin
       if (!rst_n) begin
-        staged_key[t] <= RESET_KEY[t];
+        staged <= RESET_KEY[t];
       end
       else begin
-        staged_key[t] <= stage_key;
+        staged <= stage_key;
       end
     end
 
     always_ff @(posedge active_clk) begin
       if (!rst_n) begin
-        active_key[t] <= RESET_KEY[t];
+        active <= RESET_KEY[t];
       end
       else begin
-        active_key[t] <= staged_key[t];
+        active <= staged;
       end
     end
+
+    assign active_key[t] = active;
   end
 
 endmodule
