@@ -1,0 +1,33 @@
+// Simulation model of the kit's 128x64 register file macro, pins as in its Liberty view.
+module fakeregfile_128x64 (
+  input             rclk,
+  input             wclk,
+  input             ren_in,
+  input      [6:0]  raddr_in,
+  output reg [63:0] rdata_out,
+  input             wen_in,
+  input      [6:0]  waddr_in,
+  input      [63:0] wdata_in,
+  input      [63:0] wmask_in
+);
+
+  reg [63:0] mem [0:127];
+
+  // Write enable and mask bits are active high.
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Read data is valid only in the cycle after a read, and unknown otherwise, so that no
+  // design can rely on data held from an earlier read.
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end else begin
+      rdata_out <= 64'bx;
+    end
+  end
+
+endmodule
