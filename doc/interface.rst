@@ -103,8 +103,9 @@ The splitter walks the packets from byte 0:
   A Retry packet (type 3), and any packet with version 0 (version negotiation), extends to the end of the datagram.
 * A short header (bit 7 clear) has an 8-byte DCID in bytes 1 to 8 and extends to the end of the datagram.
 
-The datagram is malformed when any packet is 16 bytes long or shorter, when a CID length exceeds 20, or when any field or packet end lies beyond the end of the datagram.
-A malformed datagram is not split further, and it still leaves on egress.
+The datagram is malformed when any packet is 16 bytes long or shorter, when a Length varint is below 20, when a CID length exceeds 20, or when any field or packet end lies beyond the end of the datagram.
+A Length below 20 leaves no room for the header protection sample, which starts 4 bytes past the packet number and is 16 bytes long (RFC 9001 section 5.4.2).
+A malformed datagram is not split further, so its packet count and ``cid_differs`` cover the packets up to the one in which the walk failed, and it still leaves on egress.
 A datagram of one beat is always malformed.
 
 Lookup key
@@ -113,6 +114,7 @@ Lookup key
 The first packet's DCID is the lookup key.
 It is taken from bytes 1 to 8 of a short header, or bytes 6 to 13 of a long header.
 The CID value ``cid[63:0]`` holds the first DCID byte on the wire in ``cid[63:56]`` and the eighth in ``cid[7:0]``.
+DCID bytes that lie past the end of the datagram read as 0, here and in later packets.
 A long header whose DCID length is not 8 gives a miss without a table read, with the flag ``cid_length`` set.
 A later packet of the datagram whose DCID length is not 8 or whose DCID differs from the first sets the flag ``cid_differs``.
 
@@ -236,7 +238,7 @@ A pipe keeps ``BATCH_SLOTS`` open batches (8, within the supported range 4 to 16
 A hit whose handle matches an open batch joins it.
 Otherwise it opens a batch in a free slot.
 With every slot in use, the oldest open batch closes (reason evicted) and the new batch takes its slot.
-A batch also closes when it reaches 16 records (reason cap), when its age since its first record reaches the batch timeout (reason timeout), or when the record free list falls below 8 of 128 (reason low, the oldest open batch).
+A batch also closes when it reaches 16 records (reason cap), when its age since its first record, in cycles in which the pipe advances, reaches the batch timeout (reason timeout), or when the record free list falls below 8 of 128 (reason low, the oldest open batch).
 Descriptors leave in the order their batches closed.
 Which closes happen in the same cycle, and so the exact split of records between batches under timeout and low free list, is free; every hit datagram is in exactly one descriptor, with records in arrival order.
 
@@ -481,7 +483,8 @@ The chain count ``K`` and the chain order are given in the integration notes.
 Partition ports
 ---------------
 
-Every ``qrx_pipe`` port is registered at its pin: each input drives only flops, and each output comes straight from a flop.
+Every ``qrx_pipe`` port is registered at its pin: each input drives only flops, at most through the load logic of the port registers, and each output comes straight from a flop.
+That load logic is the output register enable for ``out_tready`` and ``desc_tready``, and for ``in_tready`` it sees ``in_tvalid`` and ``in_tlast``, so that ``in_tready`` can fall in the cycle after a one-beat datagram.
 The pipe has no synchronizer; its ``rst_n`` is the top's core reset, already synchronized, delayed and distributed.
 
 .. list-table::
