@@ -1,0 +1,136 @@
+// Per-pipe miss queues and the round-robin arbiter onto the miss port.
+module qrx_miss_merge
+  import qrx_pkg::*;
+#(
+  parameter int               PIPES           = 8,
+  parameter int               DEPTH           = 2,
+  parameter logic [PIPES-1:0] HEAD_COMPLEMENT = '1   // per queue, matches the link's polarity
+) (
+  input  logic                                 clk,
+  input  logic                                 reset_n,
+  input  logic                                 open_next,
+  input  logic                                 scan_en,
+
+  // links from the slices
+  input  logic [PIPES-1:0]                     link_valid,
+  input  logic [PIPES-1:0][MISS_BITS-1:0]      link_data,
+  output logic [PIPES-1:0]                     link_credit,
+
+  // miss port
+  output logic [63:0]                          miss_data,
+  output logic                                 miss_last,
+  output logic                                 miss_valid,
+  input  logic                                 miss_ready
+);
+
+  // QUEUES
+  logic [PIPES-1:0]                 head_valid;
+  logic [PIPES-1:0][MISS_BITS-1:0]  head_data;
+  logic [PIPES-1:0]                 pop;
+  logic [PIPES-1:0]                 queue_full;
+
+  for (genvar n = 0; n < PIPES; n++) begin : g_queue
+    qrx_shift_fifo #(
+      .WIDTH           (MISS_BITS),
+      .DEPTH           (DEPTH),
+      .HEAD_COMPLEMENT (HEAD_COMPLEMENT[n])
+    ) u_queue (
+      .clk        (clk),
+      .reset_n    (reset_n),
+      .scan_en    (scan_en),
+      .push       (link_valid[n]),
+      .push_data  (link_data[n]),
+      .full       (queue_full[n]),
+      .pop        (pop[n]),
+      .head_valid (head_valid[n]),
+      .head_data  (head_data[n])
+    );
+  end
+
+  // ROUND ROBIN
+  // The search starts after the last pipe served, so a pipe with a waiting
+  // record is served within the next eight records.
+  logic [$clog2(PIPES)-1:0] pointer;
+  logic [$clog2(PIPES)-1:0] pick;
+  logic                     any_waiting;
+
+  always_comb begin
+    pick        = pointer;
+    any_waiting = 1'b0;
+    for (int i = PIPES - 1; i >= 0; i--) begin
+      if (head_valid[$clog2(PIPES)'(pointer + i)]) begin
+        pick        = $clog2(PIPES)'(pointer + i);
+        any_waiting = 1'b1;
+      end
+    end
+  end
+
+  // OUTPUT REGISTER
+  logic                     port_open;
+  logic                     out_valid;
+  logic                     out_free;
+  logic                     second;         // beat 1 of the granted record is next
+  logic [$clog2(PIPES)-1:0] grant;
+  logic [$clog2(PIPES)-1:0] select;
+  logic [MISS_BITS-1:0]     record;
+
+  assign miss_valid = out_valid && port_open;
+  assign out_free   = !out_valid || (port_open && miss_ready);
+  assign select     = second ? grant : pick;
+  assign record     = head_data[select];
+
+  always_ff @(posedge clk) begin
+    port_open <= open_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      out_valid <= 1'b0;
+      second    <= 1'b0;
+      grant     <= '0;
+      pointer   <= '0;
+      miss_last <= 1'b0;
+      miss_data <= '0;
+    end
+    else if (out_free) begin
+      if (second) begin
+        out_valid <= 1'b1;
+        second    <= 1'b0;
+        miss_last <= 1'b1;
+        miss_data <= {27'd0, record[33], record[32], 3'(grant), record[31:0]};
+      end
+      else if (any_waiting) begin
+        out_valid <= 1'b1;
+        second    <= 1'b1;
+        grant     <= pick;
+        pointer   <= pick + 1'b1;
+        miss_last <= 1'b0;
+        miss_data <= record[97:34];
+      end
+      else begin
+        out_valid <= 1'b0;
+      end
+    end
+  end
+
+  // The record leaves its queue with its second beat.
+  for (genvar n = 0; n < PIPES; n++) begin : g_pop
+    assign pop[n] = out_free && second && grant == n;
+  end
+
+  // CREDITS
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      link_credit <= '0;
+    end
+    else begin
+      link_credit <= pop;
+    end
+  end
+
+  // CHECKS
+  for (genvar n = 0; n < PIPES; n++) begin : g_check
+    assert property (@(posedge clk) disable iff (!reset_n) link_valid[n] |-> !queue_full[n]);
+  end
+
+endmodule
