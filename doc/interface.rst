@@ -46,7 +46,8 @@ Ring reset
 ``ring_rst_n`` must stay low for at least 8 ``ring_clk`` cycles.
 A ring reset alone clears the ring station and its side of the crossing to the core.
 Messages on the ring during the reset are dropped, and ``ring_out_valid`` is low within three ``ring_clk`` edges after ``ring_rst_n`` falls.
-An access that was crossing to the core when the ring reset asserted is either completed by the core or not started, and no response for it leaves the station.
+When ``ring_rst_n`` rises, the station takes messages again from the fourth ``ring_clk`` edge after it, and drops those of the three edges before.
+An access that was crossing to the core when the ring reset asserted is either completed by the core or not started, and no response for it leaves the station once ``ring_out_valid`` is low.
 The core side waits for the crossing's request to go low before it accepts another access, so no stale request is ever performed twice.
 
 Both resets together
@@ -347,6 +348,7 @@ Each miss leaves as a record of two beats, sent when the datagram's last beat pa
 ``miss_last`` is high on beat 1.
 Records of one pipe leave in arrival order, and a round-robin arbiter serves every pipe with waiting records at least once in every eight records.
 Misses never stall a pipe: a record that finds its pipe's miss queue full is dropped and counted, and the payload still leaves with ``hit`` clear in ``tuser``.
+While ``miss_ready`` is held low, each pipe holds ten records and drops the later ones.
 
 Register ring (top, north edge)
 -------------------------------
@@ -390,6 +392,7 @@ Registers
 
 All registers are 32 bits.
 Counters count events of their own pipe, wrap, and are cleared by a core reset.
+A counter read includes every event that its pipe signalled at least 24 ``clk`` cycles before the station took the request, and whether a later event is included is free.
 
 .. list-table::
    :header-rows: 1
@@ -424,6 +427,7 @@ Counters count events of their own pipe, wrap, and are cleared by a core reset.
      - entries in the stash of pipe ``n``
 
 Any other address reads 0 with status ``bad address``, and a write to it changes nothing.
+A write to a read-only register changes nothing and is answered with status ``ok``.
 
 .. list-table:: counters
    :header-rows: 1
