@@ -74,8 +74,9 @@ Every flop has a synchronous reset behind a synchronizer, so both clocks must ru
 The resets can assert and release in any order (QRX interface, section Clocks and resets).
 Until the third edge of its clock after a reset falls, a port shows what the logic behind it was doing, and after power-up that is undefined.
 The chip's logic on the other side must therefore ignore the ports during its own power-up reset.
-No reset path is a timing exception.
-The ring request and response words cross between the clocks under a datapath-only maximum delay of one ``clk`` period, because they are held stable while the synchronized request and acknowledge cross.
+The reset pins reach only the first flop of their synchronizer, held to one core period without a hold check.
+Every path between the two clocks has the same bound, because the ring request and response words are held stable while the synchronized request and acknowledge cross.
+These are the block's only timing exceptions, and no reset path reaches a port.
 
 Port budgets
 ------------
@@ -115,16 +116,20 @@ It routes signals up to M7, and M8 and M9 carry its power grid, so the chip rout
      - west, middle
      - west, middle
    * - ``scan_in``, ``scan_out`` of pipe ``n``
-     - west, beside pipe ``n``
-     - west, beside pipe ``n``
-   * - ``scan_en``, top core chains
+     - west, at the channel that pipe ``n``'s pin edge faces
+     - the same
+   * - ``scan_en``, top core chains (bits 64 to 70)
      - west, middle
      - west, middle
-   * - ring chain
+   * - ring chain (bit 71)
      - north
      - north
 
-Pipe ``n`` occupies the rows from ``18 + 112 n`` um to ``118 + 112 n`` um from the south edge.
+Pipe ``n`` starts ``18 + 112 n`` um from the south edge and is about 100 um high.
+Each datagram port stands level with the partition pin that it feeds, on the west and east edges on M4 and M6.
+North and south edge pins are on M5.
+On the north edge the commands take the west half, the misses the next fifth and the ring the east part, with ``ring_clk`` at 84% of the width.
+In the ECO the command pins are planned at the middle of the south edge, beside the area kept free for their registers.
 The pin order of each revision is delivered with it.
 
 Scan
@@ -157,7 +162,9 @@ Power
 -----
 
 The supply is 0.63 V at SS, and the static drop inside the block stays within 2% per rail.
-The block expects one bump per rail every 50 um each way, each on a 15 um pad over the M9 straps.
+The block expects one bump per rail every 50 um each way, each on a 15 um pad over a 4 um M9 strap.
+VDD bumps start 12.5 um from the west edge and 25 um from the south edge, and VSS bumps lie half a pitch east and north of them.
+M8 straps (1.6 um wide, 10 um pitch) run west to east over the whole block.
 Each pipe's east macro column draws about 9 mW on 34 x 84 um, and bump rows or wider M9 straps line up over those columns.
 The SRAMs draw 15 mW per pipe, 120 mW in all.
 The block's total power is not yet known and comes from the testbench's workload run.

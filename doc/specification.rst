@@ -35,7 +35,7 @@ Figures marked as estimates come from no run yet.
      - 40
 
 Each pipe carries an eighth of the traffic.
-It takes one 128-bit beat per cycle (136 Gb/s) and at most one datagram in two cycles, so eight pipes leave headroom over 800 Gb/s for datagram framing and short datagrams.
+It takes one 128-bit beat per cycle (136 Gb/s) and at most one datagram in two cycles, so eight pipes leave headroom over 800 Gb/s for framing and short datagrams.
 
 The one sizing parameter is ``BATCH_SLOTS``, the number of open batches per pipe (8, supported range 4 to 16).
 We set it once after the first synthesis.
@@ -46,7 +46,8 @@ The pipe
 
 Every pipe port is registered at its pin (QRX interface, section Partition ports).
 The pipe has no synchronizer.
-Its ``rst_n`` is the top's core reset, synchronized and distributed, and every flop has a synchronous reset because ASAP7 has no scan flop with an asynchronous reset.
+Its ``rst_n`` comes from a reset leaf of the top, already synchronized, and passes two more flops in the pipe before it becomes the pipe's reset.
+Every flop has a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset.
 SRAMs, clock gates and synchronizers sit behind wrappers.
 
 .. list-table:: Pipe units
@@ -56,98 +57,101 @@ SRAMs, clock gates and synchronizers sit behind wrappers.
      - job
      - macros
    * - ingress
-     - input register at the west pins, two-entry skid, one-beat rule
+     - pin register, two-entry skid, ready with the one-beat rule
      -
    * - splitter
-     - walks the packet headers of each datagram, extracts the first DCID, counts packets, flags malformed datagrams and differing DCIDs
+     - DCID of the first packet, packet walk at one beat per cycle, packet count, malformed and differing-DCID flags
      -
-   * - hashes
-     - two keyed Toeplitz hashes of the 64-bit DCID, 8 bits each
-     -
-   * - tables
-     - two cuckoo tables of 256 two-slot buckets, key and result read in the same cycle, four-entry stash in flops
-     - ``u_key0``, ``u_key1`` (fakeram_256x128), ``u_res0``, ``u_res1`` (fakeram_256x64)
    * - lookup
-     - compares the DCID with four table CIDs, the stash and the entry in flight, then selects the result
-     -
+     - command queue, two keyed Toeplitz hashes, address stage, stash and in-flight compare, table compare and result select
+     - ``u_key0``, ``u_key1`` (fakeram_256x128), ``u_res0``, ``u_res1`` (fakeram_256x64)
    * - insert engine
-     - applies install, remove and key commands in cycles without a lookup
+     - applies install, remove and key commands in cycles without a lookup, holds the stash and the entry in flight
      -
    * - delay line
-     - carries the payload beats beside the lookup, so that each beat leaves with its result
+     - ten stages that carry every beat beside the lookup
      -
    * - batcher
-     - ``BATCH_SLOTS`` open batches keyed by connection handle, shared record free list, descriptor readout
+     - ``BATCH_SLOTS`` open batches keyed by connection handle, record memory shared by all slots, descriptor assembly
      - ``u_rec`` (fakeregfile_128x64, 1R1W)
    * - egress
-     - payload and descriptor output registers at the east pins, two-entry skids
+     - payload and descriptor output registers at the east pins, each with a two-entry skid behind it
+     -
+   * - pipe registers
+     - ``batch_timeout``, entries and stash counts on the ``reg_`` port
      -
 
-Parsing follows the QRX interface, section Parsing.
-A beat holds at most one packet boundary, because a packet shorter than 17 bytes makes the datagram malformed (header protection samples 16 bytes after the packet number, RFC 9001 section 5.4.2).
-The splitter computes the next packet's start from its remaining-byte count and a one-beat lookahead, so the count needs no extra datagram stage.
+The parsing rules are those of the QRX interface, section Parsing.
+A valid packet is longer than a beat, because a Length of 20 or more is needed for the header protection sample (RFC 9001 section 5.4.2), so a packet start is always the first field that the walk meets in a beat.
+The splitter examines each beat together with the next beat of its datagram, decodes every byte position of the beat as every kind of field, and only selects among them in the walk, which keeps the remaining-byte count to one cycle without an extra datagram stage.
 RFC 9000 section 12.2 forbids coalescing packets with different DCIDs, so the first packet's DCID serves the whole datagram, and a later one that differs is only flagged.
 
 Lookup pipeline
 ~~~~~~~~~~~~~~~
 
 The lookup runs once per datagram, on its first beat.
-Edges are counted from the edge at which the beat is accepted into the ingress register (edge 0).
+Edges are counted from the edge at which the beat is accepted into the ingress pin register (edge 0).
+Without backpressure the ingress skid is empty and the beat passes straight from the pin register into stage 1.
 
-.. list-table:: Lookup pipeline (planned)
+.. list-table:: Datagram pipeline
    :header-rows: 1
 
    * - edge
-     - work registered at this edge
+     - registered at this edge
    * - 0
-     - beat accepted into the ingress register
+     - beat in the ingress pin register
    * - 1
-     - header fields of beat 0, DCID aligned into a 64-bit register
+     - stage 1: lookup request, DCID aligned into 64 bits, DCID length check
    * - 2
-     - both hashes, bucket addresses registered in one copy beside each SRAM column
+     - stage 2: both hashes of the DCID, SRAM address registered in one copy beside each macro
    * - 3
-     - address captured by the four table SRAMs; stash and entry in flight compared with the DCID, their hit registered
+     - stage 3: address captured by the four table SRAMs, stash and in-flight hit (compared during the cycle before)
    * - 4
-     - SRAM read data registered beside the macros (218 ps clock to output, typical view only)
+     - stage 4: SRAM read data registered beside the macros (218 ps clock to output, typical view only); splitter result of a datagram whose last beat is here
    * - 5
-     - four table compares merged with the stash and in-flight hit, hit vector registered
+     - stage 5: four table compares merged with the stash and in-flight hit, result selected
    * - 6
-     - result select, ``tuser`` fields registered
-   * - 7, 8
-     - batcher slot match against the open batches, slot decision registered
-   * - 9, 10
-     - delay-line stages in the east region, ``tuser`` joined to the first beat
+     - stage 6: lookup result
+   * - 7
+     - stage 7: ``tuser`` of the beat, repeated from the first beat for later beats
+   * - 8
+     - stage 8: batcher slot match of the last beat
+   * - 9
+     - stage 9: record or miss record and the counter events of a datagram whose last beat left stage 8
+   * - 10
+     - stage 10: beat ready for the egress
    * - 11
-     - egress skid stage
+     - egress output register
    * - 12
-     - egress output register, beat visible at the east pins
+     - beat taken at the egress port
 
-The latency ``L`` is therefore 12 cycles for every beat, not just the first.
-Later beats pass the same stages without a lookup, and the record and miss record of a datagram are built when its last beat passes the batcher, because its length, packet count, a later differing DCID and a late parse error are known only then.
+The latency ``L`` is 12 cycles for every beat, not just the first, because every beat passes the same ten stages.
+The record and miss record of a datagram are built when its last beat passes the batcher, since its length, packet count, a later differing DCID and a late parse error are known only then.
 A parse error found after the first beat has left is reported in the last beat's ``tuser`` and in the record.
 
 The 16-cycle limit of the specification leaves four cycles spare.
 We keep them for a proved need, such as a retiming stage across a macro column found at placement.
-Any stage added to the datagram path moves ``L`` for every datagram alike, so the latency stays fixed, and the testbench measures both ``L`` and its spread (which must be 0).
+Any stage added to the datagram path moves ``L`` for every datagram alike, so the latency stays fixed, and the testbench measures ``L`` and its spread (which must be 0) in the workload run.
 
-The stash and the entry in flight are compared in the cycle in which the address goes to the SRAMs, and the SRAMs are never written in a lookup cycle.
-A lookup therefore sees tables, stash and entry in flight as of one edge, and the insert engine keeps every installed entry in exactly one of those places at every edge.
-This closes design review finding R1.
+The stash and the entry in flight are compared in the cycle in which the address goes to the SRAMs, and the SRAMs are never written in a cycle that reads them for a lookup.
+A lookup therefore sees tables, stash and entry in flight as of one edge, and the insert engine keeps every installed entry in exactly one of those places at every edge (design review finding R1).
+The lookup and the insert engine have separate read data registers, because an engine read can fall between a lookup's read and its compare.
 
 Pipe enable and clock gating
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The pipe advances as a whole under one enable.
-The enable drives the clock gates of every pipeline group and the SRAM chip enables, and it is registered, so the skids at ingress and egress absorb the beat that is in flight when it falls.
+The pipe advances as a whole under one enable, ``advance``.
+It drives the clock gates of every pipeline group and the SRAM chip enables.
+It is registered, so the skids absorb the word that is in flight when it falls.
 
 We take the enable from the free space in the payload and descriptor egress skids, not from the port readies.
-A DMA engine may wait for ``tvalid`` before it raises ``tready``.
-With an enable taken from the readies, such an engine and an empty egress would wait for each other forever.
-With the skid rule, the pipe keeps advancing until the skids are full, so the first beat always reaches the pins.
+The pipe advances in a cycle only if each egress (output register and skid, three words) could still take one more word after the word pushed in the cycle before, counting none drained.
+A DMA engine may wait for ``tvalid`` before it raises ``tready``, and with an enable taken from the readies, such an engine and an empty egress would wait for each other forever.
+With the skid rule the pipe keeps advancing until the egress is full, so the first beat always reaches the pins.
 
 While the pipe's reset is asserted, every functional clock gate is forced open.
-A synchronous reset clears a flop only on an edge that reaches it, and with ``out_tready`` held low the enable would otherwise keep the stalled pipeline groups gated through the whole reset.
-The SRAM chip and write enables are held low during reset, so no random write reaches a table.
+A synchronous reset clears a flop only on an edge that reaches it, and with ``out_tready`` held low the enable would otherwise keep the stalled groups gated through the whole reset.
+The enable itself resets low, so the SRAM chip enables stay low and no random write reaches a table.
 
 Ingress rate
 ~~~~~~~~~~~~
@@ -155,15 +159,16 @@ Ingress rate
 After a datagram of one beat, ingress holds ``tready`` low for one cycle.
 The lookup rate, the insert engine's free cycles and the batcher's record rate all rest on at most one datagram starting in two cycles.
 Two one-beat datagrams in successive cycles would break that rule, while a datagram of two or more beats already spaces the next start by two cycles, so longer datagrams keep the full beat rate.
-A one-beat datagram is always malformed (QRX interface, section Parsing), so the lost cycle costs no valid traffic.
-Latency is counted from acceptance, so the idle cycle does not change ``L``.
+The ready flop sees ``in_tvalid`` and ``in_tlast`` through its load logic, so it can fall in the cycle right after the beat.
+A one-beat datagram is always malformed (QRX interface, section Parsing), so the lost cycle costs no valid traffic, and since latency counts from acceptance, the idle cycle does not change ``L``.
 
 Tables and the insert engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The command semantics are those of the QRX interface, section Tables.
-Each key SRAM word holds the two CIDs of a bucket, and each result SRAM word holds the two results (handle and queue).
-The insert engine owns the tables in every cycle in which the pipe advances and no lookup is issued, which is at least every second advancing cycle.
+Each key SRAM word holds the two CIDs of a bucket, and each result SRAM word holds the two results (handle, queue and a valid bit) in 32 bits each.
+Commands from the slice enter a pin register and a four-entry queue, which returns a credit to the hub for each command it hands to the engine.
+The engine borrows the hashes and the address stage in every cycle in which the pipe advances and no lookup is issued, which is at least every second advancing cycle.
 Each displacement step takes one read and one write of a bucket.
 
 The rules that keep the replicas and the lookups correct:
@@ -171,10 +176,8 @@ The rules that keep the replicas and the lookups correct:
 * The entry being moved is held in the in-flight register and compared by every lookup until its write completes.
 * A displacement walk starts only while the stash has a free entry, so the last homeless entry always lands there and an installed connection is never lost.
 * Victim choice depends only on the table contents and the command, so all eight replicas stay identical.
-* A remove that frees a slot moves the first matching stash entry back into it.
-* Hash keys change only through the load-keys command, which is refused unless the tables and stash are empty, so no entry is ever placed under two keys.
-
-The commands and lookups of one pipe form a protocol on shared state, which we check with Murphi models before the RTL (see Verification).
+* A remove that frees a slot moves the first matching stash entry back into it, and the stash entry is cleared at the edge that writes the slot.
+* Hash keys change only through the load-keys command, which is refused unless the tables and stash are empty, so no entry is ever placed under two keys (design review finding R4).
 
 Capacity
 ~~~~~~~~
@@ -184,85 +187,129 @@ With random CIDs, two-choice tables of two-slot buckets fill to about 90% (about
 A server chooses its own CIDs, so firmware picks each new CID such that one of its two buckets has a free slot, and then all 1,024 slots fill, with the stash in reserve.
 Both figures hold, and the testbench checks both (design review finding R5).
 
-Batcher and free list
-~~~~~~~~~~~~~~~~~~~~~
+Batcher and record memory
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The batcher keeps ``BATCH_SLOTS`` open batches, each keyed by its connection handle.
-Records come one at a time from a free list of 128 shared by all slots, with a next pointer per record in flops, and each record returns to the free list as it is read out.
+The batcher keeps ``BATCH_SLOTS`` open batches, each keyed by its connection handle, with its record count, age and the head and tail of its records.
+The 128 words of ``u_rec`` are shared by all slots.
+A map of free words gives the lowest free word to the next allocation, and a next pointer per word, in flops, chains the records of a batch.
 The close rules and the descriptor format are in the QRX interface, section Descriptor egress.
+
+A closed batch joins one readout chain behind a header word, which is written in the next cycle without a record write.
+Readout takes one word per advancing cycle, returns it to the free map, and assembles the descriptor beats.
 A batch holds only complete datagrams, because a record is written at its datagram's last beat.
 
-Readout takes one record per cycle and records arrive at most one in two cycles, so readout keeps ahead of the writes.
-Beat 0 of a descriptor carries the header and one record and each later beat two, so the descriptor channel needs at most half its rate at any ``BATCH_SLOTS``.
-The low-free-list close at 8 records covers the records that can be written between the close decision and the start of readout.
-When ``desc_tready`` is held low the descriptor skid fills and the pipe enable stops the pipe, so the free list never empties.
+The rates keep the memory from overflowing:
+
+* Records arrive at most one in two cycles, so every header finds a cycle without a record write.
+* Readout takes one word per cycle, and the worst case (one-record batches, two words per datagram) writes at most one word per cycle.
+* The descriptor channel needs at most half its rate, since beat 0 carries the header and one record and each later beat two.
+* The low close (reason low) frees the oldest open batch once more than 120 records are open.
+* When ``desc_tready`` is held low the descriptor egress fills and the pipe enable stops the pipe, so no record is written while readout waits.
+
+The batch age counts advancing cycles, so a batch held by backpressure does not time out (QRX interface, section Descriptor egress).
 
 Misses
 ~~~~~~
 
 A miss has no record.
-Its miss record (98 bits on ``miss_data``) leaves the pipe when the last beat passes the batcher, and the pipe never waits for it.
-The slice's miss queue drops and counts a record that finds it full, and the datagram still leaves with ``hit`` clear.
-The block's miss bus carries at most one record in two cycles, so a miss storm on several pipes is expected to drop records, and firmware learns their number from the counters.
+Its miss record (98 bits on ``miss_data``) leaves the pipe as the last beat leaves stage 8, and the pipe never waits for it.
+The slice's miss queue (8 records) drops and counts a record that finds it full, and the datagram still leaves with ``hit`` clear.
+The block's miss bus carries at most one record in two cycles, so all-miss traffic on several pipes drops records, and firmware learns their number from the counters.
 
 The top
 -------
 
-The top holds the command hub, one slice per pipe, the miss merge, the ring station with its crossing, the register master and the reset control.
+The top holds the command port, the command hub, one slice per pipe, the miss merge, the ring station with its crossing, the register master and the reset control.
 
-Command hub
-~~~~~~~~~~~
+Commands
+~~~~~~~~
 
-The command input register captures ``cmd_data`` at the pins, and ``cmd_ready`` comes straight from a register.
+The command input register captures ``cmd_data`` at the pins, and ``cmd_ready`` comes straight from a flop.
 These are the only command flops near the pins.
+The port holds two credits, one for each entry of the hub's input FIFO, and raises ``cmd_ready`` while it has one.
 The command travels about 420 um to the hub in channel 3/4, which lies the same distance from the north and the south edges.
-The hub holds four credits per pipe, one for each entry of the pipe's command queue, and issues a command to all eight slices at once when every pipe has a credit.
-Each pipe returns a credit with a ``cmd_credit`` pulse when it takes a command out of its queue.
-Every pipe therefore receives the commands in the same order and the same number of cycles after the port, and applies each in its own free cycles.
-A pipe held by egress backpressure holds the others' commands back through its credits, but never reorders them.
+
+The hub holds four credits per pipe, one for each entry of the pipe's command queue, and issues a command to all eight slices in the same cycle when every pipe has a credit.
+Each slice registers the command and drives it into its pipe, and the pipe returns a ``cmd_credit`` pulse when its queue hands a command to the engine.
+Every pipe therefore receives the commands in the same order and in the same cycle, and applies each in its own free cycles.
+A pipe held by egress backpressure holds back the others through its credits, but never reorders them.
 
 Slices
 ~~~~~~
 
 A slice sits in the channel that the pin edge of its pipe faces.
-It holds the pipe's command register, miss queue, counters (QRX interface, section Registers) and its stage of the register bus.
-The counters count the pipe's ``evt_`` pulses.
+It holds the pipe's command register, miss queue, event registers, counters and its stage of the register bus.
+Every ``evt_`` output of the pipe is registered in the slice before it is counted.
+The 21 counters of a pipe (QRX interface, section Registers) are kept in a rotating bank of 32-bit words with one shared adder.
+Each counter collects its events in a narrow accumulator until its word comes round, at most 21 cycles later.
 
 Miss merge
 ~~~~~~~~~~
 
-Each slice sends the records of its miss queue to a queue of its own in the north strip over a credit link.
-A round-robin arbiter puts each record on ``miss_data`` as two beats, and so serves every pipe with waiting records at least once in eight records.
+Each slice sends the records of its miss queue over a credit link to a two-entry queue of its own in the north strip.
+The links of pipes 0 to 3 take one register stage in channel 3/4, because they cross more than half the block.
+A round-robin arbiter puts each record on ``miss_data`` as two beats, starting its search after the pipe last served, so every pipe with waiting records is served at least once in eight records.
 
 Ring station and crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ring station runs on ``ring_clk`` in the north strip.
 It passes messages along with one cycle of delay, takes off the requests addressed to station 1 and answers them as the QRX interface, section Register ring, gives.
-An access crosses to the core with a four-phase request and acknowledge on two-flop synchronizers.
-The request word is held stable from before the request rises until the acknowledge falls, and the response word likewise, so the words cross without synchronizers and only the request and acknowledge are synchronized.
-The core's ready state crosses to the ring domain through a two-flop synchronizer of its own.
+An access crosses to the core with a four-phase request and acknowledge, each through a two-flop synchronizer.
+The request word is held from before the request rises until the acknowledge falls, and the response word likewise, so only the request, the acknowledge and the core's ready state pass synchronizers.
+
+The station counts itself busy while its request is high, while a response waits for an empty slot, and while the core's acknowledge is still high.
+If the core is seen not ready while a request waits, the station drops the request and answers the access with status ``error``, because a core reset has cleared the acknowledge it was waiting for.
 
 Register master
 ~~~~~~~~~~~~~~~
 
-The register master in the core domain decodes each access that crosses.
-It answers the block registers itself and walks a pipelined register bus through the hub and the slices.
-Counters are read in the slices, and the pipe registers over each pipe's ``reg_`` port.
-A write of ``batch_timeout`` goes to every pipe.
-Hash keys and table controls never travel on the register bus, because a register write would overtake commands still queued in a held pipe (design review finding R4).
+The register master in the core domain performs each access that crosses.
+It answers ``id`` and ``scratch`` itself and sends every other address down a pipelined register bus through the hub to the slices.
+Each slice answers its counters, and the pipe's entries and stash counts over the pipe's ``reg_`` port.
+A write of ``batch_timeout`` goes to every pipe, and pipe 0 answers a read of it.
+An address that no slice claims is answered with status ``bad address``.
+After a core reset the master waits for the crossing's request to fall before it reports ready, so an access from before the reset is never performed.
+Hash keys never travel on the register bus, because a register write would overtake commands still queued in a held pipe (design review finding R4).
 
 Reset control
 ~~~~~~~~~~~~~
 
 Each domain's reset passes its own two-flop synchronizer, in channel 3/4 for the core and in the north strip for the ring.
 Every top port is closed by flops driven by the synchronized reset of its own domain.
+
+* Datagram ports: one open flop at the west and one at the east pins of each pipe gate the valids and readies.
+* ``cmd_ready`` is itself an open flop.
+* ``miss_valid`` and ``ring_out_valid`` are each gated by an open flop of their domain.
+
 The internal reset asserts only after the ports are closed, and on release the ports open only after the internal reset has ended.
 No raw reset gates a port, so there is no reset-to-port timing exception, and no asynchronous edge reaches a running neighbour.
 This replaces the plan of gating the ports with the raw reset.
-
 Until a port closes, the logic behind it is still running normally and has not yet been reset, so whatever it sends in those edges is a regular transfer, not random state.
-The core reset reaches the pipes through registered distribution stages from the root in channel 3/4, with the same number of stages to every pipe, so all eight leave reset in the same cycle.
+
+The core reset is distributed from channel 3/4 by ten leaf flops, one for each slice, one for the hub and one for the north strip, each driving only its own region.
+Each pipe takes its reset from its slice's leaf, so all eight pipes leave reset in the same cycle.
+Register stages on long wires have no reset of their own, because every source behind them is held at zero during reset, and they clear within their depth.
+
+.. list-table:: Core reset sequence, edges of ``clk`` after ``rst_n`` changes
+   :header-rows: 1
+
+   * - event
+     - falls
+     - rises
+   * - synchronizer output
+     - 2
+     - 2
+   * - ports closed or opened
+     - 3
+     - 4
+   * - reset leaves
+     - 4
+     - 3
+   * - pipes' internal reset
+     - 6
+     - 5
 
 Clocks and modes
 ----------------
@@ -277,7 +324,7 @@ Clocks and modes
    * - ``clk``
      - 941 ps (1.0625 GHz)
      - 10 ns
-     - west edge, middle channel
+     - west edge, middle of channel 3/4
    * - ``ring_clk``
      - 10 ns
      - 10 ns
@@ -285,7 +332,9 @@ Clocks and modes
 
 In mode ``func`` ``scan_en`` is held low.
 In mode ``shift`` both clocks run at 10 ns and ``scan_en`` opens every clock gate.
-The two clocks cross only at the ring crossing and at the reset and ready synchronizers.
+The two clocks meet only at the ring crossing and its synchronizers.
+Every path between them is held to one core period without a hold check, so that a word settles before its request or acknowledge is seen.
+The reset pins reach only the first flop of their synchronizer, under the same bound.
 
 Resets
 ------
@@ -301,20 +350,23 @@ The minimum lengths follow from what each reset must clear.
      - what it must cover
    * - ``rst_n``
      - 32 ``clk`` cycles
-     - synchronizer, port close, internal reset and its distribution to the pipes (under 8 edges), and three ``ring_clk`` periods so that the station sees the core's reset state
+     - three ``ring_clk`` periods, so that the ring station sees the core's not-ready state, and the counter banks, which clear in 21 cycles after the leaves assert
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles
-     - synchronizer (2 edges), port close (1), internal reset after it (1), the station's pass-through and response stages (2), and the core side seeing the request fall (under one ``ring_clk`` period)
+     - synchronizer (2 edges), port close (1), leaf (1) and one clearing edge (1), with 3 cycles to spare
 
-The core reset is long for the core's own needs.
-The core's ready state reaches the ring station through a two-flop synchronizer at 100 MHz, and 32 ``clk`` cycles (30.1 ns) span three ``ring_clk`` periods, so at least two ring edges see the reset whatever their phase.
-This lets the station abandon an access that was crossing when the core reset asserted, instead of waiting for an acknowledge that the reset has cleared.
+The core's own logic needs about 26 edges, the longest being the counter banks, which the adder clears one word per cycle.
+The ring station, however, must see the core's reset, or it would wait forever for the acknowledge of an access that the reset abandoned.
+The core's ready state reaches the station through a two-flop synchronizer at 100 MHz, and 32 ``clk`` cycles (30.1 ns) span three ``ring_clk`` periods, so at least two ring edges see it whatever their phase.
+
+The ring reset needs no time for the crossing.
+After its release the station waits for the core's acknowledge to fall before it starts an access, and the core side sees the request fall within two ``clk`` edges.
 
 A reset of one domain alone:
 
 * Core alone: the pipes, tables, stashes, hash keys, batches, hub, miss queues and counters are cleared.
   The ring station keeps passing messages and answers its own requests with status ``error`` until the core is ready again.
-  After the reset, the core side waits for the crossing's request to fall before it takes an access, so a request from before the reset is never performed.
+  An access that was crossing is answered with status ``error``, and the core side does not perform it after the reset.
 * Ring alone: the station and its side of the crossing are cleared and messages on the ring during the reset are dropped.
   Datagrams, commands and misses continue, and the tables are untouched.
   An access in the crossing is completed by the core or not started, and no response for it leaves the station.
@@ -323,7 +375,8 @@ A reset of one domain alone:
 Timing budgets
 --------------
 
-The targets of the specification are taken at SS (0.63 V, 100 C) with OCV, hold also at FF, with 28 ps setup and 8 ps hold uncertainty.
+The targets of the specification are taken at SS (0.63 V, 100 C) with 5% OCV, hold also at FF, with 28 ps setup and 8 ps hold uncertainty.
+The SRAM models have a typical view only, so every corner reads that view and the constraints derate the SRAMs by 10% each way, and timing through them is an estimate at every corner.
 
 .. list-table:: Top port budgets (delay outside the block, ps)
    :header-rows: 1
@@ -346,38 +399,39 @@ The targets of the specification are taken at SS (0.63 V, 100 C) with OCV, hold 
    * - ring
      - 4,000
      - 4,000
+   * - scan, mode ``shift``
+     - 2,500
+     - 2,500
 
-We derive the partition budgets from the ECO's top budgets from the start, so the pipes meet both revisions and the ECO needs no new logic in them.
-The partition sees its clock at its ``clk`` pin, which the trunk reaches ``T`` after the top's ``clk`` port.
-A top input therefore arrives at a partition pin ``T`` earlier in the partition's own time, and a partition output is due ``T`` earlier than at the top.
-We take the smallest ``T`` for inputs and the largest for outputs, and add the top-side route (port buffer and wire, ``R``).
+Both levels count their port budgets from the mean clock arrival at their registers, not from the clock port.
+The top's registers next to a partition hang on leaves matched to the partition's insertion (see Clock tree), so a budget at the top reaches a partition pin shifted only by the route ``R`` between the top port and the pin.
+``R`` is 45 ps at SS: the outside BUFx4 driver into the top's port buffer, or that buffer into the 4 fF load, plus 10 um of wire in the port strip (under 1 ps).
 
-.. list-table:: Partition port budgets (planned)
+We derive the partition budgets from the ECO's top budgets from the start, so the pipes meet both revisions and the ECO needs no change in them.
+
+.. list-table:: Partition port budgets (ps)
    :header-rows: 1
 
    * - partition ports
      - derivation
-     - budget (ps)
-   * - ``in_*`` inputs
-     - 470 + ``R`` - ``T``\ min
-     - 385
-   * - ``in_tready``
-     - 470 + ``R`` + ``T``\ max
-     - 625
-   * - ``out_*``, ``desc_*`` outputs
-     - 489 + ``R`` + ``T``\ max
-     - 644
-   * - ``out_tready``, ``desc_tready``
-     - 489 + ``R`` - ``T``\ min
-     - 404
-   * - north-edge ports (``cmd_``, ``reg_``, ``miss_``, ``evt_``)
-     - slice register to pipe register across the channel
+     - budget
+   * - ``in_*`` and ``in_tready``
+     - 470 + ``R``
+     - 515
+   * - ``out_*``, ``desc_*`` and their readies
+     - 489 + ``R``
+     - 534
+   * - ``cmd_``, ``reg_``, ``miss_``, ``evt_``, ``rst_n``
+     - slice register across the channel
      - 300 in and out
+   * - ``scan_in``, ``scan_out``, ``scan_en`` in ``shift``
+     - a quarter of the 10 ns period for the top
+     - 2,500
 
-The figures use estimates of ``T`` = 110 to 130 ps and ``R`` = 25 ps at SS, to be replaced by the first clock tree and route.
-At 644 ps the partition keeps 269 ps, less uncertainty included, for its own clock insertion (about 80 ps, estimate), the output flop's clock to output (about 90 ps) and the wire to the pin.
+The north-edge ports join flops on both sides whose clocks arrive together.
+A slice register needs its clock to output (65 ps at SS) and up to 90 um of channel wire with one repeater (55 ps), or that wire and its setup (85 ps), so 300 ps in either direction leaves it room.
 The command budget ends at the top's command input register and never reaches a partition.
-The north-edge ports join flops on both sides whose clocks arrive together (see Clock tree), and flat timing across both levels checks them.
+Skew around the mean arrival is judged by flat timing across both levels (design review finding R7).
 
 Floorplans
 ----------
@@ -408,7 +462,7 @@ Partition
 ~~~~~~~~~
 
 Utilization counts standard cells and macros over the core of the final layout.
-We size the outline from the projected final area, not from the synthesis area.
+We size the outline from the projected final area, not from the synthesis area, and the floorplan script repeats this projection from the synthesized netlist.
 
 .. list-table:: Partition area (estimate until the first synthesis)
    :header-rows: 1
@@ -419,9 +473,9 @@ We size the outline from the projected final area, not from the synthesis area.
      - 3,730
    * - scan swap to SDFHx1 (0.07 um2 per flop)
      - 440
-   * - SRAM hold buffers, up to five per macro input (568 inputs)
+   * - SRAM hold buffers, five BUFx2 per macro input (568 inputs)
      - 207
-   * - routing growth, about 15%
+   * - routing growth, 15%
      - 657
    * - standard cells, final
      - 5,030
@@ -430,8 +484,8 @@ We size the outline from the projected final area, not from the synthesis area.
    * - total
      - 9,524
 
-At 53% this needs 17,970 um2, so the partition is 180 x 100 um (1.8:1), with its height rounded to whole rows.
-The long side runs west to east, the routing uses M1 to M6, and the macros block M1 to M4.
+At 53% this needs 17,970 um2, so the core is 180 x 100 um (1.8:1), rounded to whole sites and rows, with a 0.54 um margin to the die on every side.
+The long side runs west to east, the routing uses M2 to M6, and the macros block M1 to M4.
 
 .. list-table:: Partition regions, west to east (um)
    :header-rows: 1
@@ -447,26 +501,29 @@ The long side runs west to east, the routing uses M1 to M6, and the macros block
      - mirrored (MY), pins facing east
    * - lookup
      - 39
-     - SRAM read registers, compares, stash, entry in flight, insert engine, middle delay-line stages
+     - read data registers, compares, stash, entry in flight, insert engine, middle delay-line stages
    * - ``u_key1``, ``u_res0`` over ``u_res1``
      - 33.44
      - back to back, ``u_key1`` R0 with pins west, result SRAMs MY with pins east
    * - east
-     - 44
-     - result select, batcher and ``u_rec``, egress skids and registers
+     - about 45
+     - batcher and ``u_rec`` (MY, 12 um from the east edge), egress skids and registers
    * - macro halos
      - 8
      - 2 um on each of the four macro edges that face logic
 
-The sum is 179.2 um.
-The 84 um macro columns leave 8 um above and below.
+The east region takes what is left of the width.
+The 84 um macro columns are centred, leaving 8 um above and below.
+A 3 um strip in front of each SRAM pin edge is held to 40% density, so that the hold buffers of the SRAM inputs stand beside the pins.
 M5 runs north to south, so the delay line (about 180 wires) crosses the macro columns on M6, which has about 1,300 tracks over a column, and it has stages in each of the three logic regions (design review finding R11).
-Datagrams enter on the west edge and leave on the east edge, and every other port, the clock pin included, is on the north edge (about 360 pins on 180 um).
+
+Datagrams enter on the west edge and leave on the east edge, payload above descriptors, on M4 and M6.
+Every other port is on the north edge on M5: commands over the west half beside the insert engine, clock and reset in the middle, register bus, misses and events over the east half beside the batcher, and each scan pair above the strip of its chain (about 360 pins on 180 um).
 
 Block
 ~~~~~
 
-The eight partitions are stacked south to north, pipe 0 at the south.
+The eight partitions are stacked south to north, pipe 0 at the south, at a pitch of 112 um.
 Pipes 0 to 3 are mirrored (MX) and pipes 4 to 7 are placed R0, so that the pin edge of every pipe faces a channel of its own and channel 3/4 faces no pins.
 
 .. list-table:: Block regions, south to north (um)
@@ -477,39 +534,42 @@ Pipes 0 to 3 are mirrored (MX) and pipes 4 to 7 are placed R0, so that the pin e
      - contents
    * - south strip
      - 18
-     - slice of pipe 0, room kept free for the ECO's command input registers
+     - slice 0, and an 80 x 6 um area at the middle of the south edge kept free for the ECO's command registers
    * - pipes 0 to 3 with channels 0/1, 1/2, 2/3
      - 4 x 100 + 3 x 12
-     - slices of pipes 1, 2, 3
+     - slices 1, 2 and 3
    * - channel 3/4
      - 12
-     - command hub, core reset synchronizer and distribution root, core clock root
+     - command hub, core reset control, register stages of the miss links of pipes 0 to 3, core clock root
    * - pipes 4 to 7 with channels 4/5, 5/6, 6/7
      - 4 x 100 + 3 x 12
-     - slices of pipes 4, 5, 6
+     - slices 4, 5 and 6
    * - north strip
      - 18
-     - slice of pipe 7, command input and ready registers, miss queues and arbiter, ring station and crossing, register master
+     - slice 7, command port, miss merge, register master, ring station and ring reset control
 
-The height is 920 um, and the partitions (180 um) with a 10 um port-buffer strip on the west and on the east give 200 um, so the block is 200 x 920 um (about 1:4.6).
+A channel is the 112 um pitch less the partition's height, 12 um with a 100 um partition, which is the most that the specification allows.
+The height is 920 um, and the partitions with a 10 um port-buffer strip on the west and on the east give 200 um, so the block is 200 x 920 um (about 1:4.6).
 The floorplan is symmetric about the middle of channel 3/4.
-Channels are 12 um, the most that the specification allows.
+Each slice is held in its channel by a placement region.
 A slice is about 700 um2 of final cells (estimate), which fills a 12 x 180 um channel to about a third and leaves room for the routing to some 360 partition pins.
-The top routes signals up to M7, the only layer it has over a partition, and M8 and M9 carry power.
-The north-south buses (commands, miss links, register bus) run on M7 over the partitions.
+The top routes signals on M2 to M7, M7 being the only layer it has over a partition, and the north-south buses (commands, miss links, register bus) run on M7.
+
+Datagram ports stand level with the partition pins that they feed, on the same layer, so that each passes the port strip as one straight wire through its port buffer.
+The pins of the other ports are placed as given in the integration notes.
 
 Clock tree
 ----------
 
-The core clock enters at the middle of the west edge.
+The core clock enters at the middle of the west edge, level with channel 3/4.
 A designed trunk runs to the centre of channel 3/4 and from there north and south on M7, with its buffers in the channels.
 It is balanced so that every partition clock pin is reached with the same delay from the root, the nearer taps padded to match the farther ones.
 Slice, hub and strip registers hang on leaves delayed to match the partitions' own insertion, taken from their timing views, so that both ends of every path across a partition boundary see the same edge.
-The partition budgets above are derived against that one reference.
+The budgets above count from that common mean arrival.
 
 The south strip's leaves are built with slew headroom for the ECO's command registers (design review finding R9).
 Skew at the top is judged by flat timing across both levels, because a level's own check counts only its own registers (design review finding R7).
-The ring clock stays in the north strip.
+The ring clock enters at the north edge and stays in the north strip.
 
 Power grid and IR drop
 ----------------------
@@ -517,9 +577,34 @@ Power grid and IR drop
 The static drop limit is 2% per rail at SS, judged like every target at SS (12.6 mV at 0.63 V).
 The levels' drops add, so the limit is shared out as 0.4% (2.5 mV) inside a partition and 1.6% (10.1 mV) at the top.
 
-* Partition: M1 and M2 rails, M5 and M6 straps, power pins on M6, and macro grids joining the SRAMs' M4 rails.
-* Top: M8 and M9 straps, with stacked vias to the partitions' M6 pins.
-* Bumps: one per rail every 50 um each way, as a flip-chip die feeds the block, entered as sources along the M9 strap under a 15 um pad.
+.. list-table:: Power grid (um)
+   :header-rows: 1
+
+   * - layer
+     - partition
+     - top
+   * - M1, M2
+     - rails
+     - rails in the strips and channels
+   * - M5
+     - 0.12 wide, 2.16 pitch, north to south
+     - 0.12 wide, 5.4 pitch, in the strips and channels
+   * - M6
+     - 0.288 wide, 4.32 pitch, west to east, the supply pins
+     - 0.288 wide, 4.32 pitch, in the strips and channels
+   * - M7
+     -
+     - 0.544 wide, 10.8 pitch, over the whole block, joined to the partitions' M6 pins
+   * - M8
+     -
+     - 1.6 wide, 10 pitch
+   * - M9
+     -
+     - 4 wide, one column per rail every 50 um, under the bumps
+
+The SRAMs' M4 rails take vias up to the M5 straps that cross them.
+The block is fed as a flip-chip die feeds it, with one bump per rail every 50 um each way, entered as sources along the M9 strap under a 15 um pad.
+The VDD columns start 12.5 um from the west edge and the VSS columns lie half a pitch east of them, so that one column of each rail lies over the east macro column of every pipe.
 
 .. list-table:: SRAM power for IR drop (total, the Liberty's share included)
    :header-rows: 1
@@ -540,17 +625,16 @@ The levels' drops add, so the limit is shared out as 0.4% (2.5 mV) inside a part
      -
      - 15
 
-Each pipe's east macro column (``u_key1``, ``u_res0``, ``u_res1``) draws about 9 mW on 34 x 84 um, about 3.2 W/mm2, which is the densest load of the block.
-Bump rows or wider M9 straps are lined up over those columns.
+Each pipe's east macro column (``u_key1``, ``u_res0``, ``u_res1``) draws about 9 mW on 34 x 84 um, about 3.2 W/mm2, which is the densest load of the block and the reason for the bump columns over it.
 The standard-cell power comes from the activity of the testbench's workload run.
 Both levels get an early IR analysis at SS before routing (design review finding R10).
 
 Scan
 ----
 
-Every flop is replaced by SDFHx1 after the floorplan and stitched by location after global placement.
-Chains are separate per clock domain and at most about 1,000 flops long, and no chain ends on a synchronizer's first stage.
-Clock gates are ICGx1 with their scan enable on ``scan_en``.
+Every flop is replaced by SDFHx1 after the floorplan, keeping its name, place and threshold flavour, and stitched by location after the first global placement.
+Clock gates are ICGx1 with their scan enable on ``scan_en``, so shift reaches every flop.
+Chains are separate per clock domain and at most 1,000 flops long, and no chain ends on a synchronizer's first stage.
 
 .. list-table:: Chains
    :header-rows: 1
@@ -558,15 +642,19 @@ Clock gates are ICGx1 with their scan enable on ``scan_en``.
    * - level
      - chains
      - domain
+     - stitching
    * - partition
      - 8 (about 750 flops each, estimate)
      - ``clk``
+     - flops split west to east into equal groups, each chain snaking north and back so that it starts and ends at its north-edge pins
    * - top, own
      - 7
      - ``clk``
+     - flops cut south to north into equal groups, each chain running out from the west-edge pins at channel 3/4 and back
    * - top, ring
      - 1
      - ``ring_clk``
+     - from the north edge
 
 The block has ``K`` = 72 chains, and their order is given in the integration notes.
 
@@ -574,6 +662,7 @@ Cell mix
 --------
 
 Synthesis mixes LVT, RVT and SLVT cells, with SLVT held to at most 25% of the cells of each level.
+Flops are DFFHQNx1 only, whose scan twin SDFHx1 has the same output polarity.
 A project script counts the mix on the final netlist.
 
 ECO revision
@@ -585,28 +674,28 @@ Both revisions ship, the base for the current chip floorplan and the ECO for the
 * Budgets: ingress input 470 ps, egress output 489 ps, commands 518 ps.
   The partitions were built to these budgets, so the one partition ECO serves all eight instances and is expected to change nothing.
 * Commands: ``cmd_data``, ``cmd_valid`` and ``cmd_ready`` move to the south edge.
-  The command input and ready registers are rebuilt in the south strip and nothing else on the command path moves.
-  The hub is equidistant from both edges, so the command path keeps its number of stages and both revisions stay cycle-exact.
+  The command input and ready registers are rebuilt in the area kept free in the south strip, and nothing else on the command path moves.
+  The hub is equidistant from both edges, so the command path keeps its number of stages, the RTL is unchanged, and both revisions stay cycle-exact.
 * Clock tree: frozen.
   No clock cell or clock connection changes, and the new flops go on the south strip's existing leaves and on an existing top chain.
 * Limits: at most 2% of a partition's and 5% of the top's instances are added or moved.
-  The move touches about 130 flops, their port buffers and the repeaters to the hub, about 520 instances (estimate), under 5% of the top.
+  The move touches about 130 flops, their port buffers and the repeaters to the hub, about 520 instances (estimate), under 5% of the top's own 13,000.
 
 The ECO is a script on the frozen base database, with any RTL or test change as a patch that the build applies to a copy.
-Its own sign-off configuration lists the ECO limits ahead of the base ones, because the first matching port entry binds.
+Its sign-off configuration lists the ECO limits ahead of the base ones, because the first matching port entry binds.
 
 Verification
 ------------
 
-.. list-table:: Planned checks
+.. list-table:: Checks
    :header-rows: 1
 
    * - check
      - covers
-   * - testbench, runs ``workload``, ``parse``, ``tables``, ``walk``, ``batch``, ``keys``, ``reset``, ``ring``, ``stall``, ``misses``
-     - function against a reference model, throughput, latency, resets
-   * - Murphi models of the table-update protocol
-     - ownership, order and deadlock of commands against lookups
+   * - testbench runs ``workload``, ``parse``, ``tables``, ``walk``, ``batch``, ``keys``, ``reset``, ``ring``, ``stall``, ``misses``
+     - function against a reference model, throughput, latency, resets at their minimum length
+   * - Murphi models ``lookup_pipeline`` and ``table_commands``
+     - lookups against the insert engine cycle by cycle, and commands from the hub to the replicas
    * - equivalence, RTL to netlist
      - every netlist of the flow
    * - flat timing across both levels
@@ -624,7 +713,7 @@ Verification
      - result
    * - datagram latency, fixed
      - 16 cycles
-     - 12 planned, not yet run
+     - 12 by design, not yet run
    * - beats per cycle per pipe
      - 0.999
      - not yet run
