@@ -17,9 +17,9 @@ module qrx_counters
   input  logic                evt_descriptor,
   input  logic [OUTCOMES-1:0] evt_cmd,
 
-  // counter at the adder this cycle, with its updated value
-  output logic [4:0]          head_index,
-  output logic [31:0]         head_value
+  // counter that left the adder last cycle, with its value
+  output logic [4:0]          read_index,
+  output logic [31:0]         read_value
 );
 
   // The 21 words pass one place per cycle, and the word at place 0 goes
@@ -58,20 +58,26 @@ module qrx_counters
 
   // PLACE POINTERS
   logic [4:0] capture_index;                // counter at place 1
+  logic [4:0] head_index;                   // counter at place 0
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      read_index    <= 5'(COUNTERS - 1);
       head_index    <= 5'd0;
       capture_index <= 5'd1;
     end
     else begin
+      read_index    <= head_index;
       head_index    <= capture_index;
       capture_index <= (capture_index == 5'(COUNTERS - 1)) ? 5'd0 : capture_index + 5'd1;
     end
   end
 
   // ACCUMULATORS
-  logic [COUNTERS-1:0][PRE_BITS-1:0] pre;
+  // The capture index is five bits wide, so the unused codes read zero.
+  logic [31:0][PRE_BITS-1:0] pre;
+
+  assign pre[31:COUNTERS] = '0;
 
   for (genvar k = 0; k < COUNTERS; k++) begin : g_pre
     localparam int W = pre_width(k);
@@ -107,8 +113,10 @@ module qrx_counters
   // Even places hold the complement of their word, so each place loads the
   // inverted output of the next one and the rotation needs no inverters.
   logic [COUNTERS-1:0][31:0] place;
+  logic [31:0]               head_value;
 
   assign head_value = ~place[0] + 32'(pending);
+  assign read_value = ~place[COUNTERS-1];
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < COUNTERS - 1; j++) begin

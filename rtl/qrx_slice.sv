@@ -157,8 +157,8 @@ module qrx_slice
   end
 
   // COUNTERS
-  logic [4:0]  head_index;
-  logic [31:0] head_value;
+  logic [4:0]  read_index;
+  logic [31:0] read_value;
 
   qrx_counters u_counters (
     .clk            (clk),
@@ -173,8 +173,8 @@ module qrx_slice
     .evt_close      (event_close),
     .evt_descriptor (event_descriptor),
     .evt_cmd        (event_cmd),
-    .head_index     (head_index),
-    .head_value     (head_value)
+    .read_index     (read_index),
+    .read_value     (read_value)
   );
 
   // ADDRESS DECODE
@@ -247,10 +247,10 @@ module qrx_slice
         end
 
         REG_COUNTER: begin
-          if (head_index == req_addr[4:0]) begin
+          if (read_index == req_addr[4:0]) begin
             resp_tag   <= req_tag;
             resp_hit   <= 1'b1;
-            resp_rdata <= head_value;
+            resp_rdata <= read_value;
             reg_state  <= REG_IDLE;
           end
         end
