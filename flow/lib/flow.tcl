@@ -1,0 +1,150 @@
+# Shared procedures of the layout flow. A block's scripts source this file
+# after their own setup.tcl, which sets block and platform.
+
+source [file dirname [info script]]/$::platform.tcl
+
+# LIBRARIES
+proc read_libraries {{corners {}}} {
+    read_lef $::tech_lef
+    foreach lef [concat $::cell_lefs $::macro_lefs] { read_lef $lef }
+    if {![llength $corners]} { set corners [lindex $::corner_names 0] }
+    if {[llength $corners] == 1} {
+        foreach lib [liberty_files $corners] { read_liberty $lib }
+    } else {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach lib [liberty_files $corner] { read_liberty -corner $corner $lib }
+        }
+    }
+}
+
+# Constraints are read with the tree marked as built or not, because their
+# port budgets count from the mean clock arrival once the tree exists.
+proc read_constraints {{tree_built 0}} {
+    set ::clock_tree_built $tree_built
+    read_sdc $::sdc_file
+    set_wire_values
+    set_dont_use $::dont_use_cells
+}
+
+# STAGE DATABASES
+proc stage_path {stage suffix} { return $::build_dir/$stage.$suffix }
+
+proc load_stage {stage {corners {}}} {
+    read_libraries $corners
+    read_db [stage_path $stage odb]
+}
+
+proc save_stage {stage} {
+    write_db [stage_path $stage odb]
+    write_def [stage_path $stage def]
+    write_verilog [stage_path $stage v]
+}
+
+# QUERIES
+proc instance_of {pattern} {
+    set cells [get_cells -hier $pattern]
+    if {[llength $cells] != 1} { error "$pattern matches [llength $cells] instances, not one" }
+    return [[ord::get_db_block] findInst [get_full_name $cells]]
+}
+
+proc flops {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match "$::plain_flop_master*" $master] || [string match "$::scan_flop_master*" $master]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc microns {dbu} { return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}] }
+proc dbu {um} { return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}] }
+
+# PINS
+# Places ports, pattern by pattern and in bit order, along one die edge
+# between two coordinates, on the tracks of the listed layers in turn. Tracks
+# within keep microns of a coordinate in avoid are left to other pins.
+proc place_edge_pins {patterns side layers from to {avoid {}} {keep 0.5}} {
+    set ports {}
+    foreach pattern $patterns {
+        set names [lmap port [get_ports $pattern] { get_name $port }]
+        lappend ports {*}[lsort -dictionary $names]
+    }
+    set count [llength $ports]
+    if {!$count} { error "no port for the $side edge" }
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set tech [ord::get_db_tech]
+    set slots {}
+    foreach name $layers {
+        set layer [$tech findLayer $name]
+        set grid [$block findTrackGrid $layer]
+        set tracks [expr {$side in {west east} ? [$grid getGridY] : [$grid getGridX]}]
+        set usable {}
+        foreach track $tracks {
+            set at [microns $track]
+            if {$at < $from || $at > $to} continue
+            set clear 1
+            foreach other $avoid { if {abs($at - $other) < $keep} { set clear 0; break } }
+            if {$clear} { lappend usable $at }
+        }
+        lappend slots $name $usable
+    }
+    set step [expr {($to - $from) / $count}]
+    set index 0
+    foreach port $ports {
+        set layer [lindex $layers [expr {$index % [llength $layers]}]]
+        set want [expr {$from + ($index + 0.5) * $step}]
+        set best [lindex [lsort -real -command [list nearer $want] [dict get $slots $layer]] 0]
+        if {$best eq ""} { error "no free track on $layer for $port" }
+        dict set slots $layer [lsearch -all -inline -not -exact [dict get $slots $layer] $best]
+        set width [[$tech findLayer $layer] getWidth]
+        set size [list [microns [expr {2 * $width}]] [microns [expr {2 * $width}]]]
+        switch $side {
+            west  { set location [list [microns [$die xMin]] $best] }
+            east  { set location [list [microns [$die xMax]] $best] }
+            south { set location [list $best [microns [$die yMin]]] }
+            north { set location [list $best [microns [$die yMax]]] }
+        }
+        place_pin -pin_name $port -layer $layer -location $location -pin_size $size -force_to_die_boundary
+        incr index
+    }
+}
+
+proc nearer {want a b} {
+    expr {abs($a - $want) < abs($b - $want) ? -1 : (abs($a - $want) > abs($b - $want) ? 1 : 0)}
+}
+
+# REPORTS
+# One line of figures per stage, read by the run table and the target check.
+proc report_stage {stage} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+    set cell_area 0.0
+    set macro_area 0.0
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+            set cell_area [expr {$cell_area + $area}]
+            incr cells
+        }
+    }
+    set figures [dict create stage $stage cells $cells \
+        cell_area_um2 [format %.1f $cell_area] macro_area_um2 [format %.1f $macro_area] \
+        core_area_um2 [format %.1f $core_area] \
+        utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]] \
+        setup_wns_ps [format %.1f [worst_slack -max]] \
+        setup_tns_ps [format %.1f [total_negative_slack -max]]]
+    set file [open [stage_path $stage figures] w]
+    puts $file $figures
+    close $file
+    puts "FIGURES $figures"
+    return $figures
+}

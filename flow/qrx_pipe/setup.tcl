@@ -1,0 +1,41 @@
+set block qrx_pipe
+set platform asap7
+set build_dir build/$block
+set sdc_file constraints/$block.sdc
+
+# FLOORPLAN
+set target_utilization 0.53
+set aspect_ratio 1.8                  ;# width over height
+set growth_to_route 0.15
+set hold_buffers_per_input 5
+set die_margin 0.54                   ;# die to core on every side
+
+set west_region_width 38.0
+set lookup_region_width 39.0
+set macro_halo 2.0                    ;# on each macro edge that faces logic
+set macro_row_halo 1.0                ;# no rows closer than this to a macro
+set pin_strip_width 3.0               ;# room for hold buffers beside SRAM pins
+set pin_strip_density 40              ;# percent of that strip open to other logic
+set rec_to_east_edge 12.0             ;# descriptor registers between u_rec and the pins
+
+# Macros by query, so renamed wrapper levels still match
+set key0_pattern *u_key0*
+set key1_pattern *u_key1*
+set res0_pattern *u_res0*
+set res1_pattern *u_res1*
+set rec_pattern *u_rec*
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6
+set edge_pin_layers {M4 M6}           ;# west and east edges
+set north_pin_layers {M5}
+
+# SCAN
+set scan_chains 8
+set scan_chain_limit 1000
+set scan_columns 8                    ;# snake columns per chain, even
+
+# PLACEMENT
+set place_density 0.62
+set setup_margin 10                   ;# ps, for the wires of routing
