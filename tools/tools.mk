@@ -1,0 +1,25 @@
+# Tool commands of the build. The flow fragments call these variables and
+# name no tool themselves.
+CPUS ?= 7-14
+THREADS ?= 8
+PINNED = taskset -c $(CPUS)
+
+SYNTH_VERSION := $(shell gatesyn --version 2>&1)
+PNR_VERSION := $(shell laypnr --version 2>&1)
+EQUIVALENCE_VERSION := $(shell eqcheck --version 2>&1)
+
+# $(SYNTH) TOP FOLDER SDC RTL...
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH = THREADS=$(THREADS) $(PINNED) gatesyn $(SYNTH_SCRIPT)
+
+# $(PNR) SCRIPT
+PNR = $(PINNED) laypnr -threads $(THREADS) -no_splash -exit
+
+# $(call pnr_strict,SCRIPT): as PNR, and the run also fails on a command that
+# matches nothing or leaves a value to a default
+STRICT_HOOK := tools/strict.tcl
+pnr_strict = STRICT_SCRIPT=$(1) $(PINNED) laypnr -threads $(THREADS) -no_splash --no-guess -exit $(STRICT_HOOK)
+
+# $(EQUIVALENCE) TOP FOLDER NETLIST HINTS RTL...
+EQUIVALENCE_SCRIPT := tools/equivalence.sh
+EQUIVALENCE = THREADS=$(THREADS) $(PINNED) $(EQUIVALENCE_SCRIPT)
