@@ -68,7 +68,7 @@ module qrx_cmd_queue
     qrx_clock_gate u_gate (
       .clk         (clk),
       .enable      ((pin_valid && write_pointer == 2'(i)) || !rst_n),
-      .test_enable (scan_en),
+      .scan_en     (scan_en),
       .gated_clk   (entry_clk)
     );
 

@@ -25,14 +25,14 @@ module qrx_hash_keys
     qrx_clock_gate u_staged_gate (
       .clk         (clk),
       .enable      ((stage && stage_select == 1'(t)) || !rst_n),
-      .test_enable (scan_en),
+      .scan_en     (scan_en),
       .gated_clk   (staged_clk)
     );
 
     qrx_clock_gate u_active_gate (
       .clk         (clk),
       .enable      (load || !rst_n),
-      .test_enable (scan_en),
+      .scan_en     (scan_en),
       .gated_clk   (active_clk)
     );
 

@@ -191,7 +191,7 @@ module qrx_lookup
   qrx_clock_gate u_stage1_gate (
     .clk         (clk),
     .enable      ((advance && lookup_valid) || !rst_n),
-    .test_enable (scan_en),
+    .scan_en     (scan_en),
     .gated_clk   (stage1_clk)
   );
 
@@ -269,14 +269,14 @@ module qrx_lookup
   qrx_clock_gate u_lookup_data_gate (
     .clk         (clk),
     .enable      (lookup_read_done || !rst_n),
-    .test_enable (scan_en),
+    .scan_en     (scan_en),
     .gated_clk   (lookup_data_clk)
   );
 
   qrx_clock_gate u_engine_data_gate (
     .clk         (clk),
     .enable      (engine_read_done || !rst_n),
-    .test_enable (scan_en),
+    .scan_en     (scan_en),
     .gated_clk   (engine_data_clk)
   );
 
@@ -340,7 +340,7 @@ module qrx_lookup
   qrx_clock_gate u_stage2_gate (
     .clk         (clk),
     .enable      ((advance && stage1_lookup) || !rst_n),
-    .test_enable (scan_en),
+    .scan_en     (scan_en),
     .gated_clk   (stage2_clk)
   );
 

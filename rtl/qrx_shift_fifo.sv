@@ -68,7 +68,7 @@ module qrx_shift_fifo #(
     qrx_clock_gate u_gate (
       .clk         (clk),
       .enable      (load[i] || !reset_n),
-      .test_enable (scan_en),
+      .scan_en     (scan_en),
       .gated_clk   (entry_clk)
     );
 
