@@ -118,10 +118,10 @@ It routes signals up to M7, and M8 and M9 carry its power grid, so the chip rout
    * - ``scan_in``, ``scan_out`` of pipe ``n``
      - west, at the channel that pipe ``n``'s pin edge faces
      - the same
-   * - ``scan_en``, top core chains (bits 64 to 70)
+   * - ``scan_en``, top core chains (bits 64 to 78)
      - west, middle
      - west, middle
-   * - ring chain (bit 71)
+   * - ring chain (bit 79)
      - north
      - north
 
@@ -135,7 +135,7 @@ The pin order of each revision is delivered with it.
 Scan
 ----
 
-The block has ``K`` = 72 chains.
+The block has ``K`` = 80 chains.
 ``scan_en`` is held low in mode ``func``.
 In mode ``shift`` both clocks run at 10 ns, and the ring chain shifts on ``ring_clk``, every other chain on ``clk``.
 
@@ -148,10 +148,10 @@ In mode ``shift`` both clocks run at 10 ns, and the ring chain shifts on ``ring_
    * - ``8 n`` to ``8 n + 7`` (``n`` = 0 to 7)
      - chains 0 to 7 of ``u_pipe{n}``, passed through
      - about 750 flops
-   * - 64 to 70
+   * - 64 to 78
      - the top's own core chains
      - at most about 1,000 flops
-   * - 71
+   * - 79
      - the ring chain
      - about 300 flops
 

@@ -348,7 +348,7 @@ Each miss leaves as a record of two beats, sent when the datagram's last beat pa
 ``miss_last`` is high on beat 1.
 Records of one pipe leave in arrival order, and a round-robin arbiter serves every pipe with waiting records at least once in every eight records.
 Misses never stall a pipe: a record that finds its pipe's miss queue full is dropped and counted, and the payload still leaves with ``hit`` clear in ``tuser``.
-While ``miss_ready`` is held low, each pipe holds ten records and drops the later ones.
+While ``miss_ready`` is held low, each pipe holds six records and drops the later ones.
 
 Register ring (top, north edge)
 -------------------------------

@@ -214,7 +214,7 @@ Misses
 
 A miss has no record.
 Its miss record (98 bits on ``miss_data``) leaves the pipe as the last beat leaves stage 8, and the pipe never waits for it.
-The slice's miss queue (8 records) and the pipe's queue in the north strip (2 records) hold ten records per pipe, and the slice drops and counts a record that finds its queue full, while the datagram still leaves with ``hit`` clear.
+The slice's miss queue (4 records) and the pipe's queue in the north strip (2 records) hold six records per pipe, and the slice drops and counts a record that finds its queue full, while the datagram still leaves with ``hit`` clear.
 The block's miss bus carries at most one record in two cycles, so all-miss traffic on several pipes drops records, and firmware learns their number from the counters.
 
 The top

@@ -3,7 +3,7 @@ module qrx_slice
   import qrx_pkg::*;
 #(
   parameter int PIPE         = 0,
-  parameter int MISS_DEPTH   = 8,
+  parameter int MISS_DEPTH   = 4,
   parameter int LINK_CREDITS = 2            // entries of the pipe's queue in the north strip
 ) (
   input  logic                 clk,

@@ -162,8 +162,8 @@ module qrx_top
 
   // SCAN
   input  logic         scan_en,
-  input  logic [71:0]  scan_in,
-  output logic [71:0]  scan_out
+  input  logic [79:0]  scan_in,
+  output logic [79:0]  scan_out
 );
 
   localparam int PIPES        = 8;
@@ -623,7 +623,7 @@ module qrx_top
 
   // SCAN
   // The top's own chains are stitched after synthesis.
-  assign scan_out[71:64] = '0;
+  assign scan_out[79:64] = '0;
 
   // PIPES
   qrx_pipe u_pipe0 (
