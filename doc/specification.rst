@@ -656,7 +656,7 @@ Chains are separate per clock domain and at most 1,000 flops long, and no chain 
      - ``ring_clk``
      - from the north edge
 
-The block has ``K`` = 72 chains, and their order is given in the integration notes.
+The block has ``K`` = 80 chains, and their order is given in the integration notes.
 
 Cell mix
 --------
