@@ -1,7 +1,10 @@
 # Partition flow: synthesis, floorplan, placement and the checks that CI runs
 # on the placed partition.
 PIPE_BUILD := build/qrx_pipe
-PIPE_RTL ?= rtl/qrx_pkg.sv $(filter-out rtl/qrx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+PIPE_DESIGN := designs/qrx_pipe.json
+ifndef PIPE_RTL
+PIPE_RTL := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(PIPE_DESIGN))
+endif
 PIPE_SDC := constraints/qrx_pipe.sdc
 PIPE_SETTINGS := flow/qrx_pipe/setup.tcl flow/lib/flow.tcl flow/lib/asap7.tcl $(PIPE_SDC)
 PIPE_SLVT_LIMIT := 25
