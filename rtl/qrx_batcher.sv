@@ -61,6 +61,7 @@ module qrx_batcher #(
   // FREE RECORDS
   logic [RECORDS-1:0] free;
   logic [6:0]         spare_record;        // lowest free record, taken by the next allocation
+  logic [RECORDS-1:0] spare_select;        // the same record one-hot, for the wide decodes
   logic               allocate;
   logic               release_valid;       // record read in the previous cycle goes back
   logic [6:0]         release_record;
@@ -69,21 +70,21 @@ module qrx_batcher #(
   always_comb begin
     free_next = free;
     if (allocate) begin
-      free_next[spare_record] = 1'b0;
+      free_next = free_next & ~spare_select;
     end
     if (release_valid) begin
       free_next[release_record] = 1'b1;
     end
   end
 
-  logic [6:0] lowest_free;
+  logic [6:0]         lowest_free;
+  logic [RECORDS-1:0] lowest_select;
 
   always_comb begin
-    lowest_free = '0;
-    for (int i = RECORDS - 1; i >= 0; i--) begin
-      if (free_next[i]) begin
-        lowest_free = 7'(i);
-      end
+    lowest_select = free_next & ~(free_next - 1'b1);
+    lowest_free   = '0;
+    for (int i = 0; i < RECORDS; i++) begin
+      lowest_free = lowest_free | (7'(i) & {7{lowest_select[i]}});
     end
   end
 
@@ -91,9 +92,11 @@ module qrx_batcher #(
     if (reset) begin
       free         <= '1;
       spare_record <= '0;
+      spare_select <= 128'd1;
     end else begin
       free         <= free_next;
       spare_record <= lowest_free;
+      spare_select <= lowest_select;
     end
   end
 
@@ -107,6 +110,7 @@ module qrx_batcher #(
   logic [BATCH_SLOTS-1:0] target;
   logic                   target_full;     // the batch reaches the record cap with this record
   logic [6:0]             target_tail;
+  logic [6:0]             append_tail;     // tail of the matched batch, from the match alone
   logic [6:0]             target_head;
   logic [4:0]             target_count;
   logic [15:0]            target_handle;
@@ -151,6 +155,11 @@ module qrx_batcher #(
       end
     end
     target_full = append & (target_count == 5'(RECORD_CAP - 1));
+
+    append_tail = '0;
+    for (int i = 0; i < BATCH_SLOTS; i++) begin
+      append_tail = append_tail | (slot_tail[i] & {7{match_slot[i]}});
+    end
   end
 
   // CLOSE CHOICE
@@ -363,11 +372,11 @@ module qrx_batcher #(
       end
     end else begin
       for (int i = 0; i < RECORDS; i++) begin
-        if (append && target_tail == 7'(i)) begin
+        if (append && append_tail == 7'(i)) begin
           next_record[i] <= spare_record;
         end else if (closing && chain_after_read && chain_tail == 7'(i)) begin
           next_record[i] <= spare_record;
-        end else if (closing && spare_record == 7'(i)) begin
+        end else if (closing && spare_select[i]) begin
           next_record[i] <= closed_head;
         end
       end

@@ -123,15 +123,14 @@ module qrx_splitter (
   // FIELD DECODE AT EVERY BYTE POSITION
   // Every position of the beat is decoded as each kind of field, so that the walk below
   // only selects. Successor offsets are kept relative to the start of the next beat.
+  // Fields decoded from the next datagram's bytes behind a last beat all lie past the end,
+  // where the walk stops whatever their values, so only the DCID copy below masks them.
   logic [7:0]  window [32];
-  logic [15:0] ahead_keep;
-
-  assign ahead_keep = walk_last ? 16'd0 : s1_keep;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       window[i]    = walk_bytes[8*i +: 8];
-      window[16+i] = s1_data[8*i +: 8] & {8{ahead_keep[i]}};
+      window[16+i] = s1_data[8*i +: 8] & {8{s1_keep[i]}};
     end
   end
 
@@ -275,7 +274,7 @@ module qrx_splitter (
       ahead_last   <= ~walk_last & s1_last;
       ahead_count  <= byte_count(s1_keep);
       for (int i = 1; i <= 28; i++) begin
-        beat_window[i] <= window[i];
+        beat_window[i] <= (i >= 16 && walk_last) ? 8'd0 : window[i];
       end
       for (int x = 0; x < 16; x++) begin
         field_long[x]       <= decode_long[x];
@@ -298,6 +297,8 @@ module qrx_splitter (
   // WALK STATE
   logic [2:0]  walk_kind;          // kind of the next field
   logic [15:0] walk_offset;        // its offset from the start of the beat being examined
+  logic [15:0] walk_entry;         // the same offset one-hot, when it lies in that beat
+  logic        walk_here;          // walk_entry is not empty
   logic [1:0]  walk_mode;
   logic [1:0]  walk_after_scid;    // kind after the SCID of the current packet
   logic        first_packet;       // the next packet start is the datagram's first
@@ -312,11 +313,23 @@ module qrx_splitter (
   logic        entry_here;
   logic [15:0] entry;
 
-  assign entry_here = (walk_mode == MODE_WALK) & (walk_offset[15:4] == '0);
+  assign entry      = walk_entry & {16{walk_mode == MODE_WALK}};
+  assign entry_here = walk_here & (walk_mode == MODE_WALK);
+
+  // SUCCESSOR POSITIONS
+  // The low four bits of a successor offset give its position both inside this beat and,
+  // when it leaves, inside the next one.
+  logic [15:0] next_of_d [16];
+  logic [15:0] next_of_s [16];
+  logic [15:0] next_of_v [16];
 
   always_comb begin
     for (int x = 0; x < 16; x++) begin
-      entry[x] = entry_here & (walk_offset[3:0] == 4'(x));
+      for (int y = 0; y < 16; y++) begin
+        next_of_d[x][y] = field_scid_next[x][3:0] == 4'(y);
+        next_of_s[x][y] = field_sl_next[x][3:0] == 4'(y);
+        next_of_v[x][y] = field_var_next[x][3:0] == 4'(y);
+      end
     end
   end
 
@@ -353,7 +366,7 @@ module qrx_splitter (
     from_d = '0;
     for (int x = 0; x < 16; x++) begin
       for (int y = 0; y < 16; y++) begin
-        from_d[y] = from_d[y] | (pass_d[x] & ~field_scid_exit[x] & (field_scid_next[x][3:0] == 4'(y)));
+        from_d[y] = from_d[y] | (pass_d[x] & ~field_scid_exit[x] & next_of_d[x][y]);
       end
     end
     visit_s = (entry & {16{walk_kind == KIND_S}}) | from_d;
@@ -364,7 +377,7 @@ module qrx_splitter (
     from_s = '0;
     for (int x = 0; x < 16; x++) begin
       for (int y = 0; y < 16; y++) begin
-        from_s[y] = from_s[y] | (pass_s[x] & ~field_sl_exit[x] & (field_sl_next[x][3:0] == 4'(y)));
+        from_s[y] = from_s[y] | (pass_s[x] & ~field_sl_exit[x] & next_of_s[x][y]);
       end
     end
     visit_t = (entry & {16{walk_kind == KIND_T}}) | (from_s & {16{after_scid == AFTER_T}});
@@ -376,7 +389,7 @@ module qrx_splitter (
     from_t = '0;
     for (int x = 0; x < 16; x++) begin
       for (int y = 0; y < 16; y++) begin
-        from_t[y] = from_t[y] | (pass_t[x] & ~field_var_exit[x] & (field_var_next[x][3:0] == 4'(y)));
+        from_t[y] = from_t[y] | (pass_t[x] & ~field_var_exit[x] & next_of_v[x][y]);
       end
     end
     visit_l = (entry & {16{walk_kind == KIND_L}}) | (from_s & {16{after_scid == AFTER_L}}) | from_t;
@@ -390,6 +403,9 @@ module qrx_splitter (
   logic        leave;              // the walk continues in a later beat
   logic [2:0]  leave_kind;
   logic [15:0] leave_offset;
+  logic [15:0] leave_entry;        // leave_offset one-hot, when it lies in the next beat
+  logic        leave_near;
+  logic        leave_on_end;       // lands on the start of the next beat as a packet start or SCID end
   logic        packet_here;
   logic        end_on_boundary [16];
   logic        tail_too_short [16];
@@ -405,6 +421,9 @@ module qrx_splitter (
     leave        = 1'b0;
     leave_kind   = '0;
     leave_offset = '0;
+    leave_entry  = '0;
+    leave_near   = 1'b0;
+    leave_on_end = 1'b0;
     packet_here  = 1'b0;
 
     for (int x = 0; x < 16; x++) begin
@@ -430,6 +449,8 @@ module qrx_splitter (
         leave        = 1'b1;
         leave_kind   = leave_kind | KIND_S;
         leave_offset = leave_offset | {11'd0, field_scid_next[x]};
+        leave_entry  = leave_entry | (next_of_d[x] & {16{~field_scid_next[x][4]}});
+        leave_near   = leave_near | ~field_scid_next[x][4];
       end
       if (visit_s[x] & ~beat_present[x]) begin
         stop = 1'b1;
@@ -441,6 +462,9 @@ module qrx_splitter (
         leave        = 1'b1;
         leave_kind   = leave_kind | ((after_scid == AFTER_X) ? KIND_X : {1'b0, after_scid});
         leave_offset = leave_offset | {11'd0, field_sl_next[x]};
+        leave_entry  = leave_entry | (next_of_s[x] & {16{~field_sl_next[x][4]}});
+        leave_near   = leave_near | ~field_sl_next[x][4];
+        leave_on_end = leave_on_end | ((after_scid == AFTER_X) & (field_sl_next[x] == '0));
       end
       if (visit_t[x] & (~beat_present[x] | field_var_huge[x])) begin
         stop = 1'b1;
@@ -449,6 +473,8 @@ module qrx_splitter (
         leave        = 1'b1;
         leave_kind   = leave_kind | KIND_L;
         leave_offset = leave_offset | field_var_next[x];
+        leave_entry  = leave_entry | (next_of_v[x] & {16{field_var_next[x][15:4] == '0}});
+        leave_near   = leave_near | (field_var_next[x][15:4] == '0);
       end
       if (visit_l[x]) begin
         if (~beat_present[x] | field_var_huge[x] | field_var_small[x]) begin
@@ -457,6 +483,9 @@ module qrx_splitter (
           leave        = 1'b1;
           leave_kind   = leave_kind | KIND_D;
           leave_offset = leave_offset | field_var_next[x];
+          leave_entry  = leave_entry | (next_of_v[x] & {16{field_var_next[x][15:4] == '0}});
+          leave_near   = leave_near | (field_var_next[x][15:4] == '0);
+          leave_on_end = leave_on_end | (field_var_next[x] == '0);
         end
       end
       if (visit_x[x]) begin
@@ -474,13 +503,16 @@ module qrx_splitter (
   logic        pending;            // no field in this beat, the walk goes on later
   logic        lands_on_end;
   logic [15:0] next_offset;
+  logic [15:0] next_entry;
   logic        overrun;
 
   assign pending      = (walk_mode == MODE_WALK) & ~entry_here;
   assign next_offset  = pending ? (walk_offset - 16'd16) : leave_offset;
-  assign lands_on_end = (beat_count == 5'd16) & (next_offset == 16'd0) &
-                        ((pending ? walk_kind : leave_kind) == KIND_D |
-                         (pending ? walk_kind : leave_kind) == KIND_X);
+  assign next_entry   = pending ? ((walk_offset[15:4] == 12'd1) ? 16'(1 << walk_offset[3:0]) : '0)
+                                : leave_entry;
+  assign lands_on_end = (beat_count == 5'd16) &
+                        (pending ? ((walk_offset == 16'd16) & ((walk_kind == KIND_D) | (walk_kind == KIND_X)))
+                                 : leave_on_end);
   assign overrun      = beat_last & (pending | (leave & ~stop)) & ~lands_on_end;
 
   // LATER PACKET DCID
@@ -519,6 +551,8 @@ module qrx_splitter (
     if (reset) begin
       walk_kind       <= KIND_D;
       walk_offset     <= '0;
+      walk_entry      <= 16'd1;
+      walk_here       <= 1'b1;
       walk_mode       <= MODE_WALK;
       walk_after_scid <= '0;
       first_packet    <= 1'b1;
@@ -532,6 +566,8 @@ module qrx_splitter (
       if (beat_last) begin
         walk_kind       <= KIND_D;
         walk_offset     <= '0;
+        walk_entry      <= 16'd1;
+        walk_here       <= 1'b1;
         walk_mode       <= MODE_WALK;
         first_packet    <= 1'b1;
         packets         <= '0;
@@ -540,15 +576,17 @@ module qrx_splitter (
         sequence_number <= sequence_number + 16'd1;
       end else begin
         length_before <= length_before + 16'd16;
+        // The position is taken even when the walk ends here, since the mode then masks it.
         if (walk_mode == MODE_WALK) begin
           if (stop) begin
             walk_mode <= MODE_STOP;
           end else if (tail) begin
             walk_mode <= MODE_TAIL;
-          end else begin
-            walk_kind   <= pending ? walk_kind : leave_kind;
-            walk_offset <= next_offset;
           end
+          walk_kind       <= pending ? walk_kind : leave_kind;
+          walk_offset     <= next_offset;
+          walk_entry      <= next_entry;
+          walk_here       <= pending ? (walk_offset[15:4] == 12'd1) : leave_near;
           walk_after_scid <= after_scid;
         end
         if (counted) begin
