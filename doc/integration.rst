@@ -150,7 +150,7 @@ In mode ``shift`` both clocks run at 10 ns, and the ring chain shifts on ``ring_
      - about 750 flops
    * - 64 to 78
      - the top's own core chains
-     - at most about 1,000 flops
+     - about 900 flops
    * - 79
      - the ring chain
      - about 300 flops

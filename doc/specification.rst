@@ -34,6 +34,8 @@ Figures marked as estimates come from no run yet.
      - 213,000 cells
      - 40
 
+The top's RTL holds about 13,500 flops of its own, most of them in the counters and the miss queues, so its first synthesis is expected to exceed the 13,000-cell estimate while staying under the specification's ceiling of 26,000.
+
 Each pipe carries an eighth of the traffic.
 It takes one 128-bit beat per cycle (136 Gb/s) and at most one datagram in two cycles, so eight pipes leave headroom over 800 Gb/s for framing and short datagrams.
 
@@ -648,7 +650,7 @@ Chains are separate per clock domain and at most 1,000 flops long, and no chain 
      - ``clk``
      - flops split west to east into equal groups, each chain snaking north and back so that it starts and ends at its north-edge pins
    * - top, own
-     - 7
+     - 15 (about 900 flops each)
      - ``clk``
      - flops cut south to north into equal groups, each chain running out from the west-edge pins at channel 3/4 and back
    * - top, ring
@@ -679,7 +681,7 @@ Both revisions ship, the base for the current chip floorplan and the ECO for the
 * Clock tree: frozen.
   No clock cell or clock connection changes, and the new flops go on the south strip's existing leaves and on an existing top chain.
 * Limits: at most 2% of a partition's and 5% of the top's instances are added or moved.
-  The move touches about 130 flops, their port buffers and the repeaters to the hub, about 520 instances (estimate), under 5% of the top's own 13,000.
+  The move touches about 130 flops, their port buffers and the repeaters to the hub, about 520 instances (estimate), under 5% of the top's own instances.
 
 The ECO is a script on the frozen base database, with any RTL or test change as a patch that the build applies to a copy.
 Its sign-off configuration lists the ECO limits ahead of the base ones, because the first matching port entry binds.
