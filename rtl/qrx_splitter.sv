@@ -19,7 +19,7 @@ module qrx_splitter (
   output logic [63:0]  lookup_cid,
   output logic         lookup_cid_ok,
 
-  output logic         result_valid,         // while the last beat is in stage 4, else unused
+  output logic         result_valid,         // while the last beat is in stage 4
   output logic [15:0]  result_sequence,
   output logic [15:0]  result_length,
   output logic [7:0]   result_packets,
