@@ -8,5 +8,34 @@ SHELL := /bin/bash
 -include tb/bench.mk
 -include model/model.mk
 
+.PHONY: help ci ci-bench-top ci-bench-pipe ci-early-pipe ci-early-top
+
 help:
-	@echo "targets: model bench throughput synth-pipe place-pipe synth-top place-top ci-flow signoff"
+	@echo "targets: ci model throughput synth-pipe place-pipe synth-top place-top checks-pipe targets-pipe equivalence-pipe targets-top"
+
+# CONTINUOUS INTEGRATION
+# Each step runs even when an earlier one failed; the summary line counts them.
+CI_STEPS := ci-bench-top ci-bench-pipe ci-flow ci-early-pipe ci-early-top
+
+ci:
+	@mkdir -p build/ci; passed=0; failed=0; missed=""; \
+	for step in $(CI_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); \
+		else failed=$$((failed+1)); missed="$$missed $$step"; fi; \
+	done; \
+	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-bench-top:
+	signoff run signoff/qrx_top.toml --only lock,design,bench -j 4 --out build/ci/bench_top
+
+ci-bench-pipe:
+	signoff run signoff/qrx_pipe.toml --only lock,design,bench -j 4 --out build/ci/bench_pipe
+
+ci-early-pipe: build/qrx_pipe/place.odb
+	signoff run signoff/qrx_pipe.toml --early build/qrx_pipe/place.def -j 4 --out build/ci/early_pipe
+
+ci-early-top: build/qrx_top/synth.v
+	signoff run signoff/qrx_top.toml --early build/qrx_top/synth.v -j 4 --out build/ci/early_top
