@@ -47,7 +47,7 @@ $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.verifier
 	rm -f $@
 	timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/$*.log 2>&1
 	grep -q 'No error found' $(MODEL_BUILD)/$*.log
-	grep -A1 'State Space Explored' $(MODEL_BUILD)/$*.log | tail -1 | tee $@
+	grep -A2 'State Space Explored' $(MODEL_BUILD)/$*.log | tail -1 | tee $@
 
 $(MODEL_BUILD)/keys_by_register.fail: MODEL_ERROR := every pipe applies the same commands
 $(MODEL_BUILD)/late_inflight_compare.fail: MODEL_ERROR := lookup hit differs
@@ -57,4 +57,4 @@ $(MODEL_BUILD)/%.fail: $(MODEL_BUILD)/%.verifier
 	rm -f $@
 	timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/$*.log 2>&1 ; test $$? -eq 1
 	grep -q '$(MODEL_ERROR)' $(MODEL_BUILD)/$*.log
-	grep -A1 'State Space Explored' $(MODEL_BUILD)/$*.log | tail -1 | tee $@
+	grep -A2 'State Space Explored' $(MODEL_BUILD)/$*.log | tail -1 | tee $@
