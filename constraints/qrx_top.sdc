@@ -74,13 +74,14 @@ set_output_delay {*}$ring_outside -max $ring_budget $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # SCAN PORTS
-# Chains 0 to 70 shift on clk and chain 71 on ring_clk. A quarter of the
+# Chains 0 to 78 shift on clk and chain 79 on ring_clk. A quarter of the
 # 10 ns shift period is left outside the block. In func the chains are idle
 # and take the core's own port budget, so that no scan path goes untimed.
+set ring_chain 79
 set scan_budget [expr {$mode eq "shift" ? 2500 : 376}]
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 71} {incr chain} {
+for {set chain 0} {$chain < $ring_chain} {incr chain} {
     lappend core_scan_inputs scan_in\[$chain\]
     lappend core_scan_outputs scan_out\[$chain\]
 }
@@ -88,10 +89,10 @@ set_input_delay {*}$core_outside -max $scan_budget [get_ports [concat $core_scan
 set_input_delay {*}$core_outside -min 0 [get_ports [concat $core_scan_inputs scan_en]]
 set_output_delay {*}$core_outside -max $scan_budget [get_ports $core_scan_outputs]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_outputs]
-set_input_delay {*}$ring_outside -max $scan_budget [get_ports {scan_in[71]}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[71]}]
-set_output_delay {*}$ring_outside -max $scan_budget [get_ports {scan_out[71]}]
-set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[71]}]
+set_input_delay {*}$ring_outside -max $scan_budget [get_ports scan_in\[$ring_chain\]]
+set_input_delay {*}$ring_outside -min 0 [get_ports scan_in\[$ring_chain\]]
+set_output_delay {*}$ring_outside -max $scan_budget [get_ports scan_out\[$ring_chain\]]
+set_output_delay {*}$ring_outside -min 0 [get_ports scan_out\[$ring_chain\]]
 
 # RESETS
 # rst_n and ring_rst_n are asynchronous at the pins and enter only the first
