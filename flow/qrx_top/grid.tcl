@@ -1,0 +1,42 @@
+# The top's cells in the strips and channels get rails on M1 and M2 and
+# straps on M5 and M6. M7, M8 and M9 run over the whole block, and the
+# partitions join M7 through their M6 pins. M9 carries only the bump columns.
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset 2.0 -extend_to_boundary
+
+# Bump columns: VDD every bump pitch from the first column and VSS half a
+# pitch east of each, so that one column of each rail lies over the east
+# macro column of every pipe.
+set core_x [microns [[[ord::get_db_block] getCoreArea] xMin]]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch \
+    -spacing [expr {$bump_pitch / 2 - $m9_width}] \
+    -offset [expr {$vdd_bump_x - $m9_width / 2 - $core_x}] -extend_to_boundary
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The default cut arrays of V6 and V8 break the deck's cut spacing, so the
+# cuts are spread to a pitch that it takes.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITIONS
+# Each partition's M6 supply pins take vias to the M7 straps that cross it.
+define_pdn_grid -name partitions -macro -cells $partition -voltage_domains CORE -halo 0.5
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen

@@ -1,0 +1,80 @@
+set block qrx_top
+set platform asap7
+set build_dir build/$block
+set sdc_file constraints/$block.sdc
+
+# PARTITION VIEWS
+# The partition's flow writes its abstract and one timing view per corner.
+set partition qrx_pipe
+set partition_dir build/$partition
+set partition_lef $partition_dir/$partition.lef
+set partition_count 8
+
+# FLOORPLAN
+set die_width 200.0
+set die_height 920.0
+set die_margin 0.54                   ;# die to core on every side
+set port_strip_width 10.0             ;# west and east port buffers
+set south_strip_height 18.0
+set partition_pitch 112.0             ;# one partition and one channel
+set mirrored_pipes {0 1 2 3}          ;# MX, pin edge facing south
+set channel_limit 12.0
+
+# Room in the south strip for the command input and ready registers, their
+# port buffers and the repeaters to the hub that the ECO revision adds.
+set eco_room_width 80.0
+set eco_room_height 6.0
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set edge_pin_layers {M4 M6}           ;# west and east edges
+set north_pin_layers {M5}
+
+# POWER GRID
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 4.32
+set m7_width 0.544
+set m7_pitch 10.8
+set m8_width 1.6
+set m8_pitch 10.0
+set m9_width 4.0
+set bump_pitch 50.0                   ;# per rail, each way
+set bump_pad 15.0
+set vdd_bump_x 12.5                   ;# first VDD bump column; VSS is half a pitch east
+set bump_y 25.0                       ;# first VDD bump row; VSS is half a pitch north
+set supply_volts 0.63
+
+# PLACEMENT
+set place_density 0.70                ;# the north strip holds about 57% of its area in cells
+set place_bins 256                    ;# bins of 3.6 um in y, so a 12 um channel spans three
+set setup_margin 10
+set port_buffer BUFx4_ASAP7_75t_R
+
+# SCAN
+set core_chains {}
+for {set chain 64} {$chain < 79} {incr chain} { lappend core_chains $chain }
+set ring_chain 79
+set chain_limit 1000
+
+# LIBRARIES
+# The cell and macro libraries of the kit, then the partition's abstract and
+# its timing view of each corner.
+proc read_top_libraries {{corners {}}} {
+    read_libraries $corners
+    read_lef $::partition_lef
+    if {![llength $corners]} { set corners [lindex $::corner_names 0] }
+    if {[llength $corners] == 1} {
+        read_liberty $::partition_dir/${::partition}_$corners.lib
+    } else {
+        foreach corner $corners { read_liberty -corner $corner $::partition_dir/${::partition}_$corner.lib }
+    }
+}
+
+proc load_top_stage {stage {corners {}}} {
+    read_top_libraries $corners
+    read_db [stage_path $stage odb]
+}
