@@ -1,0 +1,55 @@
+source flow/qrx_top/setup.tcl
+source flow/lib/flow.tcl
+source flow/qrx_top/scan.tcl
+
+load_top_stage floorplan
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Long wires of the top run west to east along the channels and north to
+# south over the partitions, where M7 is the only layer, so estimates take
+# M4 across and M7 along the block instead of the kit's short-wire average.
+set_wire_rc -signal -layers {M4 M7}
+if {[info exists ::env(PLACE_HOOK)]} { source $::env(PLACE_HOOK) }
+
+# Reset leaves, scan_en and the hub's broadcast are buffered into trees by
+# the repair below.
+set_max_fanout 24 [current_design]
+
+# The clock is ideal until the tree is built, with the slew that the tree
+# will give.
+set_clock_transition 20 [all_clocks]
+
+# GLOBAL PLACEMENT
+# The first pass places the flops for the chain order, and the second starts
+# from it with the chains joined.
+global_placement -skip_io -density $place_density -bin_grid_count $place_bins
+stitch_top_chains
+global_placement -timing_driven -skip_initial_place -density $place_density -bin_grid_count $place_bins
+report_stage global_place
+
+# The regions steer global placement only. The placer keeps every cell that
+# is not in a region out of the regions' boxes, and the repair buffers of a
+# slice's nets join none, so the regions go before the repairs.
+foreach region [[ord::get_db_block] getRegions] { odb::dbRegion_destroy $region }
+
+# PORT BUFFERS
+buffer_ports -buffer_cell $port_buffer
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+global_connect
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -fields {slew cap input fanout} -digits 1 > [stage_path place paths]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_path place limits]
+report_design_area
+save_stage place
+report_stage place

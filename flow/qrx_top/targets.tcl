@@ -1,0 +1,180 @@
+# Holds the placed top to the floorplan and scan targets of the specification
+# that sign-off does not measure. TARGETS_STAGE names another stage database
+# to judge, such as a floorplan.
+source flow/qrx_top/setup.tcl
+source flow/lib/flow.tcl
+
+set stage [expr {[info exists ::env(TARGETS_STAGE)] ? $::env(TARGETS_STAGE) : "place"}]
+load_top_stage $stage
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+set failures 0
+proc judge {name passed value expected} {
+    puts [format "TARGET %-24s %-5s %s (%s)" $name [expr {$passed ? "pass" : "FAIL"}] $value $expected]
+    if {!$passed} { incr ::failures }
+}
+
+# SETTINGS
+judge signal_layers [expr {$signal_layers eq "M2-M7"}] $signal_layers M2-M7
+judge channel_setting [expr {$partition_pitch - 100.0 <= $channel_limit && $channel_limit <= 12.0}] \
+    "[expr {$partition_pitch - 100.0}] um" "at most 12 um"
+
+# PARTITIONS
+set pipes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition && [regexp {u_pipe(\d+)$} [$inst getName] -> index]} {
+        dict set pipes $index $inst
+    }
+}
+judge partition_count [expr {[dict size $pipes] == $partition_count}] [dict size $pipes] $partition_count
+set previous ""
+foreach index [lsort -integer [dict keys $pipes]] {
+    set inst [dict get $pipes $index]
+    set want [expr {$index in $mirrored_pipes ? "MX" : "R0"}]
+    judge pipe${index}_orientation [expr {[$inst getOrient] eq $want}] [$inst getOrient] $want
+    judge pipe${index}_fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] [$inst getPlacementStatus] "fixed"
+    set box [$inst getBBox]
+    if {$previous ne ""} {
+        set channel [microns [expr {[$box yMin] - [$previous yMax]}]]
+        judge channel[expr {$index - 1}]_$index [expr {$channel > 0 && $channel <= $channel_limit}] \
+            [format "%.3f um" $channel] "above the pipe below, at most $channel_limit um"
+    }
+    set previous $box
+}
+set first [[dict get $pipes 0] getBBox]
+set last [[dict get $pipes [expr {$partition_count - 1}]] getBBox]
+judge south_strip [expr {abs([microns [$first yMin]] - $south_strip_height) <= 0.5}] \
+    [format "%.3f um" [microns [$first yMin]]] "$south_strip_height um"
+set north_strip [microns [expr {[$die yMax] - [$last yMax]}]]
+judge north_strip [expr {abs($north_strip - $south_strip_height) <= 0.5}] [format "%.3f um" $north_strip] \
+    "$south_strip_height um, symmetric with the south"
+set ratio [expr {double([$die dy]) / [$die dx]}]
+judge block_aspect [expr {$ratio >= 4.4 && $ratio <= 4.8}] [format "1:%.2f" $ratio] "about 1:4.6"
+
+# PINS
+# Every port is on the edge and in the range of the plan: datagram ports
+# beside their own pipe, the pipes' scan pins at the channel that the pipe
+# faces, the clock, reset, enable and top chains at channel 3/4, the rest
+# north. Signal pins stay on M7 or below.
+proc pin_place {name} {
+    set port [$::block findBTerm $name]
+    if {$port eq "NULL"} { error "no port $name" }
+    set box [$port getBBox]
+    set side ""
+    foreach {edge at} [list west [$box xMin] east [$box xMax] south [$box yMin] north [$box yMax]] {
+        set limit [expr {$edge eq "west" ? [$::die xMin] : ($edge eq "east" ? [$::die xMax] : ($edge eq "south" ? [$::die yMin] : [$::die yMax]))}]
+        if {$at == $limit} { set side $edge }
+    }
+    set layer [[[lindex [[lindex [$port getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    list $side [microns [$box yCenter]] $layer
+}
+
+proc span {inst} {
+    set box [$inst getBBox]
+    list [microns [$box yMin]] [microns [$box yMax]]
+}
+
+proc facing {index} {
+    set inst [dict get $::pipes $index]
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MX"} {
+        set top [microns [$box yMin]]
+        set bottom [expr {$index == 0 ? [microns [$::die yMin]] : [microns [[[dict get $::pipes [expr {$index - 1}]] getBBox] yMax]]}]
+    } else {
+        set bottom [microns [$box yMax]]
+        set top [expr {$index == $::partition_count - 1 ? [microns [$::die yMax]] : [microns [[[dict get $::pipes [expr {$index + 1}]] getBBox] yMin]]}]
+    }
+    list $bottom $top
+}
+
+set misplaced {}
+set high {}
+set counted 0
+proc expect {name side {range {}}} {
+    lassign [pin_place $name] at y layer
+    incr ::counted
+    set good [expr {$at eq $side}]
+    if {$good && [llength $range]} { set good [expr {$y >= [lindex $range 0] && $y <= [lindex $range 1]}] }
+    if {!$good} { lappend ::misplaced "$name ($at [format %.2f $y])" }
+    if {[scan $layer M%d level] != 1 || $level > 7} { lappend ::high "$name ($layer)" }
+}
+
+set middle [list [microns [[[dict get $pipes 3] getBBox] yMax]] [microns [[[dict get $pipes 4] getBBox] yMin]]]
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[$port getSigType] in {POWER GROUND}} continue
+    if {[regexp {^ingress(\d)_} $name -> index]} {
+        expect $name west [span [dict get $pipes $index]]
+    } elseif {[regexp {^egress(\d)_} $name -> index]} {
+        expect $name east [span [dict get $pipes $index]]
+    } elseif {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction chain]} {
+        if {$chain == $ring_chain} {
+            expect $name north
+        } elseif {$chain in $core_chains} {
+            expect $name west $middle
+        } else {
+            expect $name west [facing [expr {$chain / 8}]]
+        }
+    } elseif {$name in {clk rst_n scan_en}} {
+        expect $name west $middle
+    } elseif {[regexp {^(cmd_|miss_|ring_)} $name]} {
+        expect $name north
+    } else {
+        lappend misplaced "$name (no place in the plan)"
+    }
+}
+judge pin_sides [expr {![llength $misplaced]}] "[expr {$counted - [llength $misplaced]}] of $counted in place" \
+    "ports on their plan's edge and range[expr {[llength $misplaced] ? {; off: } : {}}][join [lrange $misplaced 0 4] {, }]"
+judge pin_layers [expr {![llength $high]}] "[llength $high] above M7" "signal pins on M7 or below"
+
+# SCAN CHAINS
+# Each chain is followed from its scan input to its scan output, from QN to
+# the next SI, through the buffers and inverters that repair may have put on
+# the way. Before the stitch, in a floorplan, there is no chain to follow.
+proc repeater {inst} { regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName] }
+
+# The flop whose SI the net reaches, or "port" for the scan output, or NULL
+proc scan_step {net port {depth 0}} {
+    if {$net eq "NULL" || $depth > 40} { return NULL }
+    foreach term [$net getBTerms] { if {[$term getName] eq $port} { return port } }
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [[$term getMTerm] getName] eq "SI"} { return [$term getInst] }
+    }
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {![$term isInputSignal] || ![repeater $inst]} continue
+        set found [scan_step [[$inst findITerm Y] getNet] $port [expr {$depth + 1}]]
+        if {$found ne "NULL"} { return $found }
+    }
+    return NULL
+}
+
+proc chain_length {chain} {
+    set port scan_out\[$chain\]
+    set step [scan_step [[$::block findBTerm scan_in\[$chain\]] getNet] $port]
+    set length 0
+    set last ""
+    while {$step ni {NULL port}} {
+        incr length
+        set last $step
+        set step [scan_step [[$step findITerm QN] getNet] $port]
+        if {$length > 100000} { error "scan chain $chain loops" }
+    }
+    set closed [expr {$step eq "port"}]
+    set synchronizer [expr {$last ne "" && [string match *u_sync.meta* [string map {\\ {}} [$last getName]]]}]
+    list $length $closed $synchronizer
+}
+
+if {$stage ne "floorplan"} {
+    foreach chain [concat $core_chains $ring_chain] {
+        lassign [chain_length $chain] length closed synchronizer
+        judge chain$chain [expr {$length > 0 && $length <= $chain_limit && $closed && !$synchronizer}] \
+            "$length flops[expr {$closed ? {} : {, not closed}}][expr {$synchronizer ? {, ends on a synchronizer} : {}}]" \
+            "1 to $chain_limit flops, closed at scan_out, not ending on a synchronizer"
+    }
+}
+
+puts "TARGETS $failures failed"
+if {$failures} { exit 1 }

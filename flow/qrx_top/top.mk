@@ -1,0 +1,84 @@
+# Top flow: synthesis with the partitions as black boxes, floorplan and
+# placement, and the checks of the top's own floorplan targets.
+TOP_BUILD := build/qrx_top
+TOP_DESIGN := designs/qrx_top.json
+ifndef TOP_RTL
+TOP_RTL := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(TOP_DESIGN))
+endif
+TOP_SDC := constraints/qrx_top.sdc
+TOP_SETTINGS := flow/qrx_top/setup.tcl flow/lib/flow.tcl flow/lib/asap7.tcl $(TOP_SDC)
+TOP_SLVT_LIMIT := 25
+
+# The partition's abstract and timing views, written by its own flow
+TOP_PARTITION := qrx_pipe
+TOP_PARTITION_VIEWS := $(addprefix build/qrx_pipe/qrx_pipe,.lef _SS.lib)
+
+# Runs of the top take four threads on cores of their own.
+TOP_CPUS ?= 3-6
+$(TOP_BUILD)/% synth-top floorplan-top place-top picture-top targets-top early-top: CPUS = $(TOP_CPUS)
+$(TOP_BUILD)/% synth-top floorplan-top place-top picture-top targets-top early-top: THREADS = 4
+
+.PHONY: synth-top floorplan-top place-top picture-top targets-top early-top top-always
+
+synth-top: $(TOP_BUILD)/synth.v
+floorplan-top: $(TOP_BUILD)/floorplan.odb
+place-top: $(TOP_BUILD)/place.odb
+
+# STAGE KEYS
+# A stage reruns when the content of its inputs (the database of the stage
+# before included) or the tool's version changes, whatever the files' dates.
+define top_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+endef
+
+$(TOP_BUILD)/synth.key: top-always
+	$(call top_key,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) flow/lib/asap7.tcl,$(SYNTH_VERSION))
+
+$(TOP_BUILD)/floorplan.key: $(TOP_BUILD)/synth.v $(TOP_PARTITION_VIEWS) top-always
+	$(call top_key,$< $(TOP_SETTINGS) $(TOP_PARTITION_VIEWS) flow/qrx_pipe/scan.tcl \
+		$(addprefix flow/qrx_top/,floorplan.tcl regions.tcl pins.tcl grid.tcl scan.tcl),$(PNR_VERSION))
+
+$(TOP_BUILD)/place.key: $(TOP_BUILD)/floorplan.odb top-always
+	$(call top_key,$< $(TOP_SETTINGS) $(TOP_PARTITION_VIEWS) flow/qrx_pipe/scan.tcl \
+		$(addprefix flow/qrx_top/,place.tcl scan.tcl),$(PNR_VERSION))
+
+top-always:
+
+# STAGES
+# Synthesis keeps the modules named in SYNTH_BLACKBOXES as instances, so the
+# top is built without the partitions' views. Every partition port is
+# registered on both sides, and the placement times them by their views.
+# A failed stage leaves no database, so the next make runs it again.
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.key
+	rm -f $@
+	SYNTH_BLACKBOXES=$(TOP_PARTITION) $(SYNTH) qrx_top $(TOP_BUILD) $(TOP_SDC) $(TOP_RTL) \
+		> $(TOP_BUILD)/synth.log 2>&1 || { tail -40 $(TOP_BUILD)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(TOP_BUILD)/synth.log
+	tclsh flow/lib/cell_mix.tcl $@ $(TOP_SLVT_LIMIT)
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.key
+	rm -f $@
+	$(PNR) flow/qrx_top/floorplan.tcl > $(TOP_BUILD)/floorplan.log 2>&1 || { tail -40 $(TOP_BUILD)/floorplan.log; exit 1; }
+	@grep -h "^PARTITION\|^REGION\|^PINS\|^SCAN\|^FIGURES" $(TOP_BUILD)/floorplan.log
+
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.key
+	rm -f $@
+	$(PNR) flow/qrx_top/place.tcl > $(TOP_BUILD)/place.log 2>&1 || { tail -40 $(TOP_BUILD)/place.log; exit 1; }
+	@grep -h "^SCAN\|^FIGURES\|^WARNING: the" $(TOP_BUILD)/place.log
+
+# PICTURE
+picture-top: $(TOP_BUILD)/place.odb
+	PICTURE_DEF=$(TOP_BUILD)/place.def PICTURE_PNG=$(TOP_BUILD)/place.png QT_QPA_PLATFORM=offscreen \
+		$(PINNED) openroad -no_splash -exit -threads $(THREADS) flow/qrx_top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
+
+# CHECKS
+# Channel widths, partition orientation, pin sides and scan chains, which
+# sign-off does not measure, then sign-off's early checks on the placed DEF.
+targets-top: $(TOP_BUILD)/place.odb
+	$(PNR) flow/qrx_top/targets.tcl > $(TOP_BUILD)/targets.log 2>&1; status=$$?; \
+		grep -h "^TARGET\|^Error" $(TOP_BUILD)/targets.log; exit $$status
+
+early-top: $(TOP_BUILD)/place.odb
+	signoff run signoff/qrx_top.toml --early $(TOP_BUILD)/place.def
