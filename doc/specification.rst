@@ -173,13 +173,24 @@ Commands from the slice enter a pin register and a four-entry queue, which retur
 The engine borrows the hashes and the address stage in every cycle in which the pipe advances and no lookup is issued, which is at least every second advancing cycle.
 Each displacement step takes one read and one write of a bucket.
 
-The rules that keep the replicas and the lookups correct:
+The rules that keep the replicas and the lookups correct, most of them settled while writing the Murphi models of the protocol:
 
-* The entry being moved is held in the in-flight register and compared by every lookup until its write completes.
+* Every engine write moves an entry in one edge.
+  At the first displacement the new CID is written and its victim enters the in-flight register at the same edge, each later step writes the in-flight entry and loads its victim at one edge, and the register clears at the edge of its final write.
+* The in-flight entry is compared by every lookup, in the address cycle, until its final write.
 * A displacement walk starts only while the stash has a free entry, so the last homeless entry always lands there and an installed connection is never lost.
 * Victim choice depends only on the table contents and the command, so all eight replicas stay identical.
-* A remove that frees a slot moves the first matching stash entry back into it, and the stash entry is cleared at the edge that writes the slot.
-* Hash keys change only through the load-keys command, which is refused unless the tables and stash are empty, so no entry is ever placed under two keys (design review finding R4).
+* A remove that frees a slot moves the first matching stash entry back into it.
+  The stash entry is cleared at the edge that writes the slot, and the move belongs to the remove, so the engine takes no other command before it.
+* The engine finishes one command, all its writes included, before it takes the next.
+* A lookup matches at most one place, and the lookup unit asserts this.
+* Hash keys change only through the load-keys command, which each pipe judges at its own point in the command sequence.
+  It is refused unless the tables and stash are empty, so no entry is ever placed under two keys, and since the replicas are identical there, every pipe loads or every pipe refuses (design review finding R4).
+* No register writes a hash key, a staged key or a table control, so a register write such as ``batch_timeout`` may reach the pipes ahead of queued commands without harm.
+
+A lookup returns exactly the state as of the edge that ends its address cycle (edge 3), and a command becomes visible at its first table or stash write.
+A command reaches the pipe's queue six edges after its handshake (command input register, hub input stage, two places of the hub FIFO, slice register, pipe pin register), and the engine reads the buckets before it writes.
+Its first write therefore always comes after the address cycle of every datagram accepted before its handshake, which gives the old-state promise of the QRX interface, section Lookups against commands.
 
 Capacity
 ~~~~~~~~
@@ -707,6 +718,17 @@ Verification
    * - four-state reset simulation
      - no control output unknown after reset
 
+The two Murphi models check the table-update protocol at the smallest sizes at which requests collide, and ``make model`` runs them outside CI in about 2.5 minutes.
+
+* ``table_commands`` has two pipes with command queues of two entries, one CID, one hash and two key values, and lets any pipe stop for any time.
+  It checks that the replicas apply the same commands in the same order, that credits and queue entries always add up, that every entry was placed under the keys in use, and that the system cannot deadlock.
+  It leaves out the opcode decode, invalid commands, the results and the walk.
+* ``lookup_pipeline`` has one bucket in table 0, two in table 1, one stash entry, a walk limit of three steps and five CIDs, one rule per clock edge.
+  It checks that every installed entry is in exactly one place at every edge, that every lookup returns the state as of its address cycle, that no lookup hits twice, and that the engine can always return to idle.
+  It leaves out stalls of the whole pipe, which change no register, rejected installs, which five CIDs never cause, and the command latency, which is derived above instead.
+
+Switched copies of both models reproduce the failing cases of design review findings R1 and R4, and each counterexample is kept as a directed test case.
+
 .. list-table:: Results
    :header-rows: 1
 
@@ -731,3 +753,6 @@ Verification
    * - static IR drop, partition and top
      - 0.4% and 1.6%
      - not yet analysed
+   * - Murphi models, ``table_commands`` and ``lookup_pipeline``
+     - no error
+     - no error (915,072 and 284,326 states), switched copies fail as expected
