@@ -41,11 +41,11 @@ set m7_width 0.544
 set m7_pitch 10.8
 set m8_width 1.6
 set m8_pitch 10.0
-set m9_width 4.0
+set m9_width 8.0
 set bump_pitch 50.0                   ;# per rail, each way
 set bump_pad 15.0
 set vdd_bump_x 12.5                   ;# first VDD bump column; VSS is half a pitch east
-set bump_y 25.0                       ;# first VDD bump row; VSS is half a pitch north
+set bump_y 10.0                       ;# first VDD bump row; VSS is half a pitch north
 set supply_volts 0.63
 
 # PLACEMENT

@@ -15,10 +15,10 @@ TOP_PARTITION_VIEWS := $(addprefix build/qrx_pipe/qrx_pipe,.lef _SS.lib)
 
 # Runs of the top take four threads on cores of their own.
 TOP_CPUS ?= 3-6
-$(TOP_BUILD)/% synth-top floorplan-top place-top picture-top targets-top early-top: CPUS = $(TOP_CPUS)
-$(TOP_BUILD)/% synth-top floorplan-top place-top picture-top targets-top early-top: THREADS = 4
+$(TOP_BUILD)/% synth-top floorplan-top place-top picture-top targets-top early-top ir-top: CPUS = $(TOP_CPUS)
+$(TOP_BUILD)/% synth-top floorplan-top place-top picture-top targets-top early-top ir-top: THREADS = 4
 
-.PHONY: synth-top floorplan-top place-top picture-top targets-top early-top top-always
+.PHONY: synth-top floorplan-top place-top picture-top targets-top early-top ir-top top-always
 
 synth-top: $(TOP_BUILD)/synth.v
 floorplan-top: $(TOP_BUILD)/floorplan.odb
@@ -82,3 +82,10 @@ targets-top: $(TOP_BUILD)/place.odb
 
 early-top: $(TOP_BUILD)/place.odb
 	signoff run signoff/qrx_top.toml --early $(TOP_BUILD)/place.def
+
+# Early IR drop at SS on the placed grid, fed at the bumps, with the
+# partitions' power estimated (PARTITION_MW). It also writes the bump feed
+# points for sign-off's power sources to $(TOP_BUILD)/bumps.toml.
+ir-top: $(TOP_BUILD)/place.odb
+	$(PNR) flow/qrx_top/ir.tcl > $(TOP_BUILD)/ir.log 2>&1; status=$$?; \
+		grep -h "^IR \|^BUMPS\|^Error" $(TOP_BUILD)/ir.log; exit $$status
