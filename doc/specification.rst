@@ -301,7 +301,7 @@ No raw reset gates a port, so there is no reset-to-port timing exception, and no
 This replaces the plan of gating the ports with the raw reset.
 Until a port closes, the logic behind it is still running normally and has not yet been reset, so whatever it sends in those edges is a regular transfer, not random state.
 
-The core reset is distributed from channel 3/4 by ten leaf flops, one for each slice, one for the hub and one for the north strip, each driving only its own region.
+The core reset's synchronizer and sequence flops sit in channel 3/4, and ten leaf flops (one for each slice, one for the hub and one for the north strip) each sit in the region that they drive, so the one long wire is the one from the synchronizer.
 Each pipe takes its reset from its slice's leaf, so all eight pipes leave reset in the same cycle.
 Register stages on long wires have no reset of their own, because every source behind them is held at zero during reset, and they clear within their depth.
 
@@ -564,7 +564,7 @@ Pipes 0 to 3 are mirrored (MX) and pipes 4 to 7 are placed R0, so that the pin e
 A channel is the 112 um pitch less the partition's height, 12 um with a 100 um partition, which is the most that the specification allows.
 The height is 920 um, and the partitions with a 10 um port-buffer strip on the west and on the east give 200 um, so the block is 200 x 920 um (about 1:4.6).
 The floorplan is symmetric about the middle of channel 3/4.
-Each slice is held in its channel by a placement region.
+Each slice is steered into its channel by a placement region during global placement, and the regions are dropped before the repairs.
 A slice is about 700 um2 of final cells (estimate), which fills a 12 x 180 um channel to about a third and leaves room for the routing to some 360 partition pins.
 The top routes signals on M2 to M7, M7 being the only layer it has over a partition, and the north-south buses (commands, miss links, register bus) run on M7.
 
