@@ -1,10 +1,10 @@
 QRX design review
 =================
 
-The plan of QRX was read against the requirements by reviewers who had no part in it, each finding backed by a concrete failing case.
+The first plan of QRX was read by reviewers who had no part in it, and each finding is backed by a concrete failing case.
 The plan was changed for every finding, and each change is covered by a named test or run.
 
-.. list-table:: Findings on the plan
+.. list-table:: Findings on the first plan
    :header-rows: 1
    :widths: 4 30 8 30 28
 
@@ -41,7 +41,7 @@ The plan was changed for every finding, and each change is covered by a named te
    * - R6
      - From a random state with ``rst_n`` falling, the synchronizer and the pin register delay the close of ``tready`` and ``tvalid`` by up to four edges, and a ring reset alone leaves ``ring_out_valid`` random for 30 ns.
      - serious
-     - Ports close by flops of the synchronized reset within three edges, before the internal reset asserts, so what leaves in those edges comes from logic still running normally. This replaces the plan's raw-reset gating (second reading, case 4).
+     - Ports close by flops of the synchronized reset within three edges, before the internal reset asserts, so what leaves in those edges comes from logic still running normally. This replaces the first plan's raw-reset gating (second reading, case 4).
      - testbench run ``test=reset`` (assertions that no port accepts or sends while the logic behind it is in reset, from random starts, reset in each cycle of a transfer and of a crossing handshake); testbench run ``test=ring``
    * - R7
      - The trunk reaches pipes 0 and 7 about 150 ps after pipes 3 and 4, port registers spread past 47 ps, slice-to-pipe paths miss hold by about 150 ps, and the ECO's 489 ps egress budget fails by about 37 ps.

@@ -99,7 +99,7 @@ Without backpressure the ingress skid is empty and the beat passes straight from
    :header-rows: 1
 
    * - edge
-     - registered at this edge
+     - held after this edge
    * - 0
      - beat in the ingress pin register
    * - 1
@@ -298,7 +298,7 @@ Every top port is closed by flops driven by the synchronized reset of its own do
 
 The internal reset asserts only after the ports are closed, and on release the ports open only after the internal reset has ended.
 No raw reset gates a port, so there is no reset-to-port timing exception, and no asynchronous edge reaches a running neighbour.
-This replaces the plan of gating the ports with the raw reset.
+An earlier form of the design gated the ports with the raw reset, which the QRX design review (second reading, case 4) replaced with this scheme.
 Until a port closes, the logic behind it is still running normally and has not yet been reset, so whatever it sends in those edges is a regular transfer, not random state.
 
 The core reset's synchronizer and sequence flops sit in channel 3/4, and ten leaf flops (one for each slice, one for the hub and one for the north strip) each sit in the region that they drive, so the one long wire is the one from the synchronizer.
