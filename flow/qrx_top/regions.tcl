@@ -3,25 +3,6 @@
 set block_db [ord::get_db_block]
 set core [$block_db getCoreArea]
 
-# Channel faced by the pin edge of each pipe, from the placed partitions
-proc partition_box {index} {
-    set inst [$::block_db findInst u_pipe$index]
-    if {$inst eq "NULL"} { error "no partition u_pipe$index" }
-    return [$inst getBBox]
-}
-
-proc facing_channel {index} {
-    set box [partition_box $index]
-    if {[[$::block_db findInst u_pipe$index] getOrient] eq "MX"} {
-        set top [$box yMin]
-        set bottom [expr {$index == 0 ? [$::core yMin] : [[partition_box [expr {$index - 1}]] yMax]}]
-    } else {
-        set bottom [$box yMax]
-        set top [expr {$index == $::partition_count - 1 ? [$::core yMax] : [[partition_box [expr {$index + 1}]] yMin]}]
-    }
-    list [$box xMin] $bottom [$box xMax] $top
-}
-
 # Makes an inclusive region over a box in database units and puts in it
 # every instance whose name starts with one of the module paths. Names are
 # compared without the escapes that the netlist puts before brackets.

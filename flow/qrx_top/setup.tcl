@@ -54,6 +54,17 @@ set place_bins 256                    ;# bins of 3.6 um in y, so a 12 um channel
 set setup_margin 10
 set port_buffer BUFx4_ASAP7_75t_R
 
+# CLOCK TREE
+set trunk_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set delay_buffer BUFx2_ASAP7_75t_R
+set leaf_cluster 16
+set leaf_skew 15
+set south_leaf_upsize {BUFx4_ASAP7 BUFx8_ASAP7 BUFx8_ASAP7 BUFx12f_ASAP7}
+set balance_step 4                    ;# ps left between pipe clock pins
+set partition_insertion 80            ;# ps, estimate until the partition's tree is built
+set hold_margin 5
+
 # SCAN
 set core_chains {}
 for {set chain 64} {$chain < 79} {incr chain} { lappend core_chains $chain }
@@ -77,4 +88,25 @@ proc read_top_libraries {{corners {}}} {
 proc load_top_stage {stage {corners {}}} {
     read_top_libraries $corners
     read_db [stage_path $stage odb]
+}
+
+# PARTITIONS AND CHANNELS
+proc partition_box {index} {
+    set inst [[ord::get_db_block] findInst u_pipe$index]
+    if {$inst eq "NULL"} { error "no partition u_pipe$index" }
+    return [$inst getBBox]
+}
+
+# The channel that the pin edge of a pipe faces, in database units
+proc facing_channel {index} {
+    set core [[ord::get_db_block] getCoreArea]
+    set box [partition_box $index]
+    if {[[[ord::get_db_block] findInst u_pipe$index] getOrient] eq "MX"} {
+        set top [$box yMin]
+        set bottom [expr {$index == 0 ? [$core yMin] : [[partition_box [expr {$index - 1}]] yMax]}]
+    } else {
+        set bottom [$box yMax]
+        set top [expr {$index == $::partition_count - 1 ? [$core yMax] : [[partition_box [expr {$index + 1}]] yMin]}]
+    }
+    list [$box xMin] $bottom [$box xMax] $top
 }
