@@ -613,11 +613,12 @@ The levels' drops add, so the limit is shared out as 0.4% (2.5 mV) inside a part
      - 1.6 wide, 10 pitch
    * - M9
      -
-     - 4 wide, one column per rail every 50 um, under the bumps
+     - 8 wide, one column per rail every 50 um, under the bumps
 
 The SRAMs' M4 rails take vias up to the M5 straps that cross them.
 The block is fed as a flip-chip die feeds it, with one bump per rail every 50 um each way, entered as sources along the M9 strap under a 15 um pad.
 The VDD columns start 12.5 um from the west edge and the VSS columns lie half a pitch east of them, so that one column of each rail lies over the east macro column of every pipe.
+The VDD rows start 10 um from the south edge and the VSS rows lie half a pitch north of them, which makes the bump pattern symmetric about the middle of channel 3/4.
 
 .. list-table:: SRAM power for IR drop (total, the Liberty's share included)
    :header-rows: 1
@@ -641,6 +642,9 @@ The VDD columns start 12.5 um from the west edge and the VSS columns lie half a 
 Each pipe's east macro column (``u_key1``, ``u_res0``, ``u_res1``) draws about 9 mW on 34 x 84 um, about 3.2 W/mm2, which is the densest load of the block and the reason for the bump columns over it.
 The standard-cell power comes from the activity of the testbench's workload run.
 Both levels get an early IR analysis at SS before routing (design review finding R10).
+The top's early analysis runs on the placed top, with each partition drawing an estimated 45 mW at its M6 pins until the partition's own runs give its power.
+With 4 um M9 straps and bump rows starting 25 um from the south edge, it found 2.1% in the north strip, over the top's 1.6% share.
+Centring the bump rows and widening the M9 straps to 8 um brought the worst drop to 0.9% (early figure, on estimated partition power).
 
 Scan
 ----
@@ -752,7 +756,7 @@ Switched copies of both models reproduce the failing cases of design review find
      - not yet synthesized
    * - static IR drop, partition and top
      - 0.4% and 1.6%
-     - not yet analysed
+     - partition not yet analysed, top 0.9% in the early analysis on estimated partition power
    * - Murphi models, ``table_commands`` and ``lookup_pipeline``
      - no error
      - no error (915,072 and 284,326 states), switched copies fail as expected
