@@ -165,7 +165,7 @@ The supply is 0.63 V at SS, and the static drop inside the block stays within 2%
 The block expects one bump per rail every 50 um each way, each on a 15 um pad over an 8 um M9 strap.
 VDD bumps start 12.5 um from the west edge and 10 um from the south edge, and VSS bumps lie half a pitch east and north of them, so the pattern is symmetric about the middle channel.
 M8 straps (1.6 um wide, 10 um pitch) run west to east over the whole block.
-Each pipe's east macro column draws about 9 mW on 34 x 84 um, and bump rows or wider M9 straps line up over those columns.
+Each pipe's east macro column draws about 9 mW on 34 x 84 um, and one bump column of each rail lies over those columns.
 The SRAMs draw 15 mW per pipe, 120 mW in all.
 The block's total power is not yet known and comes from the testbench's workload run.
 

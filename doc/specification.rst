@@ -574,13 +574,16 @@ The pins of the other ports are placed as given in the integration notes.
 Clock tree
 ----------
 
-The core clock enters at the middle of the west edge, level with channel 3/4.
-A designed trunk runs to the centre of channel 3/4 and from there north and south on M7, with its buffers in the channels.
-It is balanced so that every partition clock pin is reached with the same delay from the root, the nearer taps padded to match the farther ones.
-Slice, hub and strip registers hang on leaves delayed to match the partitions' own insertion, taken from their timing views, so that both ends of every path across a partition boundary see the same edge.
-The budgets above count from that common mean arrival.
+The core clock enters at the middle of the west edge, level with channel 3/4, and drives a root buffer in the west strip.
+The root drives the centre of channel 3/4, and from there one spine runs south and one north on M7, with a buffer in every channel that a pipe faces.
+The tap of a channel that lies ``k`` spine stages from the centre waits behind ``4 - k`` padding buffers, so that every pipe sees the same number of stages.
+Each tap then splits into the pipe's own branch and the branch of the channel's registers.
 
-The south strip's leaves are built with slew headroom for the ECO's command registers (design review finding R9).
+* Pipe branches are padded to the latest pipe clock pin, in steps of 4 ps.
+* Each channel's register branch is then padded until its registers' mean arrival reaches its pipe's clock pin plus the partition's own insertion (80 ps, an estimate until the partition's tree is built), so that both ends of a path across a partition edge see the same edge.
+
+The budgets above count from that common mean arrival.
+The south strip's leaves are built with smaller clusters than the rest, so that the ECO's command registers can join them with their clock-pin slew in limits (design review finding R9).
 Skew at the top is judged by flat timing across both levels, because a level's own check counts only its own registers (design review finding R7).
 The ring clock enters at the north edge and stays in the north strip.
 
