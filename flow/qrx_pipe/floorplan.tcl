@@ -64,6 +64,11 @@ set key_height [microns [[$key0 getMaster] getHeight]]
 set res_height [microns [[$res0 getMaster] getHeight]]
 set rec_width [microns [[$rec getMaster] getWidth]]
 
+set logic_width [expr {$core_width - 3 * $key_width - 4 * $macro_halo}]
+set share_total [tcl::mathop::+ {*}[dict values $region_shares]]
+set west_region_width [expr {$site_width * round($logic_width * [dict get $region_shares west] / $share_total / $site_width)}]
+set lookup_region_width [expr {$site_width * round($logic_width * [dict get $region_shares lookup] / $share_total / $site_width)}]
+
 set column_bottom [expr {$die_margin + $row_height * round(($core_height - $key_height) / 2 / $row_height)}]
 set key0_x [expr {$die_margin + $west_region_width + $macro_halo}]
 set key1_x [expr {$key0_x + $key_width + 2 * $macro_halo + $lookup_region_width}]
