@@ -10,6 +10,7 @@ package qrx_model;
   localparam int SLOTS_LOW     = 4;          // supported range of BATCH_SLOTS
   localparam int SLOTS_HIGH    = 16;
   localparam int APPLY_CYCLES  = 512;        // a command is seen by every lookup this long after its handshake
+  localparam int MISS_HELD     = 6;          // miss records a pipe holds while miss_ready is low
 
   // COUNTER INDICES
   localparam int CNT_DATAGRAMS = 0;
@@ -164,15 +165,18 @@ package qrx_model;
           longint dcid_length, scid_length, position;
           bit [31:0] version;
           int packet_type;
-          if (start + 5 >= n) begin fault = 1; break; end
+          if (start + 5 >= n) begin
+            fault = 1;
+            if (start > 0) differs_high = 1;
+            break;
+          end
           dcid_length = at(start + 5);
-          if (dcid_length > 20 || start + 6 + dcid_length > n) begin fault = 1; break; end
           if (start > 0) begin
             compared = 1;
             different = dcid_length != 8 || cid_at(start + 6) != cid;
           end
           position = start + 6 + dcid_length;
-          if (position >= n) fault = 1;
+          if (dcid_length > 20 || position >= n) fault = 1;
           else begin
             scid_length = at(position);
             if (scid_length > 20 || position + 1 + scid_length > n) fault = 1;
@@ -198,7 +202,7 @@ package qrx_model;
                 if (position >= n || position + varint_size(at(position)) > n) fault = 1;
                 else begin
                   size = varint_at(position);
-                  if (size > n) fault = 1;
+                  if (size < 20 || size > n) fault = 1;
                   else begin
                     stop = position + varint_size(at(position)) + size;
                     if (stop > n) fault = 1;
@@ -208,11 +212,11 @@ package qrx_model;
             end
           end
         end else begin
-          if (start + 9 > n) fault = 1;
-          else if (start > 0) begin
+          if (start > 0) begin
             compared = 1;
             different = cid_at(start + 1) != cid;
           end
+          if (start + 9 > n) fault = 1;
         end
         if (!fault && stop - start <= 16) fault = 1;
         if (compared && different) begin
@@ -258,7 +262,7 @@ package qrx_model;
     endfunction
 
     function void put_varint(longint unsigned value, int size = 0);
-      if (size == 0) size = varint_size_for(value);
+      if (size < varint_size_for(value)) size = varint_size_for(value);
       case (size)
         1: put(value, 1);
         2: put(value | 16'h4000, 2);

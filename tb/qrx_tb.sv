@@ -26,6 +26,231 @@ module qrx_tb;
     longint    snapshot;
   endclass
 
+  // MISMATCH LOG
+  // Each kind of mismatch is reported three times and then only counted, so that one
+  // fault seen on every beat does not hide the others. Numbers, hexadecimal ones
+  // included, are left out of the kind.
+  class qrx_errors;
+    int count = 0;
+    int seen [string];
+
+    function string kind_of(string text);
+      string kind = "";
+      string word = "";
+      bit hex = 1;
+      bit digit = 0;
+      for (int k = 0; k <= text.len(); k++) begin
+        byte c = k < text.len() ? text[k] : " ";
+        if ((c >= "0" && c <= "9") || (c >= "a" && c <= "z") || (c >= "A" && c <= "Z") || c == "_") begin
+          word = {word, string'(c)};
+          if (c >= "0" && c <= "9") digit = 1;
+          else if (!(c >= "a" && c <= "f")) hex = 0;
+        end else begin
+          if (word.len() > 0) kind = {kind, hex && (digit || word.len() > 4) ? "#" : word};
+          kind = {kind, string'(c)};
+          word = "";
+          hex = 1;
+          digit = 0;
+        end
+      end
+      return kind;
+    endfunction
+
+    // Returns 1 once so many mismatches have been seen that the run should stop.
+    function bit report(longint cycle, string text);
+      string kind = kind_of(text);
+      count++;
+      if (!seen.exists(kind)) seen[kind] = 0;
+      seen[kind]++;
+      if (seen[kind] <= 3) $error("cycle %0d: %s", cycle, text);
+      return count >= 5000;
+    endfunction
+
+    function void summary();
+      foreach (seen[kind]) if (seen[kind] > 3) $display("%0d more mismatches like: %s", seen[kind] - 3, kind);
+    endfunction
+  endclass
+
+  // DATAGRAM AND CID GENERATOR
+  // The plan is the table state once every command generated so far is applied, so
+  // CIDs can be chosen for free slots and for hits.
+  class qrx_generator;
+    qrx_builder builder = new();
+    qrx_tables  plan = new();
+    bit [63:0]  live [$];
+
+    function int note(bit [127:0] word);
+      int outcome = plan.apply(word);
+      bit [63:0] cid = word[63:0];
+      if (word[127:124] == OP_INSTALL && (outcome == OUT_INSTALLED || outcome == OUT_STASHED)) live.push_back(cid);
+      if (word[127:124] == OP_REMOVE && outcome == OUT_REMOVED)
+        foreach (live[k]) if (live[k] == cid) begin
+          live.delete(k);
+          break;
+        end
+      return outcome;
+    endfunction
+
+    function void replan(bit [127:0] queued [$]);
+      plan.reset();
+      foreach (queued[k]) void'(plan.apply(queued[k]));
+      live.delete();
+      foreach (plan.table_entry[t, b, s]) if (plan.table_entry[t][b][s].used) live.push_back(plan.table_entry[t][b][s].cid);
+      foreach (plan.stash[k]) if (plan.stash[k].used) live.push_back(plan.stash[k].cid);
+    endfunction
+
+    function bit [63:0] free_cid();
+      entry_t found;
+      for (int attempt = 0; attempt < 200; attempt++) begin
+        bit [63:0] cid = {$urandom, $urandom};
+        if (cid != 0 && !plan.find(cid, found) &&
+            (plan.free_slot(0, plan.hash(0, cid)) >= 0 || plan.free_slot(1, plan.hash(1, cid)) >= 0))
+          return cid;
+      end
+      for (int t = 0; t < 2; t++)
+        for (int b = 0; b < BUCKETS; b++)
+          if (plan.free_slot(t, b) >= 0)
+            return t == 0 ? plan.cid_for(b, $urandom_range(255)) : plan.cid_for($urandom_range(255), b);
+      return {$urandom, $urandom};
+    endfunction
+
+    function bit [63:0] random_cid();
+      entry_t found;
+      bit [63:0] cid;
+      do cid = {$urandom, $urandom};
+      while (cid == 0 || plan.find(cid, found));
+      return cid;
+    endfunction
+
+    // DATAGRAM GENERATOR
+    function qrx_datagram short_datagram(bit [63:0] cid, int size, string kind = "short");
+      builder.short_packet(cid, size - 9);
+      return builder.finish(kind);
+    endfunction
+
+    function qrx_datagram two_beat(bit [63:0] cid);
+      return short_datagram(cid, $urandom_range(17, 32), "short");
+    endfunction
+
+    function qrx_datagram one_beat(bit [63:0] cid);
+      int size = $urandom_range(1, 16);
+      builder.short_packet(cid, 7);
+      while (builder.bytes.size() > size) void'(builder.bytes.pop_back());
+      if ($urandom_range(3) == 0) builder.bytes[0] = 8'hc0 | 8'($urandom_range(63));
+      return builder.finish("one-beat");
+    endfunction
+
+    // Packets of one size until the end, which a short header fills.
+    function qrx_datagram long_datagram(bit [63:0] cid, int total, int packet, string kind);
+      if (packet <= 36) begin
+        while (total - builder.bytes.size() > 2 * packet + 17) builder.long_packet(2, cid, 8, 0, 0, packet - 16, -1, 1);
+      end else begin
+        builder.long_packet(0, cid, 8, 8, 16, packet - 43, -1, 2);
+        while (total - builder.bytes.size() > 2 * packet + 17) builder.long_packet(2, cid, 8, 8, 0, packet - 25, -1, 2);
+      end
+      builder.short_packet(cid, total - builder.bytes.size() - 9);
+      return builder.finish(kind);
+    endfunction
+
+    function qrx_datagram coalesced(bit [63:0] cid, string kind);
+      bit [63:0] other = random_cid();
+      case (kind)
+        "initial": begin
+          builder.long_packet(0, cid, 8, $urandom_range(20), $urandom_range(1) ? 0 : $urandom_range(1, 90),
+                              $urandom_range(1000, 1200), -1, $urandom_range(1) ? 2 : 4);
+        end
+        "initial+handshake": begin
+          builder.long_packet(0, cid, 8, 8, $urandom_range(40), $urandom_range(200, 400));
+          builder.long_packet(2, cid, 8, 8, 0, $urandom_range(40, 300));
+        end
+        "initial+handshake differs": begin
+          builder.long_packet(0, cid, 8, 8, 0, $urandom_range(200, 400));
+          builder.long_packet(2, other, 8, 8, 0, $urandom_range(40, 300));
+        end
+        "initial+0rtt+short": begin
+          builder.long_packet(0, cid, 8, 8, 20, $urandom_range(100, 300));
+          builder.long_packet(1, cid, 8, 8, 0, $urandom_range(100, 300), -1, 4);
+          builder.short_packet(cid, $urandom_range(20, 200));
+        end
+        "handshake+short": begin
+          builder.long_packet(2, cid, 8, 8, 0, $urandom_range(30, 120), -1, 1);
+          builder.short_packet(cid, $urandom_range(8, 900));
+        end
+        "handshake+short differs": begin
+          builder.long_packet(2, cid, 8, 8, 0, $urandom_range(30, 120));
+          builder.short_packet(other, $urandom_range(8, 300));
+        end
+        "later dcid length 5": begin
+          builder.long_packet(0, cid, 8, 8, 0, $urandom_range(100, 200));
+          builder.long_packet(2, cid, 5, 8, 0, $urandom_range(40, 100));
+        end
+        "retry": builder.retry_packet(cid, $urandom_range(16, 60));
+        "version negotiation": builder.version_negotiation(cid, $urandom_range(1, 6));
+        "length overrun": begin
+          builder.long_packet(0, cid, 8, 8, 0, $urandom_range(100, 300), 2000, 2);
+        end
+        "later length overrun": begin
+          builder.long_packet(2, cid, 8, 8, 0, $urandom_range(40, 120));
+          builder.long_packet(1, cid, 8, 8, 0, $urandom_range(40, 120), 1500, 2);
+        end
+        "token overrun": begin
+          builder.long_packet(0, cid, 8, 8, 0, 0, 0, 1);
+          builder.bytes[23] = 8'h7f;
+          builder.bytes[24] = 8'hff;
+          builder.put_random($urandom_range(30, 200));
+        end
+        "short later packet": begin
+          builder.long_packet(2, cid, 8, 8, 0, $urandom_range(40, 120));
+          builder.short_packet(cid, $urandom_range(0, 7));
+        end
+        "short first packet": begin
+          builder.long_packet(2, cid, 8, 0, 0, 0, -1, 1);
+          builder.short_packet(cid, $urandom_range(20, 80));
+        end
+        "dcid length 5": builder.long_packet(2, cid, 5, 8, 0, $urandom_range(40, 400));
+        "dcid length 0": builder.long_packet(0, cid, 0, 8, 0, $urandom_range(40, 400));
+        "dcid length 20": builder.long_packet(1, cid, 20, 8, 0, $urandom_range(40, 400));
+        "dcid length 21": begin
+          builder.long_packet(2, cid, 8, 8, 0, $urandom_range(40, 400));
+          builder.bytes[5] = 8'd21;
+        end
+        "scid length 21": begin
+          builder.long_packet(2, cid, 8, 8, 0, $urandom_range(40, 400));
+          builder.bytes[14] = 8'd21;
+        end
+        "length varint 8": builder.long_packet(2, cid, 8, 8, 0, $urandom_range(40, 400), -1, 8);
+        "truncated header": begin
+          builder.long_packet(2, cid, 8, 20, 0, 0, -1, 1);
+          while (builder.bytes.size() > 30) void'(builder.bytes.pop_back());
+        end
+        default: builder.short_packet(cid, $urandom_range(30, 1400));
+      endcase
+      return builder.finish(kind);
+    endfunction
+
+    string kinds_valid [] = '{"initial", "initial+handshake", "initial+handshake differs", "initial+0rtt+short",
+                              "handshake+short", "handshake+short differs", "later dcid length 5", "retry",
+                              "version negotiation", "dcid length 5", "dcid length 0", "dcid length 20",
+                              "length varint 8", "short"};
+    string kinds_faulty [] = '{"length overrun", "later length overrun", "token overrun", "short later packet",
+                               "short first packet", "dcid length 21", "scid length 21", "truncated header"};
+
+    function qrx_datagram realistic(bit [63:0] cid);
+      int pick = $urandom_range(99);
+      if (pick < 45) return short_datagram(cid, $urandom_range(24, 1400));
+      if (pick < 55) return two_beat(cid);
+      if (pick < 92) return coalesced(cid, kinds_valid[$urandom_range(kinds_valid.size() - 1)]);
+      if (pick < 96) return coalesced(cid, kinds_faulty[$urandom_range(kinds_faulty.size() - 1)]);
+      return one_beat(cid);
+    endfunction
+
+    function bit [63:0] pick_cid(int miss_percent);
+      if (live.size() == 0 || $urandom_range(99) < miss_percent) return random_cid();
+      return live[$urandom_range(live.size() - 1)];
+    endfunction
+
+  endclass
+
   // RUN CONTROL
   string  test_name = "workload";
   int     seed = 1;
@@ -34,6 +259,7 @@ module qrx_tb;
   longint cycle = 0;
   longint cycle_limit = 400000;
   bit     finished = 0;
+  bit     started = 0;
 
   // CLOCKS AND RESETS
   logic clk = 1'b0;
@@ -211,10 +437,10 @@ module qrx_tb;
   );
 
   // MODELS
-  qrx_tables  tables = new();
-  qrx_tables  plan = new();
-  qrx_history history = new();
-  qrx_builder builder = new();
+  qrx_tables    tables = new();
+  qrx_history   history = new();
+  qrx_generator generator = new();
+  qrx_tables    plan = generator.plan;
 
   // READY PATTERNS
   localparam int READY_ALWAYS = 0;
@@ -292,7 +518,6 @@ module qrx_tb;
 
   // COMMAND STATE
   bit [127:0] cmd_queue [$];
-  bit [63:0]  live [$];
   int         handle_next = 1;
   longint     cmd_handshakes = 0;
   longint     cmd_wait = 0;
@@ -305,11 +530,13 @@ module qrx_tb;
   bit [31:0] scratch_value = 0;
 
   // ERRORS
+  qrx_errors fails = new();
+
   function automatic void mismatch(string text);
     errors++;
-    $error("cycle %0d: %s", cycle, text);
-    if (errors >= 40 && !finished) begin
+    if (fails.report(cycle, text) && !finished) begin
       finished = 1;
+      fails.summary();
       $display("BENCH FAIL");
       $finish;
     end
@@ -319,11 +546,7 @@ module qrx_tb;
   // Commands not yet taken are sent again after the reset, so the plan replays them.
   function automatic void flush_core();
     tables.reset();
-    plan.reset();
-    foreach (cmd_queue[k]) void'(plan.apply(cmd_queue[k]));
-    live.delete();
-    foreach (plan.table_entry[t, b, s]) if (plan.table_entry[t][b][s].used) live.push_back(plan.table_entry[t][b][s].cid);
-    foreach (plan.stash[k]) if (plan.stash[k].used) live.push_back(plan.stash[k].cid);
+    generator.replan(cmd_queue);
     history.reset();
     for (int p = 0; p < PIPES; p++) begin
       if (sending[p] != null && sending_beat[p] != 0) sending[p] = null;
@@ -400,9 +623,9 @@ module qrx_tb;
         mismatch($sformatf("pipe %0d %s, cid %h: lookup gave hit %0d handle %h queue %h, expected hit %0d handle %h queue %h (commands %0d to %0d)",
                            p, datagram.describe(), datagram.cid, user[24], user[15:0], user[23:16],
                            state.hit, state.handle, state.queue, low, datagram.version_high));
-        datagram.hit = state.hit;
-        datagram.handle = state.handle;
-        datagram.queue = state.queue;
+        datagram.hit = user[24];
+        datagram.handle = user[24] ? user[15:0] : 16'd0;
+        datagram.queue = user[24] ? user[23:16] : 8'd0;
       end else begin
         version_floor[p] = found;
         datagram.hit = user[24];
@@ -626,6 +849,7 @@ module qrx_tb;
     if (cycle > cycle_limit && !finished) begin
       mismatch($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle_limit));
       finished = 1;
+      fails.summary();
       $display("BENCH FAIL");
       $finish;
     end
@@ -642,10 +866,11 @@ module qrx_tb;
 
     // ports closed in reset
     if (core_low_edges >= 4) begin
-      for (int p = 0; p < PIPES; p++)
-        if (in_tready[p] || out_tvalid[p] || desc_tvalid[p])
-          mismatch($sformatf("pipe %0d: port open %0d edges into a core reset (ready %0d, valid %0d, desc valid %0d)",
-                             p, core_low_edges, in_tready[p], out_tvalid[p], desc_tvalid[p]));
+      bit [3*PIPES-1:0] open = '0;
+      for (int p = 0; p < PIPES; p++) open[3*p +: 3] = {in_tready[p], out_tvalid[p], desc_tvalid[p]};
+      if (open != 0)
+        mismatch($sformatf("ports open %0d edges into a core reset (ingress ready, egress valid, descriptor valid of each pipe: %b)",
+                           core_low_edges, open));
       if (cmd_ready || miss_valid)
         mismatch($sformatf("cmd_ready %0d or miss_valid %0d high %0d edges into a core reset", cmd_ready, miss_valid,
                            core_low_edges));
@@ -653,8 +878,9 @@ module qrx_tb;
 
     // ports open after reset
     if (core_high_edges == 5) begin
-      for (int p = 0; p < PIPES; p++)
-        if (!in_tready[p]) mismatch($sformatf("pipe %0d: ingress not ready 5 edges after the core reset ended", p));
+      bit [PIPES-1:0] shut = '0;
+      for (int p = 0; p < PIPES; p++) shut[p] = !in_tready[p];
+      if (shut != 0) mismatch($sformatf("ingress tready of pipes %b still low 5 edges after the core reset ended", shut));
       if (!cmd_ready) mismatch("cmd_ready low 5 edges after the core reset ended");
     end
 
@@ -927,20 +1153,19 @@ module qrx_tb;
     if (closed && ring_out_valid) ring_mismatch("ring_out_valid high four edges into a ring reset");
 
     if (ring_out_valid && ring_out_data[63:62] == KIND_RESPONSE && ring_out_data[61:56] == STATION &&
-        ring_edge - tag_aborted[ring_out_data[37:32]] < 400 && !(m_valid && !own && ring_out_data == message))
+        ring_edge - tag_aborted[ring_out_data[37:32]] < 400 && ring_edge - tag_aborted[ring_out_data[37:32]] > 3 &&
+        !(m_valid && !own && ring_out_data == message))
       ring_mismatch($sformatf("response %h for an access dropped by a ring reset", ring_out_data));
 
     if (window) begin
-      // around a ring reset only a master access is followed
+      // the station drops what it samples in the three edges after the reset ends
+      if (ring_reset_history[1] && ring_out_valid)
+        ring_mismatch($sformatf("message %h out of a slot taken right after a ring reset", ring_out_data));
       if (m_valid && from_master && own && !request_done) begin
         if (ring_out_valid && is_response_to(ring_out_data, message))
           complete(ring_out_data[39:38], ring_out_data[31:0]);
-        else if (ring_rst_n) begin
-          crossing = 1;
-          crossing_maybe = 1;
-          crossing_message = message;
-          crossing_edge = ring_edge;
-        end
+        else
+          complete(RING_DROPPED, 0);
       end
     end else if (!m_valid) begin
       if (ring_out_valid) begin
@@ -1049,15 +1274,42 @@ module qrx_tb;
     finish_access(status, read_data);
   endtask
 
-  // An access that retries while the core is not ready, with a bound.
-  task automatic register_access(bit write, bit [15:0] address, bit [31:0] data, output int status,
-                                 output bit [31:0] read_data);
+  // Register accesses go through one process, which retries while the core is not
+  // ready, with a bound.
+  bit        access_go = 0;
+  bit        access_done = 0;
+  bit        access_write = 0;
+  bit [15:0] access_address = 0;
+  bit [31:0] access_data = 0;
+  int        access_status = 0;
+  bit [31:0] access_value = 0;
+
+  initial forever begin
+    int status;
+    bit [31:0] value;
+    wait (access_go);
     for (int attempt = 0; attempt < 400; attempt++) begin
-      ring_access(write, address, data, status, read_data);
-      if (status != ST_ERROR && status != ST_BUSY && status != RING_DROPPED && status != RING_ABORTED) return;
+      ring_access(access_write, access_address, access_data, status, value);
+      if (status != ST_ERROR && status != ST_BUSY && status != RING_DROPPED && status != RING_ABORTED) break;
+      if (attempt == 399) mismatch($sformatf("register %h: no ok response after 400 attempts (status %0d)", access_address, status));
       repeat (20) @(negedge ring_clk);
     end
-    mismatch($sformatf("register %h: no ok response after 400 attempts (status %0d)", address, status));
+    access_status = status;
+    access_value = value;
+    access_go = 0;
+    access_done = 1;
+  end
+
+  task automatic register_access(bit write, bit [15:0] address, bit [31:0] data, output int status,
+                                 output bit [31:0] read_data);
+    access_write = write;
+    access_address = address;
+    access_data = data;
+    access_done = 0;
+    access_go = 1;
+    wait (access_done);
+    status = access_status;
+    read_data = access_value;
   endtask
 
   task automatic register_read(bit [15:0] address, output bit [31:0] value);
@@ -1110,7 +1362,7 @@ module qrx_tb;
 
   // Let every batch close and every descriptor and miss record come out, then hold the
   // bench's account of what is still owed.
-  task automatic drain();
+  task automatic drain_now();
     longint start;
     bit done;
     wait_idle();
@@ -1139,7 +1391,7 @@ module qrx_tb;
   endtask
 
   // COUNTERS AND TABLE REGISTERS
-  task automatic check_counters(int p, int first = 0, int last = COUNTERS - 1);
+  task automatic check_counters_now(int p, int first, int last);
     for (int i = first; i <= last; i++) begin
       bit [31:0] value;
       longint low = count_low[p][i];
@@ -1162,9 +1414,55 @@ module qrx_tb;
     end
   endtask
 
-  task automatic check_tables(int p);
+  task automatic check_tables_now(int p);
     register_expect(entries_address(p), tables.entries(), $sformatf("pipe %0d entries", p));
     register_expect(stash_address(p), tables.stash_count(), $sformatf("pipe %0d stash", p));
+  endtask
+
+  // Drains and register checks run in one process of their own, which keeps the
+  // test process small.
+  localparam int SERVICE_DRAIN    = 0;
+  localparam int SERVICE_COUNTERS = 1;
+  localparam int SERVICE_TABLES   = 2;
+
+  bit service_go = 0;
+  bit service_done = 0;
+  int service_kind = 0;
+  int service_pipe = 0;
+  int service_first = 0;
+  int service_last = 0;
+
+  initial forever begin
+    wait (service_go);
+    case (service_kind)
+      SERVICE_DRAIN:    drain_now();
+      SERVICE_COUNTERS: check_counters_now(service_pipe, service_first, service_last);
+      default:          check_tables_now(service_pipe);
+    endcase
+    service_go = 0;
+    service_done = 1;
+  end
+
+  task automatic service(int kind, int p = 0, int first = 0, int last = 0);
+    service_kind = kind;
+    service_pipe = p;
+    service_first = first;
+    service_last = last;
+    service_done = 0;
+    service_go = 1;
+    wait (service_done);
+  endtask
+
+  task automatic drain();
+    service(SERVICE_DRAIN);
+  endtask
+
+  task automatic check_counters(int p, int first = 0, int last = COUNTERS - 1);
+    service(SERVICE_COUNTERS, p, first, last);
+  endtask
+
+  task automatic check_tables(int p);
+    service(SERVICE_TABLES, p);
   endtask
 
   // RESETS
@@ -1195,31 +1493,8 @@ module qrx_tb;
   // COMMANDS
 
   function automatic int command(bit [127:0] word);
-    int outcome = plan.apply(word);
-    bit [63:0] cid = word[63:0];
     cmd_queue.push_back(word);
-    if (word[127:124] == OP_INSTALL && (outcome == OUT_INSTALLED || outcome == OUT_STASHED)) live.push_back(cid);
-    if (word[127:124] == OP_REMOVE && outcome == OUT_REMOVED)
-      foreach (live[k]) if (live[k] == cid) begin
-        live.delete(k);
-        break;
-      end
-    return outcome;
-  endfunction
-
-  function automatic bit [63:0] free_cid();
-    entry_t found;
-    for (int attempt = 0; attempt < 200; attempt++) begin
-      bit [63:0] cid = {$urandom, $urandom};
-      if (cid != 0 && !plan.find(cid, found) &&
-          (plan.free_slot(0, plan.hash(0, cid)) >= 0 || plan.free_slot(1, plan.hash(1, cid)) >= 0))
-        return cid;
-    end
-    for (int t = 0; t < 2; t++)
-      for (int b = 0; b < BUCKETS; b++)
-        if (plan.free_slot(t, b) >= 0)
-          return t == 0 ? plan.cid_for(b, $urandom_range(255)) : plan.cid_for($urandom_range(255), b);
-    return {$urandom, $urandom};
+    return generator.note(word);
   endfunction
 
   function automatic int install(bit [63:0] cid, int handle = -1, int queue = -1);
@@ -1229,151 +1504,9 @@ module qrx_tb;
   endfunction
 
   function automatic bit [63:0] install_new();
-    bit [63:0] cid = free_cid();
+    bit [63:0] cid = generator.free_cid();
     void'(install(cid));
     return cid;
-  endfunction
-
-  function automatic bit [63:0] random_cid();
-    entry_t found;
-    bit [63:0] cid;
-    do cid = {$urandom, $urandom};
-    while (cid == 0 || plan.find(cid, found));
-    return cid;
-  endfunction
-
-  // DATAGRAM GENERATOR
-  function automatic qrx_datagram short_datagram(bit [63:0] cid, int size, string kind = "short");
-    builder.short_packet(cid, size - 9);
-    return builder.finish(kind);
-  endfunction
-
-  // A 32-byte Handshake packet, the largest long header that fits two beats.
-  function automatic qrx_datagram small_handshake(bit [63:0] cid);
-    builder.long_packet(2, cid, 8, 8, 0, 8, -1, 1);
-    return builder.finish("handshake");
-  endfunction
-
-  function automatic qrx_datagram two_beat(bit [63:0] cid);
-    if ($urandom_range(9) == 0) return small_handshake(cid);
-    return short_datagram(cid, $urandom_range(17, 32), "short");
-  endfunction
-
-  function automatic qrx_datagram one_beat(bit [63:0] cid);
-    int size = $urandom_range(1, 16);
-    builder.short_packet(cid, 7);
-    while (builder.bytes.size() > size) void'(builder.bytes.pop_back());
-    if ($urandom_range(3) == 0) builder.bytes[0] = 8'hc0 | 8'($urandom_range(63));
-    return builder.finish("one-beat");
-  endfunction
-
-  // Packets of one size until the end, which a short header fills.
-  function automatic qrx_datagram long_datagram(bit [63:0] cid, int total, int packet, string kind);
-    if (packet <= 17) begin
-      while (total - builder.bytes.size() > 2 * packet + 17) builder.long_packet(2, cid, 8, 0, 0, packet - 16, -1, 1);
-    end else begin
-      builder.long_packet(0, cid, 8, 8, 16, packet - 43, -1, 2);
-      while (total - builder.bytes.size() > 2 * packet + 17) builder.long_packet(2, cid, 8, 8, 0, packet - 25, -1, 2);
-    end
-    builder.short_packet(cid, total - builder.bytes.size() - 9);
-    return builder.finish(kind);
-  endfunction
-
-  function automatic qrx_datagram coalesced(bit [63:0] cid, string kind);
-    bit [63:0] other = random_cid();
-    case (kind)
-      "initial": begin
-        builder.long_packet(0, cid, 8, $urandom_range(20), $urandom_range(1) ? 0 : $urandom_range(1, 90),
-                            $urandom_range(1000, 1200), -1, $urandom_range(1) ? 2 : 4);
-      end
-      "initial+handshake": begin
-        builder.long_packet(0, cid, 8, 8, $urandom_range(40), $urandom_range(200, 400));
-        builder.long_packet(2, cid, 8, 8, 0, $urandom_range(40, 300));
-      end
-      "initial+handshake differs": begin
-        builder.long_packet(0, cid, 8, 8, 0, $urandom_range(200, 400));
-        builder.long_packet(2, other, 8, 8, 0, $urandom_range(40, 300));
-      end
-      "initial+0rtt+short": begin
-        builder.long_packet(0, cid, 8, 8, 20, $urandom_range(100, 300));
-        builder.long_packet(1, cid, 8, 8, 0, $urandom_range(100, 300), -1, 4);
-        builder.short_packet(cid, $urandom_range(20, 200));
-      end
-      "handshake+short": begin
-        builder.long_packet(2, cid, 8, 8, 0, $urandom_range(30, 120), -1, 1);
-        builder.short_packet(cid, $urandom_range(8, 900));
-      end
-      "handshake+short differs": begin
-        builder.long_packet(2, cid, 8, 8, 0, $urandom_range(30, 120));
-        builder.short_packet(other, $urandom_range(8, 300));
-      end
-      "later dcid length 5": begin
-        builder.long_packet(0, cid, 8, 8, 0, $urandom_range(100, 200));
-        builder.long_packet(2, cid, 5, 8, 0, $urandom_range(40, 100));
-      end
-      "retry": builder.retry_packet(cid, $urandom_range(16, 60));
-      "version negotiation": builder.version_negotiation(cid, $urandom_range(1, 6));
-      "length overrun": begin
-        builder.long_packet(0, cid, 8, 8, 0, $urandom_range(100, 300), 2000, 2);
-      end
-      "later length overrun": begin
-        builder.long_packet(2, cid, 8, 8, 0, $urandom_range(40, 120));
-        builder.long_packet(1, cid, 8, 8, 0, $urandom_range(40, 120), 1500, 2);
-      end
-      "token overrun": begin
-        builder.long_packet(0, cid, 8, 8, 0, 0, 0, 1);
-        builder.bytes[23] = 8'h7f;
-        builder.bytes[24] = 8'hff;
-        builder.put_random($urandom_range(30, 200));
-      end
-      "short later packet": begin
-        builder.long_packet(2, cid, 8, 8, 0, $urandom_range(40, 120));
-        builder.short_packet(cid, $urandom_range(0, 7));
-      end
-      "short first packet": begin
-        builder.long_packet(2, cid, 8, 0, 0, 0, -1, 1);
-        builder.short_packet(cid, $urandom_range(20, 80));
-      end
-      "dcid length 5": builder.long_packet(2, cid, 5, 8, 0, $urandom_range(40, 400));
-      "dcid length 0": builder.long_packet(0, cid, 0, 8, 0, $urandom_range(40, 400));
-      "dcid length 20": builder.long_packet(1, cid, 20, 8, 0, $urandom_range(40, 400));
-      "dcid length 21": begin
-        builder.long_packet(2, cid, 8, 8, 0, $urandom_range(40, 400));
-        builder.bytes[5] = 8'd21;
-      end
-      "scid length 21": begin
-        builder.long_packet(2, cid, 8, 8, 0, $urandom_range(40, 400));
-        builder.bytes[14] = 8'd21;
-      end
-      "length varint 8": builder.long_packet(2, cid, 8, 8, 0, $urandom_range(40, 400), -1, 8);
-      "truncated header": begin
-        builder.long_packet(2, cid, 8, 20, 0, 0, -1, 1);
-        while (builder.bytes.size() > 30) void'(builder.bytes.pop_back());
-      end
-      default: builder.short_packet(cid, $urandom_range(30, 1400));
-    endcase
-    return builder.finish(kind);
-  endfunction
-
-  string kinds_valid [] = '{"initial", "initial+handshake", "initial+handshake differs", "initial+0rtt+short",
-                            "handshake+short", "handshake+short differs", "later dcid length 5", "retry",
-                            "version negotiation", "dcid length 5", "dcid length 0", "dcid length 20",
-                            "length varint 8", "short"};
-  string kinds_faulty [] = '{"length overrun", "later length overrun", "token overrun", "short later packet",
-                             "short first packet", "dcid length 21", "scid length 21", "truncated header"};
-
-  function automatic qrx_datagram realistic(bit [63:0] cid);
-    int pick = $urandom_range(99);
-    if (pick < 45) return short_datagram(cid, $urandom_range(24, 1400));
-    if (pick < 55) return two_beat(cid);
-    if (pick < 92) return coalesced(cid, kinds_valid[$urandom_range(kinds_valid.size() - 1)]);
-    if (pick < 96) return coalesced(cid, kinds_faulty[$urandom_range(kinds_faulty.size() - 1)]);
-    return one_beat(cid);
-  endfunction
-
-  function automatic bit [63:0] pick_cid(int miss_percent);
-    if (live.size() == 0 || $urandom_range(99) < miss_percent) return random_cid();
-    return live[$urandom_range(live.size() - 1)];
   endfunction
 
   task automatic send(int p, qrx_datagram datagram);
@@ -1382,11 +1515,11 @@ module qrx_tb;
 
   // Every live CID once on every pipe, to compare the replicas.
   task automatic sweep(bit [63:0] extra [$] = {});
-    bit [63:0] cids [$] = live;
+    bit [63:0] cids [$] = generator.live;
     foreach (extra[k]) cids.push_back(extra[k]);
     for (int p = 0; p < PIPES; p++) begin
       cids.shuffle();
-      foreach (cids[k]) send(p, two_beat(cids[k]));
+      foreach (cids[k]) send(p, generator.two_beat(cids[k]));
     end
     wait_idle();
   endtask
@@ -1397,6 +1530,7 @@ module qrx_tb;
     finished = 1;
     $display("FIGURE cycles %0d", cycle);
     if (slots_seen > 0) $display("batch slots inferred from the evictions: %0d", slots_seen);
+    fails.summary();
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -1421,11 +1555,11 @@ module qrx_tb;
 
     // each pipe serves a set of active connections in bursts, with a few misses
     for (int p = 0; p < PIPES; p++) begin
-      for (int k = 0; k < 24; k++) hot[p].push_back(live[$urandom_range(live.size() - 1)]);
+      for (int k = 0; k < 24; k++) hot[p].push_back(generator.live[$urandom_range(generator.live.size() - 1)]);
       while (send_queue[p].size() < per_pipe) begin
         bit [63:0] cid = hot[p][$urandom_range(hot[p].size() - 1)];
         repeat ($urandom_range(1, 6))
-          send(p, two_beat($urandom_range(99) < 5 ? random_cid() : cid));
+          send(p, generator.two_beat($urandom_range(99) < 5 ? generator.random_cid() : cid));
       end
     end
     measure_latency = 1;
@@ -1477,25 +1611,25 @@ module qrx_tb;
 
     // every kind on every pipe, hits and misses
     for (int p = 0; p < PIPES; p++) begin
-      foreach (kinds_valid[k]) send(p, coalesced(pick_cid(30), kinds_valid[k]));
-      foreach (kinds_faulty[k]) send(p, coalesced(pick_cid(30), kinds_faulty[k]));
-      repeat (30) send(p, realistic(pick_cid(20)));
+      foreach (generator.kinds_valid[k]) send(p, generator.coalesced(generator.pick_cid(30), generator.kinds_valid[k]));
+      foreach (generator.kinds_faulty[k]) send(p, generator.coalesced(generator.pick_cid(30), generator.kinds_faulty[k]));
+      repeat (30) send(p, generator.realistic(generator.pick_cid(20)));
     end
 
     // one-beat datagrams back to back
-    for (int p = 0; p < 2; p++) repeat (40) send(p, one_beat(pick_cid(30)));
+    for (int p = 0; p < 2; p++) repeat (40) send(p, generator.one_beat(generator.pick_cid(30)));
     for (int p = 2; p < 4; p++) repeat (20) begin
-      send(p, one_beat(pick_cid(30)));
-      send(p, two_beat(pick_cid(30)));
+      send(p, generator.one_beat(generator.pick_cid(30)));
+      send(p, generator.two_beat(generator.pick_cid(30)));
     end
 
     // largest datagrams: long packets, packets of 17 bytes that saturate the count, and a plain 1,500
-    send(4, long_datagram(pick_cid(0), 65535, 1350, "maximum, 1350-byte packets"));
-    send(5, long_datagram(pick_cid(0), 65535, 17, "maximum, 17-byte packets"));
-    send(6, long_datagram(pick_cid(0), 1500, 400, "1500 bytes"));
-    send(6, short_datagram(pick_cid(0), 1500, "1500 bytes short"));
-    for (int p = 4; p < 7; p++) repeat (10) send(p, realistic(pick_cid(20)));
-    send(7, long_datagram(pick_cid(0), 65535, 1350, "maximum"));
+    send(4, generator.long_datagram(generator.pick_cid(0), 65535, 1350, "maximum, 1350-byte packets"));
+    send(5, generator.long_datagram(generator.pick_cid(0), 65535, 36, "maximum, 36-byte packets"));
+    send(6, generator.long_datagram(generator.pick_cid(0), 1500, 400, "1500 bytes"));
+    send(6, generator.short_datagram(generator.pick_cid(0), 1500, "1500 bytes short"));
+    for (int p = 4; p < 7; p++) repeat (10) send(p, generator.realistic(generator.pick_cid(20)));
+    send(7, generator.long_datagram(generator.pick_cid(0), 65535, 1350, "maximum"));
 
     wait_idle();
     drain();
@@ -1513,7 +1647,7 @@ module qrx_tb;
     // random CIDs to the first rejection
     reset_both();
     do begin
-      bit [63:0] cid = random_cid();
+      bit [63:0] cid = generator.random_cid();
       outcome = install(cid);
       if (outcome == OUT_REJECTED) rejected.push_back(cid);
     end while (outcome != OUT_REJECTED);
@@ -1529,13 +1663,13 @@ module qrx_tb;
     reset_both();
     rejected.delete();
     repeat (BUCKETS * SLOTS * 2) begin
-      outcome = install(free_cid());
+      outcome = install(generator.free_cid());
       if (outcome != OUT_INSTALLED) mismatch($sformatf("model gave outcome %0d for a chosen CID", outcome));
     end
     if (plan.entries() != 2 * BUCKETS * SLOTS) mismatch($sformatf("model holds %0d after the fill", plan.entries()));
-    repeat (STASH_ENTRIES) void'(install(random_cid()));
+    repeat (STASH_ENTRIES) void'(install(generator.random_cid()));
     begin
-      bit [63:0] cid = random_cid();
+      bit [63:0] cid = generator.random_cid();
       if (install(cid) != OUT_REJECTED) mismatch("model did not reject with a full stash");
       rejected.push_back(cid);
     end
@@ -1544,7 +1678,7 @@ module qrx_tb;
     sweep(rejected);
 
     // update in place, in a table and in the stash
-    void'(install(live[3], 16'hbeef, 8'h5a));
+    void'(install(generator.live[3], 16'hbeef, 8'h5a));
     foreach (plan.stash[k]) if (plan.stash[k].used) stashed.push_back(plan.stash[k]);
     void'(install(stashed[0].cid, 16'hcafe, 8'ha5));
 
@@ -1557,7 +1691,7 @@ module qrx_tb;
     end
     removed.push_back(stashed[3].cid);
     void'(command(remove_word(stashed[3].cid)));
-    void'(command(remove_word(random_cid())));
+    void'(command(remove_word(generator.random_cid())));
     begin
       bit [127:0] word = {$urandom, $urandom, $urandom, $urandom};
       word[127:124] = 4'd0;
@@ -1629,14 +1763,14 @@ module qrx_tb;
       else core_reset();
       wait_cycles(8);
       build_walk(to_stash, x, victim);
-      cids = live;
+      cids = generator.live;
       cids.push_back(x);
       wait_applied();
 
       // line-rate lookups of every entry of the walk on every pipe, half the pipes a cycle later
       for (int p = 0; p < PIPES; p++) begin
         if (p == 4) wait_cycles(1);
-        for (int k = 0; k < 220; k++) send(p, short_datagram(cids[(k + 3 * p) % cids.size()], $urandom_range(17, 32)));
+        for (int k = 0; k < 220; k++) send(p, generator.short_datagram(cids[(k + 3 * p) % cids.size()], $urandom_range(17, 32)));
       end
       wait_cycles(40 + round);
       outcome = install(x);
@@ -1667,11 +1801,11 @@ module qrx_tb;
 
     // cap, back-to-back evictions, joins among a few handles, the same on every pipe at once
     for (int p = 0; p < PIPES; p++) begin
-      repeat (20) send(p, two_beat(cids[p]));
-      for (int k = 8; k < 32; k++) send(p, two_beat(cids[k]));
-      repeat (40) send(p, two_beat($urandom_range(9) == 0 ? random_cid() : cids[32 + $urandom_range(5)]));
-      for (int k = 8; k < 26; k++) send(p, two_beat(cids[k]));
-      repeat (17) send(p, two_beat(cids[40]));
+      repeat (20) send(p, generator.two_beat(cids[p]));
+      for (int k = 8; k < 32; k++) send(p, generator.two_beat(cids[k]));
+      repeat (40) send(p, generator.two_beat($urandom_range(9) == 0 ? generator.random_cid() : cids[32 + $urandom_range(5)]));
+      for (int k = 8; k < 26; k++) send(p, generator.two_beat(cids[k]));
+      repeat (17) send(p, generator.two_beat(cids[40]));
     end
     wait_idle();
     wait_cycles(100);
@@ -1688,7 +1822,7 @@ module qrx_tb;
 
     // staggered batches each close once they age
     for (int k = 0; k < 6; k++) begin
-      for (int p = 0; p < PIPES; p++) send(p, two_beat(cids[k]));
+      for (int p = 0; p < PIPES; p++) send(p, generator.two_beat(cids[k]));
       wait_cycles(20);
     end
     wait_cycles(200);
@@ -1698,14 +1832,14 @@ module qrx_tb;
     // low free list: fifteen records for each of sixteen handles, never at the cap
     register_write(REG_TIMEOUT, 0);
     for (int p = 0; p < PIPES; p++)
-      for (int k = 0; k < 16; k++) repeat (15) send(p, two_beat(cids[k]));
+      for (int k = 0; k < 16; k++) repeat (15) send(p, generator.two_beat(cids[k]));
     wait_idle();
     register_write(REG_TIMEOUT, 200);
     wait_cycles(400);
 
     // descriptor backpressure on a mixed stream
     for (int p = 0; p < 6; p++) desc_mode[p] = p < 3 ? READY_RANDOM : READY_DMA;
-    for (int p = 0; p < PIPES; p++) repeat (200) send(p, two_beat($urandom_range(9) == 0 ? random_cid() : cids[$urandom_range(20)]));
+    for (int p = 0; p < PIPES; p++) repeat (200) send(p, generator.two_beat($urandom_range(9) == 0 ? generator.random_cid() : cids[$urandom_range(20)]));
     wait_idle();
     for (int p = 0; p < PIPES; p++) desc_mode[p] = READY_ALWAYS;
     drain();
@@ -1728,7 +1862,7 @@ module qrx_tb;
 
     // a held pipe has installs queued when the key load arrives, so the load is refused everywhere
     out_mode[3] = READY_HELD;
-    for (int p = 0; p < PIPES; p++) repeat (p == 3 ? 40 : 300) send(p, two_beat(pick_cid(10)));
+    for (int p = 0; p < PIPES; p++) repeat (p == 3 ? 40 : 300) send(p, generator.two_beat(generator.pick_cid(10)));
     wait_cycles(100);
     repeat (6) void'(install_new());
     void'(command(stage_word(0, key0)));
@@ -1745,10 +1879,10 @@ module qrx_tb;
 
     // empty the tables behind the held pipe, then load, then collide under the new keys
     out_mode[5] = READY_HELD;
-    for (int p = 0; p < PIPES; p++) repeat (p == 5 ? 40 : 200) send(p, two_beat(pick_cid(10)));
+    for (int p = 0; p < PIPES; p++) repeat (p == 5 ? 40 : 200) send(p, generator.two_beat(generator.pick_cid(10)));
     wait_cycles(60);
     begin
-      bit [63:0] all [$] = live;
+      bit [63:0] all [$] = generator.live;
       foreach (all[k]) void'(command(remove_word(all[k])));
     end
     load_outcome = command(load_word());
@@ -1773,7 +1907,7 @@ module qrx_tb;
 
   // RESETS
   task automatic traffic(int count, int miss_percent = 20);
-    for (int p = 0; p < PIPES; p++) repeat (count) send(p, realistic(pick_cid(miss_percent)));
+    for (int p = 0; p < PIPES; p++) repeat (count) send(p, generator.realistic(generator.pick_cid(miss_percent)));
   endtask
 
   task automatic stop_traffic();
@@ -1787,8 +1921,8 @@ module qrx_tb;
 
     // both resets at their minimum from the random start, with every port already driven
     drive_in_reset = 1;
-    void'(install(free_cid()));
-    for (int p = 0; p < PIPES; p++) send(p, two_beat(live[0]));
+    void'(install(generator.free_cid()));
+    for (int p = 0; p < PIPES; p++) send(p, generator.two_beat(generator.live[0]));
     fork
       begin
         #(32 * period_ns + 0.05);
@@ -1921,6 +2055,7 @@ module qrx_tb;
   task automatic test_ring();
     int status;
     bit [31:0] value;
+    bit [15:0] read_only [] = '{REG_ID, counter_address(1, CNT_BYTES), entries_address(2), stash_address(7)};
     bit [15:0] bad [] = '{16'h0003, 16'h0fff, 16'h1015, 16'h10ff, 16'h1800, 16'h2002, 16'h2800, 16'h3000, 16'hffff};
 
     reset_both();
@@ -1946,6 +2081,15 @@ module qrx_tb;
       if (status != ST_BAD) mismatch($sformatf("write of %h gave status %0d, expected bad address", bad[k], status));
     end
     register_expect(REG_SCRATCH, 32'ha5a5_1234, "scratch after bad writes");
+
+    // writes to read-only registers are taken and change nothing
+    foreach (read_only[k]) begin
+      register_access(1, read_only[k], 32'h0bad_f00d, status, value);
+      if (status != ST_OK) mismatch($sformatf("write of read-only %h gave status %0d", read_only[k], status));
+    end
+    register_expect(REG_ID, ID_VALUE, "id after a write");
+    register_expect(counter_address(1, CNT_BYTES), 0, "bytes after a write");
+    check_tables(2);
 
     // busy: a second request right behind the first
     for (int k = 0; k < 4; k++) begin
@@ -2003,8 +2147,8 @@ module qrx_tb;
     // commands while pipe 6 is held must wait for it and then complete
     wait_cycles(500);
     repeat (12) void'(install_new());
-    repeat (6) void'(command(remove_word(live[$urandom_range(live.size() - 1)])));
-    repeat (6) void'(install(live[$urandom_range(live.size() - 1)]));
+    repeat (6) void'(command(remove_word(generator.live[$urandom_range(generator.live.size() - 1)])));
+    repeat (6) void'(install(generator.live[$urandom_range(generator.live.size() - 1)]));
     wait_cycles(2500);
     out_mode[6] = READY_ALWAYS;
     wait_applied();
@@ -2031,27 +2175,40 @@ module qrx_tb;
     wait_applied();
 
     // all-miss traffic at line rate overruns the shared miss bus
-    for (int p = 0; p < PIPES; p++) repeat (400) send(p, two_beat(random_cid()));
+    for (int p = 0; p < PIPES; p++) repeat (400) send(p, generator.two_beat(generator.random_cid()));
     wait_idle();
 
     // flagged misses with a random miss_ready
     miss_mode = READY_RANDOM;
     for (int p = 0; p < PIPES; p++) repeat (120) begin
       int pick = $urandom_range(9);
-      if (pick < 5) send(p, two_beat(random_cid()));
-      else if (pick < 7) send(p, coalesced(random_cid(), "dcid length 5"));
-      else if (pick < 8) send(p, one_beat(random_cid()));
-      else send(p, realistic(pick_cid(60)));
+      if (pick < 5) send(p, generator.two_beat(generator.random_cid()));
+      else if (pick < 7) send(p, generator.coalesced(generator.random_cid(), "dcid length 5"));
+      else if (pick < 8) send(p, generator.one_beat(generator.random_cid()));
+      else send(p, generator.realistic(generator.pick_cid(60)));
     end
     wait_idle();
 
-    // miss bus held, then released
-    miss_mode = READY_HELD;
-    for (int p = 0; p < PIPES; p++) repeat (100) send(p, two_beat(pick_cid(80)));
-    wait_cycles(300);
-    miss_mode = READY_ALWAYS;
-    wait_idle();
+    // miss bus held: each pipe keeps its first ten records and drops the rest
     drain();
+    begin
+      int delivered [PIPES];
+      int skipped [PIPES];
+      for (int p = 0; p < PIPES; p++) begin
+        delivered[p] = misses_delivered[p];
+        skipped[p] = misses_skipped[p];
+      end
+      miss_mode = READY_HELD;
+      for (int p = 0; p < PIPES; p++) repeat (30) send(p, generator.two_beat(generator.random_cid()));
+      wait_idle();
+      wait_cycles(50);
+      miss_mode = READY_ALWAYS;
+      drain();
+      for (int p = 0; p < PIPES; p++)
+        if (misses_delivered[p] - delivered[p] != MISS_HELD || misses_skipped[p] - skipped[p] != 30 - MISS_HELD)
+          mismatch($sformatf("pipe %0d: %0d miss records left and %0d were dropped while miss_ready was low, expected %0d and %0d",
+                             p, misses_delivered[p] - delivered[p], misses_skipped[p] - skipped[p], MISS_HELD, 30 - MISS_HELD));
+    end
     for (int p = 0; p < PIPES; p++) check_counters(p, 0, CNT_MALFORMED);
   endtask
 
@@ -2078,20 +2235,102 @@ module qrx_tb;
     void'($urandom(seed));
     flush_core();
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
-    case (test_name)
-      "workload": begin cycle_limit = 80000;  test_workload(); end
-      "parse":    begin cycle_limit = 80000;  test_parse(); end
-      "tables":   begin cycle_limit = 120000; test_tables(); end
-      "walk":     begin cycle_limit = 60000;  test_walk(); end
-      "batch":    begin cycle_limit = 60000;  test_batch(); end
-      "keys":     begin cycle_limit = 60000;  test_keys(); end
-      "reset":    begin cycle_limit = 80000;  test_reset(); end
-      "ring":     begin cycle_limit = 60000;  test_ring(); end
-      "stall":    begin cycle_limit = 60000;  test_stall(); end
-      "misses":   begin cycle_limit = 60000;  test_misses(); end
-      default: mismatch($sformatf("no test named %s", test_name));
-    endcase
-    finish_run();
+    if (!(test_name inside {"workload", "parse", "tables", "walk", "batch", "keys", "reset", "ring", "stall", "misses"})) begin
+      mismatch($sformatf("no test named %s", test_name));
+      finish_run();
+    end
+    started = 1;
+  end
+
+  // Each test is a process of its own, which keeps the compiled bench quick to build.
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      cycle_limit = 80000;
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "parse") begin
+      cycle_limit = 80000;
+      test_parse();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "tables") begin
+      cycle_limit = 120000;
+      test_tables();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "walk") begin
+      cycle_limit = 60000;
+      test_walk();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "batch") begin
+      cycle_limit = 60000;
+      test_batch();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "keys") begin
+      cycle_limit = 60000;
+      test_keys();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset") begin
+      cycle_limit = 80000;
+      test_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "ring") begin
+      cycle_limit = 60000;
+      test_ring();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "stall") begin
+      cycle_limit = 60000;
+      test_stall();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "misses") begin
+      cycle_limit = 60000;
+      test_misses();
+      finish_run();
+    end
   end
 
   // CLOCKS
