@@ -1,0 +1,51 @@
+# TESTBENCH
+# The runs and the RTL list are those of the design's JSON. The bench never
+# overrides a parameter, so the throughput target builds the workload from a
+# copy of the RTL with BATCH_SLOTS set to each end of its range.
+BENCH_BUILD := build/bench
+BENCH_THREADS ?= 4
+BENCH_JSON := designs/qrx_top.json
+BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_JSON)"))["files"]))')
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_JSON)"))["bench"]["plusargs"]))')
+bench_plusargs = $(shell python3 -c 'import json; print(json.load(open("$(BENCH_JSON)"))["bench"]["plusargs"]["$(1)"])')
+BENCH_MODELS := models/fakeram_256x128.v models/fakeram_256x64.v models/fakeregfile_128x64.v models/ICGx1_ASAP7_75t_R.v
+BENCH_SOURCES := tb/qrx_model.sv tb/qrx_tb.sv
+BENCH_FLAGS := --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	--top-module qrx_tb -o bench --x-initial unique --x-assign unique --output-groups $(BENCH_THREADS)
+THROUGHPUT_SLOTS := 4 16
+
+# $(call bench_build,FOLDER,RTL)
+define bench_build
+	mkdir -p $(1)
+	$(PINNED) verilator $(BENCH_FLAGS) --Mdir $(1)/obj $(2) $(BENCH_MODELS) $(BENCH_SOURCES) > $(1)/build.log 2>&1
+	$(PINNED) $(MAKE) -s -C $(1)/obj -f Vqrx_tb.mk -j $(BENCH_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 > $(1)/compile.log 2>&1
+endef
+
+.PHONY: bench throughput
+
+bench:
+	$(call bench_build,$(BENCH_BUILD)/rtl,$(BENCH_RTL))
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  args=$$(python3 -c "import json; print(json.load(open('$(BENCH_JSON)'))['bench']['plusargs']['$$run'])"); \
+	  $(PINNED) $(BENCH_BUILD)/rtl/obj/bench $$args > $(BENCH_BUILD)/$$run.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_BUILD)/$$run.log | tail -1); \
+	  echo "$$run: $${verdict:-no verdict}"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done; exit $$failed
+
+throughput:
+	@for slots in $(THROUGHPUT_SLOTS); do \
+	  folder=$(BENCH_BUILD)/slots$$slots; \
+	  rm -rf $$folder; mkdir -p $$folder/rtl; \
+	  cp $(BENCH_RTL) $$folder/rtl/; \
+	  sed -i "s/parameter int BATCH_SLOTS = 8/parameter int BATCH_SLOTS = $$slots/" $$folder/rtl/qrx_pipe.sv; \
+	  grep -q "BATCH_SLOTS = $$slots" $$folder/rtl/qrx_pipe.sv || { echo "BATCH_SLOTS not found in qrx_pipe.sv"; exit 1; }; \
+	  $(MAKE) -s bench-build-folder BENCH_FOLDER=$$folder BENCH_FOLDER_RTL="$(addprefix $$folder/rtl/,$(notdir $(BENCH_RTL)))" || exit 1; \
+	  $(PINNED) $$folder/obj/bench $(call bench_plusargs,workload) > $$folder/workload.log 2>&1; \
+	  echo "BATCH_SLOTS $$slots:"; grep -E '^(FIGURE|BENCH|batch slots)' $$folder/workload.log | sed 's/^/  /'; \
+	  grep -q '^BENCH PASS' $$folder/workload.log || exit 1; \
+	done
+
+.PHONY: bench-build-folder
+bench-build-folder:
+	$(call bench_build,$(BENCH_FOLDER),$(BENCH_FOLDER_RTL))
