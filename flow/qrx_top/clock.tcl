@@ -111,7 +111,7 @@ foreach inst [$block getInsts] {
 }
 
 # LEAF TREES
-# The south strip's leaves are built with smaller clusters than the rest, so
+# The south strip's leaf buffers are taken one size up after the build, so
 # that the ECO's command registers can join them with the slew in limits.
 # A net behind a clock gate gets a tree only when it is listed.
 set gated_nets {}

@@ -53,3 +53,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_pa
 report_design_area
 save_stage place
 report_stage place
+
+# CONGESTION
+# A global route of the placed top, for its overflow and congestion map
+# only. It is not saved, since the clock tree comes first.
+set_global_routing_layer_adjustment M2-M7 $route_adjustment
+global_route -allow_congestion -congestion_report_file [stage_path place congestion]

@@ -53,6 +53,7 @@ set place_density 0.70                ;# the north strip holds about 57% of its 
 set place_bins 256                    ;# bins of 3.6 um in y, so a 12 um channel spans three
 set setup_margin 10
 set port_buffer BUFx4_ASAP7_75t_R
+set route_adjustment 0.25
 
 # CLOCK TREE
 set trunk_buffer BUFx12f_ASAP7_75t_R

@@ -167,7 +167,7 @@ proc chain_length {chain} {
     list $length $closed $synchronizer
 }
 
-if {$stage ne "floorplan"} {
+if {![string match *floorplan* $stage]} {
     foreach chain [concat $core_chains $ring_chain] {
         lassign [chain_length $chain] length closed synchronizer
         judge chain$chain [expr {$length > 0 && $length <= $chain_limit && $closed && !$synchronizer}] \
