@@ -1,0 +1,53 @@
+Runs
+====
+
+Slacks are at SS in ps, hold at SS and FF, overflow from global routing, area in um2 of standard cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - top_place_stand_in, first top RTL
+     - top
+     - placement
+     - -305.7
+     - -24,506
+     - not run
+     - not run
+     - not routed
+     - 9,626
+   * - top_place_stand_in, regions after the scan swap
+     - top
+     - placement
+     - -33.1
+     - -35.8
+     - not run
+     - not run
+     - not routed
+     - 10,150
+   * - top_place_stand_in, final
+     - top
+     - placement
+     - 60.0
+     - 0
+     - not run
+     - 16 edges, 1 track each
+     - not routed
+     - 7,477
+   * - top_clock_plan
+     - top
+     - clock tree
+     - -25.7
+     - -51.6
+     - -190.8
+     - not run
+     - not routed
+     - 8,728
