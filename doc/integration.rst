@@ -150,10 +150,10 @@ In mode ``shift`` both clocks run at 10 ns, and the ring chain shifts on ``ring_
      - about 750 flops
    * - 64 to 78
      - the top's own core chains
-     - about 900 flops
+     - about 980 flops
    * - 79
      - the ring chain
-     - about 300 flops
+     - about 170 flops
 
 The ECO adds the moved command flops to an existing top core chain and takes them from another, so chain lengths differ between the revisions.
 Each revision's chain lengths are delivered with its netlist.

@@ -16,25 +16,30 @@ Figures marked as estimates come from no run yet.
    * - level
      - module
      - instances
-     - size (estimate)
+     - planned size
+     - first synthesis
      - macros
    * - partition
      - ``qrx_pipe``
      - ``u_pipe0`` to ``u_pipe7``
      - 25,000 cells
+     - not yet run
      - 5 per pipe
    * - top
      - ``qrx_top``
      - one
      - 13,000 cells of its own
+     - 25,546 cells
      - the 8 partitions
    * - block
      - ``qrx_top`` with its pipes
      - one
      - 213,000 cells
+     - about 225,500 cells (estimate, with planned partitions)
      - 40
 
-The top's RTL holds about 13,500 flops of its own, most of them in the counters and the miss queues, so its first synthesis is expected to exceed the 13,000-cell estimate while staying under the specification's ceiling of 26,000.
+The top's first synthesis, with the pipe as a black box, gave 25,546 cells of its own (14,866 registers, most of them in the counters and the miss queues, and 1.4% SLVT).
+That is twice the planned size and just under the specification's ceiling of 26,000 cells, and the placed stand-in top holds 38,528 cells once taps and repair buffers are counted, so the top's size against that ceiling is an open risk.
 
 Each pipe carries an eighth of the traffic.
 It takes one 128-bit beat per cycle (136 Gb/s) and at most one datagram in two cycles, so eight pipes leave headroom over 800 Gb/s for framing and short datagrams.
@@ -500,7 +505,7 @@ We size the outline from the projected final area, not from the synthesis area, 
 At 53% this needs 17,970 um2, so the core is 180 x 100 um (1.8:1), rounded to whole sites and rows, with a 0.54 um margin to the die on every side.
 The long side runs west to east, the routing uses M2 to M6, and the macros block M1 to M4.
 
-.. list-table:: Partition regions, west to east (um)
+.. list-table:: Partition regions, west to east, at a 180 um core (um)
    :header-rows: 1
 
    * - region
@@ -525,12 +530,13 @@ The long side runs west to east, the routing uses M2 to M6, and the macros block
      - 8
      - 2 um on each of the four macro edges that face logic
 
-The east region takes what is left of the width.
+The floorplan script scales the three logic regions in these proportions with the projected core, and the east region takes what is left of the width.
 The 84 um macro columns are centred, leaving 8 um above and below.
 A 3 um strip in front of each SRAM pin edge is held to 40% density, so that the hold buffers of the SRAM inputs stand beside the pins.
 M5 runs north to south, so the delay line (about 180 wires) crosses the macro columns on M6, which has about 1,300 tracks over a column, and it has stages in each of the three logic regions (design review finding R11).
 
 Datagrams enter on the west edge and leave on the east edge, payload above descriptors, on M4 and M6.
+A mirrored pipe cannot keep pins on both layers on the top's tracks, because mirroring shifts the M4 and M6 pins by amounts that differ by 4 nm, so the side pins are to move to M4 alone (about 2,000 tracks for 310 pins on the east edge) before the real partition is placed in the top.
 Every other port is on the north edge on M5: commands over the west half beside the insert engine, clock and reset in the middle, register bus, misses and events over the east half beside the batcher, and each scan pair above the strip of its chain (about 360 pins on 180 um).
 
 Block
@@ -561,11 +567,12 @@ Pipes 0 to 3 are mirrored (MX) and pipes 4 to 7 are placed R0, so that the pin e
      - 18
      - slice 7, command port, miss merge, register master, ring station and ring reset control
 
-A channel is the 112 um pitch less the partition's height, 12 um with a 100 um partition, which is the most that the specification allows.
+A channel is the 112 um pitch less the partition's height, 12 um with a 100 um partition, which is the most that the specification allows (11.8 um in the placed top with a stand-in partition).
 The height is 920 um, and the partitions with a 10 um port-buffer strip on the west and on the east give 200 um, so the block is 200 x 920 um (about 1:4.6).
 The floorplan is symmetric about the middle of channel 3/4.
 Each slice is steered into its channel by a placement region during global placement, and the regions are dropped before the repairs.
 A slice is about 700 um2 of final cells (estimate), which fills a 12 x 180 um channel to about a third and leaves room for the routing to some 360 partition pins.
+The north strip is the densest top region, with 1,617 um2 of cells on 3,240 um2 in the placed stand-in top.
 The top routes signals on M2 to M7, M7 being the only layer it has over a partition, and the north-south buses (commands, miss links, register bus) run on M7.
 
 Datagram ports stand level with the partition pins that they feed, on the same layer, so that each passes the port strip as one straight wire through its port buffer.
@@ -668,11 +675,11 @@ Chains are separate per clock domain and at most 1,000 flops long, and no chain 
      - ``clk``
      - flops split west to east into equal groups, each chain snaking north and back so that it starts and ends at its north-edge pins
    * - top, own
-     - 15 (about 900 flops each)
+     - 15 (about 980 flops each)
      - ``clk``
      - flops cut south to north into equal groups, each chain running out from the west-edge pins at channel 3/4 and back
    * - top, ring
-     - 1
+     - 1 (about 170 flops)
      - ``ring_clk``
      - from the north edge
 
@@ -699,7 +706,7 @@ Both revisions ship, the base for the current chip floorplan and the ECO for the
 * Clock tree: frozen.
   No clock cell or clock connection changes, and the new flops go on the south strip's existing leaves and on an existing top chain.
 * Limits: at most 2% of a partition's and 5% of the top's instances are added or moved.
-  The move touches about 130 flops, their port buffers and the repeaters to the hub, about 520 instances (estimate), under 5% of the top's own instances.
+  The move touches about 130 flops, their port buffers and the repeaters to the hub, about 520 instances (estimate), about 2% of the top's own 25,546 cells.
 
 The ECO is a script on the frozen base database, with any RTL or test change as a patch that the build applies to a copy.
 Its sign-off configuration lists the ECO limits ahead of the base ones, because the first matching port entry binds.
@@ -760,6 +767,9 @@ Switched copies of both models reproduce the failing cases of design review find
    * - static IR drop, partition and top
      - 0.4% and 1.6%
      - partition not yet analysed, top 0.9% in the early analysis on estimated partition power
+   * - top placement, on a stand-in partition
+     - 0 ps
+     - WNS +60 ps at SS after placement, estimate on a stand-in view; clock plan not yet closed (hold -190.8 ps)
    * - Murphi models, ``table_commands`` and ``lookup_pipeline``
      - no error
      - no error (915,072 and 284,326 states), switched copies fail as expected
