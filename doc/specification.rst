@@ -176,7 +176,11 @@ The command semantics are those of the QRX interface, section Tables.
 Each key SRAM word holds the two CIDs of a bucket, and each result SRAM word holds the two results (handle, queue and a valid bit) in 32 bits each.
 Commands from the slice enter a pin register and a four-entry queue, which returns a credit to the hub for each command it hands to the engine.
 The engine borrows the hashes and the address stage in every cycle in which the pipe advances and no lookup is issued, which is at least every second advancing cycle.
-Each displacement step takes one read and one write of a bucket.
+Each displacement step takes one read and one write of a bucket, and both words of a bucket are written whole, the untouched slot from the last read.
+
+After a core reset the engine writes zeros to every word of the four SRAMs in the first 256 cycles, whether or not the pipe advances.
+Until the clear ends, lookups do not read the tables and miss, as they would on empty tables, and commands wait in the queue.
+A command accepted right after a reset therefore takes effect up to 256 cycles later than usual, which the 512-cycle bound of the QRX interface, section Lookups against commands, covers.
 
 The rules that keep the replicas and the lookups correct, most of them settled while writing the Murphi models of the protocol:
 
