@@ -180,7 +180,7 @@ Each displacement step takes one read and one write of a bucket, and both words 
 
 After a core reset the engine writes zeros to every word of the four SRAMs in the first 256 cycles, whether or not the pipe advances.
 Until the clear ends, lookups do not read the tables and miss, as they would on empty tables, and commands wait in the queue.
-A command accepted right after a reset therefore takes effect up to 256 cycles later than usual, which the 512-cycle bound of the QRX interface, section Lookups against commands, covers.
+A command accepted right after a reset therefore takes effect up to 256 cycles later than usual, which by our estimate (the clear, then an eight-step walk in every second cycle) still falls within the 512-cycle bound of the QRX interface, section Lookups against commands, but no test covers that case yet.
 
 The rules that keep the replicas and the lookups correct, most of them settled while writing the Murphi models of the protocol:
 
