@@ -75,11 +75,13 @@ picture-top: $(TOP_BUILD)/place.odb
 		$(PINNED) openroad -no_splash -exit -threads $(THREADS) flow/qrx_top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 
 # CHECKS
-# Channel widths, partition orientation, pin sides and scan chains, which
-# sign-off does not measure, then sign-off's early checks on the placed DEF.
+# Channel widths, partition orientation, pin sides, scan chains and the
+# placed cell mix, which sign-off does not measure, then sign-off's early
+# checks on the placed DEF.
 targets-top: $(TOP_BUILD)/place.odb
 	$(PNR) flow/qrx_top/targets.tcl > $(TOP_BUILD)/targets.log 2>&1; status=$$?; \
 		grep -h "^TARGET\|^Error" $(TOP_BUILD)/targets.log; exit $$status
+	tclsh flow/lib/cell_mix.tcl $(TOP_BUILD)/place.v $(TOP_SLVT_LIMIT)
 
 early-top: $(TOP_BUILD)/place.odb
 	signoff run signoff/qrx_top.toml --early $(TOP_BUILD)/place.def
