@@ -42,10 +42,14 @@ proc save_stage {stage} {
 }
 
 # QUERIES
-proc instance_of {pattern} {
-    set cells [get_cells -hier $pattern]
-    if {[llength $cells] != 1} { error "$pattern matches [llength $cells] instances, not one" }
-    return [[ord::get_db_block] findInst [get_full_name $cells]]
+proc macro_of {pattern} {
+    set macros {}
+    foreach cell [get_cells -hier $pattern] {
+        set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+        if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+    }
+    if {[llength $macros] != 1} { error "$pattern matches [llength $macros] macros, not one" }
+    return [lindex $macros 0]
 }
 
 proc flops {} {

@@ -54,11 +54,11 @@ source $platform_dir/openRoad/make_tracks.tcl
 # with pins west back to back with u_res0 over u_res1 with pins east, and the
 # east region with u_rec. The key columns are centred, with the rest of the
 # height above and below them for the delay line.
-set key0 [instance_of $key0_pattern]
-set key1 [instance_of $key1_pattern]
-set res0 [instance_of $res0_pattern]
-set res1 [instance_of $res1_pattern]
-set rec [instance_of $rec_pattern]
+set key0 [macro_of $key0_pattern]
+set key1 [macro_of $key1_pattern]
+set res0 [macro_of $res0_pattern]
+set res1 [macro_of $res1_pattern]
+set rec [macro_of $rec_pattern]
 set key_width [microns [[$key0 getMaster] getWidth]]
 set key_height [microns [[$key0 getMaster] getHeight]]
 set res_height [microns [[$res0 getMaster] getHeight]]

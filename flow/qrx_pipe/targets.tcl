@@ -46,7 +46,7 @@ judge placed_utilization [expr {$utilization <= 53.0}] [format %.1f%% $utilizati
 # MACROS
 set orientation {key0 MY key1 R0 res0 MY res1 MY rec MY}
 foreach {name want} $orientation {
-    set inst [instance_of [set ${name}_pattern]]
+    set inst [macro_of [set ${name}_pattern]]
     set $name $inst
     judge ${name}_orientation [expr {[$inst getOrient] eq $want}] [$inst getOrient] $want
 }
