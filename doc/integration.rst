@@ -9,7 +9,8 @@ The ports and registers are specified in the QRX interface, and the structure, b
 Deliverables
 ------------
 
-Each view is built from the checkout by the build's hand-off target, for both revisions.
+Each view is to be built from the checkout by a hand-off target of the build, for both revisions.
+That target is not yet written, and the flows reach placement so far, so none of these views exists yet.
 
 .. list-table::
    :header-rows: 1
@@ -167,11 +168,14 @@ VDD bumps start 12.5 um from the west edge and 10 um from the south edge, and VS
 M8 straps (1.6 um wide, 10 um pitch) run west to east over the whole block.
 Each pipe's east macro column draws about 9 mW on 34 x 84 um, and one bump column of each rail lies over those columns.
 The SRAMs draw 15 mW per pipe, 120 mW in all.
-The block's total power is not yet known and comes from the testbench's workload run.
+The block's total power is not yet known and will come from the testbench's workload run.
+The early IR analysis of the top assumed about 400 mW in all, with 45 mW per pipe (estimate).
 
 Status
 ------
 
 No view is built yet.
-The RTL, testbench, flows and models are in progress, and no synthesis, placement or sign-off run has been made.
-Every length, power and area above is an estimate until the first runs.
+The top has been synthesized and placed with a stand-in partition view, and its grid has had an early IR analysis.
+The partition has not yet been placed with its real netlist, no level has been routed, and sign-off has not been run.
+The ECO revision is planned and not yet built.
+Every length, power and area above that no run has given is an estimate.
