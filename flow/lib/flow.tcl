@@ -122,8 +122,17 @@ proc nearer {want a b} {
 }
 
 # REPORTS
+# Tracks short of capacity summed over the global-route cells that overflow.
+proc route_overflow {report} {
+    set file [open $report]
+    set total 0
+    foreach {match tracks} [regexp -all -inline {congestion:(\d+)} [read $file]] { incr total $tracks }
+    close $file
+    return $total
+}
+
 # One line of figures per stage, read by the run table and the target check.
-proc report_stage {stage} {
+proc report_stage {stage {more {}}} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
@@ -145,7 +154,8 @@ proc report_stage {stage} {
         core_area_um2 [format %.1f $core_area] \
         utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]] \
         setup_wns_ps [format %.1f [worst_slack -max]] \
-        setup_tns_ps [format %.1f [total_negative_slack -max]]]
+        setup_tns_ps [format %.1f [total_negative_slack -max]] \
+        hold_wns_ps [format %.1f [worst_slack -min]] {*}$more]
     set file [open [stage_path $stage figures] w]
     puts $file $figures
     close $file

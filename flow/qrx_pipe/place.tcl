@@ -45,4 +45,9 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap input fanou
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_path place limits]
 report_design_area
 save_stage place
-report_stage place
+
+# CONGESTION
+# A trial global route, for its overflow only; the database is already saved.
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -allow_congestion -congestion_report_file [stage_path place congestion]
+report_stage place [list overflow_tracks [route_overflow [stage_path place congestion]]]

@@ -10,7 +10,7 @@ set growth_to_route 0.15
 set hold_buffers_per_input 5
 set die_margin 0.54                   ;# die to core on every side
 
-set region_shares {west 38 lookup 39 east 44}   ;# of the logic width, as planned at 180 um
+set region_shares {west 30 lookup 42 east 49}   ;# of the logic width
 set macro_halo 2.0                    ;# on each macro edge that faces logic
 set macro_row_halo 1.0                ;# no rows closer than this to a macro
 set pin_strip_width 3.0               ;# room for hold buffers beside SRAM pins
