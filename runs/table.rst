@@ -51,3 +51,21 @@ Slacks are at SS in ps, hold at SS and FF, overflow from global routing, area in
      - not run
      - not routed
      - 8,728
+   * - pipe_place, planned region shares
+     - partition
+     - placement
+     - 59.6
+     - 0
+     - -16.2, ideal clock
+     - 13 tracks
+     - not routed
+     - 6,529
+   * - pipe_place, west region narrowed
+     - partition
+     - placement
+     - 61.9
+     - 0
+     - -15.8, ideal clock
+     - 2 tracks
+     - not routed
+     - 6,533
