@@ -9,7 +9,7 @@ PIPE_SDC := constraints/qrx_pipe.sdc
 PIPE_SETTINGS := flow/qrx_pipe/setup.tcl flow/lib/flow.tcl flow/lib/asap7.tcl $(PIPE_SDC)
 PIPE_SLVT_LIMIT := 25
 
-.PHONY: synth-pipe floorplan-pipe place-pipe picture-pipe checks-pipe targets-pipe equivalence-pipe early-pipe ci-flow pipe-always
+.PHONY: synth-pipe floorplan-pipe place-pipe picture-pipe ir-pipe checks-pipe targets-pipe equivalence-pipe early-pipe ci-flow pipe-always
 
 synth-pipe: $(PIPE_BUILD)/synth.v
 floorplan-pipe: $(PIPE_BUILD)/floorplan.odb
@@ -57,6 +57,11 @@ $(PIPE_BUILD)/place.odb: $(PIPE_BUILD)/place.key
 picture-pipe: $(PIPE_BUILD)/place.odb
 	echo 'set argv {asap7 $(PIPE_BUILD)/place.def $(PIPE_BUILD)/place.png}; source flow/lib/picture.tcl' | \
 		QT_QPA_PLATFORM=offscreen $(PINNED) openroad -no_splash -exit -threads 4 > $(PIPE_BUILD)/picture.log 2>&1
+
+# EARLY IR DROP
+ir-pipe: $(PIPE_BUILD)/place.odb
+	$(PNR) flow/qrx_pipe/early_ir.tcl > $(PIPE_BUILD)/ir.log 2>&1 || { tail -20 $(PIPE_BUILD)/ir.log; exit 1; }
+	@grep -h "^Net\|Total power\|Worstcase IR\|Percentage" $(PIPE_BUILD)/ir.log
 
 # CHECKS
 # The placed partition must be legal, joined to its supplies and fully
