@@ -1,5 +1,5 @@
-# Times in ps, capacitances in fF. Modes func and shift; the mode comes from
-# SIGNOFF_MODE and is func when that is not set.
+# Times in ps, capacitances in fF. SIGNOFF_MODE names the mode (func or
+# shift), and func is taken when it is not set.
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
 source /opt/signoff/sdc.tcl
@@ -19,6 +19,7 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+# The SRAM models exist at a typical point only, so the SRAMs take 10%.
 foreach sram {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
     set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$sram]
     set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$sram]
@@ -40,10 +41,11 @@ set_max_transition 75 [all_outputs]
 # port buffer, or that buffer into the 4 fF load (45 ps at SS), plus a 10 um
 # wire in the port strip (under 1 ps). The port buffer that drives a partition
 # input is the driving cell above and is timed here.
+# Minimum delays are 0, the least that the top's budgets allow.
 set route 45
 set outside [at_mean_arrival clk]
 
-# Datagram ingress, west edge: the top's ECO budget of 470 ps, ready included
+# Datagram ingress on the west edge, from the top's ECO budget of 470 ps
 set ingress_budget [expr {470 + $route}]
 set ingress_inputs [get_ports {in_tdata* in_tkeep* in_tlast in_tvalid}]
 set_input_delay {*}$outside -max $ingress_budget $ingress_inputs
@@ -51,7 +53,8 @@ set_input_delay {*}$outside -min 0 $ingress_inputs
 set_output_delay {*}$outside -max $ingress_budget [get_ports in_tready]
 set_output_delay {*}$outside -min 0 [get_ports in_tready]
 
-# Payload and descriptor egress, east edge: the top's ECO budget of 489 ps
+# Payload and descriptor egress on the east edge, from the top's ECO budget
+# of 489 ps
 set egress_budget [expr {489 + $route}]
 set egress_outputs [get_ports {out_tdata* out_tkeep* out_tlast out_tuser* out_tvalid desc_tdata* desc_tlast desc_tvalid}]
 set_output_delay {*}$outside -max $egress_budget $egress_outputs
@@ -74,7 +77,7 @@ set_output_delay {*}$outside -min 0 $slice_outputs
 
 # Scan ports, north edge. In shift they pass the top from its west-edge scan
 # ports over about 200 um, and a quarter of the 10 ns shift period is kept for
-# that; in func they are slice ports like the others.
+# that. In func they take the slice budget.
 set scan_budget [expr {$mode eq "shift" ? 2500 : $slice_budget}]
 set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in* scan_en}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en}]

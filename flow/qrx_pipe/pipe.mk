@@ -85,4 +85,4 @@ equivalence-pipe: $(PIPE_BUILD)/place.odb
 early-pipe: $(PIPE_BUILD)/place.odb
 	signoff run signoff/qrx_pipe.toml --early $(PIPE_BUILD)/place.def
 
-ci-flow: checks-pipe targets-pipe equivalence-pipe
+ci-flow: checks-pipe equivalence-pipe targets-pipe
