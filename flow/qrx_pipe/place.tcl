@@ -5,7 +5,6 @@ source flow/qrx_pipe/scan.tcl
 load_stage floorplan
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
-if {[info exists ::env(PLACE_HOOK)]} { source $::env(PLACE_HOOK) }
 
 # High-fanout nets (scan_en, reset leaves, pipe enables) are buffered into
 # trees by the repair below.

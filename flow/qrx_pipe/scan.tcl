@@ -2,13 +2,13 @@
 # its scan twin with SE on scan_en; after the first global placement the flops
 # are stitched by location into chains that start and end at the north edge.
 
-proc scan_enable_net {} {
+proc port_net {name} {
     set block [ord::get_db_block]
-    set port [$block findBTerm scan_en]
-    if {$port eq "NULL"} { error "no scan_en port" }
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} { error "no port $name" }
     set net [$port getNet]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block scan_en]
+        set net [odb::dbNet_create $block $name]
         $port connect $net
     }
     return $net
@@ -18,7 +18,7 @@ proc scan_enable_net {} {
 # only QN, as DFFHQNx1 does, so no net changes polarity.
 proc swap_scan_flops {} {
     set block [ord::get_db_block]
-    set enable [scan_enable_net]
+    set enable [port_net scan_en]
     set count 0
     foreach inst [flops] {
         set master [[$inst getMaster] getName]
@@ -49,21 +49,6 @@ proc swap_scan_flops {} {
 }
 
 # CHAINS
-# The flops are split west to east into equal groups, one chain each. A chain
-# snakes through its group in an even number of columns, north to south and
-# back, so that it starts and ends beside its scan pins on the north edge.
-proc port_net {name} {
-    set block [ord::get_db_block]
-    set port [$block findBTerm $name]
-    if {$port eq "NULL"} { error "no port $name" }
-    set net [$port getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $name]
-        $port connect $net
-    }
-    return $net
-}
-
 proc output_net {inst} {
     set term [$inst findITerm QN]
     set net [$term getNet]
@@ -100,6 +85,9 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# The flops are split west to east into equal groups, one chain each. A chain
+# snakes through its group in an even number of columns, north to south and
+# back, so that it starts and ends beside its scan pins on the north edge.
 proc stitch_scan_chains {chains columns} {
     set placed {}
     foreach inst [flops] { lappend placed [list $inst {*}[centre $inst]] }
