@@ -23,7 +23,7 @@ Figures marked as estimates come from no run yet.
      - ``qrx_pipe``
      - ``u_pipe0`` to ``u_pipe7``
      - 25,000 cells
-     - not yet run
+     - 37,222 cells
      - 5 per pipe
    * - top
      - ``qrx_top``
@@ -35,7 +35,7 @@ Figures marked as estimates come from no run yet.
      - ``qrx_top`` with its pipes
      - one
      - 213,000 cells
-     - about 225,500 cells (estimate, with planned partitions)
+     - about 323,000 cells
      - 40
 
 The top's first synthesis, with the pipe as a black box, gave 25,546 cells of its own (14,866 registers, most of them in the counters and the miss queues, and 1.4% SLVT).
@@ -486,55 +486,76 @@ Partition
 Utilization counts standard cells and macros over the core of the final layout.
 We size the outline from the projected final area, not from the synthesis area, and the floorplan script repeats this projection from the synthesized netlist.
 
-.. list-table:: Partition area (estimate until the first synthesis)
+.. list-table:: Partition area (um2)
    :header-rows: 1
 
    * - item
-     - um2
-   * - synthesis, 25,000 cells (about 6,000 flops at 0.29 um2, 19,000 other cells at 0.10 um2)
-     - 3,730
+     - plan (estimate)
+     - first synthesis
+   * - synthesis
+     - 3,730 (25,000 cells, about 6,000 flops at 0.29 um2 and 19,000 other cells at 0.10 um2)
+     - 5,573 (37,222 cells, 9,533 flops)
    * - scan swap to SDFHx1 (0.07 um2 per flop)
      - 440
+     - 695
    * - SRAM hold buffers, five BUFx2 per macro input (568 inputs)
+     - 207
      - 207
    * - routing growth, 15%
      - 657
+     - 971
    * - standard cells, final
      - 5,030
+     - 7,446
    * - macros
      - 4,494
-   * - total
-     - 9,524
+     - 4,494
+   * - core at 53%
+     - 17,970
+     - 22,528
 
-At 53% this needs 17,970 um2, so the core is 180 x 100 um (1.8:1), rounded to whole sites and rows, with a 0.54 um margin to the die on every side.
+The plan gives a core of 180 x 100 um (1.8:1), rounded to whole sites and rows, with a 0.54 um margin to the die on every side.
+The first synthesis of the pipe came out half again over the plan, most of the excess in the batcher (2,275 flops), the lookup (2,319), the delay line (1,472) and the splitter (1,311), and the floorplan script, which repeats the projection from the netlist, sized the core at 201.4 x 112.1 um.
+That outline does not fit the block's 112 um partition pitch or its 200 um width.
+Which way to close the gap is open: the block takes the larger partition (about 221 x 1,016 um), or the partition shrinks (``BATCH_SLOTS`` and the flops of the batcher and the delay line), or it runs above 53%.
+The figures below keep the planned 180 x 100 um until that is decided.
 The long side runs west to east, the routing uses M2 to M6, and the macros block M1 to M4.
 
-.. list-table:: Partition regions, west to east, at a 180 um core (um)
+.. list-table:: Partition regions, west to east (um)
    :header-rows: 1
 
    * - region
-     - width
+     - planned, 180 um core
+     - placed, 201.4 um core
      - contents
    * - west
      - 38
+     - 35.5
      - ingress, splitter, hashes, first delay-line stages
    * - ``u_key0``
+     - 16.72
      - 16.72
      - mirrored (MY), pins facing east
    * - lookup
      - 39
+     - 49.7
      - read data registers, compares, stash, entry in flight, insert engine, middle delay-line stages
    * - ``u_key1``, ``u_res0`` over ``u_res1``
+     - 33.44
      - 33.44
      - back to back, ``u_key1`` R0 with pins west, result SRAMs MY with pins east
    * - east
      - about 45
+     - 58.0
      - batcher and ``u_rec`` (MY, 12 um from the east edge), egress skids and registers
    * - macro halos
      - 8
+     - 8
      - 2 um on each of the four macro edges that face logic
 
-The floorplan script scales the three logic regions in these proportions with the projected core, and the east region takes what is left of the width.
+The floorplan script divides the logic width among the three regions by shares.
+The first placement with the planned shares left the west 30 um nearly empty, because the ingress registers stand at the pins and the splitter and hashes gathered against ``u_key0``, and it overflowed the global route by 13 tracks at the pin edge of ``u_key0``.
+Shares of 30, 42 and 49 move ``u_key0`` 9 um west, which cut the wire length by 6% and the overflow to 2 tracks.
 The 84 um macro columns are centred, leaving 8 um above and below.
 A 3 um strip in front of each SRAM pin edge is held to 40% density, so that the hold buffers of the SRAM inputs stand beside the pins.
 M5 runs north to south, so the delay line (about 180 wires) crosses the macro columns on M6, which has about 1,300 tracks over a column, and it has stages in each of the three logic regions (design review finding R11).
@@ -656,6 +677,7 @@ The VDD rows start 10 um from the south edge and the VSS rows lie half a pitch n
 Each pipe's east macro column (``u_key1``, ``u_res0``, ``u_res1``) draws about 9 mW on 34 x 84 um, about 3.2 W/mm2, which is the densest load of the block and the reason for the bump columns over it.
 The standard-cell power comes from the activity of the testbench's workload run.
 Both levels get an early IR analysis at SS before routing (design review finding R10).
+The partition's early analysis, on the first placement with its cells at the Liberty's default activity and the SRAMs at the powers above (29.8 mW in all), gave 1.76 mV (0.28%) on VDD and 1.81 mV (0.29%) on VSS, against the 0.4% share, the worst points being logic in the dense lookup region.
 The top's early analysis runs on the placed top, with each partition drawing an estimated 45 mW at its M6 pins until the partition's own runs give its power.
 With 4 um M9 straps and bump rows starting 25 um from the south edge, it found 2.1% in the north strip, over the top's 1.6% share.
 Centring the bump rows and widening the M9 straps to 8 um brought the worst drop to 0.9% (early figure, on estimated partition power).
@@ -675,7 +697,7 @@ Chains are separate per clock domain and at most 1,000 flops long, and no chain 
      - domain
      - stitching
    * - partition
-     - 8 (about 750 flops each, estimate)
+     - 8 (about 1,192 flops each)
      - ``clk``
      - flops split west to east into equal groups, each chain snaking north and back so that it starts and ends at its north-edge pins
    * - top, own
@@ -688,6 +710,8 @@ Chains are separate per clock domain and at most 1,000 flops long, and no chain 
      - from the north edge
 
 The block has ``K`` = 80 chains, and their order is given in the integration notes.
+With 9,533 flops the pipe's eight chains hold about 1,192 flops each, over the limit of 1,000.
+Ten chains per pipe (about 953 flops each) would need ten-bit scan ports on the partition and ``K`` = 96 at the top, which is open together with the partition's size.
 
 Cell mix
 --------
@@ -764,13 +788,19 @@ Switched copies of both models reproduce the failing cases of design review find
      - not yet run
    * - partition utilization
      - 53%
-     - 53% planned, not yet placed
+     - 48.9% placed on a 201.4 x 112.1 um core, before the tree and routing
+   * - partition placement
+     - 0 ps
+     - WNS +61.9 ps at SS, ideal clock, SRAM timing an estimate
    * - SLVT share
      - 25%
-     - not yet synthesized
+     - partition 5.4% placed, top 1.4% synthesized
+   * - scan chain length
+     - 1,000 flops
+     - partition 1,192, over the limit; top 980
    * - static IR drop, partition and top
      - 0.4% and 1.6%
-     - partition not yet analysed, top 0.9% in the early analysis on estimated partition power
+     - early analyses 0.29% and 0.9%, on default activity and estimated partition power
    * - top placement, on a stand-in partition
      - 0 ps
      - WNS +60 ps at SS after placement, estimate on a stand-in view; clock plan not yet closed (hold -190.8 ps)
