@@ -1,7 +1,7 @@
 QRX integration notes
 =====================
 
-QRX is delivered as one hard block, ``qrx_top``, 200 x 920 um in ASAP7, containing eight hardened copies of the partition ``qrx_pipe``.
+QRX is delivered as one hard block, ``qrx_top``, planned at 200 x 920 um in ASAP7, containing eight hardened copies of the partition ``qrx_pipe``.
 It ships in two revisions: the base, for the current chip floorplan, and the ECO, for the next one, in which the command bus moves to the south edge and the chip's port budgets are tighter.
 Both revisions are cycle-exact to each other.
 The ports and registers are specified in the QRX interface, and the structure, budgets and floorplans in the QRX specification.
@@ -89,7 +89,8 @@ Every port has a buffer at the top.
 Floorplan and pins
 ------------------
 
-The block is 200 x 920 um with the partitions stacked, pipe 0 at the south.
+The block is planned at 200 x 920 um with the partitions stacked, pipe 0 at the south.
+The first synthesis of the partition projects a 201 x 112 um outline instead of 180 x 100 um, which would make the block about 221 x 1,016 um, so the block's size is open until the partition's size is settled (QRX specification, section Partition).
 It routes signals up to M7, and M8 and M9 carry its power grid, so the chip routes no signal over it.
 
 .. list-table:: Pin edges
@@ -148,7 +149,7 @@ In mode ``shift`` both clocks run at 10 ns, and the ring chain shifts on ``ring_
      - length (estimate)
    * - ``8 n`` to ``8 n + 7`` (``n`` = 0 to 7)
      - chains 0 to 7 of ``u_pipe{n}``, passed through
-     - about 750 flops
+     - about 1,192 flops, over the limit of 1,000 (open)
    * - 64 to 78
      - the top's own core chains
      - about 980 flops
@@ -175,7 +176,7 @@ Status
 ------
 
 No view is built yet.
-The top has been synthesized and placed with a stand-in partition view, and its grid has had an early IR analysis.
-The partition has not yet been placed with its real netlist, no level has been routed, and sign-off has not been run.
+The partition has been synthesized and placed, and the top has been placed with a stand-in partition view, and both grids have had an early IR analysis.
+No level has been routed, the top has not been placed with the real partition, and sign-off has not been run.
 The ECO revision is planned and not yet built.
 Every length, power and area above that no run has given is an estimate.
