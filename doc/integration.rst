@@ -82,7 +82,7 @@ These are the block's only timing exceptions, and no reset path reaches a port.
 Port budgets
 ------------
 
-The chip's budgets for the logic outside the block are given in the QRX specification, section Timing budgets, for both revisions.
+The chip's budgets for the logic outside the block are given in the QRX specification, section Port budgets, for both revisions.
 Each ready takes the budget of its bus.
 Every port has a buffer at the top.
 

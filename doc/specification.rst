@@ -394,8 +394,8 @@ A reset of one domain alone:
   An access in the crossing is completed by the core or not started, and no response for it leaves the station.
 * Both together, in any order: each domain behaves as if it were reset alone.
 
-Timing budgets
---------------
+Port budgets
+------------
 
 The targets of the specification are taken at SS (0.63 V, 100 C) with 5% OCV, hold also at FF, with 28 ps setup and 8 ps hold uncertainty.
 The SRAM models have a typical view only, so every corner reads that view and the constraints derate the SRAMs by 10% each way, and timing through them is an estimate at every corner.
