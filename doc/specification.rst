@@ -593,7 +593,7 @@ Pipes 0 to 3 are mirrored (MX) and pipes 4 to 7 are placed R0, so that the pin e
      - slice 7, command port, miss merge, register master, ring station and ring reset control
 
 A channel is the 112 um pitch less the partition's height, 12 um with a 100 um partition, which is the most that the specification allows (11.8 um in the placed top with a stand-in partition).
-The height is 920 um, and the partitions with a 10 um port-buffer strip on the west and on the east give 200 um, so the block is 200 x 920 um (about 1:4.6).
+The strips, eight partitions and seven channels give 18 + 8 x 100 + 7 x 12 + 18 = 920 um, and the partitions with a 10 um port-buffer strip on the west and on the east give 200 um, so the block is 200 x 920 um (about 1:4.6).
 The floorplan is symmetric about the middle of channel 3/4.
 Each slice is steered into its channel by a placement region during global placement, and the regions are dropped before the repairs.
 A slice is about 700 um2 of final cells (estimate), which fills a 12 x 180 um channel to about a third and leaves room for the routing to some 360 partition pins.
