@@ -7,6 +7,14 @@ link_design $block
 read_constraints
 
 # DIE AND ROWS
+set partition_master [[ord::get_db] findMaster $partition]
+set partition_width [microns [$partition_master getWidth]]
+set partition_height [microns [$partition_master getHeight]]
+set partition_pitch [expr {$partition_height + $channel_width}]
+set die_width [expr {$site_width * ceil(($partition_width + 2 * $port_strip_width) / $site_width)}]
+set die_height [expr {$row_height * ceil((2 * $south_strip_height + $partition_count * $partition_height
+    + ($partition_count - 1) * $channel_width) / $row_height)}]
+puts [format "DIE %.3f x %.3f um for partitions of %.3f x %.3f um" $die_width $die_height $partition_width $partition_height]
 initialize_floorplan -site $site_name \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $die_margin $die_margin [expr {$die_width - $die_margin}] [expr {$die_height - $die_margin}]]
@@ -33,6 +41,20 @@ foreach index [lsort -integer [dict keys $pipes]] {
     set box [$inst getBBox]
     puts [format "PARTITION %s %s at %.3f %.3f to %.3f %.3f" [$inst getName] $orient \
         [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+# ROUTING OVER PARTITIONS
+# M7 is the only layer of the top over a partition, whatever the partition's
+# abstract leaves open below it. The blockage stops short of the edges so
+# that wires still reach the pins there.
+set inset [dbu 0.3]
+dict for {index inst} $pipes {
+    set box [$inst getBBox]
+    foreach layer {M1 M2 M3 M4 M5 M6} {
+        odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+            [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+            [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
+    }
 }
 
 # ROWS AND TAPS

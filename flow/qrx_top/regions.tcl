@@ -139,6 +139,6 @@ spread_regions
 # Kept free in the base so that the ECO's command registers, port buffers
 # and repeaters land beside the south-edge pins without moving slice 0. It
 # is soft because the rows under it hold taps, which a hard blockage fails.
-set centre [expr {$die_width / 2}]
+set centre [microns [[$block_db getDieArea] xCenter]]
 create_blockage -soft -region [list [expr {$centre - $eco_room_width / 2}] [microns [$core yMin]] \
     [expr {$centre + $eco_room_width / 2}] [expr {[microns [$core yMin]] + $eco_room_height}]]

@@ -11,14 +11,17 @@ set partition_lef $partition_dir/$partition.lef
 set partition_count 8
 
 # FLOORPLAN
-set die_width 200.0
-set die_height 920.0
+# The die follows the partition's abstract: the partitions stacked one
+# channel apart, a strip north and south, and a port strip west and east.
+# The channel is drawn under the limit, since placing the partitions on
+# their pins' tracks can move each one by up to 0.2 um.
 set die_margin 0.54                   ;# die to core on every side
 set port_strip_width 10.0             ;# west and east port buffers
 set south_strip_height 18.0
-set partition_pitch 112.0             ;# one partition and one channel
-set mirrored_pipes {0 1 2 3}          ;# MX, pin edge facing south
+set channel_width 11.8
 set channel_limit 12.0
+set mirrored_pipes {0 1 2 3}          ;# MX, pin edge facing south
+set planned_die {200.0 920.0}         ;# with the planned 180 x 100 um partition
 
 # Room in the south strip for the command input and ready registers, their
 # port buffers and the repeaters to the hub that the ECO revision adds.

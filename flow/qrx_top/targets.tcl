@@ -18,8 +18,8 @@ proc judge {name passed value expected} {
 
 # SETTINGS
 judge signal_layers [expr {$signal_layers eq "M2-M7"}] $signal_layers M2-M7
-judge channel_setting [expr {$partition_pitch - 100.0 <= $channel_limit && $channel_limit <= 12.0}] \
-    "[expr {$partition_pitch - 100.0}] um" "at most 12 um"
+judge channel_setting [expr {$channel_width <= $channel_limit && $channel_limit <= 12.0}] \
+    "$channel_width um" "at most 12 um"
 
 # PARTITIONS
 set pipes {}
@@ -52,6 +52,11 @@ judge north_strip [expr {abs($north_strip - $south_strip_height) <= 0.5}] [forma
     "$south_strip_height um, symmetric with the south"
 set ratio [expr {double([$die dy]) / [$die dx]}]
 judge block_aspect [expr {$ratio >= 4.4 && $ratio <= 4.8}] [format "1:%.2f" $ratio] "about 1:4.6"
+lassign $planned_die planned_width planned_height
+set width [microns [$die dx]]
+set height [microns [$die dy]]
+judge block_size [expr {abs($width / $planned_width - 1) <= 0.05 && abs($height / $planned_height - 1) <= 0.05}] \
+    [format "%.1f x %.1f um" $width $height] "within 5% of $planned_width x $planned_height um"
 
 # PINS
 # Every port is on the edge and in the range of the plan: datagram ports

@@ -61,7 +61,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.key
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.key
 	rm -f $@
 	$(PNR) flow/qrx_top/floorplan.tcl > $(TOP_BUILD)/floorplan.log 2>&1 || { tail -40 $(TOP_BUILD)/floorplan.log; exit 1; }
-	@grep -h "^PARTITION\|^REGION\|^PINS\|^SCAN\|^FIGURES" $(TOP_BUILD)/floorplan.log
+	@grep -h "^DIE\|^PARTITION\|^REGION [a-z]\|^PINS\|^SCAN\|^FIGURES" $(TOP_BUILD)/floorplan.log
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.key
 	rm -f $@
