@@ -33,13 +33,13 @@ Slacks are at SS in ps, hold at SS and FF, overflow from global routing, area in
      - not run
      - not routed
      - 10,150
-   * - top_place_stand_in, final
+   * - top_place_stand_in, final, partitions blocked below M7
      - top
      - placement
-     - 60.0
+     - 48.5
      - 0
      - not run
-     - 16 edges, 1 track each
+     - 4% of the die over 115%
      - not routed
      - 7,477
    * - top_clock_plan
