@@ -69,3 +69,12 @@ Slacks are at SS in ps, hold at SS and FF, overflow from global routing, area in
      - 2 tracks
      - not routed
      - 6,533
+   * - top_place_partition_abstract
+     - top
+     - placement
+     - 28.6
+     - 0
+     - not run
+     - 5% of the die over 115%
+     - not routed
+     - 8,113
