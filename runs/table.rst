@@ -41,7 +41,7 @@ Slacks are at SS in ps, hold at SS and FF, overflow from global routing, area in
      - not run
      - 4% of the die over 115%
      - not routed
-     - 7,477
+     - 7,525
    * - top_clock_plan
      - top
      - clock tree

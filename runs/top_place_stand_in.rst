@@ -52,6 +52,10 @@ Findings and fixes
      - regions dropped before repair, final grid
      - 60.0
      - 0
+   * - same
+     - die from the abstract, M1 to M6 blocked over the partitions
+     - 48.5
+     - 0
 
 The worst paths before the wire estimate changed were register-bus and response paths across half the block in one cycle, and the miss arbiter in the north strip:
 
@@ -63,7 +67,7 @@ The worst paths before the wire estimate changed were register-bus and response 
 
 After the change they meet with 108, 125 and 96 ps, which holds only if the router takes these nets to M7.
 
-The final run places 38,528 cells (7,477 um2 of cells, 83.0% of the core with the partitions).
+The final run places 39,244 cells (7,525 um2 of cells, 83.0% of the core with the partitions).
 Global routing of the placed top first overflowed on 16 gcell edges only, but the stand-in left M6 open over the partition, where the top may route only on M7.
 With M1 to M6 blocked over every partition, 4% of the die asks for more tracks than detailed routing can fill (42,960 tracks over on 30,643 gcell edges), in the north strip and in the east strip beside pipes 5 to 7 (see the run record of the partition's own abstract).
 The north strip (slice 7, command port, miss merge, register master, ring station) holds 1,617 um2 on 3,240 um2 and sets the placement density of 0.70.
