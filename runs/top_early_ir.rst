@@ -29,6 +29,7 @@ The M9 columns are unchanged, with a VDD and a VSS column over every pipe's east
      - 7.64 mV (1.21%)
 
 The worst VSS point is now in the north strip, 17 um from the last VSS row.
+On the final stand-in placement, with the partitions blocked below M7, the same grid gave 5.81 mV (0.92%) on VDD and 9.17 mV (1.46%) on VSS, so the north strip's VSS keeps little margin once the workload's power replaces the estimate.
 The analysis spreads each partition's current over all of its M6 pins, so the east macro columns' density shows only inside the partition's own analysis.
 All three figures rest on estimated power and a stand-in partition, and M8 and M9 take the extraction rules' resistance (8.4e-3 and 8.9e-3 per um) because the kit gives them none.
 Sign-off's ir check, with the workload's power, has not been run.
