@@ -1,7 +1,7 @@
 QRX integration notes
 =====================
 
-QRX is delivered as one hard block, ``qrx_top``, planned at 200 x 920 um in ASAP7, containing eight hardened copies of the partition ``qrx_pipe``.
+QRX is delivered as one hard block, ``qrx_top``, 222.5 x 1,023.8 um in ASAP7, containing eight hardened copies of the partition ``qrx_pipe``.
 It ships in two revisions: the base, for the current chip floorplan, and the ECO, for the next one, in which the command bus moves to the south edge and the chip's port budgets are tighter.
 Both revisions are cycle-exact to each other.
 The ports and registers are specified in the QRX interface, and the structure, budgets and floorplans in the QRX specification.
@@ -89,8 +89,8 @@ Every port has a buffer at the top.
 Floorplan and pins
 ------------------
 
-The block is planned at 200 x 920 um with the partitions stacked, pipe 0 at the south.
-The first synthesis of the partition projects a 201 x 112 um outline instead of 180 x 100 um, which would make the block about 221 x 1,016 um, so the block's size is open until the partition's size is settled (QRX specification, section Partition).
+The block is 222.5 x 1,023.8 um with the partitions stacked, pipe 0 at the south.
+It was planned at 200 x 920 um, and grew with the partition after the partition's first synthesis (QRX specification, section Partition).
 It routes signals up to M7, and M8 and M9 carry its power grid, so the chip routes no signal over it.
 
 .. list-table:: Pin edges
@@ -127,7 +127,7 @@ It routes signals up to M7, and M8 and M9 carry its power grid, so the chip rout
      - north
      - north
 
-Pipe ``n`` starts ``18 + 112 n`` um from the south edge and is about 100 um high.
+Pipe ``n`` starts about ``18 + 124.9 n`` um from the south edge and is 113.1 um high, with 11.8 um channels between the pipes.
 Each datagram port stands level with the partition pin that it feeds, on the west and east edges on M4 and M6.
 North and south edge pins are on M5.
 On the north edge the commands take the west half, the misses the next fifth and the ring the east part, with ``ring_clk`` at 84% of the width.
@@ -167,7 +167,7 @@ The supply is 0.63 V at SS, and the static drop inside the block stays within 2%
 The block expects one bump per rail every 50 um each way, each on a 15 um pad over an 8 um M9 strap.
 VDD bumps start 12.5 um from the west edge and 10 um from the south edge, and VSS bumps lie half a pitch east and north of them, so the pattern is symmetric about the middle channel.
 M8 straps (1.6 um wide, 10 um pitch) run west to east over the whole block.
-Each pipe's east macro column draws about 9 mW on 34 x 84 um, and one bump column of each rail lies over those columns.
+Each pipe's east macro column draws about 9 mW on 34 x 84 um, and one bump column of each rail is to lie over those columns, which the larger block still needs.
 The SRAMs draw 15 mW per pipe, 120 mW in all.
 The block's total power is not yet known and will come from the testbench's workload run.
 The early IR analysis of the top assumed about 400 mW in all, with 45 mW per pipe (estimate).

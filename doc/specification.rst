@@ -515,10 +515,12 @@ We size the outline from the projected final area, not from the synthesis area, 
      - 22,528
 
 The plan gives a core of 180 x 100 um (1.8:1), rounded to whole sites and rows, with a 0.54 um margin to the die on every side.
-The first synthesis of the pipe came out half again over the plan, most of the excess in the batcher (2,275 flops), the lookup (2,319), the delay line (1,472) and the splitter (1,311), and the floorplan script, which repeats the projection from the netlist, sized the core at 201.4 x 112.1 um.
-That outline does not fit the block's 112 um partition pitch or its 200 um width.
-Which way to close the gap is open: the block takes the larger partition (about 221 x 1,016 um), or the partition shrinks (``BATCH_SLOTS`` and the flops of the batcher and the delay line), or it runs above 53%.
-The figures below keep the planned 180 x 100 um until that is decided.
+The first synthesis of the pipe came out half again over the plan, most of the excess in the lookup (2,319 flops), the batcher (2,275), the delay line (1,472) and the splitter (1,311), and the floorplan script, which repeats the projection from the netlist, sized the core at 201.4 x 112.1 um (die 202.5 x 113.1 um, 1.79:1).
+
+We keep the outline that the projection gives.
+Every flop serves the function, so cutting them is barred, 53% is the most that the specification allows, and ``BATCH_SLOTS`` at the low end of its range (4) would save only about 290 flops (3%).
+The partition is therefore about 202.5 x 113.1 um, and the estimates of 25,000 cells and 6,000 flops are replaced by the synthesized 37,222 cells and 9,533 flops.
+The region widths and the block below follow from it, and the bump columns must be moved over the new macro columns (see Power grid and IR drop).
 The long side runs west to east, the routing uses M2 to M6, and the macros block M1 to M4.
 
 .. list-table:: Partition regions, west to east (um)
@@ -556,49 +558,59 @@ The long side runs west to east, the routing uses M2 to M6, and the macros block
 The floorplan script divides the logic width among the three regions by shares.
 The first placement with the planned shares left the west 30 um nearly empty, because the ingress registers stand at the pins and the splitter and hashes gathered against ``u_key0``, and it overflowed the global route by 13 tracks at the pin edge of ``u_key0``.
 Shares of 30, 42 and 49 move ``u_key0`` 9 um west, which cut the wire length by 6% and the overflow to 2 tracks.
-The 84 um macro columns are centred, leaving 8 um above and below.
+The 84 um macro columns are centred, leaving 8 um above and below in the plan and 14 um in the synthesized outline.
 A 3 um strip in front of each SRAM pin edge is held to 40% density, so that the hold buffers of the SRAM inputs stand beside the pins.
 M5 runs north to south, so the delay line (about 180 wires) crosses the macro columns on M6, which has about 1,300 tracks over a column, and it has stages in each of the three logic regions (design review finding R11).
 
 Datagrams enter on the west edge and leave on the east edge, payload above descriptors, on M4 and M6.
 A mirrored pipe cannot keep pins on both layers on the top's tracks, because mirroring shifts the M4 and M6 pins by amounts that differ by 4 nm, so the side pins are to move to M4 alone (about 2,000 tracks for 310 pins on the east edge) before the real partition is placed in the top.
-Every other port is on the north edge on M5: commands over the west half beside the insert engine, clock and reset in the middle, register bus, misses and events over the east half beside the batcher, and each scan pair above the strip of its chain (about 360 pins on 180 um).
+Every other port is on the north edge on M5: commands over the west half beside the insert engine, clock and reset in the middle, register bus, misses and events over the east half beside the batcher, and each scan pair above the strip of its chain (about 360 pins on the north edge).
 
 Block
 ~~~~~
 
-The eight partitions are stacked south to north, pipe 0 at the south, at a pitch of 112 um.
+The eight partitions are stacked south to north, pipe 0 at the south, one channel apart.
 Pipes 0 to 3 are mirrored (MX) and pipes 4 to 7 are placed R0, so that the pin edge of every pipe faces a channel of its own and channel 3/4 faces no pins.
 
 .. list-table:: Block regions, south to north (um)
    :header-rows: 1
 
    * - region
-     - height
+     - planned
+     - after the first synthesis
      - contents
    * - south strip
+     - 18
      - 18
      - slice 0, and an 80 x 6 um area at the middle of the south edge kept free for the ECO's command registers
    * - pipes 0 to 3 with channels 0/1, 1/2, 2/3
      - 4 x 100 + 3 x 12
+     - 4 x 113.1 + 3 x 11.8
      - slices 1, 2 and 3
    * - channel 3/4
      - 12
+     - 11.8
      - command hub, core reset control, register stages of the miss links of pipes 0 to 3, core clock root
    * - pipes 4 to 7 with channels 4/5, 5/6, 6/7
      - 4 x 100 + 3 x 12
+     - 4 x 113.1 + 3 x 11.8
      - slices 4, 5 and 6
    * - north strip
      - 18
+     - 18
      - slice 7, command port, miss merge, register master, ring station and ring reset control
 
-A channel is the 112 um pitch less the partition's height, 12 um with a 100 um partition, which is the most that the specification allows (11.8 um in the placed top with a stand-in partition).
-The strips, eight partitions and seven channels give 18 + 8 x 100 + 7 x 12 + 18 = 920 um, and the partitions with a 10 um port-buffer strip on the west and on the east give 200 um, so the block is 200 x 920 um (about 1:4.6).
+Channels are drawn 11.8 um wide, under the specification's 12 um, because placing a partition on its pins' tracks can move it by up to 0.2 um.
+The strips, eight partitions and seven channels give 18 + 8 x 100 + 7 x 12 + 18 = 920 um in the plan, and a 10 um port-buffer strip on the west and on the east gives 200 um, so the planned block is 200 x 920 um (about 1:4.6).
+With the synthesized partition the same sums give 222.5 x 1,023.8 um, still 1:4.6, and this is the block size from now on.
 The floorplan is symmetric about the middle of channel 3/4.
 Each slice is steered into its channel by a placement region during global placement, and the regions are dropped before the repairs.
-A slice is about 700 um2 of final cells (estimate), which fills a 12 x 180 um channel to about a third and leaves room for the routing to some 360 partition pins.
+A slice is about 700 um2 of final cells (estimate), which fills a channel to about a third and leaves room for the routing to some 360 partition pins.
 The north strip is the densest top region, with 1,617 um2 of cells on 3,240 um2 in the placed stand-in top.
-The top routes signals on M2 to M7, M7 being the only layer it has over a partition, and the north-south buses (commands, miss links, register bus) run on M7.
+The top routes signals on M2 to M7, and M1 to M6 are blocked over the partitions, so M7 is the only layer that crosses them.
+The north-south buses (commands, miss links, register bus) are meant to run on M7 over the partitions.
+In the top placed on the partition's abstract they crowd the east strip beside pipes 5 to 7 instead, because every pipe has its miss pins over the same part of the width, and global routing overflows on 5% of the die with M7 only 14% used.
+Taking these buses onto the partitions' M7 is the first job of the top's routing.
 
 Datagram ports stand level with the partition pins that they feed, on the same layer, so that each passes the port strip as one straight wire through its port buffer.
 The pins of the other ports are placed as given in the integration notes.
@@ -652,7 +664,8 @@ The levels' drops add, so the limit is shared out as 0.4% (2.5 mV) inside a part
 
 The SRAMs' M4 rails take vias up to the M5 straps that cross them.
 The block is fed as a flip-chip die feeds it, with one bump per rail every 50 um each way, entered as sources along the M9 strap under a 15 um pad.
-The VDD columns start 12.5 um from the west edge and the VSS columns lie half a pitch east of them, so that one column of each rail lies over the east macro column of every pipe.
+The VDD columns start 12.5 um from the west edge and the VSS columns lie half a pitch east of them, so that in the planned 200 um block one column of each rail lies over the east macro column of every pipe.
+In the 222.5 um block the columns no longer both lie over it, and they must be moved with the macros before the top is routed.
 The VDD rows start 10 um from the south edge and the VSS rows lie half a pitch north of them, which makes the bump pattern symmetric about the middle of channel 3/4.
 
 .. list-table:: SRAM power for IR drop (total, the Liberty's share included)
@@ -681,6 +694,7 @@ The partition's early analysis, on the first placement with its cells at the Lib
 The top's early analysis runs on the placed top, with each partition drawing an estimated 45 mW at its M6 pins until the partition's own runs give its power.
 With 4 um M9 straps and bump rows starting 25 um from the south edge, it found 2.1% in the north strip, over the top's 1.6% share.
 Centring the bump rows and widening the M9 straps to 8 um brought the worst drop to 0.9% (early figure, on estimated partition power).
+On the 222.5 x 1,023.8 um floorplan the same analysis gives 1.00% on VDD and 1.51% on VSS, close to the share, with the bump columns not yet moved.
 
 Scan
 ----
@@ -800,10 +814,10 @@ Switched copies of both models reproduce the failing cases of design review find
      - partition 1,192, over the limit; top 980
    * - static IR drop, partition and top
      - 0.4% and 1.6%
-     - early analyses 0.29% and 0.9%, on default activity and estimated partition power
-   * - top placement, on a stand-in partition
+     - early analyses 0.29% and 1.51%, on default activity and estimated partition power
+   * - top placement, on the partition's abstract
      - 0 ps
-     - WNS +60 ps at SS after placement, estimate on a stand-in view; clock plan not yet closed (hold -190.8 ps)
+     - WNS +28.6 ps at SS after placement, estimate on unrouted partition views; clock plan not yet closed (hold -190.8 ps on the stand-in)
    * - Murphi models, ``table_commands`` and ``lookup_pipeline``
      - no error
      - no error (915,072 and 284,326 states), switched copies fail as expected
