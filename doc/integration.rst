@@ -53,7 +53,7 @@ The chip must provide:
    * - port
      - mode ``func``
      - mode ``shift``
-     - requirement
+     - note
    * - ``clk``
      - 941 ps
      - 10 ns

@@ -518,7 +518,7 @@ The plan gives a core of 180 x 100 um (1.8:1), rounded to whole sites and rows, 
 The first synthesis of the pipe came out half again over the plan, most of the excess in the lookup (2,319 flops), the batcher (2,275), the delay line (1,472) and the splitter (1,311), and the floorplan script, which repeats the projection from the netlist, sized the core at 201.4 x 112.1 um (die 202.5 x 113.1 um, 1.79:1).
 
 We keep the outline that the projection gives.
-Every flop serves the function, so cutting them is barred, 53% is the most that the specification allows, and ``BATCH_SLOTS`` at the low end of its range (4) would save only about 290 flops (3%).
+Every flop serves the function, so cutting them is barred, 53% is the most that the specification allows, and ``BATCH_SLOTS`` at the low end of its range (4) would save only about 290 flops, 3% (estimate).
 The partition is therefore about 202.5 x 113.1 um, and the estimates of 25,000 cells and 6,000 flops are replaced by the synthesized 37,222 cells and 9,533 flops.
 The region widths and the block below follow from it, and the bump columns must be moved over the new macro columns (see Power grid and IR drop).
 The long side runs west to east, the routing uses M2 to M6, and the macros block M1 to M4.
