@@ -45,6 +45,8 @@ They leave the slices at the partitions' miss pins, which all pipes have over th
 Early IR drop on this floorplan, at the same estimated power, is 6.29 mV (1.00%) on VDD and 9.51 mV (1.51%) on VSS.
 The wider die holds 105 VDD and 80 VSS bumps, and the bump columns, placed for the planned partition, no longer both lie over the east macro columns.
 
+Sign-off's early checks on this placed DEF, with a copy of the top's configuration that adds both modes, the partition as a macro with its three views, and port budgets for the scan ports and for mode ``shift``, ended in SIGNOFF PARTIAL with placement, exceptions, constrained and sdc passed (21 of 21 sdc items, 69,252 timed endpoints).
+
 Tried and taken back
 --------------------
 
