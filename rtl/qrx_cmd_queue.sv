@@ -63,7 +63,9 @@ module qrx_cmd_queue
   logic [CMD_DEPTH-1:0][87:0] entry_operand;
 
   for (genvar i = 0; i < CMD_DEPTH; i++) begin : g_entry
-    logic entry_clk;
+    logic        entry_clk;
+    logic [3:0]  opcode;
+    logic [87:0] operand;
 
     qrx_clock_gate u_gate (
       .clk         (clk),
@@ -73,9 +75,12 @@ module qrx_cmd_queue
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_opcode[i]  <= pin_opcode;
-      entry_operand[i] <= pin_operand;
+      opcode  <= pin_opcode;
+      operand <= pin_operand;
     end
+
+    assign entry_opcode[i]  = opcode;
+    assign entry_operand[i] = operand;
   end
 
   assign head_opcode  = entry_opcode[read_pointer];
