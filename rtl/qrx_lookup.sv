@@ -58,6 +58,8 @@ module qrx_lookup
   logic [1:0][63:0]      engine_result;
   logic [1:0][127:0]     write_key;
   logic [1:0][63:0]      write_result;
+  logic                  clearing;
+  logic [7:0]            clear_address;
   logic                  key_stage;
   logic                  key_stage_select;
   logic [KEY_BITS-1:0]   key_stage_value;
@@ -90,6 +92,8 @@ module qrx_lookup
     .read_result      (engine_result),
     .write_key        (write_key),
     .write_result     (write_result),
+    .clearing         (clearing),
+    .clear_address    (clear_address),
     .key_stage        (key_stage),
     .key_stage_select (key_stage_select),
     .key_stage_value  (key_stage_value),
@@ -200,17 +204,26 @@ module qrx_lookup
   end
 
   // TABLES
+  // The clear after reset takes the SRAM ports before the address stage.
   logic [SRAMS-1:0]        sram_chip_enable;
+  logic [SRAMS-1:0]        sram_write_enable;
+  logic [SRAMS-1:0][7:0]   sram_port_address;
   logic [1:0][127:0]       key_read_data;
   logic [1:0][63:0]        result_read_data;
 
-  assign sram_chip_enable = sram_enable & {SRAMS{advance}};
+  always_comb begin
+    for (int m = 0; m < SRAMS; m++) begin
+      sram_chip_enable[m]  = clearing || (sram_enable[m] && advance);
+      sram_write_enable[m] = clearing || sram_write[m];
+      sram_port_address[m] = clearing ? clear_address : sram_address[m];
+    end
+  end
 
   qrx_sram_256x128 u_key0 (
     .clk          (clk),
     .chip_enable  (sram_chip_enable[0]),
-    .write_enable (sram_write[0]),
-    .address      (sram_address[0]),
+    .write_enable (sram_write_enable[0]),
+    .address      (sram_port_address[0]),
     .write_data   (write_key[0]),
     .read_data    (key_read_data[0])
   );
@@ -218,8 +231,8 @@ module qrx_lookup
   qrx_sram_256x128 u_key1 (
     .clk          (clk),
     .chip_enable  (sram_chip_enable[1]),
-    .write_enable (sram_write[1]),
-    .address      (sram_address[1]),
+    .write_enable (sram_write_enable[1]),
+    .address      (sram_port_address[1]),
     .write_data   (write_key[1]),
     .read_data    (key_read_data[1])
   );
@@ -227,8 +240,8 @@ module qrx_lookup
   qrx_sram_256x64 u_res0 (
     .clk          (clk),
     .chip_enable  (sram_chip_enable[2]),
-    .write_enable (sram_write[2]),
-    .address      (sram_address[2]),
+    .write_enable (sram_write_enable[2]),
+    .address      (sram_port_address[2]),
     .write_data   (write_result[0]),
     .read_data    (result_read_data[0])
   );
@@ -236,8 +249,8 @@ module qrx_lookup
   qrx_sram_256x64 u_res1 (
     .clk          (clk),
     .chip_enable  (sram_chip_enable[3]),
-    .write_enable (sram_write[3]),
-    .address      (sram_address[3]),
+    .write_enable (sram_write_enable[3]),
+    .address      (sram_port_address[3]),
     .write_data   (write_result[1]),
     .read_data    (result_read_data[1])
   );
