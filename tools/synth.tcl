@@ -20,7 +20,13 @@ set_register_policy keep
 set_keep_registers
 
 # DESIGN
-read_rtl -top $top {*}$rtl_files
+# Modules named in SYNTH_BLACKBOXES stay instances, for partitions that are
+# built on their own.
+set boxes {}
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+    foreach module $::env(SYNTH_BLACKBOXES) { lappend boxes -blackbox $module }
+}
+read_rtl -top $top {*}$boxes {*}$rtl_files
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc
 
