@@ -74,10 +74,10 @@ set_output_delay {*}$ring_outside -max $ring_budget $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # SCAN PORTS
-# Chains 0 to 78 shift on clk and chain 79 on ring_clk. A quarter of the
+# Chains 0 to 94 shift on clk and chain 95 on ring_clk. A quarter of the
 # 10 ns shift period is left outside the block. In func the chains are idle
 # and take the core's own port budget, so that no scan path goes untimed.
-set ring_chain 79
+set ring_chain 95
 set scan_budget [expr {$mode eq "shift" ? 2500 : 376}]
 set core_scan_inputs {}
 set core_scan_outputs {}

@@ -120,10 +120,10 @@ It routes signals up to M7, and M8 and M9 carry its power grid, so the chip rout
    * - ``scan_in``, ``scan_out`` of pipe ``n``
      - west, at the channel that pipe ``n``'s pin edge faces
      - the same
-   * - ``scan_en``, top core chains (bits 64 to 78)
+   * - ``scan_en``, top core chains (bits 80 to 94)
      - west, middle
      - west, middle
-   * - ring chain (bit 79)
+   * - ring chain (bit 95)
      - north
      - north
 
@@ -137,7 +137,7 @@ The pin order of each revision is delivered with it.
 Scan
 ----
 
-The block has ``K`` = 80 chains.
+The block has ``K`` = 96 chains.
 ``scan_en`` is held low in mode ``func``.
 In mode ``shift`` both clocks run at 10 ns, and the ring chain shifts on ``ring_clk``, every other chain on ``clk``.
 
@@ -147,13 +147,13 @@ In mode ``shift`` both clocks run at 10 ns, and the ring chain shifts on ``ring_
    * - ``scan_in`` and ``scan_out`` bits
      - chain
      - length (estimate)
-   * - ``8 n`` to ``8 n + 7`` (``n`` = 0 to 7)
-     - chains 0 to 7 of ``u_pipe{n}``, passed through
-     - about 1,192 flops, over the limit of 1,000 (open)
-   * - 64 to 78
+   * - ``10 n`` to ``10 n + 9`` (``n`` = 0 to 7)
+     - chains 0 to 9 of ``u_pipe{n}``, passed through
+     - about 953 flops
+   * - 80 to 94
      - the top's own core chains
      - about 980 flops
-   * - 79
+   * - 95
      - the ring chain
      - about 170 flops
 

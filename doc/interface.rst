@@ -510,7 +510,7 @@ The pipe has no synchronizer; its ``rst_n`` is the top's core reset, already syn
      - north
      - synchronous reset, active low
    * - ``scan_en``, ``scan_in``, ``scan_out``
-     - 1, 8, 8
+     - 1, 10, 10
      - in, in, out
      - north
      - scan

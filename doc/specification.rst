@@ -711,7 +711,7 @@ Chains are separate per clock domain and at most 1,000 flops long, and no chain 
      - domain
      - stitching
    * - partition
-     - 8 (about 1,192 flops each)
+     - 10 (about 953 flops each)
      - ``clk``
      - flops split west to east into equal groups, each chain snaking north and back so that it starts and ends at its north-edge pins
    * - top, own
@@ -723,9 +723,8 @@ Chains are separate per clock domain and at most 1,000 flops long, and no chain 
      - ``ring_clk``
      - from the north edge
 
-The block has ``K`` = 80 chains, and their order is given in the integration notes.
-With 9,533 flops the pipe's eight chains hold about 1,192 flops each, over the limit of 1,000.
-Ten chains per pipe (about 953 flops each) would need ten-bit scan ports on the partition and ``K`` = 96 at the top, which is open together with the partition's size.
+The block has ``K`` = 96 chains, and their order is given in the integration notes.
+With 9,533 flops the pipe needs ten chains (about 953 flops each) to stay under 1,000, so the partition has ten-bit scan ports.
 
 Cell mix
 --------
@@ -811,7 +810,7 @@ Switched copies of both models reproduce the failing cases of design review find
      - partition 5.4% placed, top 1.4% synthesized
    * - scan chain length
      - 1,000 flops
-     - partition 1,192, over the limit; top 980
+     - partition about 953 planned (ten chains), top 980
    * - static IR drop, partition and top
      - 0.4% and 1.6%
      - early analyses 0.29% and 1.51%, on default activity and estimated partition power

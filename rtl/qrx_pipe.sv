@@ -6,8 +6,8 @@ module qrx_pipe #(
   input  logic         rst_n,
 
   input  logic         scan_en,
-  input  logic [7:0]   scan_in,
-  output logic [7:0]   scan_out,
+  input  logic [9:0]   scan_in,
+  output logic [9:0]   scan_out,
 
   input  logic [127:0] in_tdata,
   input  logic [15:0]  in_tkeep,

@@ -37,7 +37,7 @@ package qrx_pkg;
   localparam int RECORDS       = 128;
   localparam int FREE_LOW      = 8;
   localparam int LATENCY       = 12;
-  localparam int PIPE_CHAINS   = 8;
+  localparam int PIPE_CHAINS   = 10;
   localparam int COUNTERS      = 21;
 
 endpackage

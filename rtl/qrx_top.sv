@@ -162,8 +162,8 @@ module qrx_top
 
   // SCAN
   input  logic         scan_en,
-  input  logic [79:0]  scan_in,
-  output logic [79:0]  scan_out
+  input  logic [95:0]  scan_in,
+  output logic [95:0]  scan_out
 );
 
   localparam int PIPES        = 8;
@@ -623,15 +623,15 @@ module qrx_top
 
   // SCAN
   // The top's own chains are stitched after synthesis.
-  assign scan_out[79:64] = '0;
+  assign scan_out[95:80] = '0;
 
   // PIPES
   qrx_pipe u_pipe0 (
     .clk            (clk),
     .rst_n          (pipe_reset_n[0]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[8*0+:8]),
-    .scan_out       (scan_out[8*0+:8]),
+    .scan_in        (scan_in[10*0+:10]),
+    .scan_out       (scan_out[10*0+:10]),
     .in_tdata       (ingress_tdata[0]),
     .in_tkeep       (ingress_tkeep[0]),
     .in_tlast       (ingress_tlast[0]),
@@ -673,8 +673,8 @@ module qrx_top
     .clk            (clk),
     .rst_n          (pipe_reset_n[1]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[8*1+:8]),
-    .scan_out       (scan_out[8*1+:8]),
+    .scan_in        (scan_in[10*1+:10]),
+    .scan_out       (scan_out[10*1+:10]),
     .in_tdata       (ingress_tdata[1]),
     .in_tkeep       (ingress_tkeep[1]),
     .in_tlast       (ingress_tlast[1]),
@@ -716,8 +716,8 @@ module qrx_top
     .clk            (clk),
     .rst_n          (pipe_reset_n[2]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[8*2+:8]),
-    .scan_out       (scan_out[8*2+:8]),
+    .scan_in        (scan_in[10*2+:10]),
+    .scan_out       (scan_out[10*2+:10]),
     .in_tdata       (ingress_tdata[2]),
     .in_tkeep       (ingress_tkeep[2]),
     .in_tlast       (ingress_tlast[2]),
@@ -759,8 +759,8 @@ module qrx_top
     .clk            (clk),
     .rst_n          (pipe_reset_n[3]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[8*3+:8]),
-    .scan_out       (scan_out[8*3+:8]),
+    .scan_in        (scan_in[10*3+:10]),
+    .scan_out       (scan_out[10*3+:10]),
     .in_tdata       (ingress_tdata[3]),
     .in_tkeep       (ingress_tkeep[3]),
     .in_tlast       (ingress_tlast[3]),
@@ -802,8 +802,8 @@ module qrx_top
     .clk            (clk),
     .rst_n          (pipe_reset_n[4]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[8*4+:8]),
-    .scan_out       (scan_out[8*4+:8]),
+    .scan_in        (scan_in[10*4+:10]),
+    .scan_out       (scan_out[10*4+:10]),
     .in_tdata       (ingress_tdata[4]),
     .in_tkeep       (ingress_tkeep[4]),
     .in_tlast       (ingress_tlast[4]),
@@ -845,8 +845,8 @@ module qrx_top
     .clk            (clk),
     .rst_n          (pipe_reset_n[5]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[8*5+:8]),
-    .scan_out       (scan_out[8*5+:8]),
+    .scan_in        (scan_in[10*5+:10]),
+    .scan_out       (scan_out[10*5+:10]),
     .in_tdata       (ingress_tdata[5]),
     .in_tkeep       (ingress_tkeep[5]),
     .in_tlast       (ingress_tlast[5]),
@@ -888,8 +888,8 @@ module qrx_top
     .clk            (clk),
     .rst_n          (pipe_reset_n[6]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[8*6+:8]),
-    .scan_out       (scan_out[8*6+:8]),
+    .scan_in        (scan_in[10*6+:10]),
+    .scan_out       (scan_out[10*6+:10]),
     .in_tdata       (ingress_tdata[6]),
     .in_tkeep       (ingress_tkeep[6]),
     .in_tlast       (ingress_tlast[6]),
@@ -931,8 +931,8 @@ module qrx_top
     .clk            (clk),
     .rst_n          (pipe_reset_n[7]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[8*7+:8]),
-    .scan_out       (scan_out[8*7+:8]),
+    .scan_in        (scan_in[10*7+:10]),
+    .scan_out       (scan_out[10*7+:10]),
     .in_tdata       (ingress_tdata[7]),
     .in_tkeep       (ingress_tkeep[7]),
     .in_tlast       (ingress_tlast[7]),

@@ -31,7 +31,7 @@ set edge_pin_layers {M4 M6}           ;# west and east edges
 set north_pin_layers {M5}
 
 # SCAN
-set scan_chains 8
+set scan_chains 10
 set scan_chain_limit 1000
 set scan_columns 8                    ;# snake columns per chain, even
 

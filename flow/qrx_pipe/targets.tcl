@@ -19,7 +19,7 @@ proc overlap {box x0 y0 x1 y1} {
 # SETTINGS
 judge utilization_setting [expr {$target_utilization == 0.53}] $target_utilization 0.53
 judge signal_layers [expr {$signal_layers eq "M2-M6"}] $signal_layers M2-M6
-judge chain_setting [expr {$scan_chains == 8 && $scan_chain_limit <= 1000}] "$scan_chains x $scan_chain_limit" "8 x 1000"
+judge chain_setting [expr {$scan_chains == 10 && $scan_chain_limit <= 1000}] "$scan_chains x $scan_chain_limit" "10 x 1000"
 
 # OUTLINE AND UTILIZATION
 set core [$block getCoreArea]
@@ -200,7 +200,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 set longest [tcl::mathfunc::max {*}$lengths]
 judge scan_chains [expr {!$broken && $chained == [llength $flop_list] && $longest <= $scan_chain_limit}] \
-    "[join $lengths {, }]" "8 chains through every flop, at most $scan_chain_limit each"
+    "[join $lengths {, }]" "10 chains through every flop, at most $scan_chain_limit each"
 
 set enabled 0
 foreach term [loads_through_buffers [[$block findBTerm scan_en] getNet]] {

@@ -48,7 +48,7 @@ set width [microns [$die dx]]
 place_facing_pins ingress* west
 for {set index 0} {$index < $partition_count} {incr index} {
     set pipe_chains {}
-    for {set chain [expr {8 * $index}]} {$chain < 8 * $index + 8} {incr chain} {
+    for {set chain [expr {10 * $index}]} {$chain < 10 * $index + 10} {incr chain} {
         lappend pipe_chains scan_in\[$chain\] scan_out\[$chain\]
     }
     lassign [channel_range $index] bottom top

@@ -71,8 +71,8 @@ set hold_margin 5
 
 # SCAN
 set core_chains {}
-for {set chain 64} {$chain < 79} {incr chain} { lappend core_chains $chain }
-set ring_chain 79
+for {set chain 80} {$chain < 95} {incr chain} { lappend core_chains $chain }
+set ring_chain 95
 set chain_limit 1000
 
 # LIBRARIES
