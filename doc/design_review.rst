@@ -27,7 +27,7 @@ The plan was changed for every finding, and each change is covered by a named te
      - Eight slots fill together, or two new connections arrive two cycles apart with every slot full, and a record lands in a region not yet read out.
      - serious
      - One free list of records, freed on readout, closes only on complete datagrams, a close on a low free list, and readout at twice the write rate.
-     - testbench run ``test=batch`` at ``BATCH_SLOTS`` 8 (cap, back-to-back evictions, timeouts, low free list, descriptor backpressure), descriptors checked against the reference model; throughput runs of ``test=workload`` at ``BATCH_SLOTS`` 4 and 16
+     - testbench run ``test=batch`` at ``BATCH_SLOTS`` 4 (cap, back-to-back evictions, timeouts, low free list, descriptor backpressure), descriptors checked against the reference model; throughput runs of ``test=workload`` at ``BATCH_SLOTS`` 8 and 16 (``make throughput``)
    * - R4
      - Pipe 3 is held by egress backpressure with six installs queued, a hash-key register write reaches all pipes at once, and pipe 3 places the six under the new key.
      - serious

@@ -235,7 +235,7 @@ A miss has no record.
 Beat ``k`` (``k`` at least 1) carries record ``2k-1`` in bits 63:0 and record ``2k`` in bits 127:64, with zeros where the batch has no such record.
 ``desc_tlast`` marks the last beat.
 
-A pipe keeps ``BATCH_SLOTS`` open batches (8, within the supported range 4 to 16), each keyed by its connection handle.
+A pipe keeps ``BATCH_SLOTS`` open batches (4, within the supported range 4 to 16), each keyed by its connection handle.
 A hit whose handle matches an open batch joins it.
 Otherwise it opens a batch in a free slot.
 With every slot in use, the oldest open batch closes (reason evicted) and the new batch takes its slot.

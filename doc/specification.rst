@@ -44,7 +44,7 @@ That is twice the planned size and just under the specification's ceiling of 26,
 Each pipe carries an eighth of the traffic.
 It takes one 128-bit beat per cycle (136 Gb/s) and at most one datagram in two cycles, so eight pipes leave headroom over 800 Gb/s for framing and short datagrams.
 
-The one sizing parameter is ``BATCH_SLOTS``, the number of open batches per pipe (8, supported range 4 to 16).
+The one sizing parameter is ``BATCH_SLOTS``, the number of open batches per pipe (supported range 4 to 16). It is set to 4, the value that brings the partition nearest its planned 25,000 cells, after the first synthesis came out over the plan.
 We set it once after the first synthesis.
 If the partition then misses its size estimate, we correct the estimate here and never pad or cut function.
 
@@ -518,7 +518,7 @@ The plan gives a core of 180 x 100 um (1.8:1), rounded to whole sites and rows, 
 The first synthesis of the pipe came out half again over the plan, most of the excess in the lookup (2,319 flops), the batcher (2,275), the delay line (1,472) and the splitter (1,311), and the floorplan script, which repeats the projection from the netlist, sized the core at 201.4 x 112.1 um (die 202.5 x 113.1 um, 1.79:1).
 
 We keep the outline that the projection gives.
-Every flop serves the function, so cutting them is barred, 53% is the most that the specification allows, and ``BATCH_SLOTS`` at the low end of its range (4) would save only about 290 flops, 3% (estimate).
+Every flop serves the function, so cutting them is barred, 53% is the most that the specification allows, and ``BATCH_SLOTS`` at the low end of its range (4), which the pipe now uses, saves only about 290 flops, 3% (estimate).
 The partition is therefore about 202.5 x 113.1 um, and the estimates of 25,000 cells and 6,000 flops are replaced by the synthesized 37,222 cells and 9,533 flops.
 The region widths and the block below follow from it, and the bump columns must be moved over the new macro columns (see Power grid and IR drop).
 The long side runs west to east, the routing uses M2 to M6, and the macros block M1 to M4.

@@ -1,6 +1,6 @@
 // One receive pipe: split, look up, batch and send on the datagrams of one ingress port.
 module qrx_pipe #(
-  parameter int BATCH_SLOTS = 8
+  parameter int BATCH_SLOTS = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,

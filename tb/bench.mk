@@ -1,7 +1,7 @@
 # TESTBENCH
 # The runs and the RTL list are those of the design's JSON. The bench never
 # overrides a parameter, so the throughput target builds the workload from a
-# copy of the RTL with BATCH_SLOTS set to each end of its range.
+# copy of the RTL with BATCH_SLOTS set to the plan's 8 and to the top of its range.
 BENCH_BUILD := build/bench
 BENCH_THREADS ?= 4
 BENCH_JSON := designs/qrx_top.json
@@ -12,7 +12,7 @@ BENCH_MODELS := models/fakeram_256x128.v models/fakeram_256x64.v models/fakeregf
 BENCH_SOURCES := tb/qrx_model.sv tb/qrx_tb.sv
 BENCH_FLAGS := --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	--top-module qrx_tb -o bench --x-initial unique --x-assign unique --output-groups $(BENCH_THREADS)
-THROUGHPUT_SLOTS := 4 16
+THROUGHPUT_SLOTS := 8 16
 
 # $(call bench_build,FOLDER,RTL)
 define bench_build
@@ -38,7 +38,7 @@ throughput:
 	  folder=$(BENCH_BUILD)/slots$$slots; \
 	  rm -rf $$folder; mkdir -p $$folder/rtl; \
 	  cp $(BENCH_RTL) $$folder/rtl/; \
-	  sed -i "s/parameter int BATCH_SLOTS = 8/parameter int BATCH_SLOTS = $$slots/" $$folder/rtl/qrx_pipe.sv; \
+	  sed -i -E "s/parameter int BATCH_SLOTS = [0-9]+/parameter int BATCH_SLOTS = $$slots/" $$folder/rtl/qrx_pipe.sv; \
 	  grep -q "BATCH_SLOTS = $$slots" $$folder/rtl/qrx_pipe.sv || { echo "BATCH_SLOTS not found in qrx_pipe.sv"; exit 1; }; \
 	  $(MAKE) -s bench-build-folder BENCH_FOLDER=$$folder BENCH_FOLDER_RTL="$(addprefix $$folder/rtl/,$(notdir $(BENCH_RTL)))" || exit 1; \
 	  $(PINNED) $$folder/obj/bench $(call bench_plusargs,workload) > $$folder/workload.log 2>&1; \
