@@ -201,8 +201,6 @@ module qrx_insert
   logic                stash_in;
   logic                stash_update;
   logic [3:0]          stash_out;
-  logic                entry_add;
-  logic                entry_remove;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -409,19 +407,25 @@ module qrx_insert
     endcase
   end
 
-  assign entry_add    = outcome[OUT_INSTALLED] || outcome[OUT_STASHED];
-  assign entry_remove = outcome[OUT_REMOVED];
+  // The counts follow the registered outcome one cycle later, which is
+  // still before the next command can test them.
+  logic stash_added;
+  logic stash_removed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      evt_cmd     <= '0;
-      entries     <= '0;
-      stash_count <= '0;
+      evt_cmd       <= '0;
+      stash_added   <= 1'b0;
+      stash_removed <= 1'b0;
+      entries       <= '0;
+      stash_count   <= '0;
     end
     else begin
-      evt_cmd     <= outcome;
-      entries     <= entries + 11'(entry_add) - 11'(entry_remove);
-      stash_count <= stash_count + 3'(stash_in) - 3'(stash_out != '0);
+      evt_cmd       <= outcome;
+      stash_added   <= stash_in;
+      stash_removed <= stash_out != '0;
+      entries       <= entries + 11'(evt_cmd[OUT_INSTALLED] || evt_cmd[OUT_STASHED]) - 11'(evt_cmd[OUT_REMOVED]);
+      stash_count   <= stash_count + 3'(stash_added) - 3'(stash_removed);
     end
   end
 
