@@ -298,6 +298,9 @@ Stage key writes the staged key of one hash.
 Load keys copies both staged keys into use only when the tables and stash are empty (outcome key loaded), and is otherwise refused (outcome key refused).
 The staged keys reset to the reset keys.
 
+After a core reset each pipe clears its tables, which takes 256 ``clk`` cycles after its internal reset ends.
+Commands wait in the pipe's command queue until the clear is done.
+
 Capacity: with random CIDs, the first install is rejected at about 71% load (median 725 entries, and 677 to 778 in 90% of random fills under the reset keys).
 The walk displaces slot 0 in table 0 and slot 1 in table 1 at every step, so it soon repeats a cycle of entries, and a longer walk would gain little.
 Firmware chooses each new server CID so that one of its two buckets has a free slot, and all 1,024 table slots then fill, with the stash as a reserve.
