@@ -26,7 +26,7 @@ text = open(sys.argv[1]).read()
 text = re.sub(r',\s*scan_out\)', ')', text, count=1)
 text = re.sub(r'\(\s*scan_out,\s*', '(', text, count=1)
 text = re.sub(r'\n\s*scan_out,', '', text, count=1)
-text = re.sub(r'output\s+\[7:0\]\s+scan_out;', 'wire [7:0] scan_out;', text)
+text = re.sub(r'output\s+(\[\d+:0\])\s+scan_out;', r'wire \1 scan_out;', text)
 text = re.sub(r'\n\s*TAPCELL_\w+\s+\w+\s*\(\);', '', text)
 open(sys.argv[2], 'w').write(text)
 PYTHON
