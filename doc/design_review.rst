@@ -36,7 +36,7 @@ The plan was changed for every finding, and each change is covered by a named te
    * - R5
      - Two-choice tables of two-slot buckets reject near 90% load, so 1,024 random CIDs give about a hundred rejections.
      - serious
-     - Both capacities are specified: about 90% with random CIDs, all 1,024 with CIDs that firmware chooses.
+     - Both capacities are specified: with random CIDs about 71% under the specified walk, whose replica-safe victim choice falls short of the 90% of a random one, and all 1,024 with CIDs that firmware chooses.
      - testbench run ``test=tables`` (fill with chosen CIDs, and random CIDs to the first rejection, no installed entry lost)
    * - R6
      - From a random state with ``rst_n`` falling, the synchronizer and the pin register delay the close of ``tready`` and ``tvalid`` by up to four edges, and a ring reset alone leaves ``ring_out_valid`` random for 30 ns.

@@ -44,9 +44,10 @@ That is twice the planned size and just under the specification's ceiling of 26,
 Each pipe carries an eighth of the traffic.
 It takes one 128-bit beat per cycle (136 Gb/s) and at most one datagram in two cycles, so eight pipes leave headroom over 800 Gb/s for framing and short datagrams.
 
-The one sizing parameter is ``BATCH_SLOTS``, the number of open batches per pipe (supported range 4 to 16). It is set to 4, the value that brings the partition nearest its planned 25,000 cells, after the first synthesis came out over the plan.
-We set it once after the first synthesis.
-If the partition then misses its size estimate, we correct the estimate here and never pad or cut function.
+The one sizing parameter is ``BATCH_SLOTS``, the number of open batches per pipe (supported range 4 to 16).
+It was set once, after the first synthesis, to 4, the value that brings the partition nearest its planned 25,000 cells.
+Throughput holds across the range, which the workload run checks at 8 and 16 as well.
+The partition still misses its size estimate, so we correct the estimate here (see Partition) and never pad or cut function.
 
 The pipe
 --------
@@ -205,7 +206,9 @@ Capacity
 ~~~~~~~~
 
 The tables have 1,024 slots per pipe and a stash of four.
-With random CIDs, two-choice tables of two-slot buckets fill to about 90% (about 920 entries) before the first install is rejected.
+With random CIDs the first install is rejected at about 71% load (median 725 entries, and 677 to 778 in 90% of random fills under the reset keys), as the QRX interface, section Tables, gives.
+Two-choice tables of two-slot buckets reach about 90% with a random victim choice, but the victims here must depend only on the tables and the command so that the replicas stay identical.
+The walk displaces slot 0 in table 0 and slot 1 in table 1 at every step, so it soon repeats a cycle of entries, and a walk longer than eight steps would gain little.
 A server chooses its own CIDs, so firmware picks each new CID such that one of its two buckets has a free slot, and then all 1,024 slots fill, with the stash in reserve.
 Both figures hold, and the testbench checks both (design review finding R5).
 
