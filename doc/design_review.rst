@@ -17,7 +17,7 @@ The plan was changed for every finding, and each change is covered by a named te
      - A lookup reads its buckets, the insert engine then writes the moving entry to its new bucket and takes the next victim into the in-flight register, and the compare two cycles later finds the entry nowhere. A stash entry moved back to a table fails the same way.
      - serious
      - Stash and entry in flight are compared in the SRAM address cycle, so the lookup sees one snapshot, and every installed entry is in exactly one place at every edge.
-     - Murphi model ``lookup_pipeline`` and its R1 copies ``late_inflight_compare`` and ``late_stash_compare``; cases ``r1_inflight_lookup`` and ``r1_stash_order``; testbench run ``test=walk`` (a lookup in every phase of an eight-step walk and of a stash drain, at line rate)
+     - Murphi model ``lookup_pipeline`` and its R1 copies ``late_inflight_compare`` and ``late_stash_compare``; cases ``r1_inflight_lookup`` and ``r1_stash_order`` in the lookup unit test (run ``cases``); testbench run ``test=walk`` (a lookup in every phase of an eight-step walk and of a stash drain, at line rate)
    * - R2
      - A 1,350-byte datagram ends in beat 84, but its record was written at cycle 7 or 8 without its length, packet count, a later DCID or a late parse error.
      - serious

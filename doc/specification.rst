@@ -497,7 +497,7 @@ We size the outline from the projected final area, not from the synthesis area, 
      - first synthesis
    * - synthesis
      - 3,730 (25,000 cells, about 6,000 flops at 0.29 um2 and 19,000 other cells at 0.10 um2)
-     - 5,573 (37,222 cells, 9,533 flops)
+     - 5,573 (37,222 cells, 9,533 flops, with ``BATCH_SLOTS`` at 8)
    * - scan swap to SDFHx1 (0.07 um2 per flop)
      - 440
      - 695
@@ -765,6 +765,8 @@ Verification
      - covers
    * - testbench runs ``workload``, ``parse``, ``tables``, ``walk``, ``batch``, ``keys``, ``reset``, ``ring``, ``stall``, ``misses``
      - function against a reference model, throughput, latency, resets at their minimum length
+   * - lookup unit test, runs ``fill``, ``chosen``, ``walk``, ``keys``, ``cases``, ``reset``, ``misc``
+     - tables and stash compared exactly with a reference after every command, lookups at line rate through walks and drains, the R1 counterexamples
    * - Murphi models ``lookup_pipeline`` and ``table_commands``
      - lookups against the insert engine cycle by cycle, and commands from the hub to the replicas
    * - equivalence, RTL to netlist
