@@ -32,19 +32,16 @@ load_ff = 4.0
 
 [[timing.port]]
 name = ["in_*"]
-modes = ["func"]
 input_ns = [0.0, 0.515]
 output_ns = [0.0, 0.515]
 
 [[timing.port]]
 name = ["out_*", "desc_*"]
-modes = ["func"]
 input_ns = [0.0, 0.534]
 output_ns = [0.0, 0.534]
 
 [[timing.port]]
 name = ["cmd_*", "miss_*", "reg_*", "evt_*", "rst_n"]
-modes = ["func"]
 input_ns = [0.0, 0.3]
 output_ns = [0.0, 0.3]
 
