@@ -27,7 +27,10 @@ set rec_pattern *u_rec*
 # ROUTING
 set signal_layers M2-M6
 set clock_layers M4-M6
-set edge_pin_layers {M4 M6}           ;# west and east edges
+
+# West and east pins share one layer. A mirrored copy can then be placed on
+# the top's tracks, which the M4 and M6 offsets together never allow.
+set edge_pin_layers {M4}
 set north_pin_layers {M5}
 
 # SCAN

@@ -19,6 +19,7 @@ proc overlap {box x0 y0 x1 y1} {
 # SETTINGS
 judge utilization_setting [expr {$target_utilization == 0.53}] $target_utilization 0.53
 judge signal_layers [expr {$signal_layers eq "M2-M6"}] $signal_layers M2-M6
+judge side_pin_layer [expr {[llength $edge_pin_layers] == 1}] $edge_pin_layers "one layer for west and east"
 judge chain_setting [expr {$scan_chains == 10 && $scan_chain_limit <= 1000}] "$scan_chains x $scan_chain_limit" "10 x 1000"
 
 # OUTLINE AND UTILIZATION
