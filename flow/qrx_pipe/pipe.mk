@@ -9,7 +9,7 @@ PIPE_SDC := constraints/qrx_pipe.sdc
 PIPE_SETTINGS := flow/qrx_pipe/setup.tcl flow/lib/flow.tcl flow/lib/asap7.tcl $(PIPE_SDC)
 PIPE_SLVT_LIMIT := 25
 
-.PHONY: synth-pipe floorplan-pipe place-pipe picture-pipe ir-pipe checks-pipe targets-pipe equivalence-pipe early-pipe ci-flow pipe-always
+.PHONY: synth-pipe floorplan-pipe place-pipe views-pipe picture-pipe ir-pipe checks-pipe targets-pipe equivalence-pipe early-pipe ci-flow pipe-always
 
 synth-pipe: $(PIPE_BUILD)/synth.v
 floorplan-pipe: $(PIPE_BUILD)/floorplan.odb
@@ -53,6 +53,26 @@ $(PIPE_BUILD)/place.odb: $(PIPE_BUILD)/place.key
 	$(PNR) flow/qrx_pipe/place.tcl > $(PIPE_BUILD)/place.log 2>&1 || { tail -40 $(PIPE_BUILD)/place.log; exit 1; }
 	@grep -h "^SCAN\|^FIGURES" $(PIPE_BUILD)/place.log
 
+# VIEWS
+# Abstract and one timing view a corner for the top, from the latest stage
+# database that exists.
+PIPE_STAGES := place
+PIPE_VIEW_STAGE ?= $(lastword place $(foreach stage,$(PIPE_STAGES),$(if $(wildcard $(PIPE_BUILD)/$(stage).odb),$(stage))))
+PIPE_VIEWS := $(addprefix $(PIPE_BUILD)/qrx_pipe,.lef _SS.lib _TT.lib _FF.lib)
+
+views-pipe: $(PIPE_VIEWS)
+
+$(PIPE_BUILD)/views.key: $(PIPE_BUILD)/$(PIPE_VIEW_STAGE).odb pipe-always
+	$(call pipe_key,$< $(PIPE_SETTINGS) flow/qrx_pipe/views.tcl,$(PNR_VERSION) $(PIPE_VIEW_STAGE))
+
+$(PIPE_VIEWS) &: $(PIPE_BUILD)/views.key
+	rm -f $(PIPE_VIEWS)
+	for corner in SS TT FF; do \
+		VIEW_STAGE=$(PIPE_VIEW_STAGE) VIEW_CORNER=$$corner $(PNR) flow/qrx_pipe/views.tcl > $(PIPE_BUILD)/views_$$corner.log 2>&1 \
+			|| { tail -20 $(PIPE_BUILD)/views_$$corner.log; rm -f $(PIPE_VIEWS); exit 1; }; \
+		grep -h "^VIEWS" $(PIPE_BUILD)/views_$$corner.log; \
+	done
+
 # PICTURE
 picture-pipe: $(PIPE_BUILD)/place.odb
 	echo 'set argv {asap7 $(PIPE_BUILD)/place.def $(PIPE_BUILD)/place.png}; source flow/lib/picture.tcl' | \
@@ -83,6 +103,6 @@ equivalence-pipe: $(PIPE_BUILD)/place.odb
 		> $(PIPE_BUILD)/equivalence.log 2>&1; status=$$?; tail -3 $(PIPE_BUILD)/equivalence.log; exit $$status
 
 early-pipe: $(PIPE_BUILD)/place.odb
-	signoff run signoff/qrx_pipe.toml --early $(PIPE_BUILD)/place.def
+	$(PINNED) signoff run signoff/qrx_pipe.toml --early $(PIPE_BUILD)/place.def -j 4 --out $(PIPE_BUILD)/early
 
 ci-flow: checks-pipe equivalence-pipe targets-pipe
