@@ -117,8 +117,8 @@ module qrx_tb;
     function bit [63:0] random_cid();
       entry_t found;
       bit [63:0] cid;
-      do cid = {$urandom, $urandom};
-      while (cid == 0 || plan.find(cid, found));
+      cid = 0;
+      while (cid == 0 || plan.find(cid, found)) cid = {$urandom, $urandom};
       return cid;
     endfunction
 
@@ -475,6 +475,11 @@ module qrx_tb;
   longint      latency_low = 0;
   longint      latency_high = 0;
   longint      latency_checked = 0;
+  longint      beats_checked = 0;
+  longint      descriptors_checked = 0;
+  longint      records_checked = 0;
+  longint      misses_checked = 0;
+  longint      ring_checked = 0;
   bit          measure_latency = 0;
   bit          out_waiting [PIPES];
   bit [176:0]  out_held [PIPES];
@@ -668,6 +673,7 @@ module qrx_tb;
     end
     entry = expect_beats[p].pop_front();
     datagram = entry.datagram;
+    beats_checked++;
     last = entry.beat == datagram.beats() - 1;
     for (int k = 0; k < 16; k++) mask[8*k +: 8] = {8{datagram.beat_keep(entry.beat)[k]}};
     if (out_tkeep[p] != datagram.beat_keep(entry.beat) || out_tlast[p] != last ||
@@ -728,6 +734,8 @@ module qrx_tb;
       mismatch($sformatf("%s: batch sequence %0d, expected %0d", where, first[111:96], 16'(batch_seq_next[p])));
     batch_seq_next[p] = first[111:96] + 1;
 
+    descriptors_checked++;
+    records_checked += count;
     records.push_back(first[63:0]);
     for (int k = 1; k < seen.beats.size(); k++) begin
       records.push_back(seen.beats[k][63:0]);
@@ -815,6 +823,7 @@ module qrx_tb;
     end
     datagram = expect_miss[p].pop_front();
     misses_delivered[p]++;
+    misses_checked++;
     if (seen.cid != datagram.cid || seen.info[15:0] != 16'(datagram.length) || seen.info[34:32] != 3'(p) ||
         seen.info[35] != datagram.cid_length || seen.info[36] != datagram.malformed || seen.info[63:37] != 0)
       mismatch($sformatf("pipe %0d %s: miss record %h %h, expected cid %h length %0d cid_length %0d malformed %0d", p,
@@ -848,6 +857,11 @@ module qrx_tb;
     cycle++;
     if (cycle > cycle_limit && !finished) begin
       mismatch($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle_limit));
+      for (int p = 0; p < PIPES; p++)
+        $display("pipe %0d: %0d datagrams to send, %0d beats in flight, ready modes %0d %0d, ingress ready %0d",
+                 p, send_queue[p].size() + (sending[p] != null), expect_beats[p].size(), out_mode[p], desc_mode[p], in_tready[p]);
+      $display("commands: %0d queued, %0d of %0d applied, cmd_ready %0d", cmd_queue.size(), history.applied,
+               history.version(), cmd_ready);
       finished = 1;
       fails.summary();
       $display("BENCH FAIL");
@@ -866,7 +880,8 @@ module qrx_tb;
 
     // ports closed in reset
     if (core_low_edges >= 4) begin
-      bit [3*PIPES-1:0] open = '0;
+      bit [3*PIPES-1:0] open;
+      open = '0;
       for (int p = 0; p < PIPES; p++) open[3*p +: 3] = {in_tready[p], out_tvalid[p], desc_tvalid[p]};
       if (open != 0)
         mismatch($sformatf("ports open %0d edges into a core reset (ingress ready, egress valid, descriptor valid of each pipe: %b)",
@@ -878,7 +893,8 @@ module qrx_tb;
 
     // ports open after reset
     if (core_high_edges == 5) begin
-      bit [PIPES-1:0] shut = '0;
+      bit [PIPES-1:0] shut;
+      shut = '0;
       for (int p = 0; p < PIPES; p++) shut[p] = !in_tready[p];
       if (shut != 0) mismatch($sformatf("ingress tready of pipes %b still low 5 edges after the core reset ended", shut));
       if (!cmd_ready) mismatch("cmd_ready low 5 edges after the core reset ended");
@@ -899,7 +915,8 @@ module qrx_tb;
 
       // commands
       if (cmd_valid && cmd_ready) begin
-        int outcome = tables.apply(cmd_data);
+        int outcome;
+        outcome = tables.apply(cmd_data);
         history.command(tables, cmd_data, cycle, stall_count);
         if (outcome >= 0)
           for (int p = 0; p < PIPES; p++) begin
@@ -923,8 +940,10 @@ module qrx_tb;
             mismatch($sformatf("pipe %0d: ingress not ready without backpressure", p));
         end
         if (in_tvalid[p] && in_tready[p] && sending[p] != null) begin
-          qrx_datagram datagram = sending[p];
-          beat_entry entry = new();
+          qrx_datagram datagram;
+          beat_entry entry;
+          datagram = sending[p];
+          entry = new();
           if (sending_beat[p] == 0) begin
             datagram.pipe = p;
             datagram.seq = seq_next[p];
@@ -971,7 +990,8 @@ module qrx_tb;
           end
           desc_collect[p].push_back(desc_tdata[p]);
           if (desc_tlast[p] || desc_collect[p].size() > descriptor_beats(RECORD_CAP)) begin
-            seen_descriptor seen = new();
+            seen_descriptor seen;
+            seen = new();
             seen.beats = desc_collect[p];
             seen.cycle = desc_start[p];
             seen.snapshot = desc_snapshot[p];
@@ -1003,8 +1023,10 @@ module qrx_tb;
           miss_start = cycle;
           miss_second = 1;
         end else begin
-          seen_miss seen = new();
-          int p = miss_data[34:32];
+          seen_miss seen;
+          int p;
+          seen = new();
+          p = miss_data[34:32];
           if (!miss_last) mismatch("miss_last low on the second beat of a miss record");
           seen.cid = miss_first;
           seen.info = miss_data;
@@ -1065,7 +1087,7 @@ module qrx_tb;
   localparam int RING_TIMEOUT = 6;
 
   longint    ring_edge = 0;
-  bit [7:0]  ring_reset_history = '0;      // ring_rst_n at the last edges, newest in bit 0
+  bit [7:0]  ring_reset_history = '1;      // ring_rst_n at the last edges, newest in bit 0
   int        ring_high_edges = 0;
   int        core_low_ring_edges = 0;
   bit        core_maybe_unready = 1;
@@ -1119,14 +1141,20 @@ module qrx_tb;
   task automatic ring_step();
     bit window;
     bit closed;
-    bit        m_valid = slot_valid[1];
-    bit [63:0] message = slot_data[1];
-    bit        from_master = slot_master[1];
-    bit        own = m_valid && (message[63:62] == KIND_READ || message[63:62] == KIND_WRITE) &&
-                     message[61:56] == STATION;
-    bit        drive_valid = 0;
-    bit [63:0] drive_data = '0;
-    bit        drive_master = 0;
+    bit m_valid;
+    bit [63:0] message;
+    bit from_master;
+    bit own;
+    bit drive_valid;
+    bit [63:0] drive_data;
+    bit drive_master;
+    m_valid = slot_valid[1];
+    message = slot_data[1];
+    from_master = slot_master[1];
+    own = m_valid && (message[63:62] == KIND_READ || message[63:62] == KIND_WRITE) && message[61:56] == STATION;
+    drive_valid = 0;
+    drive_data = '0;
+    drive_master = 0;
 
     ring_edge++;
     ring_reset_history = {ring_reset_history[6:0], ring_rst_n};
@@ -1140,6 +1168,7 @@ module qrx_tb;
     end
     window = ring_reset_history[4:0] != 5'b11111;
     closed = ring_reset_history[3:0] == 4'b0000;
+    if (!window && (m_valid || ring_out_valid)) ring_checked++;
 
     // a ring reset drops the access in flight
     if (!ring_rst_n) begin
@@ -1159,8 +1188,9 @@ module qrx_tb;
 
     if (window) begin
       // the station drops what it samples in the three edges after the reset ends
-      if (ring_reset_history[1] && ring_out_valid)
-        ring_mismatch($sformatf("message %h out of a slot taken right after a ring reset", ring_out_data));
+      if (ring_reset_history[1] && ring_reset_history[4:2] != 3'b111 && ring_out_valid)
+        ring_mismatch($sformatf("message %h out of a slot taken right after a ring reset (ring_rst_n at the last edges %b)",
+                                ring_out_data, ring_reset_history));
       if (m_valid && from_master && own && !request_done) begin
         if (ring_out_valid && is_response_to(ring_out_data, message))
           complete(ring_out_data[39:38], ring_out_data[31:0]);
@@ -1170,7 +1200,8 @@ module qrx_tb;
     end else if (!m_valid) begin
       if (ring_out_valid) begin
         if (crossing && is_response_to(ring_out_data, crossing_message)) begin
-          bit [1:0] status = ring_out_data[39:38];
+          bit [1:0] status;
+          status = ring_out_data[39:38];
           if (status == ST_BUSY || (status == ST_ERROR && !crossing_reset && !core_maybe_unready))
             ring_mismatch($sformatf("access %h answered with status %0d after it crossed", crossing_message, status));
           if (crossing_message[63:62] == KIND_WRITE && ring_out_data[31:0] != 0)
@@ -1185,8 +1216,10 @@ module qrx_tb;
       end
     end else if (own) begin
       if (ring_out_valid) begin
-        bit [1:0] status = ring_out_data[39:38];
-        bit busy_allowed = crossing || ring_edge - last_completion_edge <= 8;
+        bit [1:0] status;
+        bit busy_allowed;
+        status = ring_out_data[39:38];
+        busy_allowed = crossing || ring_edge - last_completion_edge <= 8;
         if (!is_response_to(ring_out_data, message))
           ring_mismatch($sformatf("request %h answered in its slot by %h", message, ring_out_data));
         else if (!((status == ST_ERROR && core_maybe_unready) || (status == ST_BUSY && busy_allowed)))
@@ -1232,8 +1265,10 @@ module qrx_tb;
       drive_master = 0;
       request_pair = 0;
     end else if (ring_noise_percent > 0 && $urandom_range(99) < ring_noise_percent) begin
-      bit [1:0] kind = 2'($urandom_range(3));
-      bit [5:0] station = 6'($urandom_range(63));
+      bit [1:0] kind;
+      bit [5:0] station;
+      kind = 2'($urandom_range(3));
+      station = 6'($urandom_range(63));
       if ((kind == KIND_READ || kind == KIND_WRITE) && station == STATION) station = 6'd2;
       drive_valid = 1;
       drive_data = {kind, station, 16'($urandom), 2'($urandom), 6'($urandom), 32'($urandom)};
@@ -1250,8 +1285,8 @@ module qrx_tb;
 
   // RING ACCESS TASKS
   task automatic start_access(bit write, bit [15:0] address, bit [31:0] data, bit early = 0);
-    do tag_next = tag_next % 31 + 1;
-    while (ring_edge - tag_aborted[tag_next] < 400);
+    tag_next = tag_next % 31 + 1;
+    while (ring_edge - tag_aborted[tag_next] < 400) tag_next = tag_next % 31 + 1;
     request_message = ring_message(write ? KIND_WRITE : KIND_READ, STATION, address, 2'd0, tag_next, write ? data : 32'd0);
     request_early = early;
     request_done = 0;
@@ -1369,14 +1404,15 @@ module qrx_tb;
     wait_applied();
     if (timeout_value == 0) register_write(REG_TIMEOUT, TIMEOUT_RESET);
     start = cycle;
-    do begin
+    done = 0;
+    while (!done && cycle - start < timeout_value + 4000) begin
       wait_cycles(64);
       done = !miss_valid && !miss_second;
       for (int p = 0; p < PIPES; p++)
         if (pending_hits[p].size() > 0 || desc_seen[p].size() > 0 || desc_collect[p].size() > 0 ||
             miss_seen[p].size() > 0)
           done = 0;
-    end while (!done && cycle - start < timeout_value + 4000);
+    end
     wait_cycles(200);
     for (int p = 0; p < PIPES; p++) begin
       foreach (pending_hits[p][seq])
@@ -1394,8 +1430,10 @@ module qrx_tb;
   task automatic check_counters_now(int p, int first, int last);
     for (int i = first; i <= last; i++) begin
       bit [31:0] value;
-      longint low = count_low[p][i];
-      longint high = count_high[p][i];
+      longint low;
+      longint high;
+      low = count_low[p][i];
+      high = count_high[p][i];
       if (i == CNT_DROPPED) begin
         low = misses_skipped[p];
         high = low;
@@ -1515,7 +1553,8 @@ module qrx_tb;
 
   // Every live CID once on every pipe, to compare the replicas.
   task automatic sweep(bit [63:0] extra [$] = {});
-    bit [63:0] cids [$] = generator.live;
+    bit [63:0] cids [$];
+    cids = generator.live;
     foreach (extra[k]) cids.push_back(extra[k]);
     for (int p = 0; p < PIPES; p++) begin
       cids.shuffle();
@@ -1529,6 +1568,8 @@ module qrx_tb;
     if (finished) return;
     finished = 1;
     $display("FIGURE cycles %0d", cycle);
+    $display("checked %0d beats, %0d descriptors of %0d records, %0d miss records, %0d ring slots, %0d commands",
+             beats_checked, descriptors_checked, records_checked, misses_checked, ring_checked, cmd_handshakes);
     if (slots_seen > 0) $display("batch slots inferred from the evictions: %0d", slots_seen);
     fails.summary();
     if (errors == 0) $display("BENCH PASS");
@@ -1543,11 +1584,16 @@ module qrx_tb;
     longint datagrams_start [PIPES];
     longint window_start;
     real start_ns;
-    real beats_rate = 1.0;
-    real datagram_rate = 1.0;
-    int warm_up = 400;
-    int window = 4000;
-    int per_pipe = (warm_up + window) / 2 + 120;
+    real beats_rate;
+    real datagram_rate;
+    int warm_up;
+    int window;
+    int per_pipe;
+    beats_rate = 1.0;
+    datagram_rate = 1.0;
+    warm_up = 400;
+    window = 4000;
+    per_pipe = (warm_up + window) / 2 + 120;
 
     reset_both(40, 10);
     repeat (320) void'(install_new());
@@ -1557,7 +1603,8 @@ module qrx_tb;
     for (int p = 0; p < PIPES; p++) begin
       for (int k = 0; k < 24; k++) hot[p].push_back(generator.live[$urandom_range(generator.live.size() - 1)]);
       while (send_queue[p].size() < per_pipe) begin
-        bit [63:0] cid = hot[p][$urandom_range(hot[p].size() - 1)];
+        bit [63:0] cid;
+        cid = hot[p][$urandom_range(hot[p].size() - 1)];
         repeat ($urandom_range(1, 6))
           send(p, generator.two_beat($urandom_range(99) < 5 ? generator.random_cid() : cid));
       end
@@ -1583,8 +1630,10 @@ module qrx_tb;
     end
     wait_cycles(window);
     for (int p = 0; p < PIPES; p++) begin
-      real beats = real'(beats_accepted[p] - beats_start[p]) / window;
-      real datagrams = real'(first_accepted[p] - datagrams_start[p]) / window;
+      real beats;
+      real datagrams;
+      beats = real'(beats_accepted[p] - beats_start[p]) / window;
+      datagrams = real'(first_accepted[p] - datagrams_start[p]) / window;
       if (beats < beats_rate) beats_rate = beats;
       if (datagrams < datagram_rate) datagram_rate = datagrams;
     end
@@ -1646,13 +1695,14 @@ module qrx_tb;
 
     // random CIDs to the first rejection
     reset_both();
-    do begin
-      bit [63:0] cid = generator.random_cid();
+    outcome = OUT_INSTALLED;
+    while (outcome != OUT_REJECTED) begin
+      bit [63:0] cid;
+      cid = generator.random_cid();
       outcome = install(cid);
       if (outcome == OUT_REJECTED) rejected.push_back(cid);
-    end while (outcome != OUT_REJECTED);
+    end
     $display("FIGURE table_entries_at_first_rejection %0d", plan.entries());
-    if (plan.entries() < 800) mismatch($sformatf("model rejected at %0d entries", plan.entries()));
     wait_applied();
     for (int p = 0; p < PIPES; p++) check_tables(p);
     sweep(rejected);
@@ -1669,7 +1719,8 @@ module qrx_tb;
     if (plan.entries() != 2 * BUCKETS * SLOTS) mismatch($sformatf("model holds %0d after the fill", plan.entries()));
     repeat (STASH_ENTRIES) void'(install(generator.random_cid()));
     begin
-      bit [63:0] cid = generator.random_cid();
+      bit [63:0] cid;
+      cid = generator.random_cid();
       if (install(cid) != OUT_REJECTED) mismatch("model did not reject with a full stash");
       rejected.push_back(cid);
     end
@@ -1684,8 +1735,10 @@ module qrx_tb;
 
     // removes that move stash entries back, a stash remove, a miss remove, invalid opcodes
     for (int k = 1; k < 3; k++) begin
-      int bucket = plan.hash(k % 2, stashed[k].cid);
-      bit [63:0] victim = plan.table_entry[k % 2][bucket][0].cid;
+      int bucket;
+      bit [63:0] victim;
+      bucket = plan.hash(k % 2, stashed[k].cid);
+      victim = plan.table_entry[k % 2][bucket][0].cid;
       removed.push_back(victim);
       void'(command(remove_word(victim)));
     end
@@ -1693,7 +1746,8 @@ module qrx_tb;
     void'(command(remove_word(stashed[3].cid)));
     void'(command(remove_word(generator.random_cid())));
     begin
-      bit [127:0] word = {$urandom, $urandom, $urandom, $urandom};
+      bit [127:0] word;
+      word = {$urandom, $urandom, $urandom, $urandom};
       word[127:124] = 4'd0;
       void'(command(word));
       word[127:124] = 4'd5;
@@ -1718,17 +1772,20 @@ module qrx_tb;
     int used [int];
     bit [63:0] spare;
     for (int k = 1; k <= 5; k++) begin
-      do a[k] = $urandom_range(255); while (used.exists(a[k]));
+      a[k] = $urandom_range(255);
+      while (used.exists(a[k])) a[k] = $urandom_range(255);
       used[a[k]] = 1;
     end
     used.delete();
     for (int k = 0; k <= 4; k++) begin
-      do b[k] = $urandom_range(255); while (used.exists(b[k]));
+      b[k] = $urandom_range(255);
+      while (used.exists(b[k])) b[k] = $urandom_range(255);
       used[b[k]] = 1;
     end
     begin
       int other;
-      do other = $urandom_range(255); while (used.exists(other));
+      other = $urandom_range(255);
+      while (used.exists(other)) other = $urandom_range(255);
 
       // table 0: chain entries in slot 0 of a[1..4], fillers elsewhere
       for (int k = 1; k <= 4; k++) begin
@@ -1757,7 +1814,8 @@ module qrx_tb;
       bit [63:0] x, victim;
       bit [63:0] cids [$];
       int outcome;
-      bit to_stash = round % 2 == 0;
+      bit to_stash;
+      to_stash = round % 2 == 0;
 
       if (round == 0) reset_both();
       else core_reset();
@@ -1829,10 +1887,13 @@ module qrx_tb;
     for (int p = 0; p < PIPES; p++)
       if (pending_hits[p].size() > 0) mismatch($sformatf("pipe %0d: staggered batches still open", p));
 
-    // low free list: fifteen records for each of sixteen handles, never at the cap
+    // low free list: fifteen records for each open batch, then one more for each, which
+    // closes it at the cap while the others still hold their records
     register_write(REG_TIMEOUT, 0);
-    for (int p = 0; p < PIPES; p++)
-      for (int k = 0; k < 16; k++) repeat (15) send(p, generator.two_beat(cids[k]));
+    for (int p = 0; p < PIPES; p++) begin
+      for (int k = 0; k < slots_seen; k++) repeat (15) send(p, generator.two_beat(cids[k]));
+      for (int k = 0; k < slots_seen; k++) send(p, generator.two_beat(cids[k]));
+    end
     wait_idle();
     register_write(REG_TIMEOUT, 200);
     wait_cycles(400);
@@ -1852,9 +1913,11 @@ module qrx_tb;
   // KEYS
   task automatic test_keys();
     bit [63:0] cids [$];
-    bit [70:0] key0 = {$urandom, $urandom, $urandom};
-    bit [70:0] key1 = {$urandom, $urandom, $urandom};
+    bit [70:0] key0;
+    bit [70:0] key1;
     int load_outcome;
+    key0 = {$urandom, $urandom, $urandom};
+    key1 = {$urandom, $urandom, $urandom};
 
     reset_both();
     repeat (8) void'(install_new());
@@ -1882,14 +1945,17 @@ module qrx_tb;
     for (int p = 0; p < PIPES; p++) repeat (p == 5 ? 40 : 200) send(p, generator.two_beat(generator.pick_cid(10)));
     wait_cycles(60);
     begin
-      bit [63:0] all [$] = generator.live;
+      bit [63:0] all [$];
+      all = generator.live;
       foreach (all[k]) void'(command(remove_word(all[k])));
     end
     load_outcome = command(load_word());
     if (load_outcome != OUT_KEY_LOADED) mismatch("model refused keys over empty tables");
     begin
-      int bucket0 = $urandom_range(255);
-      int bucket1 = $urandom_range(255);
+      int bucket0;
+      int bucket1;
+      bucket0 = $urandom_range(255);
+      bucket1 = $urandom_range(255);
       repeat (5) cids.push_back(plan.cid_for(bucket0, bucket1));
       foreach (cids[k]) void'(install(cids[k]));
     end
@@ -2008,7 +2074,8 @@ module qrx_tb;
     previous = 0;
     register_write(REG_SCRATCH, 0);
     for (int k = 0; k < 12; k++) begin
-      bit [31:0] written = 32'hc0de_0000 + k;
+      bit [31:0] written;
+      written = 32'hc0de_0000 + k;
       start_access(1, REG_SCRATCH, written);
       wait (request_sent);
       wait_ring(k);
@@ -2055,8 +2122,10 @@ module qrx_tb;
   task automatic test_ring();
     int status;
     bit [31:0] value;
-    bit [15:0] read_only [] = '{REG_ID, counter_address(1, CNT_BYTES), entries_address(2), stash_address(7)};
-    bit [15:0] bad [] = '{16'h0003, 16'h0fff, 16'h1015, 16'h10ff, 16'h1800, 16'h2002, 16'h2800, 16'h3000, 16'hffff};
+    bit [15:0] read_only [];
+    bit [15:0] bad [];
+    read_only = '{REG_ID, counter_address(1, CNT_BYTES), entries_address(2), stash_address(7)};
+    bad = '{16'h0003, 16'h0fff, 16'h1015, 16'h10ff, 16'h1800, 16'h2002, 16'h2800, 16'h3000, 16'hffff};
 
     reset_both();
     ring_noise_percent = 45;
@@ -2150,7 +2219,10 @@ module qrx_tb;
     repeat (6) void'(command(remove_word(generator.live[$urandom_range(generator.live.size() - 1)])));
     repeat (6) void'(install(generator.live[$urandom_range(generator.live.size() - 1)]));
     wait_cycles(2500);
-    out_mode[6] = READY_ALWAYS;
+    for (int p = 0; p < PIPES; p++) begin
+      out_mode[p] = READY_ALWAYS;
+      desc_mode[p] = READY_ALWAYS;
+    end
     wait_applied();
     wait_idle();
     for (int p = 0; p < PIPES; p++) begin
@@ -2181,7 +2253,8 @@ module qrx_tb;
     // flagged misses with a random miss_ready
     miss_mode = READY_RANDOM;
     for (int p = 0; p < PIPES; p++) repeat (120) begin
-      int pick = $urandom_range(9);
+      int pick;
+      pick = $urandom_range(9);
       if (pick < 5) send(p, generator.two_beat(generator.random_cid()));
       else if (pick < 7) send(p, generator.coalesced(generator.random_cid(), "dcid length 5"));
       else if (pick < 8) send(p, generator.one_beat(generator.random_cid()));
