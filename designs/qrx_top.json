@@ -36,7 +36,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "qrx_pipe"
   ],
   "clocks": [
     {

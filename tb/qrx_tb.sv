@@ -453,6 +453,8 @@ module qrx_tb;
   qrx_datagram sending [PIPES];
   int          sending_beat [PIPES];
   int          gap_percent [PIPES];
+  int          idle_after [PIPES];
+  int          idle_left [PIPES];
   bit          drive_in_reset = 0;
   int          seq_next [PIPES];
   int          index_next [PIPES];
@@ -961,6 +963,7 @@ module qrx_tb;
           expect_beats[p].push_back(entry);
           beats_accepted[p]++;
           if (sending_beat[p] == datagram.beats() - 1) begin
+            idle_left[p] = idle_after[p];
             datagram.last_cycle = cycle;
             last_accepted[p]++;
             if (datagram.beats() == 1) one_beat_cycle[p] = cycle;
@@ -1050,8 +1053,9 @@ module qrx_tb;
 
     // next ingress beats
     for (int p = 0; p < PIPES; p++) begin
-      if (sending[p] == null && send_queue[p].size() > 0 && (rst_n || drive_in_reset) &&
-          (gap_percent[p] == 0 || $urandom_range(99) >= gap_percent[p])) begin
+      if (sending[p] == null && idle_left[p] > 0) idle_left[p]--;
+      else if (sending[p] == null && send_queue[p].size() > 0 && (rst_n || drive_in_reset) &&
+               (gap_percent[p] == 0 || $urandom_range(99) >= gap_percent[p])) begin
         sending[p] = send_queue[p].pop_front();
         sending_beat[p] = 0;
       end
@@ -1810,7 +1814,7 @@ module qrx_tb;
   endtask
 
   task automatic test_walk();
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 4; round++) begin
       bit [63:0] x, victim;
       bit [63:0] cids [$];
       int outcome;
@@ -1839,12 +1843,126 @@ module qrx_tb;
       if (plan.stash_count() != 0) mismatch("model stash did not drain");
       wait_idle();
       wait_applied();
-      if (round == 5) begin
+      if (round == 3) begin
         drain();
         for (int p = 0; p < PIPES; p++) check_tables(p);
         check_counters(0);
       end
     end
+    case_inflight(16, 0);
+    case_inflight(15, 0);
+    case_inflight(16, 1);
+    case_stash_order();
+    drain();
+  endtask
+
+  // CASES OF THE PROTOCOL MODELS
+  // The directed sequences of tests/cases, with cycle 0 at the handshake or acceptance
+  // that each names. A datagram or command queued at a falling edge is taken two edges
+  // later, so offsets between them hold.
+  localparam bit [63:0] CASE_A = 64'hf2a74de452e6b438;
+  localparam bit [63:0] CASE_B = 64'h99498ac4482cc78e;
+  localparam bit [63:0] CASE_C = 64'h0278ae55b0f4a3a8;
+  localparam bit [63:0] CASE_D = 64'hfe1f308695fbfb64;
+  localparam bit [63:0] CASE_X = 64'ha51607f5f54b9d7e;
+
+  function automatic qrx_datagram case_datagram(bit [63:0] cid);
+    qrx_datagram datagram;
+    datagram = generator.short_datagram(cid, 32, "case");
+    datagram.data[0] = 8'h40;
+    return datagram;
+  endfunction
+
+  task automatic case_setup(bit walk);
+    core_reset();
+    wait_cycles(8);
+    void'(install(CASE_A, 16'h0101, 1));
+    void'(install(CASE_B, 16'h0102, 2));
+    void'(install(CASE_C, 16'h0103, 3));
+    void'(install(CASE_D, 16'h0104, 4));
+    if (walk) void'(install(CASE_X, 16'h0105, 5));
+    wait_applied();
+  endtask
+
+  // In-flight lookups: A, D and X at line rate, or three cycles apart, while X walks.
+  task automatic case_inflight(int lead, int idle);
+    bit [63:0] cids [3];
+    cids = '{CASE_A, CASE_D, CASE_X};
+    case_setup(0);
+    check_tables(0);
+    idle_after[0] = idle;
+    for (int k = 0; k < (600 + lead) / (2 + idle); k++) send(0, case_datagram(cids[k % 3]));
+    wait_cycles(lead);
+    if (install(CASE_X, 16'h0105, 5) != OUT_STASHED) mismatch("case model: X was not stashed");
+    wait_idle();
+    wait_applied();
+    idle_after[0] = 0;
+    for (int p = 0; p < PIPES; p += 7) check_tables(p);
+  endtask
+
+  // Updates of the stashed D against lookups of D, then a stash drain under lookups of D and B.
+  task automatic case_stash_order();
+    case_setup(1);
+    for (int k = 1; k <= 8; k++) begin
+      send(0, case_datagram(CASE_D));
+      wait_cycles(k);
+      void'(install(CASE_D, 16'h0204, 2));
+      wait_applied();
+      send(0, case_datagram(CASE_D));
+      void'(install(CASE_D, 16'h0104, 4));
+      wait_idle();
+      wait_applied();
+    end
+    check_tables(0);
+    for (int lead = 16; lead >= 15; lead--) begin
+      if (lead == 15) case_setup(1);
+      for (int k = 0; k < (600 + lead) / 2; k++) send(0, case_datagram(k % 2 ? CASE_B : CASE_D));
+      wait_cycles(lead);
+      if (command(remove_word(CASE_B)) != OUT_REMOVED) mismatch("case model: B was not removed");
+      wait_idle();
+      wait_applied();
+      for (int p = 0; p < PIPES; p += 7) check_tables(p);
+    end
+    check_counters(0, CNT_OUTCOME, COUNTERS - 1);
+  endtask
+
+  // A key load behind installs that a held pipe has not applied yet.
+  task automatic case_key_race(bit emptied);
+    core_reset();
+    wait_cycles(8);
+    out_mode[3] = READY_HELD;
+    repeat (20) send(3, case_datagram(CASE_A));
+    wait_cycles(10);
+    void'(install(CASE_A, 16'h0101, 1));
+    wait_cycles(1);
+    if (emptied) begin
+      void'(command(remove_word(CASE_A)));
+      wait_cycles(1);
+      void'(command(stage_word(0, 71'h12_3456_789a_bcde_f012)));
+      wait_cycles(1);
+      void'(command(load_word()));
+      wait_cycles(1);
+      void'(install(CASE_A, 16'h0101, 1));
+    end else begin
+      void'(command(stage_word(0, 71'h12_3456_789a_bcde_f012)));
+      wait_cycles(1);
+      void'(command(stage_word(1, 71'h65_4321_0fed_cba9_8765)));
+      wait_cycles(1);
+      void'(command(load_word()));
+      fork
+        register_write(REG_TIMEOUT, 100);
+      join_none
+    end
+    wait_cycles(96);
+    out_mode[3] = READY_ALWAYS;
+    wait_cycles(600);
+    for (int p = 0; p < PIPES; p++) send(p, case_datagram(CASE_A));
+    wait_idle();
+    wait_applied();
+    for (int p = 0; p < PIPES; p++) check_tables(p);
+    check_counters(0, CNT_OUTCOME, COUNTERS - 1);
+    check_counters(3, CNT_OUTCOME, COUNTERS - 1);
+    if (!emptied) register_expect(REG_TIMEOUT, 100, "batch_timeout after the key race");
   endtask
 
   // BATCH
@@ -1969,6 +2087,8 @@ module qrx_tb;
     sweep();
     drain();
     for (int p = 0; p < PIPES; p++) check_counters(p, CNT_OUTCOME, COUNTERS - 1);
+    case_key_race(0);
+    case_key_race(1);
   endtask
 
   // RESETS
@@ -2291,6 +2411,8 @@ module qrx_tb;
     for (int p = 0; p < PIPES; p++) begin
       sending[p] = null;
       gap_percent[p] = 0;
+      idle_after[p] = 0;
+      idle_left[p] = 0;
       out_mode[p] = READY_ALWAYS;
       desc_mode[p] = READY_ALWAYS;
       backpressure_cycle[p] = -100;
