@@ -39,6 +39,7 @@ The first transfer after a reset is accepted in the first cycle in which the por
 A core reset alone clears the pipes, the tables and stashes, the hash keys (to their reset values), the batches, the command hub, the miss queues and every counter.
 The ring station keeps running.
 While the core is in reset and for the cycles until its registers are ready, the station answers every request addressed to it with status ``error`` (see below).
+An access that was crossing to the core when the core reset asserted gets one response: status ``ok`` with its read data if the core completed it, or else status ``error``.
 
 Ring reset
 ~~~~~~~~~~
