@@ -17,7 +17,7 @@ The plan was changed for every finding, and each change is covered by a named te
      - A lookup reads its buckets, the insert engine then writes the moving entry to its new bucket and takes the next victim into the in-flight register, and the compare two cycles later finds the entry nowhere. A stash entry moved back to a table fails the same way.
      - serious
      - Stash and entry in flight are compared in the SRAM address cycle, so the lookup sees one snapshot, and every installed entry is in exactly one place at every edge.
-     - Murphi model ``lookup_pipeline`` and its R1 copies ``late_inflight_compare`` and ``late_stash_compare``; cases ``r1_inflight_lookup`` and ``r1_stash_order`` in the lookup unit test (run ``cases``); testbench run ``test=walk`` (a lookup in every phase of an eight-step walk and of a stash drain, at line rate)
+     - Murphi model ``lookup_pipeline`` and its R1 copies ``late_inflight_compare`` and ``late_stash_compare``; cases ``r1_inflight_lookup`` and ``r1_stash_order`` in the lookup unit test (run ``cases``) and in testbench run ``test=walk``, which also looks up every entry in every phase of an eight-step walk and of a stash drain, at line rate
    * - R2
      - A 1,350-byte datagram ends in beat 84, but its record was written at cycle 7 or 8 without its length, packet count, a later DCID or a late parse error.
      - serious
@@ -32,7 +32,7 @@ The plan was changed for every finding, and each change is covered by a named te
      - Pipe 3 is held by egress backpressure with six installs queued, a hash-key register write reaches all pipes at once, and pipe 3 places the six under the new key.
      - serious
      - Keys and table controls travel as commands, keys are staged and loaded by one command, refused unless tables and stash are empty.
-     - Murphi model ``table_commands`` and its R4 copy ``keys_by_register``; case ``r4_key_register_race``; testbench run ``test=keys`` (a key load racing queued installs with one pipe held, then every replica answers every CID alike)
+     - Murphi model ``table_commands`` and its R4 copy ``keys_by_register``; case ``r4_key_register_race`` in testbench run ``test=keys``, which also races a key load against queued installs with one pipe held and then checks that every replica answers every CID alike
    * - R5
      - Two-choice tables of two-slot buckets reject near 90% load, so 1,024 random CIDs give about a hundred rejections.
      - serious

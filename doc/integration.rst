@@ -128,7 +128,7 @@ It routes signals up to M7, and M8 and M9 carry its power grid, so the chip rout
      - north
 
 Pipe ``n`` starts about ``18 + 124.9 n`` um from the south edge and is 113.1 um high, with 11.8 um channels between the pipes.
-Each datagram port stands level with the partition pin that it feeds, on the west and east edges on M4 and M6.
+Each datagram port stands level with the partition pin that it feeds, on the west and east edges on M4.
 North and south edge pins are on M5.
 On the north edge the commands take the west half, the misses the next fifth and the ring the east part, with ``ring_clk`` at 84% of the width.
 In the ECO the command pins are planned at the middle of the south edge, beside the area kept free for their registers.

@@ -565,8 +565,8 @@ The 84 um macro columns are centred, leaving 8 um above and below in the plan an
 A 3 um strip in front of each SRAM pin edge is held to 40% density, so that the hold buffers of the SRAM inputs stand beside the pins.
 M5 runs north to south, so the delay line (about 180 wires) crosses the macro columns on M6, which has about 1,300 tracks over a column, and it has stages in each of the three logic regions (design review finding R11).
 
-Datagrams enter on the west edge and leave on the east edge, payload above descriptors, on M4 and M6.
-A mirrored pipe cannot keep pins on both layers on the top's tracks, because mirroring shifts the M4 and M6 pins by amounts that differ by 4 nm, so the side pins are to move to M4 alone (about 2,000 tracks for 310 pins on the east edge) before the real partition is placed in the top.
+Datagrams enter on the west edge and leave on the east edge, payload above descriptors, on M4 alone (about 2,300 tracks for 310 pins on the east edge).
+Pins on M4 and M6 together would not do, because mirroring shifts the M4 and M6 pins by amounts that differ by 4 nm, and a mirrored pipe could then not lie on the top's tracks with both.
 Every other port is on the north edge on M5: commands over the west half beside the insert engine, clock and reset in the middle, register bus, misses and events over the east half beside the batcher, and each scan pair above the strip of its chain (about 360 pins on the north edge).
 
 Block
