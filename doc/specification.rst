@@ -391,7 +391,7 @@ A reset of one domain alone:
 
 * Core alone: the pipes, tables, stashes, hash keys, batches, hub, miss queues and counters are cleared.
   The ring station keeps passing messages and answers its own requests with status ``error`` until the core is ready again.
-  An access that was crossing is answered with status ``error``, and the core side does not perform it after the reset.
+  An access that was crossing gets one response, status ``ok`` with its data if the core completed it before the reset, or else status ``error``, and the core side does not perform it after the reset.
 * Ring alone: the station and its side of the crossing are cleared and messages on the ring during the reset are dropped.
   Datagrams, commands and misses continue, and the tables are untouched.
   An access in the crossing is completed by the core or not started, and no response for it leaves the station.
