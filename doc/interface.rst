@@ -240,7 +240,7 @@ A pipe keeps ``BATCH_SLOTS`` open batches (4, within the supported range 4 to 16
 A hit whose handle matches an open batch joins it.
 Otherwise it opens a batch in a free slot.
 With every slot in use, the oldest open batch closes (reason evicted) and the new batch takes its slot.
-A batch also closes when it reaches 16 records (reason cap), when its age since its first record, in cycles in which the pipe advances, reaches the batch timeout (reason timeout), or when the record free list falls below 8 of 128 (reason low, the oldest open batch).
+A batch also closes when it reaches 16 records (reason cap), when its age since its first record, in cycles in which the pipe advances, reaches the batch timeout (reason timeout), or when more than 120 of the 128 records are held by open batches (reason low, the oldest open batch).
 Descriptors leave in the order their batches closed.
 Which closes happen in the same cycle, and so the exact split of records between batches under timeout and low free list, is free; every hit datagram is in exactly one descriptor, with records in arrival order.
 
