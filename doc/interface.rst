@@ -33,7 +33,7 @@ Core reset
 Within three ``clk`` edges after ``rst_n`` falls, every core port closes: ``ingress{n}_tready``, ``egress{n}_tvalid``, ``egress{n}_desc_tvalid``, ``cmd_ready`` and ``miss_valid`` are low.
 Only after the ports are closed does the internal core reset assert.
 While it is asserted, every clock gate of the pipes is forced open, so that every pipeline flop is cleared even when ``egress{n}_tready`` stays low.
-When ``rst_n`` rises, the internal reset ends within three ``clk`` edges and the ports open one ``clk`` edge after that.
+When ``rst_n`` rises, the top's internal reset ends within three ``clk`` edges and the pipes' reset one edge later, and every port is open within eight ``clk`` edges.
 The first transfer after a reset is accepted in the first cycle in which the port shows ready.
 
 A core reset alone clears the pipes, the tables and stashes, the hash keys (to their reset values), the batches, the command hub, the miss queues and every counter.
