@@ -292,7 +292,7 @@ module qrx_lookup_tb;
     end
   end
 
-  // HELPERS
+  // COMMANDS AND CIDS
   function automatic logic [127:0] install(logic [63:0] x, logic [23:0] r);
     return {OP_INSTALL, 36'd0, r, x};
   endfunction
