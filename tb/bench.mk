@@ -34,7 +34,7 @@ bench:
 	done; exit $$failed
 
 throughput:
-	@for slots in $(THROUGHPUT_SLOTS); do \
+	@failed=0; for slots in $(THROUGHPUT_SLOTS); do \
 	  folder=$(BENCH_BUILD)/slots$$slots; \
 	  rm -rf $$folder; mkdir -p $$folder/rtl; \
 	  cp $(BENCH_RTL) $$folder/rtl/; \
@@ -43,8 +43,8 @@ throughput:
 	  $(MAKE) -s bench-build-folder BENCH_FOLDER=$$folder BENCH_FOLDER_RTL="$(addprefix $$folder/rtl/,$(notdir $(BENCH_RTL)))" || exit 1; \
 	  $(PINNED) $$folder/obj/bench $(call bench_plusargs,workload) > $$folder/workload.log 2>&1; \
 	  echo "BATCH_SLOTS $$slots:"; grep -E '^(FIGURE|BENCH|batch slots)' $$folder/workload.log | sed 's/^/  /'; \
-	  grep -q '^BENCH PASS' $$folder/workload.log || exit 1; \
-	done
+	  grep -q '^BENCH PASS' $$folder/workload.log || failed=1; \
+	done; exit $$failed
 
 .PHONY: bench-build-folder
 bench-build-folder:
