@@ -104,8 +104,12 @@ proc place_edge_pins {patterns side layers from to {avoid {}} {keep 0.5}} {
         set best [lindex [lsort -real -command [list nearer $want] [dict get $slots $layer]] 0]
         if {$best eq ""} { error "no free track on $layer for $port" }
         dict set slots $layer [lsearch -all -inline -not -exact [dict get $slots $layer] $best]
+        # A pin is a wire of the layer's width along its track, long enough
+        # for the layer's least area. A square twice as wide breaks the width
+        # table of M4 and M5 and leaves the router a shape it cannot join.
         set width [[$tech findLayer $layer] getWidth]
-        set size [list [microns [expr {2 * $width}]] [microns [expr {2 * $width}]]]
+        set depth [expr {max(2 * $width, 24 * ceil([[$tech findLayer $layer] getArea] / double($width) / 24))}]
+        set size [expr {$side in {west east} ? [list [microns $depth] [microns $width]] : [list [microns $width] [microns $depth]]}]
         switch $side {
             west  { set location [list [microns [$die xMin]] $best] }
             east  { set location [list [microns [$die xMax]] $best] }
