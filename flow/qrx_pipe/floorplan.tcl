@@ -79,7 +79,7 @@ set rec_x [expr {$die_margin + $core_width - $rec_to_east_edge - $rec_width}]
 place_macro -macro_name [$key0 getName] -location [list $key0_x $column_bottom] -orientation MY
 place_macro -macro_name [$key1 getName] -location [list $key1_x $column_bottom] -orientation R0
 place_macro -macro_name [$res1 getName] -location [list $result_x $column_bottom] -orientation MY
-place_macro -macro_name [$res0 getName] -location [list $result_x [expr {$column_bottom + $res_height}]] -orientation MY
+place_macro -macro_name [$res0 getName] -location [list $result_x [expr {$column_bottom + $res_height + $result_gap}]] -orientation MY
 place_macro -macro_name [$rec getName] -location [list $rec_x $column_bottom] -orientation MY
 foreach macro [list $key0 $key1 $res0 $res1 $rec] { $macro setPlacementStatus FIRM }
 puts [format "REGIONS west %.2f, lookup %.2f, east %.2f um" $west_region_width $lookup_region_width $east_region_width]

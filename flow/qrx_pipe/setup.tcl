@@ -17,6 +17,11 @@ set pin_strip_width 3.0               ;# room for hold buffers beside SRAM pins
 set pin_strip_density 40              ;# percent of that strip open to other logic
 set rec_to_east_edge 12.0             ;# descriptor registers between u_rec and the pins
 
+# The lowest output pin of u_res0 lies 48 nm above its edge, inside the
+# wide-metal spacing of the M4 obstruction of u_res1 when the two abut, so
+# one row is left between them.
+set result_gap 0.27
+
 # Macros by query, so renamed wrapper levels still match
 set key0_pattern *u_key0*
 set key1_pattern *u_key1*
