@@ -3,6 +3,7 @@ set platform_dir [expr {[info exists ::env(FLOW_HOME)] ? "$::env(FLOW_HOME)/plat
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set threshold_tags {R L SL}                       ;# cell name suffixes of RVT, LVT and SLVT
 set cell_lefs [lmap tag $threshold_tags { string cat $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef }]
+set cell_gds [lmap tag $threshold_tags { string cat $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds }]
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
 set macro_lefs [lmap name $macro_masters { string cat $platform_dir/lef/$name.lef }]
 
@@ -34,7 +35,14 @@ set dont_use_cells {
 set scan_flop_master SDFHx1
 set plain_flop_master DFFHQNx1
 set tap_master TAPCELL_ASAP7_75t_R
-set fill_masters {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+
+# Fill and decap cells come in every flavour, because a gap takes the
+# implant of the cells beside it.
+set fill_masters {}
+foreach tag $threshold_tags {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_masters ${cell}_ASAP7_75t_$tag }
+}
+
 set hold_buffer_master BUFx2_ASAP7_75t_R
 
 # ROWS AND TRACKS

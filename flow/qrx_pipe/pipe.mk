@@ -9,11 +9,20 @@ PIPE_SDC := constraints/qrx_pipe.sdc
 PIPE_SETTINGS := flow/qrx_pipe/setup.tcl flow/lib/flow.tcl flow/lib/asap7.tcl $(PIPE_SDC)
 PIPE_SLVT_LIMIT := 25
 
-.PHONY: synth-pipe floorplan-pipe place-pipe views-pipe picture-pipe ir-pipe checks-pipe targets-pipe equivalence-pipe early-pipe ci-flow pipe-always
+# Layout stages in order, and the latest one that has a database
+PIPE_STAGES := place cts grt route final
+PIPE_LATEST ?= $(lastword place $(foreach stage,$(PIPE_STAGES),$(if $(wildcard $(PIPE_BUILD)/$(stage).odb),$(stage))))
+
+.PHONY: synth-pipe floorplan-pipe place-pipe clock-pipe global-route-pipe route-pipe final-pipe gds-pipe pipe views-pipe picture-pipe ir-pipe checks-pipe targets-pipe equivalence-pipe early-pipe ci-flow pipe-always
 
 synth-pipe: $(PIPE_BUILD)/synth.v
 floorplan-pipe: $(PIPE_BUILD)/floorplan.odb
 place-pipe: $(PIPE_BUILD)/place.odb
+clock-pipe: $(PIPE_BUILD)/cts.odb
+global-route-pipe: $(PIPE_BUILD)/grt.odb
+route-pipe: $(PIPE_BUILD)/route.odb
+final-pipe: $(PIPE_BUILD)/final.odb
+gds-pipe: $(PIPE_BUILD)/qrx_pipe.gds
 
 # STAGE KEYS
 # A stage reruns when the content of its inputs (the database of the stage
@@ -32,6 +41,21 @@ $(PIPE_BUILD)/floorplan.key: $(PIPE_BUILD)/synth.v pipe-always
 
 $(PIPE_BUILD)/place.key: $(PIPE_BUILD)/floorplan.odb pipe-always
 	$(call pipe_key,$< $(PIPE_SETTINGS) $(addprefix flow/qrx_pipe/,place.tcl scan.tcl),$(PNR_VERSION))
+
+$(PIPE_BUILD)/cts.key: $(PIPE_BUILD)/place.odb pipe-always
+	$(call pipe_key,$< $(PIPE_SETTINGS) flow/qrx_pipe/clock.tcl,$(PNR_VERSION))
+
+$(PIPE_BUILD)/grt.key: $(PIPE_BUILD)/cts.odb pipe-always
+	$(call pipe_key,$< $(PIPE_SETTINGS) flow/qrx_pipe/global_route.tcl,$(PNR_VERSION))
+
+$(PIPE_BUILD)/route.key: $(PIPE_BUILD)/grt.odb pipe-always
+	$(call pipe_key,$< $(PIPE_BUILD)/grt.guide $(PIPE_SETTINGS) flow/qrx_pipe/route.tcl,$(PNR_VERSION))
+
+$(PIPE_BUILD)/final.key: $(PIPE_BUILD)/route.odb pipe-always
+	$(call pipe_key,$< $(PIPE_SETTINGS) flow/qrx_pipe/final.tcl,$(PNR_VERSION))
+
+$(PIPE_BUILD)/gds.key: $(PIPE_BUILD)/final.odb pipe-always
+	$(call pipe_key,$(PIPE_BUILD)/final.def flow/lib/asap7.tcl flow/lib/merge_gds.py,$(KLAYOUT_VERSION))
 
 pipe-always:
 
@@ -53,29 +77,67 @@ $(PIPE_BUILD)/place.odb: $(PIPE_BUILD)/place.key
 	$(PNR) flow/qrx_pipe/place.tcl > $(PIPE_BUILD)/place.log 2>&1 || { tail -40 $(PIPE_BUILD)/place.log; exit 1; }
 	@grep -h "^SCAN\|^FIGURES" $(PIPE_BUILD)/place.log
 
+$(PIPE_BUILD)/cts.odb: $(PIPE_BUILD)/cts.key
+	rm -f $@
+	$(PNR) flow/qrx_pipe/clock.tcl > $(PIPE_BUILD)/cts.log 2>&1 || { tail -40 $(PIPE_BUILD)/cts.log; exit 1; }
+	@grep -h "^CLOCK\|^FIGURES" $(PIPE_BUILD)/cts.log
+
+$(PIPE_BUILD)/grt.odb: $(PIPE_BUILD)/grt.key
+	rm -f $@
+	$(PNR) flow/qrx_pipe/global_route.tcl > $(PIPE_BUILD)/grt.log 2>&1 || { tail -40 $(PIPE_BUILD)/grt.log; exit 1; }
+	@grep -h "^ROUTE\|^FIGURES" $(PIPE_BUILD)/grt.log
+
+$(PIPE_BUILD)/route.odb: $(PIPE_BUILD)/route.key
+	rm -f $@
+	$(PNR) flow/qrx_pipe/route.tcl > $(PIPE_BUILD)/route.log 2>&1 || { tail -40 $(PIPE_BUILD)/route.log; exit 1; }
+	@grep -h "^FIGURES" $(PIPE_BUILD)/route.log
+
+$(PIPE_BUILD)/final.odb: $(PIPE_BUILD)/final.key
+	rm -f $@
+	$(PNR) flow/qrx_pipe/final.tcl > $(PIPE_BUILD)/final.log 2>&1 || { tail -40 $(PIPE_BUILD)/final.log; exit 1; }
+	@grep -h "^FIGURES" $(PIPE_BUILD)/final.log
+
+# GDS
+# The filled layout with the cell libraries' own layouts. The SRAM models
+# have none in the kit and stay empty.
+KLAYOUT_VERSION := $(shell klayout -v 2>&1)
+PIPE_KIT = $(shell echo 'source flow/lib/asap7.tcl; puts "$(1)"' | tclsh)
+
+$(PIPE_BUILD)/qrx_pipe.gds: $(PIPE_BUILD)/gds.key
+	rm -f $@
+	$(PINNED) klayout -zz -r flow/lib/merge_gds.py -rd top=qrx_pipe -rd def=$(PIPE_BUILD)/final.def -rd out=$@ \
+		-rd tech="$(call PIPE_KIT,$$platform_dir/KLayout/asap7.lyt)" \
+		-rd lefs="$(call PIPE_KIT,$$tech_lef $$cell_lefs $$macro_lefs)" \
+		-rd gds="$(call PIPE_KIT,$$cell_gds)" -rd empty='fake.*' > $(PIPE_BUILD)/gds.log 2>&1 \
+		|| { tail -20 $(PIPE_BUILD)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(PIPE_BUILD)/gds.log
+
+# ROUTED PARTITION
+# The views are made in a second make, which then finds the filled database.
+pipe: $(PIPE_BUILD)/qrx_pipe.gds
+	$(MAKE) --no-print-directory views-pipe PIPE_LATEST=final
+
 # VIEWS
 # Abstract and one timing view a corner for the top, from the latest stage
 # database that exists.
-PIPE_STAGES := place
-PIPE_VIEW_STAGE ?= $(lastword place $(foreach stage,$(PIPE_STAGES),$(if $(wildcard $(PIPE_BUILD)/$(stage).odb),$(stage))))
 PIPE_VIEWS := $(addprefix $(PIPE_BUILD)/qrx_pipe,.lef _SS.lib _TT.lib _FF.lib)
 
 views-pipe: $(PIPE_VIEWS)
 
-$(PIPE_BUILD)/views.key: $(PIPE_BUILD)/$(PIPE_VIEW_STAGE).odb pipe-always
-	$(call pipe_key,$< $(PIPE_SETTINGS) flow/qrx_pipe/views.tcl,$(PNR_VERSION) $(PIPE_VIEW_STAGE))
+$(PIPE_BUILD)/views.key: $(PIPE_BUILD)/$(PIPE_LATEST).odb pipe-always
+	$(call pipe_key,$< $(PIPE_SETTINGS) flow/qrx_pipe/views.tcl,$(PNR_VERSION) $(PIPE_LATEST))
 
 $(PIPE_VIEWS) &: $(PIPE_BUILD)/views.key
 	rm -f $(PIPE_VIEWS)
 	for corner in SS TT FF; do \
-		VIEW_STAGE=$(PIPE_VIEW_STAGE) VIEW_CORNER=$$corner $(PNR) flow/qrx_pipe/views.tcl > $(PIPE_BUILD)/views_$$corner.log 2>&1 \
+		VIEW_STAGE=$(PIPE_LATEST) VIEW_CORNER=$$corner $(PNR) flow/qrx_pipe/views.tcl > $(PIPE_BUILD)/views_$$corner.log 2>&1 \
 			|| { tail -20 $(PIPE_BUILD)/views_$$corner.log; rm -f $(PIPE_VIEWS); exit 1; }; \
 		grep -h "^VIEWS" $(PIPE_BUILD)/views_$$corner.log; \
 	done
 
 # PICTURE
-picture-pipe: $(PIPE_BUILD)/place.odb
-	echo 'set argv {asap7 $(PIPE_BUILD)/place.def $(PIPE_BUILD)/place.png}; source flow/lib/picture.tcl' | \
+picture-pipe: $(PIPE_BUILD)/$(PIPE_LATEST).odb
+	echo 'set argv {asap7 $(PIPE_BUILD)/$(PIPE_LATEST).def $(PIPE_BUILD)/$(PIPE_LATEST).png}; source flow/lib/picture.tcl' | \
 		QT_QPA_PLATFORM=offscreen $(PINNED) openroad -no_splash -exit -threads 4 > $(PIPE_BUILD)/picture.log 2>&1
 
 # EARLY IR DROP

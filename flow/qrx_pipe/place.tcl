@@ -47,6 +47,6 @@ save_stage place
 
 # CONGESTION
 # A trial global route, for its overflow only; the database is already saved.
-set_global_routing_layer_adjustment $signal_layers 0.25
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -allow_congestion -congestion_report_file [stage_path place congestion]
 report_stage place [list overflow_tracks [route_overflow [stage_path place congestion]]]

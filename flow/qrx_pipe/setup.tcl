@@ -32,6 +32,8 @@ set rec_pattern *u_rec*
 # ROUTING
 set signal_layers M2-M6
 set clock_layers M4-M6
+set route_adjustment 0.25             ;# share of each layer's tracks kept from global routing
+set overflow_limit 50                 ;# tracks, after the repairs of global routing
 
 # West and east pins share one layer. A mirrored copy can then be placed on
 # the top's tracks, which the M4 and M6 offsets together never allow.
@@ -46,3 +48,9 @@ set scan_columns 8                    ;# snake columns per chain, even
 # PLACEMENT
 set place_density 0.62
 set setup_margin 10                   ;# ps, for the wires of routing
+
+# CLOCK TREE
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_skew_limit 25               ;# ps, under sign-off's 30 ps at port registers
+set hold_margin 5                     ;# ps, for the top's flat timing

@@ -1,0 +1,50 @@
+import re
+import sys
+
+import pya
+
+settings = {name: globals().get(name, "") for name in ("tech", "lefs", "def", "gds", "top", "empty", "out")}
+
+# LAYOUT FROM DEF
+# The LEF files are named here with their full paths, because the
+# technology file's own paths count from the folder of the DEF.
+technology = pya.Technology()
+technology.load(settings["tech"])
+options = technology.load_layout_options
+options.lefdef_config.lef_files = settings["lefs"].split()
+options.lefdef_config.read_lef_with_def = False
+layout = pya.Layout()
+layout.read(settings["def"], options)
+top = layout.cell(settings["top"])
+if top is None:
+    sys.exit("no cell %s in %s" % (settings["top"], settings["def"]))
+
+# CELL LAYOUTS
+# The DEF reader draws each cell from its LEF abstract. Those drawings are
+# cleared, and the cell libraries' GDS fills the cells again by name.
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+for path in settings["gds"].split():
+    layout.read(path)
+
+merged = pya.Layout()
+merged.dbu = layout.dbu
+merged.create_cell(settings["top"]).copy_tree(top)
+
+allowed = re.compile(settings["empty"]) if settings["empty"] else None
+faults = 0
+for cell in merged.each_cell():
+    if cell.is_empty():
+        if allowed and allowed.match(cell.name):
+            print("GDS %s has no layout, as allowed" % cell.name)
+        else:
+            print("GDS %s has no layout" % cell.name)
+            faults += 1
+    elif cell.name != settings["top"] and cell.parent_cells() == 0:
+        print("GDS %s is not placed" % cell.name)
+        faults += 1
+
+merged.write(settings["out"])
+print("GDS %s: %d cells, %d faults" % (settings["out"], merged.cells(), faults))
+sys.exit(1 if faults else 0)

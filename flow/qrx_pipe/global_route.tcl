@@ -1,0 +1,46 @@
+source flow/qrx_pipe/setup.tcl
+source flow/lib/flow.tcl
+
+load_stage cts $corner_names
+read_constraints 1
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+
+# The router writes a congestion report only where it overflows.
+proc overflow_of {report} { expr {[file exists $report] ? [route_overflow $report] : 0} }
+
+# ROUTE
+file delete [stage_path grt congestion.first] [stage_path grt congestion]
+global_route -allow_congestion -verbose -congestion_report_file [stage_path grt congestion.first]
+puts "ROUTE first pass, [overflow_of [stage_path grt congestion.first]] tracks of overflow"
+
+# REPAIR
+# Wire delays of the global routes replace the placement estimate, and the
+# nets that the repairs touch are routed again.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+check_placement
+global_route -allow_congestion -verbose -congestion_report_file [stage_path grt congestion]
+set overflow [overflow_of [stage_path grt congestion]]
+puts "ROUTE after repair, $overflow tracks of overflow"
+
+# Detailed routing does not close far beyond a few tracks of overflow, so
+# the stage fails there and leaves its reports for the floorplan's repair.
+if {$overflow > $overflow_limit} { error "global route overflows by $overflow tracks, over $overflow_limit" }
+
+# REPORTS
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 10 -fields {slew cap input fanout} -digits 1 > [stage_path grt paths]
+report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > [stage_path grt hold]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_path grt limits]
+report_design_area
+save_stage grt
+write_guides [stage_path grt guide]
+report_stage grt [list hold_ss_ps [format %.1f [worst_slack -min -corner SS]] \
+    hold_ff_ps [format %.1f [worst_slack -min -corner FF]] \
+    overflow_tracks $overflow]
