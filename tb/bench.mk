@@ -1,7 +1,8 @@
 # TESTBENCH
 # The runs and the RTL list are those of the design's JSON. The bench never
 # overrides a parameter, so the throughput target builds the workload from a
-# copy of the RTL with BATCH_SLOTS set to the plan's 8 and to the top of its range.
+# copy of the RTL with BATCH_SLOTS set to the plan's 8 and to the top of its range,
+# and runs the batch test there as well.
 BENCH_BUILD := build/bench
 BENCH_THREADS ?= 4
 BENCH_JSON := designs/qrx_top.json
@@ -42,7 +43,9 @@ throughput:
 	  grep -q "BATCH_SLOTS = $$slots" $$folder/rtl/qrx_pipe.sv || { echo "BATCH_SLOTS not found in qrx_pipe.sv"; exit 1; }; \
 	  $(MAKE) -s bench-build-folder BENCH_FOLDER=$$folder BENCH_FOLDER_RTL="$(addprefix $$folder/rtl/,$(notdir $(BENCH_RTL)))" || exit 1; \
 	  $(PINNED) $$folder/obj/bench $(call bench_plusargs,workload) > $$folder/workload.log 2>&1; \
-	  echo "BATCH_SLOTS $$slots:"; grep -E '^(FIGURE|BENCH|batch slots)' $$folder/workload.log | sed 's/^/  /'; \
+	  $(PINNED) $$folder/obj/bench $(call bench_plusargs,batch) > $$folder/batch.log 2>&1; \
+	  echo "BATCH_SLOTS $$slots:"; grep -E '^(FIGURE|BENCH)' $$folder/workload.log | sed 's/^/  /'; \
+	  echo "  batch run: $$(grep -E '^BENCH' $$folder/batch.log), $$(grep -E '^FIGURE batch_slots_seen' $$folder/batch.log)"; \
 	  grep -q '^BENCH PASS' $$folder/workload.log || failed=1; \
 	done; exit $$failed
 

@@ -795,7 +795,7 @@ module qrx_tb;
           descriptor_t model = batcher.closed.pop_front();
           same = model.handle == handle && model.queue == queue && model.count == count && model.reason == reason;
           for (int i = 0; same && i < count; i++) same = model.records[i][15:0] == records[i][15:0];
-          if (batcher.slots == 8 || expected == "")
+          if (batcher.slots == (slots_seen > 0 ? slots_seen : 8) || expected == "")
             expected = $sformatf("handle %h, %0d records from sequence %0d, reason %0d with %0d slots", model.handle,
                                  model.count, model.records[0][15:0], model.reason, batcher.slots);
         end
@@ -2209,8 +2209,8 @@ module qrx_tb;
       previous = value;
     end
 
-    // a core reset in each cycle of a read crossing to the core
-    for (int k = 0; k < 40; k += 2) begin
+    // a core reset in each cycle of a read crossing to the core and back
+    for (int k = 0; k < 96; k += 2) begin
       start_access(0, REG_ID, 0);
       wait (request_sent);
       wait_cycles(k);
@@ -2218,7 +2218,8 @@ module qrx_tb;
       finish_access(status, value);
       if (status != ST_OK && status != ST_ERROR)
         mismatch($sformatf("access cut by a core reset in cycle %0d gave status %0d", k, status));
-      if (status == ST_OK && value != ID_VALUE) mismatch($sformatf("id read %h across a core reset", value));
+      if (status == ST_OK && value != ID_VALUE)
+        mismatch($sformatf("id read %h, expected %h, with a core reset %0d cycles after the request went out", value, ID_VALUE, k));
       wait_ring(2);
     end
     register_expect(REG_ID, ID_VALUE, "id after the crossing sweeps");
