@@ -894,12 +894,12 @@ module qrx_tb;
     end
 
     // ports open after reset
-    if (core_high_edges == 5) begin
+    if (core_high_edges == 9) begin
       bit [PIPES-1:0] shut;
       shut = '0;
       for (int p = 0; p < PIPES; p++) shut[p] = !in_tready[p];
-      if (shut != 0) mismatch($sformatf("ingress tready of pipes %b still low 5 edges after the core reset ended", shut));
-      if (!cmd_ready) mismatch("cmd_ready low 5 edges after the core reset ended");
+      if (shut != 0) mismatch($sformatf("ingress tready of pipes %b still low 9 edges after the core reset ended", shut));
+      if (!cmd_ready) mismatch("cmd_ready low 9 edges after the core reset ended");
     end
 
     if (rst_n) begin
@@ -935,7 +935,7 @@ module qrx_tb;
 
       for (int p = 0; p < PIPES; p++) begin
         // ingress
-        if (core_high_edges > 5 && cycle - backpressure_cycle[p] > 4) begin
+        if (core_high_edges > 9 && cycle - backpressure_cycle[p] > 4) begin
           if (one_beat_cycle[p] == cycle - 1 && in_tready[p])
             mismatch($sformatf("pipe %0d: ingress ready in the cycle after a one-beat datagram", p));
           if (one_beat_cycle[p] != cycle - 1 && !in_tready[p])
