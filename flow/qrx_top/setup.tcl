@@ -21,7 +21,6 @@ set south_strip_height 18.0
 set channel_width 11.8
 set channel_limit 12.0
 set mirrored_pipes {0 1 2 3}          ;# MX, pin edge facing south
-set planned_die {200.0 920.0}         ;# with the planned 180 x 100 um partition
 
 # Room in the south strip for the command input and ready registers, their
 # port buffers and the repeaters to the hub that the ECO revision adds.

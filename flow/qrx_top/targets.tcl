@@ -52,11 +52,21 @@ judge north_strip [expr {abs($north_strip - $south_strip_height) <= 0.5}] [forma
     "$south_strip_height um, symmetric with the south"
 set ratio [expr {double([$die dy]) / [$die dx]}]
 judge block_aspect [expr {$ratio >= 4.4 && $ratio <= 4.8}] [format "1:%.2f" $ratio] "about 1:4.6"
-lassign $planned_die planned_width planned_height
+
+# The block follows the partition's abstract: its width plus both port
+# strips, and its height the two strips, the partitions and the channels at
+# their limit. The die may be smaller by the channels drawn under the limit
+# and by the rounding to sites and rows.
+set partition_master [[ord::get_db] findMaster $partition]
+set derived_width [expr {[microns [$partition_master getWidth]] + 2 * $port_strip_width}]
+set derived_height [expr {2 * $south_strip_height + $partition_count * [microns [$partition_master getHeight]]
+    + ($partition_count - 1) * $channel_limit}]
 set width [microns [$die dx]]
 set height [microns [$die dy]]
-judge block_size [expr {abs($width / $planned_width - 1) <= 0.05 && abs($height / $planned_height - 1) <= 0.05}] \
-    [format "%.1f x %.1f um" $width $height] "within 5% of $planned_width x $planned_height um"
+judge block_size [expr {abs($width - $derived_width) <= $site_width
+        && $height <= $derived_height && $height >= 0.99 * $derived_height}] \
+    [format "%.1f x %.1f um" $width $height] \
+    [format "%.1f x %.1f um from the partition, at most 1%% less in height" $derived_width $derived_height]
 
 # PINS
 # Every port is on the edge and in the range of the plan: datagram ports
@@ -120,7 +130,7 @@ foreach port [$block getBTerms] {
         } elseif {$chain in $core_chains} {
             expect $name west $middle
         } else {
-            expect $name west [facing [expr {$chain / 8}]]
+            expect $name west [facing [expr {$chain / 10}]]
         }
     } elseif {$name in {clk rst_n scan_en}} {
         expect $name west $middle
