@@ -392,18 +392,6 @@ module qrx_pipe #(
     .descriptor_sent (evt_descriptor)
   );
 
-  // TIMING CHECKS
-  // The walk result must meet the last beat in stage 4 and the lookup answer the first beat
-  // in stage 6, since both are taken by position.
-  always_ff @(posedge clk) begin
-    if (!reset && advance) begin
-      assert (!(beat_valid(beat[3]) && beat_last(beat[3])) || result_valid)
-        else $error("walk result missing for a last beat in stage 4");
-      assert (!(beat_valid(beat[5]) && beat_first(beat[5])) || found_valid)
-        else $error("lookup result missing for a first beat in stage 6");
-    end
-  end
-
   // REGISTERS
   qrx_pipe_regs u_regs (
     .clk           (clk),

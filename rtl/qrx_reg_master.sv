@@ -75,13 +75,14 @@ module qrx_reg_master (
   // Every slice has answered once its tag equals the request's tag.
   assign bus_done = bus_tag ? resp_all : !resp_any;
 
+  // The response words keep their value through a core reset, because the
+  // ring station may still be taking them behind an acknowledge that it saw
+  // before the reset cleared it.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       state       <= ACCESS_IDLE;
       scratch     <= '0;
       core_ack    <= 1'b0;
-      core_status <= STATUS_OK;
-      core_rdata  <= '0;
       bus_valid   <= 1'b0;
       bus_write   <= 1'b0;
       bus_addr    <= '0;
