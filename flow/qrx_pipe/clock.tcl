@@ -24,8 +24,10 @@ foreach term [$clock_net getITerms] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew_limit
 set_propagated_clock [all_clocks]
 
-# Each SRAM clock pin goes on the nearest leaf net of the ungated tree that
-# has an even number of inverters above it.
+# Each SRAM gets a leaf buffer of its own, a copy of the nearest leaf buffer
+# of the ungated tree on that leaf's input, so that it is clocked with the
+# registers around it. Its clock pins (25 fF each) put on the register leaf
+# itself slowed the edge at those registers past the 60 ps limit at TT.
 proc leaf_nets {net {inverted 0}} {
     set leaves {}
     set flops 0
@@ -48,28 +50,41 @@ proc leaf_nets {net {inverted 0}} {
     return $leaves
 }
 
-proc driver_place {net} {
+proc driver_of {net} {
     foreach term [$net getITerms] {
-        if {[$term getIoType] eq "OUTPUT"} { return [lrange [$term getAvgXY] 1 2] }
+        if {[$term getIoType] eq "OUTPUT"} { return [$term getInst] }
     }
     error "[$net getName] has no driver"
 }
 
 set leaves [leaf_nets $clock_net]
 if {![llength $leaves]} { error "no leaf of the clock tree drives flops" }
-foreach term $sram_pins {
-    lassign [lrange [$term getAvgXY] 1 2] x y
+set pins_of {}
+foreach term $sram_pins { dict lappend pins_of [$term getInst] $term }
+set count 0
+dict for {sram terms} $pins_of {
+    lassign [lrange [[lindex $terms 0] getAvgXY] 1 2] x y
     set best ""
     set best_distance 0
     foreach net $leaves {
-        lassign [driver_place $net] leaf_x leaf_y
+        lassign [[driver_of $net] getLocation] leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best eq "" || $distance < $best_distance} { set best $net; set best_distance $distance }
     }
-    $term connect $best
-    puts [format "CLOCK %s/%s on %s, %.1f um from its driver" [[$term getInst] getName] \
-        [[$term getMTerm] getName] [$best getName] [microns $best_distance]]
+    set leaf_buffer [driver_of $best]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$count]
+    set net [odb::dbNet_create $block clknet_sram_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach term $terms { $term connect $net }
+    $buffer setLocation {*}[$leaf_buffer getLocation]
+    $buffer setPlacementStatus PLACED
+    puts [format "CLOCK %s on %s beside %s, %.1f um from the SRAM" [$sram getName] [$buffer getName] \
+        [$leaf_buffer getName] [microns $best_distance]]
+    incr count
 }
+detailed_placement
 
 # REPAIR
 # The constraints are read again with the tree built, so that the port

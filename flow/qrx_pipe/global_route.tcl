@@ -19,7 +19,9 @@ puts "ROUTE first pass, [overflow_of [stage_path grt congestion.first]] tracks o
 # Wire delays of the global routes replace the placement estimate, and the
 # nets that the repairs touch are routed again.
 estimate_parasitics -global_routing
-repair_design
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin
+set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

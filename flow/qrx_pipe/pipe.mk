@@ -13,7 +13,7 @@ PIPE_SLVT_LIMIT := 25
 PIPE_STAGES := place cts grt route final
 PIPE_LATEST ?= $(lastword place $(foreach stage,$(PIPE_STAGES),$(if $(wildcard $(PIPE_BUILD)/$(stage).odb),$(stage))))
 
-.PHONY: synth-pipe floorplan-pipe place-pipe clock-pipe global-route-pipe route-pipe final-pipe gds-pipe pipe views-pipe picture-pipe ir-pipe checks-pipe targets-pipe equivalence-pipe early-pipe ci-flow pipe-always
+.PHONY: synth-pipe floorplan-pipe place-pipe clock-pipe global-route-pipe route-pipe final-pipe gds-pipe pipe views-pipe picture-pipe ir-pipe checks-pipe targets-pipe equivalence-pipe equivalence-route-pipe early-pipe ci-flow pipe-always
 
 synth-pipe: $(PIPE_BUILD)/synth.v
 floorplan-pipe: $(PIPE_BUILD)/floorplan.odb
@@ -163,6 +163,11 @@ targets-pipe: $(PIPE_BUILD)/place.odb
 equivalence-pipe: $(PIPE_BUILD)/place.odb
 	$(EQUIVALENCE) qrx_pipe $(PIPE_BUILD)/equivalence $(PIPE_BUILD)/place.v $(PIPE_BUILD)/stages $(PIPE_RTL) \
 		> $(PIPE_BUILD)/equivalence.log 2>&1; status=$$?; tail -3 $(PIPE_BUILD)/equivalence.log; exit $$status
+
+# The routed netlist, before fill, proved against the RTL
+equivalence-route-pipe: $(PIPE_BUILD)/route.odb
+	$(EQUIVALENCE) qrx_pipe $(PIPE_BUILD)/equivalence_route $(PIPE_BUILD)/route.v $(PIPE_BUILD)/stages $(PIPE_RTL) \
+		> $(PIPE_BUILD)/equivalence_route.log 2>&1; status=$$?; tail -3 $(PIPE_BUILD)/equivalence_route.log; exit $$status
 
 early-pipe: $(PIPE_BUILD)/place.odb
 	$(PINNED) signoff run signoff/qrx_pipe.toml --early $(PIPE_BUILD)/place.def -j 4 --out $(PIPE_BUILD)/early

@@ -29,8 +29,14 @@ global_placement -timing_driven -routability_driven -skip_initial_place -density
 report_stage global_place
 
 # REPAIR
+# Every input port drives a buffer first, as sign-off asks of a port. The
+# timer gives no slew to the nets that case analysis holds, so the
+# electrical repair runs with scan_en free, as in shift.
 estimate_parasitics -placement
+buffer_ports -inputs
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

@@ -34,6 +34,7 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set route_adjustment 0.25             ;# share of each layer's tracks kept from global routing
 set overflow_limit 50                 ;# tracks, after the repairs of global routing
+set slew_margin 10                    ;# percent of each slew limit kept for detailed routing
 
 # West and east pins share one layer. A mirrored copy can then be placed on
 # the top's tracks, which the M4 and M6 offsets together never allow.
