@@ -35,6 +35,51 @@ foreach region [[ord::get_db_block] getRegions] { odb::dbRegion_destroy $region 
 
 # PORT BUFFERS
 buffer_ports -buffer_cell $port_buffer
+detailed_placement
+
+# PORT STRIPS
+# Beside the partitions the port strips hold the port buffers and the gates
+# on port nets alone. Global placement leaves the gates between regions
+# there, since the regions keep them out of the channels, and repair would
+# then buffer the north-south buses beside them and route them through the
+# strips instead of over the partitions' M7. Each strip is fenced with its
+# port cells, so that the other cells and the repair buffers go to the
+# channels.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set port_cells {}
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 2} continue
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        dict set port_cells $inst 1
+        foreach other [$inst getITerms] {
+            set far [$other getNet]
+            if {$far eq "NULL" || [$far getSigType] ne "SIGNAL" || [llength [$far getITerms]] > 2} continue
+            foreach next [$far getITerms] { dict set port_cells [$next getInst] 1 }
+        }
+    }
+}
+
+set fenced 0
+for {set index 0} {$index < $partition_count} {incr index} {
+    set box [partition_box $index]
+    foreach {side left right} [list west [$core xMin] [$box xMin] east [$box xMax] [$core xMax]] {
+        set region [odb::dbRegion_create $block strip_${side}_$index]
+        $region setRegionType EXCLUSIVE
+        odb::dbBox_create $region $left [$box yMin] $right [$box yMax]
+        foreach inst [dict keys $port_cells] {
+            set centre [$inst getBBox]
+            if {[$inst isFixed] || [$centre xCenter] < $left || [$centre xCenter] > $right
+                || [$centre yCenter] < [$box yMin] || [$centre yCenter] > [$box yMax]} continue
+            $region addInst $inst
+            incr fenced
+        }
+    }
+}
+detailed_placement
+puts "PORT STRIPS $fenced port cells fenced beside the partitions"
 
 # REPAIR
 estimate_parasitics -placement
@@ -58,4 +103,5 @@ report_stage place
 # A global route of the placed top, for its overflow and congestion map
 # only. It is not saved, since the clock tree comes first.
 set_global_routing_layer_adjustment M2-M7 $route_adjustment
+set_global_routing_layer_adjustment M7 $top_layer_adjustment
 global_route -allow_congestion -congestion_report_file [stage_path place congestion]

@@ -4,14 +4,16 @@ set block_db [ord::get_db_block]
 set core [$block_db getCoreArea]
 
 # Makes an inclusive region over a box in database units and puts in it
-# every instance whose name starts with one of the module paths. Names are
-# compared without the escapes that the netlist puts before brackets.
+# every instance whose name starts with one of the module paths and that no
+# earlier region holds. Names are compared without the escapes that the
+# netlist puts before brackets.
 proc make_region {name box modules} {
     set region [odb::dbRegion_create $::block_db $name]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region {*}$box
     set count 0
     foreach inst [$::block_db getInsts] {
+        if {[$inst getRegion] ne "NULL"} continue
         set path [string map {\\ {}} [$inst getName]]
         foreach module $modules {
             if {[string first $module $path] == 0 && [string index $path [string length $module]] in {. / $}} {
@@ -27,14 +29,37 @@ proc make_region {name box modules} {
 }
 
 # MODULES BY REGION
-# The miss links of pipes 0 to 3 have their register stage in the middle.
-# The core reset keeps its synchronizer and sequence flops there, and its
-# leaves go to the regions that they drive (below).
+# The core reset keeps its synchronizer and sequence flops in the middle
+# channel, and its leaves go to the regions that they drive (below).
 set middle_modules {u_hub u_core_reset.u_sync u_core_reset.open_copy u_core_reset.leaf_copy}
-for {set index 0} {$index < $partition_count / 2} {incr index} {
-    lappend middle_modules g_slice\[$index\].u_link_forward g_slice\[$index\].u_link_credit
-}
 set north_modules {u_cmd_port u_miss_merge u_reg_master u_ring_station u_ring_reset}
+
+# MISS LINK LANES
+# Every pipe has its miss pins over the same part of its width, so the miss
+# links would all run north beside the east strip and overflow the M7 above
+# the partitions there. Each link gets a lane of its own instead. The head
+# entry of the slice's miss queue stands in the lane in the slice's channel,
+# so that the link turns into its lane at the start, where the channel has
+# room, and then runs straight north, through its register stage in channel
+# 3/4 for pipes 0 to 3. The queues in the north strip stay free, since a
+# lane there pushes slice 7 off its pipe's pins.
+set partition_left [[partition_box 0] xMin]
+set partition_span [expr {[[partition_box 0] xMax] - $partition_left}]
+set middle_bottom [[partition_box [expr {$partition_count / 2 - 1}]] yMax]
+set middle_top [[partition_box [expr {$partition_count / 2}]] yMin]
+foreach {pipe centre} $miss_lanes {
+    set left [expr {$partition_left + round(($centre - $miss_lane_share / 2) * $partition_span)}]
+    set right [expr {$partition_left + round(($centre + $miss_lane_share / 2) * $partition_span)}]
+    lassign [facing_channel $pipe] x1 bottom x2 top
+    set fifo g_slice\[$pipe\].u_slice.u_miss_fifo
+    set modules [list $fifo.g_entry\[0\]]
+    for {set bit 0} {$bit < $miss_bits} {incr bit} { lappend modules $fifo.entry\[$bit\] }
+    make_region head$pipe [list $left $bottom $right $top] $modules
+    if {$pipe < $partition_count / 2} {
+        make_region link$pipe [list $left $middle_bottom $right $middle_top] \
+            [list g_slice\[$pipe\].u_link_forward g_slice\[$pipe\].u_link_credit]
+    }
+}
 
 # SLICES
 for {set index 0} {$index < $partition_count} {incr index} {

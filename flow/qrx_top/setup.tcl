@@ -17,10 +17,18 @@ set partition_count 8
 # their pins' tracks can move each one by up to 0.2 um.
 set die_margin 0.54                   ;# die to core on every side
 set port_strip_width 10.0             ;# west and east port buffers
-set south_strip_height 18.0
+set south_strip_height 24.0           ;# and the north strip
 set channel_width 11.8
 set channel_limit 12.0
 set mirrored_pipes {0 1 2 3}          ;# MX, pin edge facing south
+
+# Miss link lanes of pipes 0 to 6: pipe, then the lane's centre as a share
+# of the partition width from its west edge. The lanes lie side by side from
+# a third of the width to the partitions' miss pins (0.64 to 0.85), so that
+# the links spread over the M7 west of the pins.
+set miss_lanes {0 0.379 1 0.439 2 0.499 3 0.559 4 0.619 5 0.678 6 0.738}
+set miss_lane_share 0.06
+set miss_bits 98                      ;# one entry of a slice's miss queue
 
 # Room in the south strip for the command input and ready registers, their
 # port buffers and the repeaters to the hub that the ECO revision adds.
@@ -51,11 +59,14 @@ set bump_y 10.0                       ;# first VDD bump row; VSS is half a pitch
 set supply_volts 0.63
 
 # PLACEMENT
-set place_density 0.70                ;# the north strip holds about 57% of its area in cells
+set place_density 0.70                ;# the north strip holds about 34% of its area in cells
 set place_bins 256                    ;# bins of 3.6 um in y, so a 12 um channel spans three
 set setup_margin 10
 set port_buffer BUFx4_ASAP7_75t_R
 set route_adjustment 0.25
+# Over the partitions M7 carries straight wires with no pin below them, so
+# the router can fill nearly every track that the straps leave.
+set top_layer_adjustment 0.10
 
 # CLOCK TREE
 set trunk_buffer BUFx12f_ASAP7_75t_R
