@@ -78,3 +78,57 @@ Slacks are at SS in ps, hold at SS and FF, overflow from global routing, area in
      - 5% of the die over 115%
      - not routed
      - 8,113
+   * - pipe_place, ten chains, side pins on M4 and M6
+     - partition
+     - placement
+     - 42.7
+     - 0
+     - -16.1, ideal clock
+     - 2 tracks
+     - not routed
+     - 6,300
+   * - pipe_route, square edge pins
+     - partition
+     - detailed route
+     - 44.4
+     - 0
+     - 8.6 FF, 22.1 SS
+     - 0 tracks
+     - 1,279 by the router
+     - 6,712
+   * - pipe_route, edge pins one wire wide
+     - partition
+     - detailed route
+     - 31.6
+     - 0
+     - 3.5 FF, 13.7 SS
+     - 1 track
+     - 1 by the router
+     - 6,677
+   * - pipe_route, result SRAMs one row apart
+     - partition
+     - fill and GDS
+     - 31.7
+     - 0
+     - 6.6 FF, 20.7 SS
+     - 4 tracks
+     - 0 by the router
+     - 6,697
+   * - pipe_route, SRAM leaves of their own, input buffers
+     - partition
+     - fill and GDS
+     - 29.9
+     - 0
+     - 7.2 FF, 23.4 SS
+     - 2 tracks
+     - 0 by the router
+     - 6,644
+   * - pipe_route, scan enable repaired without its case analysis
+     - partition
+     - fill and GDS
+     - 32.0
+     - 0
+     - 8.2 FF, 17.7 SS
+     - 2 tracks
+     - 0 by the router
+     - 6,639

@@ -3,7 +3,8 @@ design = "designs/qrx_pipe.json"
 
 [files]
 synth = "build/qrx_pipe/synth.v"
-def = "build/qrx_pipe/place.def"
+def = "build/qrx_pipe/final.def"
+gds = "build/qrx_pipe/qrx_pipe.gds"
 
 # MODES
 [[mode]]
