@@ -8,10 +8,10 @@ SHELL := /bin/bash
 -include tb/bench.mk
 -include model/model.mk
 
-.PHONY: help ci ci-bench-top ci-bench-pipe ci-early-pipe ci-early-top
+.PHONY: help ci ci-bench-top ci-bench-pipe ci-early-pipe ci-early-top signoff
 
 help:
-	@echo "targets: ci model throughput synth-pipe place-pipe synth-top place-top checks-pipe targets-pipe equivalence-pipe targets-top"
+	@echo "targets: ci model throughput synth-pipe place-pipe pipe views-pipe synth-top place-top checks-pipe targets-pipe equivalence-pipe targets-top"
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed; the summary line counts them.
@@ -39,3 +39,12 @@ ci-early-pipe: build/qrx_pipe/place.odb
 
 ci-early-top: build/qrx_top/synth.v
 	signoff run signoff/qrx_top.toml --early build/qrx_top/synth.v -j 4 --out build/ci/early_top
+
+# SIGN-OFF
+# The partition from RTL to GDS and its whole sign-off, then the top as far as
+# its flow reaches (placement, so its sign-off is the early run for now).
+signoff:
+	$(MAKE) --no-print-directory pipe
+	signoff run signoff/qrx_pipe.toml -j 8 --out build/signoff/qrx_pipe
+	$(MAKE) --no-print-directory place-top
+	signoff run signoff/qrx_top.toml --early build/qrx_top/place.def -j 4 --out build/signoff/qrx_top.early

@@ -10,7 +10,8 @@ Deliverables
 ------------
 
 Each view is to be built from the checkout by a hand-off target of the build, for both revisions.
-That target is not yet written, and the flows reach placement so far, so none of these views exists yet.
+That target is not yet written.
+The partition's flow reaches a routed and filled layout, and ``make pipe`` builds its GDS, LEF abstract and SS, TT and FF timing views, while the top's flow reaches placement.
 
 .. list-table::
    :header-rows: 1

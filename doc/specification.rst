@@ -523,6 +523,7 @@ The first synthesis of the pipe came out half again over the plan, most of the e
 We keep the outline that the projection gives.
 Every flop serves the function, so cutting them is barred, 53% is the most that the specification allows, and ``BATCH_SLOTS`` at the low end of its range (4), which the pipe now uses, saves only about 290 flops, 3% (estimate).
 The partition is therefore about 202.5 x 113.1 um, and the estimates of 25,000 cells and 6,000 flops are replaced by the synthesized 37,222 cells and 9,533 flops.
+With ``BATCH_SLOTS`` at 4 and the complete insert engine, synthesis gives 35,920 cells and 9,247 flops (5,382 um2), and the same projection sizes the core at 199.4 x 111.0 um (die 200.4 x 112.1 um).
 The region widths and the block below follow from it, and the bump columns must be moved over the new macro columns (see Power grid and IR drop).
 The long side runs west to east, the routing uses M2 to M6, and the macros block M1 to M4.
 
@@ -562,11 +563,13 @@ The floorplan script divides the logic width among the three regions by shares.
 The first placement with the planned shares left the west 30 um nearly empty, because the ingress registers stand at the pins and the splitter and hashes gathered against ``u_key0``, and it overflowed the global route by 13 tracks at the pin edge of ``u_key0``.
 Shares of 30, 42 and 49 move ``u_key0`` 9 um west, which cut the wire length by 6% and the overflow to 2 tracks.
 The 84 um macro columns are centred, leaving 8 um above and below in the plan and 14 um in the synthesized outline.
+``u_res0`` stands one row (0.27 um) above ``u_res1``, because its lowest output pin lies inside the wide-metal spacing of the M4 obstruction of ``u_res1`` when the two abut.
 A 3 um strip in front of each SRAM pin edge is held to 40% density, so that the hold buffers of the SRAM inputs stand beside the pins.
 M5 runs north to south, so the delay line (about 180 wires) crosses the macro columns on M6, which has about 1,300 tracks over a column, and it has stages in each of the three logic regions (design review finding R11).
 
 Datagrams enter on the west edge and leave on the east edge, payload above descriptors, on M4 alone (about 2,300 tracks for 310 pins on the east edge).
 Pins on M4 and M6 together would not do, because mirroring shifts the M4 and M6 pins by amounts that differ by 4 nm, and a mirrored pipe could then not lie on the top's tracks with both.
+Each edge pin is drawn one wire wide along its track and just long enough for the layer's least area (24 x 96 nm on M4 and M5), because a square pin of twice the width breaks the width table of M4 and M5.
 Every other port is on the north edge on M5: commands over the west half beside the insert engine, clock and reset in the middle, register bus, misses and events over the east half beside the batcher, and each scan pair above the strip of its chain (about 360 pins on the north edge).
 
 Block
@@ -580,15 +583,15 @@ Pipes 0 to 3 are mirrored (MX) and pipes 4 to 7 are placed R0, so that the pin e
 
    * - region
      - planned
-     - after the first synthesis
+     - on the partition's abstract
      - contents
    * - south strip
      - 18
-     - 18
+     - 24
      - slice 0, and an 80 x 6 um area at the middle of the south edge kept free for the ECO's command registers
    * - pipes 0 to 3 with channels 0/1, 1/2, 2/3
      - 4 x 100 + 3 x 12
-     - 4 x 113.1 + 3 x 11.8
+     - 4 x 112.05 + 3 x 11.8
      - slices 1, 2 and 3
    * - channel 3/4
      - 12
@@ -596,24 +599,40 @@ Pipes 0 to 3 are mirrored (MX) and pipes 4 to 7 are placed R0, so that the pin e
      - command hub, core reset control, register stages of the miss links of pipes 0 to 3, core clock root
    * - pipes 4 to 7 with channels 4/5, 5/6, 6/7
      - 4 x 100 + 3 x 12
-     - 4 x 113.1 + 3 x 11.8
+     - 4 x 112.05 + 3 x 11.8
      - slices 4, 5 and 6
    * - north strip
      - 18
-     - 18
+     - 24
      - slice 7, command port, miss merge, register master, ring station and ring reset control
 
 Channels are drawn 11.8 um wide, under the specification's 12 um, because placing a partition on its pins' tracks can move it by up to 0.2 um.
-The strips, eight partitions and seven channels give 18 + 8 x 100 + 7 x 12 + 18 = 920 um in the plan, and a 10 um port-buffer strip on the west and on the east gives 200 um, so the planned block is 200 x 920 um (about 1:4.6).
-With the synthesized partition the same sums give 222.5 x 1,023.8 um, still 1:4.6, and this is the block size from now on.
-The floorplan is symmetric about the middle of channel 3/4.
+The block follows the partition's abstract.
+Its width is the partition's width plus a 10 um port-buffer strip on the west and on the east, and its height is the two end strips, the eight partitions and the seven channels, each sum rounded up to whole sites and rows.
+With the routed partition's abstract of 200.45 x 112.05 um this gives 220.5 x 1,027.1 um (1:4.66).
+The target check holds the die to these sums with the channels counted at their 12 um limit.
+The planned 200 x 920 um followed from the planned 180 x 100 um partition and 18 um strips, and no longer applies.
+
+The end strips are 24 um instead of the planned 18 um.
+At 18 um the north strip overflowed global routing across the wires that leave the miss queues and slice 7, and 24 um took that overflow down to about a quarter.
+Both strips grow, so the floorplan stays symmetric about the middle of channel 3/4 and the hub stays as far from the south edge as from the north edge, as the ECO needs.
 Each slice is steered into its channel by a placement region during global placement, and the regions are dropped before the repairs.
 A slice is about 700 um2 of final cells (estimate), which fills a channel to about a third and leaves room for the routing to some 360 partition pins.
-The north strip is the densest top region, with 1,617 um2 of cells on 3,240 um2 in the placed stand-in top.
+The north strip holds 1,782 um2 of cells on its 5,170 um2 (34%) in the placed top.
+
 The top routes signals on M2 to M7, and M1 to M6 are blocked over the partitions, so M7 is the only layer that crosses them.
-The north-south buses (commands, miss links, register bus) are meant to run on M7 over the partitions.
-In the top placed on the partition's abstract they crowd the east strip beside pipes 5 to 7 instead, because every pipe has its miss pins over the same part of the width, and global routing overflows on 5% of the die with M7 only 14% used.
-Taking these buses onto the partitions' M7 is the first job of the top's routing.
+The north-south buses (commands, miss links, register bus) run on M7 over the partitions, where they meet no pin, so global routing derates M7 by 10% where it derates the other layers by 25%.
+Two things kept these buses off M7 in the first placements on the partition's abstract:
+
+* Repair puts a repeater only on a row, so it buffered the buses in the port strips beside the partitions and the buses ran north through the strips.
+  The port strips are therefore fenced beside the partitions, holding the port buffers and the gates on port nets alone, and repair buffers go to the channels.
+* Every pipe has its miss pins over the same part of its width, so the seven miss links (100 wires each) gathered in one band at the east end.
+  Each link now has a lane of its own, side by side from a third of the partition width to the miss pins.
+  The head entry of the slice's miss queue stands in the lane in the slice's channel, and for pipes 0 to 3 the link's register stage stands in the lane in channel 3/4, so that each link turns into its lane where the channel has room and then runs straight north.
+  The queues in the north strip are left free, because a lane there pushes slice 7 off its pipe's pins.
+
+Global routing of the placed top then overflows on 1% of the die instead of 6% (run record: congestion of the north-south buses).
+What remains lies at the west end of channel 3/4, beside the hub.
 
 Datagram ports stand level with the partition pins that they feed, on the same layer, so that each passes the port strip as one straight wire through its port buffer.
 The pins of the other ports are placed as given in the integration notes.
@@ -627,12 +646,17 @@ The tap of a channel that lies ``k`` spine stages from the centre waits behind `
 Each tap then splits into the pipe's own branch and the branch of the channel's registers.
 
 * Pipe branches are padded to the latest pipe clock pin, in steps of 4 ps.
-* Each channel's register branch is then padded until its registers' mean arrival reaches its pipe's clock pin plus the partition's own insertion (80 ps, an estimate until the partition's tree is built), so that both ends of a path across a partition edge see the same edge.
+* Each channel's register branch is then padded until its registers' mean arrival reaches its pipe's clock pin plus the partition's own insertion (212 ps at SS, from the partition's tree below), so that both ends of a path across a partition edge see the same edge.
 
 The budgets above count from that common mean arrival.
 The south strip's leaves are built with smaller clusters than the rest, so that the ECO's command registers can join them with their clock-pin slew in limits (design review finding R9).
 Skew at the top is judged by flat timing across both levels, because a level's own check counts only its own registers (design review finding R7).
 The ring clock enters at the north edge and stays in the north strip.
+
+The partition builds its own tree from its ``clk`` pin on the north edge, with LVT buffers and the skew held to 25 ps.
+The SRAM clock pins are taken off the clock net before the tree is built, and each SRAM then gets a leaf buffer of its own beside the nearest ungated leaf, on that leaf's input, so that it is clocked with the registers around it rather than on a macro tree of its own.
+On the routed partition sign-off finds the registers' mean clock arrival at 212 ps at SS, 156 ps at TT and 126 ps at FF, with 15 ps of skew and 29 ps of clock-pin slew at TT.
+The SS view gives 179 ps to the earliest clock pin (the clock gates) and 247 ps to the latest.
 
 Power grid and IR drop
 ----------------------
@@ -806,16 +830,16 @@ Switched copies of both models reproduce the failing cases of design review find
      - not yet run
    * - partition utilization
      - 53%
-     - 48.9% placed on a 201.4 x 112.1 um core, before the tree and routing
-   * - partition placement
+     - 50.8% routed on a 199.4 x 111.0 um core (run record of the partition from placement to GDS)
+   * - partition slack, routed
      - 0 ps
-     - WNS +61.9 ps at SS, ideal clock, SRAM timing an estimate
+     - setup +41.9 ps at SS, hold +5.6 ps at FF, both modes, by sign-off's slack check; SRAM timing an estimate
    * - SLVT share
      - 25%
-     - partition 5.4% placed, top 1.4% synthesized
+     - partition 4.2% routed, top 1.4% synthesized
    * - scan chain length
      - 1,000 flops
-     - partition about 953 planned (ten chains), top 980
+     - partition 924 or 925 placed (ten chains), top 980
    * - static IR drop, partition and top
      - 0.4% and 1.6%
      - early analyses 0.29% and 1.51%, on default activity and estimated partition power
