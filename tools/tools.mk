@@ -12,13 +12,14 @@ EQUIVALENCE_VERSION := $(shell eqcheck --version 2>&1)
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH = THREADS=$(THREADS) $(PINNED) gatesyn $(SYNTH_SCRIPT)
 
-# $(PNR) SCRIPT
-PNR = $(PINNED) laypnr -threads $(THREADS) -no_splash -exit
+# $(PNR) SCRIPT, with the router's own forms of some flow procedures
+PNR_HOOKS := tools/pnr_hooks.tcl
+PNR = PNR_HOOKS=$(PNR_HOOKS) $(PINNED) laypnr -threads $(THREADS) -no_splash -exit
 
 # $(call pnr_strict,SCRIPT): as PNR, and the run also fails on a command that
 # matches nothing or leaves a value to a default
 STRICT_HOOK := tools/strict.tcl
-pnr_strict = STRICT_SCRIPT=$(1) $(PINNED) laypnr -threads $(THREADS) -no_splash --no-guess -exit $(STRICT_HOOK)
+pnr_strict = PNR_HOOKS=$(PNR_HOOKS) STRICT_SCRIPT=$(1) $(PINNED) laypnr -threads $(THREADS) -no_splash --no-guess -exit $(STRICT_HOOK)
 
 # $(EQUIVALENCE) TOP FOLDER NETLIST HINTS RTL...
 EQUIVALENCE_SCRIPT := tools/equivalence.sh
