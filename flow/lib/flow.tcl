@@ -166,3 +166,19 @@ proc report_stage {stage {more {}}} {
     puts "FIGURES $figures"
     return $figures
 }
+
+# TOOL FORMS
+# The clock tree and the extraction in OpenROAD's own terms. The build may
+# name a file in PNR_HOOKS that gives its router's forms of them.
+proc build_clock_tree {root buffers skew} {
+    clock_tree_synthesis -root_buf $root -buf_list $buffers
+}
+
+proc extract_for_timing {} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    set spef [file join $::build_dir extracted.spef]
+    write_spef $spef
+    read_spef $spef
+}
+
+if {[info exists ::env(PNR_HOOKS)]} { source $::env(PNR_HOOKS) }

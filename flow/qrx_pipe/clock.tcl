@@ -21,7 +21,7 @@ foreach term [$clock_net getITerms] {
 }
 
 # TREE
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew_limit
+build_clock_tree $clock_root_buffer $clock_buffers $clock_skew_limit
 set_propagated_clock [all_clocks]
 
 # Each SRAM gets a leaf buffer of its own, a copy of the nearest leaf buffer

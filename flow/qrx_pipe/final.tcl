@@ -12,7 +12,7 @@ check_placement
 save_stage final
 
 # REPORTS
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_for_timing
 report_checks -path_delay max -group_path_count 10 -fields {slew cap input fanout} -digits 1 > [stage_path final paths]
 report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > [stage_path final hold]
 report_stage final [list hold_ss_ps [format %.1f [worst_slack -min -corner SS]] \

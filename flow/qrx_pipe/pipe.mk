@@ -6,7 +6,7 @@ ifndef PIPE_RTL
 PIPE_RTL := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(PIPE_DESIGN))
 endif
 PIPE_SDC := constraints/qrx_pipe.sdc
-PIPE_SETTINGS := flow/qrx_pipe/setup.tcl flow/lib/flow.tcl flow/lib/asap7.tcl $(PIPE_SDC)
+PIPE_SETTINGS := flow/qrx_pipe/setup.tcl flow/lib/flow.tcl flow/lib/asap7.tcl $(PNR_HOOKS) $(PIPE_SDC)
 PIPE_SLVT_LIMIT := 25
 
 # Layout stages in order, and the latest one that has a database

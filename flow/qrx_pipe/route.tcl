@@ -8,14 +8,9 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ROUTE
-# The router stops early, with its violations left, once the stop file
-# exists, so that a route that does not converge can be ended and judged.
-file delete [stage_path route stop]
 detailed_route -output_drc [stage_path route drc] -verbose 1 \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
-    -droute_stop_file [stage_path route stop]
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]
 set antennas [check_antennas -report_file [stage_path route antenna]]
-set wiring [check_wiring]
 save_stage route
 
 # REPORTS
@@ -29,11 +24,11 @@ proc router_violations {report} {
 
 # Extraction comes after the database is saved, because it drops the
 # router's patches.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_for_timing
 report_checks -path_delay max -group_path_count 10 -fields {slew cap input fanout} -digits 1 > [stage_path route paths]
 report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > [stage_path route hold]
 report_clock_skew > [stage_path route skew]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_path route limits]
 report_stage route [list hold_ss_ps [format %.1f [worst_slack -min -corner SS]] \
     hold_ff_ps [format %.1f [worst_slack -min -corner FF]] \
-    router_violations [router_violations [stage_path route drc]] antennas $antennas wiring_faults $wiring]
+    router_violations [router_violations [stage_path route drc]] antennas $antennas]

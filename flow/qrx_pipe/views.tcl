@@ -25,7 +25,7 @@ if {$tree_built} { set_propagated_clock [all_clocks] }
 
 # PARASITICS
 if {$stage in {route final}} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+    extract_for_timing
 } else {
     estimate_parasitics -placement
 }
