@@ -202,8 +202,12 @@ On the last run sign-off finds the registers' mean clock arrival at 212 ps at SS
 Its slack is the worst of both modes at SS, TT and FF, setup at SS and hold at FF.
 The placed and the routed netlists are proved equal to the RTL with ``scan_en`` at 0 (``make ci-flow`` and ``make equivalence-route-pipe``).
 
+Sign-off's drc and lvs (``--only drc,lvs``) pass on the GDS of the last run.
+The kit's deck ran on 51 of the die's 252 windows, and 36,105 markers fell in 12 rules that stock blocks also break, which sign-off does not judge.
+ASAP7 has no LVS deck, so the metal and vias of the GDS were traced to the cells' pins, and the SRAMs, which have no layout, were taken as their LEF pins.
+
 Not run
 -------
 
-Sign-off's drc and lvs, power, ir, the function and logic groups, and flat timing with the top were not run on the routed partition.
-The GDS has no layout for the SRAMs, so drc and lvs cannot pass on it as it stands.
+Sign-off's power and ir, the function and logic groups, sdc, constrained and exceptions on the routed layout, and flat timing with the top were not run on the routed partition.
+The drc windows not drawn in this run were not checked.

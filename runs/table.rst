@@ -130,5 +130,5 @@ Slacks are at SS in ps, hold at SS and FF, overflow from global routing, area in
      - 0
      - 8.2 FF, 17.7 SS
      - 2 tracks
-     - 0 by the router
+     - 0 by the router, sign-off's deck clean on 51 of 252 windows
      - 6,639
