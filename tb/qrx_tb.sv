@@ -228,6 +228,109 @@ module qrx_tb;
       return builder.finish(kind);
     endfunction
 
+    // PACKET WALKS ACROSS BEAT EDGES
+    // Small long-header packets of random shape, so that packet starts, SCID lengths,
+    // Token Length and Length varints fall at every offset of a beat and the next field
+    // often lies one or two beats ahead.
+    function int random_varint_size(longint unsigned value);
+      int size = 1 << $urandom_range(3);
+      return size < varint_size_for(value) ? varint_size_for(value) : size;
+    endfunction
+
+    function int random_length();
+      int pick = $urandom_range(9);
+      if (pick < 3) return $urandom_range(20, 21);
+      if (pick < 8) return $urandom_range(22, 60);
+      return $urandom_range(64, 300);
+    endfunction
+
+    function void walk_packet(bit [63:0] cid, bit first, int length);
+      int packet_type = $urandom_range(2);
+      int dcid_length = (first || $urandom_range(1)) ? 8 : $urandom_range(20);
+      int token = $urandom_range(3) == 0 ? 0 : $urandom_range(40);
+      builder.long_packet(packet_type, cid, dcid_length, $urandom_range(20), token, length, -1,
+                          random_varint_size(length));
+    endfunction
+
+    // The last long packet ends at offset `offset` of its last beat, exactly at the datagram
+    // end, or past it when `overrun` is set.
+    function void walk_last_packet(bit [63:0] cid, bit first, int offset, bit overrun);
+      int packet_type = $urandom_range(2);
+      int dcid_length = (first || $urandom_range(1)) ? 8 : $urandom_range(20);
+      int scid_length = $urandom_range(20);
+      int token = $urandom_range(3) == 0 ? 0 : $urandom_range(40);
+      int size = 1 << $urandom_range(3);
+      int header = 7 + dcid_length + scid_length + size + (packet_type == 0 ? varint_size_for(token) + token : 0);
+      int length = 20 + (((offset - builder.bytes.size() - header - 20) % 16) + 16) % 16;
+      if (size > 1) length += 16 * $urandom_range(3);
+      builder.long_packet(packet_type, cid, dcid_length, scid_length, token, length, -1, size);
+      if (overrun) repeat ($urandom_range(1, offset > 1 ? offset - 1 : 15)) void'(builder.bytes.pop_back());
+    endfunction
+
+    // Retry or version negotiation at the end, half of them with the SCID ending on a beat edge.
+    function void walk_open_packet(bit [63:0] cid);
+      bit negotiation = $urandom_range(1);
+      int dcid_length = $urandom_range(1) ? 8 : $urandom_range(20);
+      int scid_length = $urandom_range(20);
+      int body = $urandom_range(40);
+      builder.bytes.push_back(negotiation ? 8'h80 | 8'($urandom_range(127)) : 8'hf0 | 8'($urandom_range(15)));
+      builder.put(negotiation ? 32'h0 : 32'h1, 4);
+      builder.bytes.push_back(8'(dcid_length));
+      if (dcid_length == 8) builder.put_cid(cid);
+      else builder.put_random(dcid_length);
+      if ($urandom_range(1)) begin
+        scid_length = (16 - (builder.bytes.size() + 1) % 16) % 16;
+        body = 0;
+      end
+      builder.bytes.push_back(8'(scid_length));
+      builder.put_random(scid_length + body);
+    endfunction
+
+    // Initial that ends where its Token Length should be, or whose Token Length points past
+    // any datagram.
+    function void walk_token_fault(bit [63:0] cid);
+      int scid_length = $urandom_range(20);
+      builder.bytes.push_back(8'hc0 | 8'($urandom_range(15)));
+      builder.put(32'h1, 4);
+      builder.bytes.push_back(8'd8);
+      builder.put_cid(cid);
+      builder.bytes.push_back(8'(scid_length));
+      builder.put_random(scid_length);
+      if ($urandom_range(1)) begin
+        builder.put_varint({$urandom} % 32'h3fff_0000 + 32'h1_0000, $urandom_range(1) ? 4 : 8);
+        builder.put_random($urandom_range(20, 40));
+      end
+    endfunction
+
+    // Endings: 0 exact end, 1 overrun, 2 short header, 3 retry or version negotiation,
+    // 4 Length below 20, 5 cut inside the last header, 6 Token Length missing or huge.
+    function qrx_datagram walk_datagram(bit [63:0] cid, int offset, int ending);
+      int packets = $urandom_range(0, 6);
+      int cut;
+      string kind;
+      for (int k = 0; k < packets; k++) walk_packet(cid, k == 0, random_length());
+      case (ending)
+        0, 1: walk_last_packet(cid, packets == 0, offset, ending == 1);
+        2: builder.short_packet(cid, $urandom_range(8, 40));
+        3: walk_open_packet(cid);
+        4: begin
+          int length = $urandom_range(1) ? 19 : $urandom_range(19);
+          builder.long_packet($urandom_range(2), cid, 8, $urandom_range(20), 0, length, -1, random_varint_size(length));
+          if ($urandom_range(1)) builder.short_packet(cid, $urandom_range(8, 40));
+        end
+        6: walk_token_fault(cid);
+        default: begin
+          int length = random_length();
+          cut = builder.bytes.size();
+          walk_packet(cid, packets == 0, length);
+          cut = $urandom_range(cut + 1, builder.bytes.size() - length);
+          while (builder.bytes.size() > cut) void'(builder.bytes.pop_back());
+        end
+      endcase
+      kind = $sformatf("walk of %0d packets, ending %0d at offset %0d", packets + 1, ending, offset);
+      return builder.finish(kind);
+    endfunction
+
     string kinds_valid [] = '{"initial", "initial+handshake", "initial+handshake differs", "initial+0rtt+short",
                               "handshake+short", "handshake+short differs", "later dcid length 5", "retry",
                               "version negotiation", "dcid length 5", "dcid length 0", "dcid length 20",
@@ -1669,6 +1772,15 @@ module qrx_tb;
       repeat (30) send(p, generator.realistic(generator.pick_cid(20)));
     end
 
+    // packet walks ending at every offset of the last beat, exactly and past the end
+    for (int p = 0; p < PIPES; p++) begin
+      for (int offset = 0; offset < 16; offset++) begin
+        send(p, generator.walk_datagram(generator.pick_cid(20), offset, 0));
+        send(p, generator.walk_datagram(generator.pick_cid(20), offset, 1));
+      end
+      repeat (30) send(p, generator.walk_datagram(generator.pick_cid(20), $urandom_range(15), $urandom_range(6)));
+    end
+
     // one-beat datagrams back to back
     for (int p = 0; p < 2; p++) repeat (40) send(p, generator.one_beat(generator.pick_cid(30)));
     for (int p = 2; p < 4; p++) repeat (20) begin
@@ -2355,6 +2467,18 @@ module qrx_tb;
       out_mode[p] = READY_ALWAYS;
       desc_mode[p] = READY_ALWAYS;
     end
+
+    // commands against a stalling pipe 0, so that some table reads wait for the pipe to advance
+    out_mode[0] = READY_RANDOM;
+    for (int p = 0; p < 2; p++) repeat (60) send(p, generator.realistic(generator.pick_cid(15)));
+    repeat (40) begin
+      wait_cycles($urandom_range(5, 40));
+      if ($urandom_range(3) == 0) void'(command(remove_word(generator.live[$urandom_range(generator.live.size() - 1)])));
+      else void'(install_new());
+    end
+    wait_applied();
+    wait_idle();
+    out_mode[0] = READY_ALWAYS;
     miss_mode = READY_ALWAYS;
     drain();
     check_counters(6);
