@@ -132,3 +132,57 @@ Slacks are at SS in ps, hold at SS and FF, overflow from global routing, area in
      - 2 tracks
      - 0 by the router, sign-off's deck clean on 51 of 252 windows
      - 6,639
+   * - top_place_congestion, 18 um strips, placed partition's views
+     - top
+     - placement
+     - 29.6
+     - 0
+     - not run
+     - 68,372 tracks over 115% (5% of the die)
+     - not routed
+     - 8,183
+   * - top_place_congestion, port strips fenced
+     - top
+     - placement
+     - 52.0
+     - 0
+     - not run
+     - 26,071 tracks over 115% (4%)
+     - not routed
+     - 8,233
+   * - top_place_congestion, fenced, 24 um strips, routed partition's views
+     - top
+     - placement
+     - 54.8
+     - 0
+     - not run
+     - 54,977 tracks over 115% (6%)
+     - not routed
+     - 8,233
+   * - top_place_congestion, miss link lanes
+     - top
+     - placement
+     - 63.3
+     - 0
+     - not run
+     - 10,554 tracks over 115% (1%)
+     - not routed
+     - 8,541
+   * - top_clock_grt, clock tree and hold repair
+     - top
+     - clock tree
+     - -136.7
+     - -1,700
+     - -228.1
+     - not run
+     - not routed
+     - 9,901
+   * - top_clock_grt, global route with repair, stopped
+     - top
+     - global route
+     - -1,768.8
+     - -1,342,006
+     - -159.0 SS, -55.5 FF
+     - 776,931 tracks over 115% (31%)
+     - not routed
+     - 15,958
