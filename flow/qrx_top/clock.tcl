@@ -156,6 +156,20 @@ proc pad_to {pins before target name} {
     return $count
 }
 
+# The partition's insertion is the mean of the earliest and the latest clock
+# pin inside it, as its SS timing view gives them at a sharp clock edge.
+set view [open $partition_dir/${partition}_SS.lib]
+set text [read $view]
+close $view
+set paths {}
+foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\(\w+\) \{\s*values\("([\d.]+)}]
+    if {![regexp $pattern $text -> value]} { error "no $kind in the partition's SS view" }
+    lappend paths $value
+}
+set partition_insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2}]
+puts [format "CLOCK partition insertion %.1f ps, %.1f to %.1f ps in its view" $partition_insertion {*}$paths]
+
 # The common target is the latest pipe pin, or the latest register branch
 # less the partition's insertion where that comes later.
 set latest 0.0

@@ -76,7 +76,6 @@ set leaf_cluster 16
 set leaf_skew 15
 set south_leaf_upsize {BUFx4_ASAP7 BUFx8_ASAP7 BUFx8_ASAP7 BUFx12f_ASAP7}
 set balance_step 4                    ;# ps left between pipe clock pins
-set partition_insertion 80            ;# ps, estimate until the partition's tree is built
 set hold_margin 5
 
 # SCAN

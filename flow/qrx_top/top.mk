@@ -1,5 +1,6 @@
-# Top flow: synthesis with the partitions as black boxes, floorplan and
-# placement, and the checks of the top's own floorplan targets.
+# Top flow: synthesis with the partitions as black boxes, floorplan,
+# placement, clock tree and global route, and the checks of the top's own
+# floorplan targets.
 TOP_BUILD := build/qrx_top
 TOP_DESIGN := designs/qrx_top.json
 ifndef TOP_RTL
@@ -15,14 +16,17 @@ TOP_PARTITION_VIEWS := $(addprefix build/qrx_pipe/qrx_pipe,.lef _SS.lib)
 
 # Runs of the top take four threads on cores of their own.
 TOP_CPUS ?= 3-6
-$(TOP_BUILD)/% synth-top floorplan-top place-top picture-top targets-top early-top ir-top: CPUS = $(TOP_CPUS)
-$(TOP_BUILD)/% synth-top floorplan-top place-top picture-top targets-top early-top ir-top: THREADS = 4
+TOP_TARGETS := synth-top floorplan-top place-top cts-top grt-top picture-top targets-top early-top ir-top
+$(TOP_BUILD)/% $(TOP_TARGETS): CPUS = $(TOP_CPUS)
+$(TOP_BUILD)/% $(TOP_TARGETS): THREADS = 4
 
-.PHONY: synth-top floorplan-top place-top picture-top targets-top early-top ir-top top-always
+.PHONY: $(TOP_TARGETS) top-always
 
 synth-top: $(TOP_BUILD)/synth.v
 floorplan-top: $(TOP_BUILD)/floorplan.odb
 place-top: $(TOP_BUILD)/place.odb
+cts-top: $(TOP_BUILD)/cts.odb
+grt-top: $(TOP_BUILD)/grt.odb
 
 # STAGE KEYS
 # A stage reruns when the content of its inputs (the database of the stage
@@ -43,6 +47,12 @@ $(TOP_BUILD)/floorplan.key: $(TOP_BUILD)/synth.v $(TOP_PARTITION_VIEWS) top-alwa
 $(TOP_BUILD)/place.key: $(TOP_BUILD)/floorplan.odb top-always
 	$(call top_key,$< $(TOP_SETTINGS) $(TOP_PARTITION_VIEWS) flow/qrx_pipe/scan.tcl \
 		$(addprefix flow/qrx_top/,place.tcl scan.tcl),$(PNR_VERSION))
+
+$(TOP_BUILD)/cts.key: $(TOP_BUILD)/place.odb top-always
+	$(call top_key,$< $(TOP_SETTINGS) $(TOP_PARTITION_VIEWS) flow/qrx_top/clock.tcl,$(PNR_VERSION))
+
+$(TOP_BUILD)/grt.key: $(TOP_BUILD)/cts.odb top-always
+	$(call top_key,$< $(TOP_SETTINGS) $(TOP_PARTITION_VIEWS) flow/qrx_top/global_route.tcl,$(PNR_VERSION))
 
 top-always:
 
@@ -68,6 +78,16 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.key
 	$(PNR) flow/qrx_top/place.tcl > $(TOP_BUILD)/place.log 2>&1 || { tail -40 $(TOP_BUILD)/place.log; exit 1; }
 	@grep -h "^SCAN\|^FIGURES\|^WARNING: the" $(TOP_BUILD)/place.log
 	@grep -h "GRT-90" $(TOP_BUILD)/place.log | tail -1
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.key
+	rm -f $@
+	$(PNR) flow/qrx_top/clock.tcl > $(TOP_BUILD)/cts.log 2>&1 || { tail -40 $(TOP_BUILD)/cts.log; exit 1; }
+	@grep -h "^CLOCK\|^FIGURES" $(TOP_BUILD)/cts.log
+
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.key
+	rm -f $@
+	$(PNR) flow/qrx_top/global_route.tcl > $(TOP_BUILD)/grt.log 2>&1 || { tail -40 $(TOP_BUILD)/grt.log; exit 1; }
+	@grep -h "^ROUTE\|^FIGURES\|GRT-9012" $(TOP_BUILD)/grt.log
 
 # PICTURE
 picture-top: $(TOP_BUILD)/place.odb
