@@ -845,7 +845,7 @@ Switched copies of both models reproduce the failing cases of design review find
      - early analyses 0.29% and 1.51%, on default activity and estimated partition power
    * - top placement, on the partition's abstract
      - 0 ps
-     - WNS +28.6 ps at SS after placement, estimate on unrouted partition views; clock plan not yet closed (hold -190.8 ps on the stand-in)
+     - WNS +63.3 ps at SS after placement on the routed partition's views, 1% of the die over 115% in global routing; clock tree not closed (hold -228.1 ps, the gated miss queues 140 to 200 ps late), and repair on the global routes diverged
    * - Murphi models, ``table_commands`` and ``lookup_pipeline``
      - no error
      - no error (915,072 and 284,326 states), switched copies fail as expected
