@@ -21,7 +21,7 @@ Causes
   A long bus over the partitions has no row under it except in the channels and the port strips, and the legalizer took the nearest, often the strip beside the partition.
   The placed top had about 8,000 repeaters in the port strips beside the partitions (673 beside pipe 7 on the east side alone), and the buses ran north through the strips on M3 and M5 instead of on the partitions' M7, which was 14% used.
   The buses then turned into the north strip from its ends, which overloaded it across its width.
-* Every pipe has its miss pins over the same part of its width (0.64 to 0.85 of it on the routed partition), so the slices' miss queues, the register stages of links 0 to 3 and the north-strip queues all lay between x = 175 and 210 um.
+* Every pipe has its miss pins over the same part of its width (0.64 to 0.85 of it), so the slices' miss queues, the register stages of links 0 to 3 and the north-strip queues all lay between x = 175 and 210 um on the routed partition's views.
   Seven links of 100 wires each then needed the M7 of a 35 um band beside the east strip.
 
 Fixes
@@ -68,7 +68,7 @@ Fixes
      - 2,900
      - 1%
 
-The third row is worse than the second because the routed partition has its miss pins 40 um further east than the placed one had.
+The third row is worse than the second although both views have the same pins: on the routed partition's views placement put the slices' miss queues about 40 um further east (median x = 192 against 155 um), right beside the east strip.
 With the lanes the east strip carries 2,900 overflowing tracks (from 27,600) and the north strip 1,200 (from 19,300).
 The last row is the netlist of the register master that keeps its response words; the same floorplan on the netlist before it gave 9,293 tracks on 2% of the die and 18.3 ps.
 
