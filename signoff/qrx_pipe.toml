@@ -1,10 +1,14 @@
 include = "signoff/qrx_pipe.limits.toml"
 design = "designs/qrx_pipe.json"
 
+# A run can read a saved copy of the layout with -D layout=FOLDER.
+[vars]
+layout = "build/qrx_pipe"
+
 [files]
-synth = "build/qrx_pipe/synth.v"
-def = "build/qrx_pipe/final.def"
-gds = "build/qrx_pipe/qrx_pipe.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/qrx_pipe.gds"
 
 # MODES
 [[mode]]
