@@ -302,6 +302,46 @@ module qrx_tb;
       end
     endfunction
 
+    // Initial packets whose Token Length sits at `offset` of a beat and whose token carries
+    // the Length varint to each offset of the next beat in turn.
+    function qrx_datagram token_sweep(bit [63:0] cid, int offset);
+      for (int landing = 0; landing < 16; landing++) begin
+        int scid_length = (((offset - builder.bytes.size() - 15) % 16) + 16) % 16;
+        int token = 15 - offset + landing;
+        builder.long_packet(0, cid, 8, scid_length, token, random_length(), -1, 1 << $urandom_range(3));
+      end
+      builder.short_packet(cid, $urandom_range(8, 40));
+      return builder.finish($sformatf("token sweep at offset %0d", offset));
+    endfunction
+
+    // Later packets that all start at `offset` of a beat, with DCID lengths 0 to 20 in turn,
+    // so that the SCID length lies in this beat, the next or the one after.
+    function qrx_datagram start_sweep(bit [63:0] cid, int offset);
+      int length = 20 + (((offset - 36) % 16) + 16) % 16;
+      builder.long_packet(2, cid, 8, 0, 0, length, -1, 1);
+      for (int dcid_length = 0; dcid_length <= 20; dcid_length++) begin
+        int scid_length = $urandom_range(20);
+        int size = 1 << $urandom_range(3);
+        int header = 7 + dcid_length + scid_length + size;
+        length = 20 + (((offset - (offset + header + 20)) % 16) + 16) % 16;
+        builder.long_packet($urandom_range(1, 2), cid, dcid_length, scid_length, 0, length, -1, size);
+      end
+      builder.short_packet(cid, $urandom_range(8, 40));
+      return builder.finish($sformatf("start sweep at offset %0d", offset));
+    endfunction
+
+    // One Length below 20 whose varint starts at `offset` of a beat, then a valid short header.
+    function qrx_datagram small_length(bit [63:0] cid, int offset);
+      int packet_type = $urandom_range(1, 2);
+      int length = $urandom_range(1) ? 19 : $urandom_range(12, 19);
+      int scid_length;
+      if ($urandom_range(1)) walk_packet(cid, 1, random_length());
+      scid_length = (((offset - builder.bytes.size() - 15) % 16) + 16) % 16;
+      builder.long_packet(packet_type, cid, 8, scid_length, 0, length, -1, $urandom_range(1) ? 1 : 2);
+      builder.short_packet(cid, $urandom_range(8, 40));
+      return builder.finish($sformatf("Length %0d at offset %0d", length, offset));
+    endfunction
+
     // Endings: 0 exact end, 1 overrun, 2 short header, 3 retry or version negotiation,
     // 4 Length below 20, 5 cut inside the last header, 6 Token Length missing or huge.
     function qrx_datagram walk_datagram(bit [63:0] cid, int offset, int ending);
@@ -1777,6 +1817,9 @@ module qrx_tb;
       for (int offset = 0; offset < 16; offset++) begin
         send(p, generator.walk_datagram(generator.pick_cid(20), offset, 0));
         send(p, generator.walk_datagram(generator.pick_cid(20), offset, 1));
+        send(p, generator.token_sweep(generator.pick_cid(20), offset));
+        send(p, generator.small_length(generator.pick_cid(20), offset));
+        send(p, generator.start_sweep(generator.pick_cid(20), offset));
       end
       repeat (30) send(p, generator.walk_datagram(generator.pick_cid(20), $urandom_range(15), $urandom_range(6)));
     end
