@@ -674,7 +674,7 @@ The levels' drops add, so the limit is shared out as 0.4% (2.5 mV) inside a part
      - rails
      - rails in the strips and channels
    * - M5
-     - 0.12 wide, 2.16 pitch, north to south
+     - 0.12 wide, 1.08 pitch, north to south
      - 0.12 wide, 5.4 pitch, in the strips and channels
    * - M6
      - 0.288 wide, 4.32 pitch, west to east, the supply pins
@@ -718,6 +718,8 @@ Each pipe's east macro column (``u_key1``, ``u_res0``, ``u_res1``) draws about 9
 The standard-cell power comes from the activity of the testbench's workload run.
 Both levels get an early IR analysis at SS before routing (design review finding R10).
 The partition's early analysis, on the first placement with its cells at the Liberty's default activity and the SRAMs at the powers above (29.8 mW in all), gave 1.76 mV (0.28%) on VDD and 1.81 mV (0.29%) on VSS, against the 0.4% share, the worst points being logic in the dense lookup region.
+On the current RTL the hash XOR trees gather at the south end of the lookup region, and with M5 straps every 2.16 um the same analysis on the routed partition (54 mW with the clock tree and hold buffers) gave 0.50% on VDD and 0.45% on VSS there.
+With the M5 straps every 1.08 um it gives 1.90 mV (0.30%) on VDD and 2.02 mV (0.32%) on VSS.
 The top's early analysis runs on the placed top, with each partition drawing an estimated 45 mW at its M6 pins until the partition's own runs give its power.
 With 4 um M9 straps and bump rows starting 25 um from the south edge, it found 2.1% in the north strip, over the top's 1.6% share.
 Centring the bump rows and widening the M9 straps to 8 um brought the worst drop to 0.9% (early figure, on estimated partition power).
@@ -842,7 +844,7 @@ Switched copies of both models reproduce the failing cases of design review find
      - partition 924 or 925 placed (ten chains), top 980
    * - static IR drop, partition and top
      - 0.4% and 1.6%
-     - early analyses 0.29% and 1.51%, on default activity and estimated partition power
+     - early analyses 0.32% (routed partition) and 1.51%, on default activity and estimated partition power
    * - top placement, on the partition's abstract
      - 0 ps
      - WNS +63.3 ps at SS after placement on the routed partition's views, 1% of the die over 115% in global routing; clock tree not closed (hold -228.1 ps, the gated miss queues 140 to 200 ps late), and repair on the global routes diverged
