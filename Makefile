@@ -29,7 +29,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 ci-bench-top:
-	signoff run signoff/qrx_top.toml --only lock,design,bench -j 4 --out build/ci/bench_top
+	signoff run signoff/qrx_top.toml --only lock,design,bench,mutants -j 8 --out build/ci/bench_top
 
 ci-bench-pipe:
 	signoff run signoff/qrx_pipe.toml --only lock,design,bench -j 4 --out build/ci/bench_pipe
