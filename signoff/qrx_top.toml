@@ -73,3 +73,19 @@ model = ["models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+
+# COVERAGE
+[[coverage.exclude]]
+module = "qrx_pipe_regs"
+text = ["default: reg_rdata <= '0;"]
+reason = "the slice sends a pipe only register addresses 0 to 2, and the pipe is driven only through the top"
+
+[[coverage.exclude]]
+module = "qrx_reg_master"
+text = ["default: begin"]
+reason = "the access state uses three of its four codes and is reset, so no input reaches the fourth"
+
+[[coverage.exclude]]
+module = "qrx_slice"
+text = ["default: begin"]
+reason = "the register state uses three of its four codes and is reset, so no input reaches the fourth"
