@@ -19,7 +19,7 @@ The design is **not signed off**. Both levels are synthesized at full size. The 
 | sustained throughput per pipe | 0.999 beats and 0.499 datagrams per cycle | 1.000 and 0.500 | bench run test=workload |
 | datagram latency, port to port | at most 16 cycles, fixed | 12 cycles, spread 0 | bench run test=workload |
 | bench at both levels | every run passes | 10 of 10 runs pass at both levels | `signoff --only lock,design,bench` and `make bench` |
-| mutants (top's draw) | 26 of 30, 14 of 20 | PASS, 6 survivors; 5 of them now caught by the parse run | `signoff --only mutants`, top |
+| mutants (top's draw) | 26 of 30, 14 of 20 | PASS, 6 survivors; 5 of them since caught by the parse run (each rerun alone), the sixth a bucket-bit bijection that no port can show | `signoff --only mutants`, top |
 | partition setup at SS, 941 ps | slack at least 0 | +41.9 ps (sign-off's slack check, routed) | pipe_route |
 | partition hold at SS and FF | slack at least 0 | +5.6 ps (sign-off's slack check, routed) | pipe_route |
 | partition routing | no violation | 0 router violations, overflow 2 tracks | pipe_route |
@@ -34,6 +34,7 @@ The design is **not signed off**. Both levels are synthesized at full size. The 
 | channels between partitions | at most 12 um | 11.8 um | top_place_congestion, target check |
 | SLVT share | at most 25% of cells | 6.4% partition, 1.5% top | synthesis of both levels |
 | scan chain length | about 1,000 flops | partition 10 x 925, top 15 x 980 and a ring chain of 166 | pipe_route, top_place_congestion |
+| coverage, lines and branches | 90% | top 99.65% and 99.38%, pipe 99.91% and 99.73% | `signoff --only coverage`, both levels |
 | table capacity, random CIDs | about 90% planned | about 71% at the first rejection (the specified walk cycles) | lookup unit test |
 | table-update protocol | model-checked | both Murphi models pass; R1 and R4 failure switches give counterexamples | `make model` |
 
@@ -47,7 +48,7 @@ Closed:
 Open:
 * Nothing is signed off: no whole `signoff run` has been made at either level, and signoff/pending lists the known misses.
 * The top closes neither hold after its clock tree (registers behind clock gates are not balanced) nor global routing (the north-south buses); it has no detailed route or GDS.
-* Flat timing across both levels, the scan shift simulation, the four-state reset simulation and coverage at both levels are not run.
+* Flat timing across both levels, the scan shift simulation and the four-state reset simulation are not run.
 * The partition's own mutant draw is not run; the top's draw passes.
 * The partition and the top are over their planned sizes (the specification gives the corrected figures), and random-CID table capacity is about 71% rather than 90%.
 * The ECO revision (south command bus, tighter budgets) is not started.
