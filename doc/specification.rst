@@ -646,7 +646,7 @@ The tap of a channel that lies ``k`` spine stages from the centre waits behind `
 Each tap then splits into the pipe's own branch and the branch of the channel's registers.
 
 * Pipe branches are padded to the latest pipe clock pin, in steps of 4 ps.
-* Each channel's register branch is then padded until its registers' mean arrival reaches its pipe's clock pin plus the partition's own insertion (212 ps at SS, from the partition's tree below), so that both ends of a path across a partition edge see the same edge.
+* Each channel's register branch is then padded until its registers' mean arrival reaches its pipe's clock pin plus the partition's own insertion (204 ps at SS, from the partition's tree below), so that both ends of a path across a partition edge see the same edge.
 
 The budgets above count from that common mean arrival.
 The south strip's leaves are built with smaller clusters than the rest, so that the ECO's command registers can join them with their clock-pin slew in limits (design review finding R9).
@@ -655,7 +655,7 @@ The ring clock enters at the north edge and stays in the north strip.
 
 The partition builds its own tree from its ``clk`` pin on the north edge, with LVT buffers and the skew held to 25 ps.
 The SRAM clock pins are taken off the clock net before the tree is built, and each SRAM then gets a leaf buffer of its own beside the nearest ungated leaf, on that leaf's input, so that it is clocked with the registers around it rather than on a macro tree of its own.
-On the routed partition sign-off finds the registers' mean clock arrival at 212 ps at SS, 156 ps at TT and 126 ps at FF, with 15 ps of skew and 29 ps of clock-pin slew at TT.
+On the routed partition sign-off finds the registers' mean clock arrival at 204 ps at SS, 150 ps at TT and 121 ps at FF, with 22 ps of skew and 31 ps of clock-pin slew at TT.
 The SS view gives 179 ps to the earliest clock pin (the clock gates) and 247 ps to the latest.
 
 Power grid and IR drop
@@ -835,7 +835,7 @@ Switched copies of both models reproduce the failing cases of design review find
      - 50.8% routed on a 199.4 x 111.0 um core (run record of the partition from placement to GDS)
    * - partition slack, routed
      - 0 ps
-     - setup +41.9 ps at SS, hold +5.6 ps at FF, both modes, by sign-off's slack check; SRAM timing an estimate
+     - setup +46.2 ps at SS, hold +6.8 ps at FF, both modes, by sign-off's slack check; SRAM timing an estimate
    * - SLVT share
      - 25%
      - partition 4.2% routed, top 1.4% synthesized

@@ -28,11 +28,11 @@ Placement stitches ten chains of 924 or 925 flops.
      - -16.1
      - 2
    * - final settings
-     - 39,629
-     - 56.2
+     - 39,455
+     - 53.3
      - 0
      - -2.0
-     - 1
+     - 9
 
 The flow checks, the equivalence check and the target check pass on the placed partition (``make ci-flow``), and so do sign-off's early checks in both modes (``make early-pipe``, SIGNOFF PARTIAL with lock, placement, exceptions, constrained and sdc passed).
 The early run needed one change to the sign-off configuration: the datagram, command, register, miss and event budgets had ``modes = ["func"]``, so no entry covered those ports in mode ``shift``, where the constraints keep the same budgets.
@@ -149,6 +149,13 @@ KLayout merges the filled DEF with the cells' GDS, and the three SRAM masters st
      - 2
      - 0
      - 6,639
+   * - M5 straps every 1.08 um
+     - 35.0
+     - 26.1
+     - 8.1
+     - 20
+     - 0
+     - 6,647
 
 The worst setup path lies in the splitter's remaining-byte walk (``u_splitter.field_scid_next[14][0]`` to ``u_splitter.walk_entry[0]``), as the specification foresaw.
 Utilization of the final core is 50.3%, under the 53% of the outline.
@@ -197,17 +204,71 @@ The electrical repairs after placement and after global routing now run with the
      - PASS
      - 41.9
      - 5.6
+   * - M5 straps every 1.08 um
+     - PASS
+     - PASS
+     - PASS
+     - 46.2
+     - 6.8
 
-On the last run sign-off finds the registers' mean clock arrival at 212 ps at SS, 156 ps at TT and 126 ps at FF, with 15 ps of clock skew, 7 ps of skew at the port registers and 29 ps of clock-pin slew at TT.
+On the last run sign-off finds the registers' mean clock arrival at 204 ps at SS, 150 ps at TT and 121 ps at FF, with 22 ps of clock skew, 12 ps of skew at the port registers and 31 ps of clock-pin slew at TT (212, 156 and 126 ps, 15, 7 and 29 ps on the fifth run).
 Its slack is the worst of both modes at SS, TT and FF, setup at SS and hold at FF.
 The placed and the routed netlists are proved equal to the RTL with ``scan_en`` at 0 (``make ci-flow`` and ``make equivalence-route-pipe``).
 
-Sign-off's drc and lvs (``--only drc,lvs``) pass on the GDS of the last run.
+Sign-off's sdc, constrained, exceptions, macros and grid checks pass on the fifth run's layout with extracted parasitics (38,890 timed endpoints, one exception).
+Sign-off's drc and lvs (``--only drc,lvs``) pass on the GDS of the fifth run.
 The kit's deck ran on 51 of the die's 252 windows, and 36,105 markers fell in 12 rules that stock blocks also break, which sign-off does not judge.
 ASAP7 has no LVS deck, so the metal and vias of the GDS were traced to the cells' pins, and the SRAMs, which have no layout, were taken as their LEF pins.
+
+Static drop
+-----------
+
+The partition's early drop analysis (``make ir-pipe``, at SS with the Liberty's default activity and the SRAMs at the specification's powers, fed over the M6 pins) was run again on the routed partition of the fifth run.
+It exceeded the 0.4% share at the south end of the lookup region, around (86, 17) um, where the XOR trees of the two hashes gather:
+
+.. code-block:: text
+
+   0.003130 _51596_ M1 85.5900 16.4700      (VDD, XOR2x1_ASAP7_75t_L)
+   0.002853 _51835_ M1 86.9940 19.9800      (VSS, XOR2x1_ASAP7_75t_SL)
+
+The M5 straps now stand every 1.08 um instead of 2.16 um, which halves the way along the rails to a strap and doubles the vias from M2 up.
+Global routing then ends with 20 tracks of overflow instead of 2, and detailed routing is still clean.
+
+.. list-table:: Early static drop at SS
+   :header-rows: 1
+
+   * - layout
+     - M5 pitch
+     - power
+     - VDD
+     - VSS
+   * - placed
+     - 2.16 um
+     - 29.9 mW
+     - 0.40%
+     - 0.47%
+   * - routed and filled
+     - 2.16 um
+     - 54.1 mW
+     - 0.50%
+     - 0.45%
+   * - placed
+     - 1.08 um
+     - 29.9 mW
+     - 0.24%
+     - 0.29%
+   * - routed and filled
+     - 1.08 um
+     - 54.3 mW
+     - 0.30%
+     - 0.32%
+
+The routed figures come from the same analysis on the filled database with extracted wires, in a session outside the make targets.
+The power rests on the default activity, so sign-off's ir check with the workload's power must confirm the margin.
 
 Not run
 -------
 
-Sign-off's power and ir, the function and logic groups, sdc, constrained and exceptions on the routed layout, and flat timing with the top were not run on the routed partition.
-The drc windows not drawn in this run were not checked.
+Sign-off's power and ir, the function and logic groups, and flat timing with the top were not run on the routed partition.
+The drc windows not drawn were not checked.
+On the last run (M5 straps every 1.08 um), drc, lvs, sdc, constrained, exceptions, macros and grid were not repeated.

@@ -186,3 +186,12 @@ Slacks are at SS in ps, hold at SS and FF, overflow from global routing, area in
      - 776,931 tracks over 115% (31%)
      - not routed
      - 15,958
+   * - pipe_route, M5 straps every 1.08 um
+     - partition
+     - fill and GDS
+     - 35.0
+     - 0
+     - 8.1 FF, 26.1 SS
+     - 20 tracks
+     - 0 by the router
+     - 6,647
