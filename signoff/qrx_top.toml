@@ -59,6 +59,7 @@ output_ns = [0.0, 4.0]
 [[macro]]
 name = "qrx_pipe"
 lef = "build/qrx_pipe/qrx_pipe.lef"
+gds = "build/qrx_pipe/qrx_pipe.gds"
 lib = { slow = "build/qrx_pipe/qrx_pipe_SS.lib", typical = "build/qrx_pipe/qrx_pipe_TT.lib", fast = "build/qrx_pipe/qrx_pipe_FF.lib" }
 
 # MACROS

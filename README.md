@@ -11,7 +11,7 @@ The top broadcasts table commands to the pipes, merges their misses onto one bus
 
 ## Status
 
-The figures below come from commit f43f256 and the runs named in each row; runs/table.rst lists every run.
+The figures below come from commit 7d773f7 and the runs named in each row; runs/table.rst lists every run.
 The design is **not signed off**. Both levels are synthesized at full size. The partition is routed to GDS. The top is placed on the partition's views and has a first clock tree, but hold and global routing do not close. The ECO revision is not started.
 
 | target | limit | measured | run |
@@ -20,10 +20,10 @@ The design is **not signed off**. Both levels are synthesized at full size. The 
 | datagram latency, port to port | at most 16 cycles, fixed | 12 cycles, spread 0 | bench run test=workload |
 | bench at both levels | every run passes | 10 of 10 runs pass at both levels | `signoff --only lock,design,bench` and `make bench` |
 | mutants (top's draw) | 26 of 30, 14 of 20 | PASS, 6 survivors; 5 of them since caught by the parse run (each rerun alone), the sixth a bucket-bit bijection that no port can show | `signoff --only mutants`, top |
-| partition setup at SS, 941 ps | slack at least 0 | +41.9 ps (sign-off's slack check, routed) | pipe_route |
-| partition hold at SS and FF | slack at least 0 | +5.6 ps (sign-off's slack check, routed) | pipe_route |
-| partition routing | no violation | 0 router violations, overflow 2 tracks | pipe_route |
-| partition utilization | 53% | 50.3% of a 199.4 x 111.0 um core | pipe_route |
+| partition setup at SS, 941 ps | slack at least 0 | +46.2 ps (sign-off's slack check, routed) | pipe_route, M5 straps every 1.08 um |
+| partition hold at SS and FF | slack at least 0 | +6.8 ps (sign-off's slack check, routed) | pipe_route, M5 straps every 1.08 um |
+| partition routing | no violation | 0 router violations, global-route overflow 20 tracks | pipe_route, M5 straps every 1.08 um |
+| partition utilization | 53% | 50.8% of a 199.4 x 111.0 um core | pipe_route, M5 straps every 1.08 um |
 | partition size | 25,000 cells planned, 50,000 ceiling | 35,920 cells synthesized, 9,247 flops | pipe_route |
 | partition static IR drop at SS | 0.4% | 0.30% VDD, 0.32% VSS (early analysis, estimated activity) | pipe_route, M5 straps every 1.08 um |
 | top size | 13,000 cells planned, 26,000 ceiling | 25,536 cells synthesized | top_place_congestion |
@@ -43,10 +43,10 @@ Closed:
 * The full RTL of both levels, at full size: eight pipes, 40 SRAMs.
 * The self-checking testbench and reference model; every run passes at both levels, with the throughput and latency targets met.
 * The Murphi models of the table-update protocol.
-* The partition from RTL to a routed, filled layout and GDS, with its abstract and timing views, and sign-off's placement, routing, slack, clocks and electrical checks passing on it.
+* The partition from RTL to a routed, filled layout and GDS, with its abstract and timing views. Sign-off's placement, routing, slack, clocks and electrical checks pass on the last layout, and its sdc, constrained, exceptions, macros, grid, drc and lvs checks on the layout one run earlier (the drc deck on 51 of 252 windows, its markers in the classes that stock blocks also break). The placed and routed netlists are proved equal to the RTL.
 
 Open:
-* Nothing is signed off: no whole `signoff run` has been made at either level, and signoff/pending lists the known misses.
+* Nothing is signed off: no whole `signoff run` has been made at either level (the partition's power, ir, function and logic groups have not run on its layout), and signoff/pending lists the known misses.
 * The top closes neither hold after its clock tree (registers behind clock gates are not balanced) nor global routing (the north-south buses); it has no detailed route or GDS.
 * Flat timing across both levels, the scan shift simulation and the four-state reset simulation are not run.
 * The partition's own mutant draw is not run; the top's draw passes.
