@@ -11,7 +11,7 @@ The top broadcasts table commands to the pipes, merges their misses onto one bus
 
 ## Status
 
-The figures below come from commit 7d773f7 and the runs named in each row; runs/table.rst lists every run.
+The figures below come from commit 7d773f7 and the runs named in each row; runs/table.rst lists every run. Every slack through an SRAM rests on the kit's typical-only SRAM model, so those figures are estimates.
 The design is **not signed off**. Both levels are synthesized at full size. The partition is routed to GDS. The top is placed on the partition's views and has a first clock tree, but hold and global routing do not close. The ECO revision is not started.
 
 | target | limit | measured | run |
@@ -19,7 +19,7 @@ The design is **not signed off**. Both levels are synthesized at full size. The 
 | sustained throughput per pipe | 0.999 beats and 0.499 datagrams per cycle | 1.000 and 0.500 | bench run test=workload |
 | datagram latency, port to port | at most 16 cycles, fixed | 12 cycles, spread 0 | bench run test=workload |
 | bench at both levels | every run passes | 10 of 10 runs pass at both levels | `signoff --only lock,design,bench` and `make bench` |
-| mutants (top's draw) | 26 of 30, 14 of 20 | PASS, 6 survivors; 5 of them since caught by the parse run (each rerun alone), the sixth a bucket-bit bijection that no port can show | `signoff --only mutants`, top |
+| mutants (top's draw) | 26 of 30, 14 of 20 | PASS, 6 survivors; 5 of them since caught by the parse run (each rerun alone), the sixth a bucket-bit bijection that no port can show | `signoff --only mutants`, top, also in the CI run of commit 0a038e3 |
 | partition setup at SS, 941 ps | slack at least 0 | +46.2 ps (sign-off's slack check, routed) | pipe_route, M5 straps every 1.08 um |
 | partition hold at SS and FF | slack at least 0 | +6.8 ps (sign-off's slack check, routed) | pipe_route, M5 straps every 1.08 um |
 | partition routing | no violation | 0 router violations, global-route overflow 20 tracks | pipe_route, M5 straps every 1.08 um |
