@@ -24,3 +24,10 @@ pnr_strict = PNR_HOOKS=$(PNR_HOOKS) STRICT_SCRIPT=$(1) $(PINNED) laypnr -threads
 # $(EQUIVALENCE) TOP FOLDER NETLIST HINTS RTL...
 EQUIVALENCE_SCRIPT := tools/equivalence.sh
 EQUIVALENCE = THREADS=$(THREADS) $(PINNED) $(EQUIVALENCE_SCRIPT)
+
+# $(call SIM,TOP,SEED,LIBRARIES,FILES): four-state simulation without the
+# specify blocks, so that a netlist runs from X on the kit's cell models. A
+# module of LIBRARIES serves only where FILES define none. The run exits
+# non-zero on $error, $fatal or a failed assertion.
+SIM = $(PINNED) poppy sim --threads $(THREADS) --build-threads $(THREADS) -nospecify --timescale 1ns/1ps \
+	--top $(1) --seed $(2) $(addprefix -v ,$(3)) $(4)
