@@ -167,6 +167,15 @@ proc report_stage {stage {more {}}} {
     return $figures
 }
 
+# Violations in the detailed router's report
+proc router_violations {report} {
+    if {![file exists $report]} { return 0 }
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    return $count
+}
+
 # TOOL FORMS
 # The clock tree and the extraction in OpenROAD's own terms. The build may
 # name a file in PNR_HOOKS that gives its router's forms of them.

@@ -14,14 +14,6 @@ set antennas [check_antennas -report_file [stage_path route antenna]]
 save_stage route
 
 # REPORTS
-proc router_violations {report} {
-    if {![file exists $report]} { return 0 }
-    set file [open $report]
-    set count [regexp -all -line {^\s*violation type:} [read $file]]
-    close $file
-    return $count
-}
-
 # Extraction comes after the database is saved, because it drops the
 # router's patches.
 extract_for_timing

@@ -40,6 +40,62 @@ proc centre_of {box} {
     list [microns [expr {([lindex $box 0] + [lindex $box 2]) / 2}]] [microns [expr {([lindex $box 1] + [lindex $box 3]) / 2}]]
 }
 
+# CLOCK GATE COPIES
+# A queue entry's registers follow its data bits across a channel or the
+# north strip, up to 200 um wide, and a tree behind one gate then arrives
+# up to 250 ps after the free registers. Each gate is copied once for every
+# run of gated_group registers in x, the copy placed amid its run, so that
+# every copy is a leaf like a register and drives a short net of its own.
+# The copies and the gates are taken to a size that drives such a run with
+# no tree behind it.
+proc copy_clock_gate {gate} {
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach term [$gated getITerms] {
+        if {[$term isOutputSignal]} continue
+        lappend sinks [list [[$term getInst] getBBox] $term]
+    }
+    set sinks [lsort -integer -command {apply {{a b} {expr {[[lindex $a 0] xMin] - [[lindex $b 0] xMin]}}}} $sinks]
+    set runs [expr {([llength $sinks] + $::gated_group - 1) / $::gated_group}]
+    if {$runs < 2} { return 0 }
+    set size [expr {([llength $sinks] + $runs - 1) / $runs}]
+
+    for {set run 1} {$run < $runs} {incr run} {
+        set members [lrange $sinks [expr {$run * $size}] [expr {($run + 1) * $size - 1}]]
+        set name [$gate getName]_copy$run
+        set copy [odb::dbInst_create $::block [$gate getMaster] $name]
+        foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+        set output [odb::dbNet_create $::block $name]
+        $output setSigType CLOCK
+        [$copy findITerm GCLK] connect $output
+        set x 0
+        set y 0
+        foreach member $members {
+            lassign $member box term
+            $term disconnect
+            $term connect $output
+            incr x [$box xCenter]
+            incr y [$box yCenter]
+        }
+        $copy setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+        $copy setPlacementStatus PLACED
+    }
+    return [expr {$runs - 1}]
+}
+
+set gates 0
+set copies 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    incr gates
+    incr copies [copy_clock_gate $inst]
+}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { $inst swapMaster [master $gate_cell] }
+}
+detailed_placement
+puts "CLOCK $gates clock gates, $copies copies for runs of $gated_group registers"
+
 # SINKS
 # Every clock pin on the port's net is taken off it and later hung on the
 # tap of the channel nearest to it.
@@ -113,14 +169,10 @@ foreach inst [$block getInsts] {
 # LEAF TREES
 # The south strip's leaf buffers are taken one size up after the build, so
 # that the ECO's command registers can join them with the slew in limits.
-# A net behind a clock gate gets a tree only when it is listed.
-set gated_nets {}
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gated_nets [[$inst findITerm GCLK] getNet] }
-}
+# The nets behind the clock gates are left out, so they get no tree.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets [concat [dict values $leaf_nets] $gated_nets] -buf_list $clock_buffers \
+clock_tree_synthesis -clk_nets [dict values $leaf_nets] -buf_list $clock_buffers \
     -root_buf $trunk_buffer -sink_clustering_size $leaf_cluster -max_skew $leaf_skew
 foreach inst [$block getInsts] {
     if {![string match clkbuf* [$inst getName]] && ![string match clkload* [$inst getName]]} continue

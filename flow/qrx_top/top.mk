@@ -12,11 +12,11 @@ TOP_SLVT_LIMIT := 25
 
 # The partition's abstract and timing views, written by its own flow
 TOP_PARTITION := qrx_pipe
-TOP_PARTITION_VIEWS := $(addprefix build/qrx_pipe/qrx_pipe,.lef _SS.lib)
+TOP_PARTITION_VIEWS := $(addprefix build/qrx_pipe/qrx_pipe,.lef _SS.lib _TT.lib _FF.lib)
 
 # Runs of the top take four threads on cores of their own.
 TOP_CPUS ?= 3-6
-TOP_TARGETS := synth-top floorplan-top place-top cts-top grt-top picture-top targets-top early-top ir-top
+TOP_TARGETS := synth-top floorplan-top place-top cts-top grt-top route-top final-top gds-top top picture-top targets-top early-top ir-top
 $(TOP_BUILD)/% $(TOP_TARGETS): CPUS = $(TOP_CPUS)
 $(TOP_BUILD)/% $(TOP_TARGETS): THREADS = 4
 
@@ -27,6 +27,10 @@ floorplan-top: $(TOP_BUILD)/floorplan.odb
 place-top: $(TOP_BUILD)/place.odb
 cts-top: $(TOP_BUILD)/cts.odb
 grt-top: $(TOP_BUILD)/grt.odb
+route-top: $(TOP_BUILD)/route.odb
+final-top: $(TOP_BUILD)/final.odb
+gds-top: $(TOP_BUILD)/qrx_top.gds
+top: gds-top
 
 # STAGE KEYS
 # A stage reruns when the content of its inputs (the database of the stage
@@ -53,6 +57,15 @@ $(TOP_BUILD)/cts.key: $(TOP_BUILD)/place.odb top-always
 
 $(TOP_BUILD)/grt.key: $(TOP_BUILD)/cts.odb top-always
 	$(call top_key,$< $(TOP_SETTINGS) $(TOP_PARTITION_VIEWS) flow/qrx_top/global_route.tcl,$(PNR_VERSION))
+
+$(TOP_BUILD)/route.key: $(TOP_BUILD)/grt.odb top-always
+	$(call top_key,$< $(TOP_BUILD)/grt.guide $(TOP_SETTINGS) $(TOP_PARTITION_VIEWS) flow/qrx_top/route.tcl,$(PNR_VERSION))
+
+$(TOP_BUILD)/final.key: $(TOP_BUILD)/route.odb top-always
+	$(call top_key,$< $(TOP_SETTINGS) $(TOP_PARTITION_VIEWS) flow/qrx_top/final.tcl,$(PNR_VERSION))
+
+$(TOP_BUILD)/gds.key: $(TOP_BUILD)/final.odb build/qrx_pipe/qrx_pipe.gds top-always
+	$(call top_key,$(TOP_BUILD)/final.def build/qrx_pipe/qrx_pipe.gds flow/lib/merge_gds.py,$(KLAYOUT_VERSION))
 
 top-always:
 
@@ -88,6 +101,28 @@ $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.key
 	rm -f $@
 	$(PNR) flow/qrx_top/global_route.tcl > $(TOP_BUILD)/grt.log 2>&1 || { tail -40 $(TOP_BUILD)/grt.log; exit 1; }
 	@grep -h "^ROUTE\|^FIGURES\|GRT-9012" $(TOP_BUILD)/grt.log
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.key
+	rm -f $@
+	$(PNR) flow/qrx_top/route.tcl > $(TOP_BUILD)/route.log 2>&1 || { tail -40 $(TOP_BUILD)/route.log; exit 1; }
+	@grep -h "^FIGURES" $(TOP_BUILD)/route.log
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.key
+	rm -f $@
+	$(PNR) flow/qrx_top/final.tcl > $(TOP_BUILD)/final.log 2>&1 || { tail -40 $(TOP_BUILD)/final.log; exit 1; }
+	@grep -h "^FIGURES" $(TOP_BUILD)/final.log
+
+# GDS
+# The filled top with the cells' own layouts and the routed partition's GDS
+# in each of the eight instances.
+$(TOP_BUILD)/qrx_top.gds: $(TOP_BUILD)/gds.key
+	rm -f $@
+	$(PINNED) klayout -zz -r flow/lib/merge_gds.py -rd top=qrx_top -rd def=$(TOP_BUILD)/final.def -rd out=$@ \
+		-rd tech="$(call PIPE_KIT,$$platform_dir/KLayout/asap7.lyt)" \
+		-rd lefs="$(call PIPE_KIT,$$tech_lef $$cell_lefs $$macro_lefs) build/qrx_pipe/qrx_pipe.lef" \
+		-rd gds="$(call PIPE_KIT,$$cell_gds) build/qrx_pipe/qrx_pipe.gds" -rd empty='fake.*' > $(TOP_BUILD)/gds.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(TOP_BUILD)/gds.log
 
 # PICTURE
 picture-top: $(TOP_BUILD)/place.odb
