@@ -39,8 +39,11 @@ proc session_error {name} {
     set file [open $log]
     set lines [split [read $file] \n]
     close $file
-    set found [lsearch -all -inline -regexp $lines {^(Error|\[ERROR)}]
-    expr {[llength $found] ? [lindex $found end] : "the session ended without its figures"}
+    foreach pattern {{^\[ERROR} {^Error}} {
+        set found [lsearch -inline -regexp $lines $pattern]
+        if {$found ne ""} { return $found }
+    }
+    return "the session ended without its figures"
 }
 
 set figures {}
