@@ -37,7 +37,7 @@ define netlist_check
   $(if $(4),sed -E '$(NETLIST_RENAME)' $(4) > $$folder/partition.v;) \
   sed -E '$(NETLIST_RENAME)' $(3) > $$folder/design.v; \
   fault=; \
-  $(if $(filter scan-%,$(1)),python3 tests/scan/chains.py $(3) $(if $(4),--partition $(4)) --out $$folder/chains.txt \
+  $(if $(filter scan-%,$(1)),$(PINNED) python3 tests/scan/chains.py $(3) $(if $(4),--partition $(4)) --out $$folder/chains.txt \
 	> $$folder/trace.log 2>&1 || { fault=$$(grep -m1 -v '^TRACE \(PASS\|FAIL\|[a-z_]*:\)' $$folder/trace.log | sed 's/^TRACE //'); \
 	fault="$${fault:-chain trace ended with an error} (chain trace)"; };) \
   timeout $(NETLIST_TIMEOUT) $(call SIM,$(5),$(NETLIST_SEED),$(NETLIST_LIBRARIES),$(NETLIST_MODELS) \
