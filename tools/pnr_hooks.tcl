@@ -9,3 +9,10 @@ proc build_clock_tree {root buffers skew} {
 proc extract_for_timing {} {
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing
 }
+
+# The repairs would also buffer nets against switching neighbours, which no
+# limit of the design asks for: at the top that took some 47,000 buffers on
+# the wires over the partitions and overflowed global routing.
+proc repair_limits_only {} {
+    set_signoff_parts -noise_cures 0
+}
