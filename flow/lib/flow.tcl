@@ -183,6 +183,10 @@ proc build_clock_tree {root buffers skew} {
     clock_tree_synthesis -root_buf $root -buf_list $buffers
 }
 
+# Repairs mend the limits of the constraints and the library alone, which
+# OpenROAD's do without being told.
+proc repair_limits_only {} {}
+
 proc extract_for_timing {} {
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     set spef [file join $::build_dir extracted.spef]

@@ -3,6 +3,7 @@ source flow/lib/flow.tcl
 
 load_top_stage place $corner_names
 read_constraints
+repair_limits_only
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -signal -layers {M4 M7}
 set_wire_rc -clock -layer M7

@@ -4,6 +4,7 @@ source flow/qrx_top/scan.tcl
 
 load_top_stage floorplan
 read_constraints
+repair_limits_only
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Long wires of the top run west to east along the channels and north to
