@@ -195,3 +195,21 @@ Slacks are at SS in ps, hold at SS and FF, overflow from global routing, area in
      - 20 tracks
      - 0 by the router
      - 6,647
+   * - top_clock_gates, gate copies, clock tree and hold repair
+     - top
+     - clock tree
+     - -204.5
+     - -8,112.6
+     - 5.1
+     - not run
+     - not routed
+     - 9,279
+   * - top_clock_gates, global route, repairs held to the limits
+     - top
+     - global route
+     - -61.6
+     - -1,970.5
+     - 0.2 SS, 3.2 FF
+     - 25,661 tracks (1%)
+     - not routed
+     - 10,112
