@@ -77,8 +77,9 @@ At the top, the ports that a reset closes (QRX interface, sections Core reset an
 Results
 -------
 
-All four checks pass on the routed partition and on the top's clock-tree netlist, in which the top's clock gates are copied per group of registers.
-Runs were pinned to cores 11 to 14 with four threads, and the times and peak memory are those of the whole target.
+All four checks pass on the routed partition, on the top's clock-tree netlist and again on the top's global-route netlist that followed it, with the same figures.
+In both top netlists the clock gates are copied per group of registers (352 ICGx4).
+Runs were pinned to cores 11 to 14 with four threads, and the times and peak memory are those of the whole target on the global-route netlist.
 
 .. list-table::
    :header-rows: 1
@@ -89,25 +90,26 @@ Runs were pinned to cores 11 to 14 with four threads, and the times and peak mem
      - memory
    * - ``scan-shift-pipe``
      - 10 chains, 9,247 flops, 924 or 925 a chain as the flow's stitch reported, 1,125 shift cycles
-     - 8 s
-     - 0.23 GB
+     - 6 s
+     - 0.24 GB
    * - ``scan-shift-top``
      - 96 chains, 88,842 flops: 80 pipe chains of 924 or 925, 15 core chains of 980 and the ring chain of 166 on ``ring_clk``, 1,180 and 366 shift cycles
-     - 35 s
-     - 1.2 GB
+     - 27 s
+     - 1.25 GB
    * - ``reset-x-pipe``
      - 15 control outputs known for 1,000 cycles, all of them from the third edge of reset
      - 3 s
-     - 0.21 GB
+     - 0.23 GB
    * - ``reset-x-top``
      - 44 control outputs known for 1,000 and 100 cycles, closed ports low from the third edge, all core outputs known from edge 7, ingress readies and ``cmd_ready`` high 6 edges after ``rst_n`` rises
-     - 23 s
-     - 1.2 GB
+     - 19 s
+     - 1.25 GB
 
 Failing runs on bad inputs
 --------------------------
 
 We ran each check once on a copy of a netlist with one fault put in by hand (``PIPE_NETLIST`` or ``TOP_NETLIST`` set to the copy), and on two more faults of the scan chains.
+The top's copies were made from its clock-tree netlist.
 
 .. list-table::
    :header-rows: 1
