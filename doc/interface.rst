@@ -549,11 +549,11 @@ The pipe has no synchronizer; its ``rst_n`` is the top's core reset, already syn
      - in
      - east
      - descriptor egress ready
-   * - ``cmd_valid``, ``cmd_data``
-     - 1, 128
+   * - ``cmd_valid``, ``cmd_opcode``, ``cmd_data``
+     - 1, 4, 88
      - in
      - north
-     - command from the hub, one cycle each
+     - command from the hub, one cycle each: the opcode (bits 127:124 of ``cmd_data`` at the top) and bits 87:0; the top does not pass the reserved bits 123:88
    * - ``cmd_credit``
      - 1
      - out
@@ -565,7 +565,7 @@ The pipe has no synchronizer; its ``rst_n`` is the top's core reset, already syn
      - north
      - miss record: length 15:0, sequence 31:16, cid_length 32, malformed 33, cid 97:34
    * - ``reg_valid``, ``reg_write``, ``reg_addr``, ``reg_wdata``
-     - 1, 1, 2, 32
+     - 1, 1, 2, 16
      - in
      - north
      - register request, one cycle each

@@ -40,6 +40,7 @@ Figures marked as estimates come from no run yet.
 
 The top's first synthesis, with the pipe as a black box, gave 25,546 cells of its own (14,866 registers, most of them in the counters and the miss queues, and 1.4% SLVT).
 That is twice the planned size and just under the specification's ceiling of 26,000 cells, and the placed stand-in top holds 38,528 cells once taps and repair buffers are counted, so the top's size against that ceiling is an open risk.
+With the half-width miss links, the response chains and the narrower command and register buses, synthesis gives 25,448 cells and 14,122 registers (run record: half-width miss links and chained register responses).
 
 Each pipe carries an eighth of the traffic.
 It takes one 128-bit beat per cycle (136 Gb/s) and at most one datagram in two cycles, so eight pipes leave headroom over 800 Gb/s for framing and short datagrams.
@@ -239,7 +240,7 @@ Misses
 
 A miss has no record.
 Its miss record (98 bits on ``miss_data``) leaves the pipe as the last beat leaves stage 8, and the pipe never waits for it.
-The slice's miss queue (4 records) and the pipe's queue in the north strip (2 records) hold six records per pipe, and the slice drops and counts a record that finds its queue full, while the datagram still leaves with ``hit`` clear.
+The slice's miss queue (4 records) and the pipe's queues in the north strip (2 records) hold six records per pipe, and the slice drops and counts a record that finds its queue full, while the datagram still leaves with ``hit`` clear.
 The block's miss bus carries at most one record in two cycles, so all-miss traffic on several pipes drops records, and firmware learns their number from the counters.
 
 The top
@@ -252,6 +253,8 @@ Commands
 
 The command input register captures ``cmd_data`` at the pins, and ``cmd_ready`` comes straight from a flop.
 These are the only command flops near the pins.
+Only the opcode (bits 127:124) and the operands (bits 87:0) go on to the hub, so the hub, the slices and the pipes carry 92 bits, and a reserved bit cannot change any outcome.
+The input register's flops for bits 123:88 drive nothing, and synthesis removes them.
 The port holds two credits, one for each entry of the hub's input FIFO, and raises ``cmd_ready`` while it has one.
 The command travels about 420 um to the hub in channel 3/4, which lies the same distance from the north and the south edges.
 
@@ -272,9 +275,18 @@ Each counter collects its events in a narrow accumulator until its word comes ro
 Miss merge
 ~~~~~~~~~~
 
-Each slice sends the records of its miss queue over a credit link to a two-entry queue of its own in the north strip.
+Each slice sends the records of its miss queue over a credit link to queues of its own in the north strip.
+A link has 52 wires: 49 data bits, ``valid``, ``last`` and the credit return.
+A record crosses as two beats in consecutive cycles, bits 97:49 first and then bits 48:0 with ``last`` set, both taken straight from the head entry of the slice's queue.
+The slice spends one credit on the first beat and pops the record with the second, so a link carries one record in two cycles.
+In the north strip ``last`` steers each beat into the upper or the lower queue of the pipe, each of two entries, and a record waits once both heads are valid.
+The merge returns the credit when the record's second beat goes to the port, so the link's two credits stand for exactly the two records that its queues hold.
 The links of pipes 0 to 3 take one register stage in channel 3/4, because they cross more than half the block.
 A round-robin arbiter puts each record on ``miss_data`` as two beats, starting its search after the pipe last served, so every pipe with waiting records is served at least once in eight records.
+
+Without other traffic the first beat of a record is on ``miss_data`` 8 cycles after the pipe's ``miss_valid`` for pipes 4 to 7 and 9 cycles after it for pipes 0 to 3, because the lower half arrives a cycle after the upper one.
+A credit is back in the slice 6 cycles after it was spent (8 for pipes 0 to 3), so the two credits let one pipe alone send a record every 3 cycles (every 4 for pipes 0 to 3), and it drops records when it misses faster for long.
+As soon as two pipes miss together, the port's one record in two cycles is the limit.
 
 Ring station and crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -293,10 +305,45 @@ Register master
 The register master in the core domain performs each access that crosses.
 It answers ``id`` and ``scratch`` itself and sends every other address down a pipelined register bus through the hub to the slices.
 Each slice answers its counters, and the pipe's entries and stash counts over the pipe's ``reg_`` port.
+Write data on the bus is 16 bits wide, because no register below the master takes more.
 A write of ``batch_timeout`` goes to every pipe, and pipe 0 answers a read of it.
 An address that no slice claims is answered with status ``bad address``.
 After a core reset the master waits for the crossing's request to fall before it reports ready, so an access from before the reset is never performed.
 Hash keys never travel on the register bus, because a register write would overtake commands still queued in a held pipe (design review finding R4).
+
+Each slice answers every request once, and the answers return to the hub on two chains.
+Slices 0 to 3 pass a response word north and slices 7 to 4 pass one south, each slice registering the word of its outer neighbour joined with its own part, so the hub takes two words instead of eight.
+
+.. list-table:: Response word (35 wires)
+   :header-rows: 1
+
+   * - field
+     - bits
+     - joined by
+     - kind
+   * - ``all``
+     - 1
+     - AND of the slices' tags
+     - level
+   * - ``any``
+     - 1
+     - OR of the slices' tags
+     - level
+   * - ``hit``
+     - 1
+     - OR
+     - pulse with the answer
+   * - ``rdata``
+     - 32
+     - OR, zero from a slice that does not own the address
+     - pulse with the answer
+
+The master toggles its tag with every access, and a slice copies the tag when it answers.
+The access ends when every tag equals the master's, which ``all`` shows for a tag of 1 and ``any`` low for a tag of 0.
+A word reaches the hub up to four cycles old, but it shows a slice's new tag only once that slice has answered, and the master starts the next access only after every new tag has reached it, so no older word can end an access early.
+A slice sends its hit and data once, one cycle ahead of its new tag, and the hub collects them from the request on, so the master reads the answers of its own access and of no other.
+A response passes up to five registers to the master instead of one, so an access takes up to four core cycles (3.8 ns) longer, well under a ``ring_clk`` period.
+The master and the ring station wait for each other without a timeout, so the longer access changes nothing else.
 
 Reset control
 ~~~~~~~~~~~~~
@@ -316,6 +363,7 @@ Until a port closes, the logic behind it is still running normally and has not y
 The core reset's synchronizer and sequence flops sit in channel 3/4, and ten leaf flops (one for each slice, one for the hub and one for the north strip) each sit in the region that they drive, so the one long wire is the one from the synchronizer.
 Each pipe takes its reset from its slice's leaf, so all eight pipes leave reset in the same cycle.
 Register stages on long wires have no reset of their own, because every source behind them is held at zero during reset, and they clear within their depth.
+The response chains' stages have none either: a slice's own part is zero while it is reset, so each chain clears within its four stages.
 
 .. list-table:: Core reset sequence, edges of ``clk`` after ``rst_n`` changes
    :header-rows: 1
@@ -626,13 +674,75 @@ Two things kept these buses off M7 in the first placements on the partition's ab
 
 * Repair puts a repeater only on a row, so it buffered the buses in the port strips beside the partitions and the buses ran north through the strips.
   The port strips are therefore fenced beside the partitions, holding the port buffers and the gates on port nets alone, and repair buffers go to the channels.
-* Every pipe has its miss pins over the same part of its width, so the seven miss links (100 wires each) gathered in one band at the east end.
+* Every pipe has its miss pins over the same part of its width, so the seven miss links (then 100 wires each) gathered in one band at the east end.
   Each link now has a lane of its own, side by side from a third of the partition width to the miss pins.
   The head entry of the slice's miss queue stands in the lane in the slice's channel, and for pipes 0 to 3 the link's register stage stands in the lane in channel 3/4, so that each link turns into its lane where the channel has room and then runs straight north.
   The queues in the north strip are left free, because a lane there pushes slice 7 off its pipe's pins.
 
 Global routing of the placed top then overflows on 1% of the die instead of 6% (run record: congestion of the north-south buses).
 What remains lies at the west end of channel 3/4, beside the hub.
+
+Since then the miss links carry each record in two half-width beats, the register responses pass from slice to slice, and the command and register buses stop carrying bits that no pipe reads.
+The table counts the wires that cross each partition from south to north in the RTL, which no placement has used yet.
+Channel 3/4 takes two response words (70 wires) instead of eight (272).
+
+.. list-table:: Wires across each partition
+   :header-rows: 1
+
+   * - pipe
+     - miss links
+     - commands and credits
+     - register requests
+     - register responses
+     - total
+   * - 0
+     - 52
+     - 94
+     - 35
+     - 35
+     - 216
+   * - 1
+     - 104
+     - 95
+     - 35
+     - 35
+     - 269
+   * - 2
+     - 156
+     - 96
+     - 35
+     - 35
+     - 322
+   * - 3
+     - 208
+     - 97
+     - 35
+     - 35
+     - 375
+   * - 4
+     - 208
+     - 191
+     - 70
+     - 70
+     - 539
+   * - 5
+     - 260
+     - 190
+     - 70
+     - 70
+     - 590
+   * - 6
+     - 312
+     - 189
+     - 70
+     - 70
+     - 641
+   * - 7
+     - 364
+     - 188
+     - 70
+     - 70
+     - 692
 
 Datagram ports stand level with the partition pins that they feed, on the same layer, so that each passes the port strip as one straight wire through its port buffer.
 The pins of the other ports are placed as given in the integration notes.
@@ -776,7 +886,7 @@ Both revisions ship, the base for the current chip floorplan and the ECO for the
 * Clock tree: frozen.
   No clock cell or clock connection changes, and the new flops go on the south strip's existing leaves and on an existing top chain.
 * Limits: at most 2% of a partition's and 5% of the top's instances are added or moved.
-  The move touches about 130 flops, their port buffers and the repeaters to the hub, about 520 instances (estimate), about 2% of the top's own 25,546 cells.
+  The move touches about 100 flops, their port buffers and the repeaters to the hub, about 520 instances (estimate), about 2% of the top's own 25,546 cells.
 
 The ECO is a script on the frozen base database, with any RTL or test change as a patch that the build applies to a copy.
 Its sign-off configuration lists the ECO limits ahead of the base ones, because the first matching port entry binds.

@@ -1,5 +1,7 @@
 // Command hub and register-bus stage in the middle channel.
-module qrx_hub #(
+module qrx_hub
+  import qrx_pkg::*;
+#(
   parameter int PIPES   = 8,
   parameter int CREDITS = 4,                // entries of each pipe's command queue
   parameter int DEPTH   = 2                 // entries of the hub's input FIFO
@@ -11,32 +13,33 @@ module qrx_hub #(
 
   // commands from the port
   input  logic                       in_valid,
-  input  logic [127:0]               in_data,
+  input  logic [CMD_BITS-1:0]        in_data,
   output logic                       credit_return,
 
   // commands to the slices
   output logic                       issue_valid,
-  output logic [127:0]               issue_data,
+  output logic [CMD_BITS-1:0]        issue_data,
   input  logic [PIPES-1:0]           pipe_credit,
 
   // register requests from the master
   input  logic                       bus_valid,
   input  logic                       bus_write,
   input  logic [15:0]                bus_addr,
-  input  logic [31:0]                bus_wdata,
+  input  logic [15:0]                bus_wdata,
   input  logic                       bus_tag,
 
   // register requests to the slices
   output logic                       req_valid,
   output logic                       req_write,
   output logic [15:0]                req_addr,
-  output logic [31:0]                req_wdata,
+  output logic [15:0]                req_wdata,
   output logic                       req_tag,
 
-  // register responses from the slices
-  input  logic [PIPES-1:0]           slice_tag,
-  input  logic [PIPES-1:0]           slice_hit,
-  input  logic [PIPES-1:0][31:0]     slice_rdata,
+  // register responses from the south and the north chain of slices
+  input  logic [1:0]                 chain_all,
+  input  logic [1:0]                 chain_any,
+  input  logic [1:0]                 chain_hit,
+  input  logic [1:0][31:0]           chain_rdata,
 
   // register response to the master
   output logic                       resp_all,
@@ -48,8 +51,8 @@ module qrx_hub #(
   localparam int CW = $clog2(CREDITS + 1);
 
   // INPUT STAGE
-  logic         stage_valid;
-  logic [127:0] stage_data;
+  logic                stage_valid;
+  logic [CMD_BITS-1:0] stage_data;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -68,7 +71,7 @@ module qrx_hub #(
   logic         fifo_full;
 
   qrx_shift_fifo #(
-    .WIDTH           (128),
+    .WIDTH           (CMD_BITS),
     .DEPTH           (DEPTH),
     .HEAD_COMPLEMENT (1'b0)
   ) u_fifo (
@@ -136,25 +139,31 @@ module qrx_hub #(
   end
 
   // REGISTER RESPONSE STAGE
-  // A slice that does not own the address answers with zero data.
-  logic [31:0] rdata_any;
-
-  always_comb begin
-    rdata_any = '0;
-    for (int n = 0; n < PIPES; n++) begin
-      rdata_any = rdata_any | slice_rdata[n];
-    end
+  // The tags are levels, which the master compares with its own tag. Hits
+  // and data arrive as pulses, each a cycle ahead of its slice's new tag,
+  // and are collected from the request on, so the master finds every answer
+  // of the access once it sees the last tag. The pulses of the access before
+  // had all arrived when it ended.
+  always_ff @(posedge clk) begin
+    resp_all <= &chain_all;
+    resp_any <= |chain_any;
   end
 
   always_ff @(posedge clk) begin
-    resp_all   <= &slice_tag;
-    resp_any   <= |slice_tag;
-    resp_hit   <= |slice_hit;
-    resp_rdata <= rdata_any;
+    if (!reset_n || bus_valid) begin
+      resp_hit   <= 1'b0;
+      resp_rdata <= '0;
+    end
+    else begin
+      resp_hit   <= resp_hit || (|chain_hit);
+      resp_rdata <= resp_rdata | chain_rdata[0] | chain_rdata[1];
+    end
   end
 
   // CHECKS
   assert property (@(posedge clk) disable iff (!reset_n) stage_valid |-> !fifo_full);
   assert property (@(posedge clk) disable iff (!reset_n) issue_valid |-> (&has_credit));
+  assert property (@(posedge clk) disable iff (!reset_n) resp_all |-> resp_any);
+  assert property (@(posedge clk) disable iff (!reset_n) !resp_hit |-> resp_rdata == '0);
 
 endmodule

@@ -3,7 +3,7 @@ module qrx_miss_merge
   import qrx_pkg::*;
 #(
   parameter int               PIPES           = 8,
-  parameter int               DEPTH           = 2,
+  parameter int               DEPTH           = 2,    // records per queue
   parameter logic [PIPES-1:0] HEAD_COMPLEMENT = '1   // per queue, matches the link's polarity
 ) (
   input  logic                                 clk,
@@ -13,7 +13,8 @@ module qrx_miss_merge
 
   // links from the slices
   input  logic [PIPES-1:0]                     link_valid,
-  input  logic [PIPES-1:0][MISS_BITS-1:0]      link_data,
+  input  logic [PIPES-1:0]                     link_last,
+  input  logic [PIPES-1:0][MISS_HALF-1:0]      link_data,
   output logic [PIPES-1:0]                     link_credit,
 
   // miss port
@@ -24,26 +25,56 @@ module qrx_miss_merge
 );
 
   // QUEUES
+  // Each pipe has one queue for the upper and one for the lower halves of
+  // its records, and the link's last bit steers a beat into one of them. A
+  // record is waiting once both heads are valid, and it leaves both queues
+  // with its second beat on the port.
+  logic [PIPES-1:0]                 upper_valid;
+  logic [PIPES-1:0]                 lower_valid;
+  logic [PIPES-1:0][MISS_HALF-1:0]  upper_data;
+  logic [PIPES-1:0][MISS_HALF-1:0]  lower_data;
+  logic [PIPES-1:0]                 upper_full;
+  logic [PIPES-1:0]                 lower_full;
+  logic [PIPES-1:0]                 upper_push;
+  logic [PIPES-1:0]                 lower_push;
   logic [PIPES-1:0]                 head_valid;
-  logic [PIPES-1:0][MISS_BITS-1:0]  head_data;
   logic [PIPES-1:0]                 pop;
-  logic [PIPES-1:0]                 queue_full;
 
   for (genvar n = 0; n < PIPES; n++) begin : g_queue
+    assign upper_push[n] = link_valid[n] && !link_last[n];
+    assign lower_push[n] = link_valid[n] && link_last[n];
+    assign head_valid[n] = upper_valid[n] && lower_valid[n];
+
     qrx_shift_fifo #(
-      .WIDTH           (MISS_BITS),
+      .WIDTH           (MISS_HALF),
       .DEPTH           (DEPTH),
       .HEAD_COMPLEMENT (HEAD_COMPLEMENT[n])
-    ) u_queue (
+    ) u_upper (
       .clk        (clk),
       .reset_n    (reset_n),
       .scan_en    (scan_en),
-      .push       (link_valid[n]),
+      .push       (upper_push[n]),
       .push_data  (link_data[n]),
-      .full       (queue_full[n]),
+      .full       (upper_full[n]),
       .pop        (pop[n]),
-      .head_valid (head_valid[n]),
-      .head_data  (head_data[n])
+      .head_valid (upper_valid[n]),
+      .head_data  (upper_data[n])
+    );
+
+    qrx_shift_fifo #(
+      .WIDTH           (MISS_HALF),
+      .DEPTH           (DEPTH),
+      .HEAD_COMPLEMENT (HEAD_COMPLEMENT[n])
+    ) u_lower (
+      .clk        (clk),
+      .reset_n    (reset_n),
+      .scan_en    (scan_en),
+      .push       (lower_push[n]),
+      .push_data  (link_data[n]),
+      .full       (lower_full[n]),
+      .pop        (pop[n]),
+      .head_valid (lower_valid[n]),
+      .head_data  (lower_data[n])
     );
   end
 
@@ -77,7 +108,7 @@ module qrx_miss_merge
   assign miss_valid = out_valid && port_open;
   assign out_free   = !out_valid || (port_open && miss_ready);
   assign select     = second ? grant : pick;
-  assign record     = head_data[select];
+  assign record     = {upper_data[select], lower_data[select]};
 
   always_ff @(posedge clk) begin
     port_open <= open_next;
@@ -129,8 +160,15 @@ module qrx_miss_merge
   end
 
   // CHECKS
+  // A credit stands for a whole record and is spent on its upper half, so
+  // neither queue can overflow and the lower queue never runs ahead.
   for (genvar n = 0; n < PIPES; n++) begin : g_check
-    assert property (@(posedge clk) disable iff (!reset_n) link_valid[n] |-> !queue_full[n]);
+    assert property (@(posedge clk) disable iff (!reset_n) upper_push[n] |-> !upper_full[n]);
+    assert property (@(posedge clk) disable iff (!reset_n) lower_push[n] |-> !lower_full[n]);
+    assert property (@(posedge clk) disable iff (!reset_n) upper_push[n] |=> lower_push[n]);
+    assert property (@(posedge clk) disable iff (!reset_n) lower_push[n] |-> $past(upper_push[n]));
+    assert property (@(posedge clk) disable iff (!reset_n) lower_valid[n] |-> upper_valid[n]);
+    assert property (@(posedge clk) disable iff (!reset_n) pop[n] |-> head_valid[n]);
   end
 
 endmodule

@@ -28,7 +28,8 @@ module qrx_pipe #(
   input  logic         desc_tready,
 
   input  logic         cmd_valid,
-  input  logic [127:0] cmd_data,
+  input  logic [3:0]   cmd_opcode,
+  input  logic [87:0]  cmd_data,
   output logic         cmd_credit,
 
   output logic         miss_valid,
@@ -37,7 +38,7 @@ module qrx_pipe #(
   input  logic         reg_valid,
   input  logic         reg_write,
   input  logic [1:0]   reg_addr,
-  input  logic [31:0]  reg_wdata,
+  input  logic [15:0]  reg_wdata,
   output logic         reg_rvalid,
   output logic [31:0]  reg_rdata,
 
@@ -198,7 +199,7 @@ module qrx_pipe #(
     .result_handle (found_handle),
     .result_queue  (found_queue),
     .cmd_valid     (cmd_valid),
-    .cmd_data      (cmd_data),
+    .cmd_data      ({cmd_opcode, 36'd0, cmd_data}),
     .cmd_credit    (cmd_credit),
     .evt_cmd       (evt_cmd),
     .entries       (entries),
@@ -399,7 +400,7 @@ module qrx_pipe #(
     .reg_valid     (reg_valid),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),
-    .reg_wdata     (reg_wdata),
+    .reg_wdata     ({16'd0, reg_wdata}),
     .reg_rvalid    (reg_rvalid),
     .reg_rdata     (reg_rdata),
     .entries       (entries),

@@ -33,6 +33,8 @@ package qrx_pkg;
   // SIZES
   localparam int CMD_DEPTH     = 4;
   localparam int MISS_BITS     = 98;
+  localparam int MISS_HALF     = 49;        // miss record bits per link beat
+  localparam int CMD_BITS      = 92;        // opcode and operands, without the reserved bits
   localparam int RECORD_CAP    = 16;
   localparam int RECORDS       = 128;
   localparam int FREE_LOW      = 8;

@@ -18,7 +18,7 @@ module qrx_reg_master (
   output logic        bus_valid,
   output logic        bus_write,
   output logic [15:0] bus_addr,
-  output logic [31:0] bus_wdata,
+  output logic [15:0] bus_wdata,     // the pipes' registers take 16 bits
   output logic        bus_tag,
   input  logic        resp_all,
   input  logic        resp_any,
@@ -114,7 +114,7 @@ module qrx_reg_master (
               bus_valid <= 1'b1;
               bus_write <= ring_write;
               bus_addr  <= ring_addr;
-              bus_wdata <= ring_wdata;
+              bus_wdata <= ring_wdata[15:0];
               bus_tag   <= !bus_tag;
               state     <= ACCESS_BUS;
             end

@@ -12,17 +12,19 @@ module qrx_slice
 
   // commands
   input  logic                 issue_valid,
-  input  logic [127:0]         issue_data,
+  input  logic [CMD_BITS-1:0]  issue_data,
   output logic                 credit_return,
   output logic                 pipe_cmd_valid,
-  output logic [127:0]         pipe_cmd_data,
+  output logic [3:0]           pipe_cmd_opcode,
+  output logic [87:0]          pipe_cmd_data,
   input  logic                 pipe_cmd_credit,
 
   // misses
   input  logic                 pipe_miss_valid,
   input  logic [MISS_BITS-1:0] pipe_miss_data,
   output logic                 link_valid,
-  output logic [MISS_BITS-1:0] link_data,
+  output logic                 link_last,     // second half of the record
+  output logic [MISS_HALF-1:0] link_data,
   input  logic                 link_credit,
 
   // events
@@ -40,17 +42,24 @@ module qrx_slice
   input  logic                 req_valid,
   input  logic                 req_write,
   input  logic [15:0]          req_addr,
-  input  logic [31:0]          req_wdata,
+  input  logic [15:0]          req_wdata,
   input  logic                 req_tag,
-  output logic                 resp_tag,
-  output logic                 resp_hit,
-  output logic [31:0]          resp_rdata,
+
+  // register responses, chained toward the hub
+  input  logic                 chain_in_all,
+  input  logic                 chain_in_any,
+  input  logic                 chain_in_hit,
+  input  logic [31:0]          chain_in_rdata,
+  output logic                 chain_all,
+  output logic                 chain_any,
+  output logic                 chain_hit,
+  output logic [31:0]          chain_rdata,
 
   // pipe registers
   output logic                 pipe_reg_valid,
   output logic                 pipe_reg_write,
   output logic [1:0]           pipe_reg_addr,
-  output logic [31:0]          pipe_reg_wdata,
+  output logic [15:0]          pipe_reg_wdata,
   input  logic                 pipe_reg_rvalid,
   input  logic [31:0]          pipe_reg_rdata
 );
@@ -60,7 +69,7 @@ module qrx_slice
   // COMMAND REGISTER
   // The data register holds the complement, so that it takes the hub's
   // inverted output and drives the pipe from its own, without inverters.
-  logic [127:0] cmd_complement;
+  logic [CMD_BITS-1:0] cmd_complement;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -74,14 +83,16 @@ module qrx_slice
     cmd_complement <= ~issue_data;
   end
 
-  assign pipe_cmd_data = ~cmd_complement;
+  assign {pipe_cmd_opcode, pipe_cmd_data} = ~cmd_complement;
 
   // MISS QUEUE
   logic                 miss_push;
   logic                 miss_full;
   logic                 miss_dropped;
   logic                 head_valid;
-  logic                 link_send;
+  logic [MISS_BITS-1:0] head_data;
+  logic                 link_start;
+  logic                 link_second;
   logic [LW-1:0]        link_credits;
 
   assign miss_push    = pipe_miss_valid && reset_n;
@@ -97,21 +108,28 @@ module qrx_slice
     .push       (miss_push),
     .push_data  (miss_push ? pipe_miss_data : '0),
     .full       (miss_full),
-    .pop        (link_send),
+    .pop        (link_second),
     .head_valid (head_valid),
-    .head_data  (link_data)
+    .head_data  (head_data)
   );
 
   // MISS LINK
-  assign link_send  = head_valid && link_credits != '0;
-  assign link_valid = link_send;
+  // A record goes out in two beats, upper half first, straight from the
+  // head entry. It takes its credit with the first beat, and the second
+  // beat always follows in the next cycle, when the record leaves the queue.
+  assign link_start = head_valid && !link_second && link_credits != '0;
+  assign link_valid = link_start || link_second;
+  assign link_last  = link_second;
+  assign link_data  = link_second ? head_data[MISS_HALF-1:0] : head_data[MISS_BITS-1:MISS_HALF];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      link_second  <= 1'b0;
       link_credits <= LW'(LINK_CREDITS);
     end
     else begin
-      link_credits <= link_credits - LW'(link_send) + LW'(link_credit);
+      link_second  <= link_start;
+      link_credits <= link_credits - LW'(link_start) + LW'(link_credit);
     end
   end
 
@@ -195,14 +213,68 @@ module qrx_slice
   assign is_timeout = req_addr == TIMEOUT_ADDR && (req_write || PIPE == 0);
 
   // REGISTER STAGE
+  // A slice answers every request once: at once for an address that needs
+  // neither its pipe nor a counter value, otherwise when the pipe responds
+  // or the counter comes round.
   typedef enum logic [1:0] {
     REG_IDLE,
     REG_PIPE,
     REG_COUNTER
   } reg_state_t;
 
-  reg_state_t reg_state;
-  logic       request;
+  reg_state_t  reg_state;
+  reg_state_t  reg_next;
+  logic        request;
+  logic        answer;
+  logic        answer_hit;
+  logic [31:0] answer_rdata;
+  logic        own_tag;
+
+  always_comb begin
+    reg_next     = reg_state;
+    answer       = 1'b0;
+    answer_hit   = 1'b0;
+    answer_rdata = '0;
+
+    case (reg_state)
+      REG_IDLE: begin
+        if (request) begin
+          if (is_entries || is_stash || is_timeout) begin
+            reg_next = REG_PIPE;
+          end
+          else if (is_counter && !req_write) begin
+            reg_next = REG_COUNTER;
+          end
+          else begin
+            answer     = 1'b1;
+            answer_hit = is_counter;
+          end
+        end
+      end
+
+      REG_PIPE: begin
+        if (pipe_reg_rvalid) begin
+          answer       = 1'b1;
+          answer_hit   = 1'b1;
+          answer_rdata = pipe_reg_rdata;
+          reg_next     = REG_IDLE;
+        end
+      end
+
+      REG_COUNTER: begin
+        if (read_index == req_addr[4:0]) begin
+          answer       = 1'b1;
+          answer_hit   = 1'b1;
+          answer_rdata = read_value;
+          reg_next     = REG_IDLE;
+        end
+      end
+
+      default: begin
+        reg_next = REG_IDLE;
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -210,55 +282,21 @@ module qrx_slice
       reg_state      <= REG_IDLE;
       pipe_reg_valid <= 1'b0;
       pipe_reg_addr  <= 2'd0;
-      resp_tag       <= 1'b0;
-      resp_hit       <= 1'b0;
-      resp_rdata     <= '0;
+      own_tag        <= 1'b0;
     end
     else begin
       request        <= req_valid;
+      reg_state      <= reg_next;
       pipe_reg_valid <= 1'b0;
 
-      case (reg_state)
-        REG_IDLE: begin
-          if (request) begin
-            if (is_entries || is_stash || is_timeout) begin
-              pipe_reg_valid <= 1'b1;
-              pipe_reg_addr  <= is_timeout ? 2'd0 : is_entries ? 2'd1 : 2'd2;
-              reg_state      <= REG_PIPE;
-            end
-            else if (is_counter && !req_write) begin
-              reg_state <= REG_COUNTER;
-            end
-            else begin
-              resp_tag   <= req_tag;
-              resp_hit   <= is_counter;
-              resp_rdata <= '0;
-            end
-          end
-        end
+      if (reg_state == REG_IDLE && reg_next == REG_PIPE) begin
+        pipe_reg_valid <= 1'b1;
+        pipe_reg_addr  <= is_timeout ? 2'd0 : is_entries ? 2'd1 : 2'd2;
+      end
 
-        REG_PIPE: begin
-          if (pipe_reg_rvalid) begin
-            resp_tag   <= req_tag;
-            resp_hit   <= 1'b1;
-            resp_rdata <= pipe_reg_rdata;
-            reg_state  <= REG_IDLE;
-          end
-        end
-
-        REG_COUNTER: begin
-          if (read_index == req_addr[4:0]) begin
-            resp_tag   <= req_tag;
-            resp_hit   <= 1'b1;
-            resp_rdata <= read_value;
-            reg_state  <= REG_IDLE;
-          end
-        end
-
-        default: begin
-          reg_state <= REG_IDLE;
-        end
-      endcase
+      if (answer) begin
+        own_tag <= req_tag;
+      end
     end
   end
 
@@ -267,5 +305,30 @@ module qrx_slice
     pipe_reg_write <= req_write;
     pipe_reg_wdata <= req_wdata;
   end
+
+  // RESPONSE CHAIN
+  // Each stage adds this slice's part to the word from the slice further
+  // out, so the hub sees the outer slices some cycles late. The tag is a
+  // level, and a word shows a slice's new tag only once that slice has
+  // answered. The master starts the next access only after every new tag
+  // has reached it, and the stages load every cycle, so no older word is
+  // left behind to end an access early. The hit and the data go out once,
+  // as a pulse one cycle ahead of the new tag, and the hub collects them.
+  // No reset: the slice's own part is zero during reset, and the chain then
+  // clears within its length.
+  always_ff @(posedge clk) begin
+    chain_all   <= own_tag && chain_in_all;
+    chain_any   <= own_tag || chain_in_any;
+    chain_hit   <= (answer && answer_hit) || chain_in_hit;
+    chain_rdata <= answer_rdata | chain_in_rdata;
+  end
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (!reset_n) link_credits <= LW'(LINK_CREDITS));
+  assert property (@(posedge clk) disable iff (!reset_n) link_second |-> head_valid);
+  assert property (@(posedge clk) disable iff (!reset_n) link_valid && !link_last |=> link_valid && link_last);
+  assert property (@(posedge clk) disable iff (!reset_n) !(answer && answer_hit) |-> answer_rdata == '0);
+  assert property (@(posedge clk) disable iff (!reset_n) chain_all |-> chain_any);
+  assert property (@(posedge clk) disable iff (!reset_n) !chain_hit |-> chain_rdata == '0);
 
 endmodule

@@ -403,26 +403,32 @@ module qrx_top
   );
 
   // HUB
+  // The hub and the slices carry the opcode and operands only, because the
+  // reserved bits 123:88 must not change any outcome.
+  logic [CMD_BITS-1:0]    command;
   logic                   issue_valid;
-  logic [127:0]           issue_data;
+  logic [CMD_BITS-1:0]    issue_data;
   logic [PIPES-1:0]       slice_credit;
   logic                   bus_valid;
   logic                   bus_write;
   logic [15:0]            bus_addr;
-  logic [31:0]            bus_wdata;
+  logic [15:0]            bus_wdata;
   logic                   bus_tag;
   logic                   req_valid;
   logic                   req_write;
   logic [15:0]            req_addr;
-  logic [31:0]            req_wdata;
+  logic [15:0]            req_wdata;
   logic                   req_tag;
-  logic [PIPES-1:0]       slice_tag;
-  logic [PIPES-1:0]       slice_hit;
-  logic [PIPES-1:0][31:0] slice_rdata;
+  logic [1:0]             chain_all;
+  logic [1:0]             chain_any;
+  logic [1:0]             chain_hit;
+  logic [1:0][31:0]       chain_rdata;
   logic                   resp_all;
   logic                   resp_any;
   logic                   resp_hit;
   logic [31:0]            resp_rdata;
+
+  assign command = {port_data[127:124], port_data[87:0]};
 
   qrx_hub #(
     .PIPES   (PIPES),
@@ -434,7 +440,7 @@ module qrx_top
     .open_next     (core_open_next),
     .scan_en       (scan_en),
     .in_valid      (port_valid),
-    .in_data       (port_data),
+    .in_data       (command),
     .credit_return (port_credit),
     .issue_valid   (issue_valid),
     .issue_data    (issue_data),
@@ -449,9 +455,10 @@ module qrx_top
     .req_addr      (req_addr),
     .req_wdata     (req_wdata),
     .req_tag       (req_tag),
-    .slice_tag     (slice_tag),
-    .slice_hit     (slice_hit),
-    .slice_rdata   (slice_rdata),
+    .chain_all     (chain_all),
+    .chain_any     (chain_any),
+    .chain_hit     (chain_hit),
+    .chain_rdata   (chain_rdata),
     .resp_all      (resp_all),
     .resp_any      (resp_any),
     .resp_hit      (resp_hit),
@@ -460,14 +467,15 @@ module qrx_top
 
   // SLICES
   logic [PIPES-1:0]                pipe_cmd_valid;
-  logic [PIPES-1:0][127:0]         pipe_cmd_data;
+  logic [PIPES-1:0][3:0]           pipe_cmd_opcode;
+  logic [PIPES-1:0][87:0]          pipe_cmd_data;
   logic [PIPES-1:0]                pipe_cmd_credit;
   logic [PIPES-1:0]                pipe_miss_valid;
   logic [PIPES-1:0][MISS_BITS-1:0] pipe_miss_data;
   logic [PIPES-1:0]                pipe_reg_valid;
   logic [PIPES-1:0]                pipe_reg_write;
   logic [PIPES-1:0][1:0]           pipe_reg_addr;
-  logic [PIPES-1:0][31:0]          pipe_reg_wdata;
+  logic [PIPES-1:0][15:0]          pipe_reg_wdata;
   logic [PIPES-1:0]                pipe_reg_rvalid;
   logic [PIPES-1:0][31:0]          pipe_reg_rdata;
   logic [PIPES-1:0]                evt_datagram;
@@ -481,11 +489,47 @@ module qrx_top
   logic [PIPES-1:0][OUTCOMES-1:0]  evt_cmd;
 
   logic [PIPES-1:0]                slice_link_valid;
-  logic [PIPES-1:0][MISS_BITS-1:0] slice_link_data;
+  logic [PIPES-1:0]                slice_link_last;
+  logic [PIPES-1:0][MISS_HALF-1:0] slice_link_data;
   logic [PIPES-1:0]                slice_link_credit;
   logic [PIPES-1:0]                merge_link_valid;
-  logic [PIPES-1:0][MISS_BITS-1:0] merge_link_data;
+  logic [PIPES-1:0]                merge_link_last;
+  logic [PIPES-1:0][MISS_HALF-1:0] merge_link_data;
   logic [PIPES-1:0]                merge_link_credit;
+
+  // Response chains: slices 0 to 3 pass their words north and slices 7 to 4
+  // south, each to its neighbour nearer the hub. The ends take the word of
+  // an empty chain.
+  logic [PIPES-1:0]                slice_all;
+  logic [PIPES-1:0]                slice_any;
+  logic [PIPES-1:0]                slice_hit;
+  logic [PIPES-1:0][31:0]          slice_rdata;
+  logic [PIPES-1:0]                outer_all;
+  logic [PIPES-1:0]                outer_any;
+  logic [PIPES-1:0]                outer_hit;
+  logic [PIPES-1:0][31:0]          outer_rdata;
+
+  for (genvar n = 0; n < PIPES; n++) begin : g_chain
+    if (n == 0 || n == PIPES - 1) begin : g_end
+      assign outer_all[n]   = 1'b1;
+      assign outer_any[n]   = 1'b0;
+      assign outer_hit[n]   = 1'b0;
+      assign outer_rdata[n] = '0;
+    end
+    else begin : g_link
+      localparam int OUTER = (n < PIPES / 2) ? n - 1 : n + 1;
+
+      assign outer_all[n]   = slice_all[OUTER];
+      assign outer_any[n]   = slice_any[OUTER];
+      assign outer_hit[n]   = slice_hit[OUTER];
+      assign outer_rdata[n] = slice_rdata[OUTER];
+    end
+  end
+
+  assign chain_all   = {slice_all[PIPES/2], slice_all[PIPES/2-1]};
+  assign chain_any   = {slice_any[PIPES/2], slice_any[PIPES/2-1]};
+  assign chain_hit   = {slice_hit[PIPES/2], slice_hit[PIPES/2-1]};
+  assign chain_rdata = {slice_rdata[PIPES/2], slice_rdata[PIPES/2-1]};
 
   for (genvar n = 0; n < PIPES; n++) begin : g_slice
     qrx_slice #(
@@ -499,11 +543,13 @@ module qrx_top
       .issue_data      (issue_data),
       .credit_return   (slice_credit[n]),
       .pipe_cmd_valid  (pipe_cmd_valid[n]),
+      .pipe_cmd_opcode (pipe_cmd_opcode[n]),
       .pipe_cmd_data   (pipe_cmd_data[n]),
       .pipe_cmd_credit (pipe_cmd_credit[n]),
       .pipe_miss_valid (pipe_miss_valid[n]),
       .pipe_miss_data  (pipe_miss_data[n]),
       .link_valid      (slice_link_valid[n]),
+      .link_last       (slice_link_last[n]),
       .link_data       (slice_link_data[n]),
       .link_credit     (slice_link_credit[n]),
       .evt_datagram    (evt_datagram[n]),
@@ -520,9 +566,14 @@ module qrx_top
       .req_addr        (req_addr),
       .req_wdata       (req_wdata),
       .req_tag         (req_tag),
-      .resp_tag        (slice_tag[n]),
-      .resp_hit        (slice_hit[n]),
-      .resp_rdata      (slice_rdata[n]),
+      .chain_in_all    (outer_all[n]),
+      .chain_in_any    (outer_any[n]),
+      .chain_in_hit    (outer_hit[n]),
+      .chain_in_rdata  (outer_rdata[n]),
+      .chain_all       (slice_all[n]),
+      .chain_any       (slice_any[n]),
+      .chain_hit       (slice_hit[n]),
+      .chain_rdata     (slice_rdata[n]),
       .pipe_reg_valid  (pipe_reg_valid[n]),
       .pipe_reg_write  (pipe_reg_write[n]),
       .pipe_reg_addr   (pipe_reg_addr[n]),
@@ -533,12 +584,12 @@ module qrx_top
 
     // MISS LINK
     qrx_link_stages #(
-      .WIDTH  (1 + MISS_BITS),
+      .WIDTH  (2 + MISS_HALF),
       .STAGES (link_stages(n))
     ) u_link_forward (
       .clk (clk),
-      .d   ({slice_link_valid[n], slice_link_data[n]}),
-      .q   ({merge_link_valid[n], merge_link_data[n]})
+      .d   ({slice_link_valid[n], slice_link_last[n], slice_link_data[n]}),
+      .q   ({merge_link_valid[n], merge_link_last[n], merge_link_data[n]})
     );
 
     qrx_link_stages #(
@@ -562,6 +613,7 @@ module qrx_top
     .open_next   (core_open_next),
     .scan_en     (scan_en),
     .link_valid  (merge_link_valid),
+    .link_last   (merge_link_last),
     .link_data   (merge_link_data),
     .link_credit (merge_link_credit),
     .miss_data   (miss_data),
@@ -648,6 +700,7 @@ module qrx_top
     .desc_tvalid    (pipe_desc_tvalid[0]),
     .desc_tready    (pipe_desc_tready[0]),
     .cmd_valid      (pipe_cmd_valid[0]),
+    .cmd_opcode     (pipe_cmd_opcode[0]),
     .cmd_data       (pipe_cmd_data[0]),
     .cmd_credit     (pipe_cmd_credit[0]),
     .miss_valid     (pipe_miss_valid[0]),
@@ -691,6 +744,7 @@ module qrx_top
     .desc_tvalid    (pipe_desc_tvalid[1]),
     .desc_tready    (pipe_desc_tready[1]),
     .cmd_valid      (pipe_cmd_valid[1]),
+    .cmd_opcode     (pipe_cmd_opcode[1]),
     .cmd_data       (pipe_cmd_data[1]),
     .cmd_credit     (pipe_cmd_credit[1]),
     .miss_valid     (pipe_miss_valid[1]),
@@ -734,6 +788,7 @@ module qrx_top
     .desc_tvalid    (pipe_desc_tvalid[2]),
     .desc_tready    (pipe_desc_tready[2]),
     .cmd_valid      (pipe_cmd_valid[2]),
+    .cmd_opcode     (pipe_cmd_opcode[2]),
     .cmd_data       (pipe_cmd_data[2]),
     .cmd_credit     (pipe_cmd_credit[2]),
     .miss_valid     (pipe_miss_valid[2]),
@@ -777,6 +832,7 @@ module qrx_top
     .desc_tvalid    (pipe_desc_tvalid[3]),
     .desc_tready    (pipe_desc_tready[3]),
     .cmd_valid      (pipe_cmd_valid[3]),
+    .cmd_opcode     (pipe_cmd_opcode[3]),
     .cmd_data       (pipe_cmd_data[3]),
     .cmd_credit     (pipe_cmd_credit[3]),
     .miss_valid     (pipe_miss_valid[3]),
@@ -820,6 +876,7 @@ module qrx_top
     .desc_tvalid    (pipe_desc_tvalid[4]),
     .desc_tready    (pipe_desc_tready[4]),
     .cmd_valid      (pipe_cmd_valid[4]),
+    .cmd_opcode     (pipe_cmd_opcode[4]),
     .cmd_data       (pipe_cmd_data[4]),
     .cmd_credit     (pipe_cmd_credit[4]),
     .miss_valid     (pipe_miss_valid[4]),
@@ -863,6 +920,7 @@ module qrx_top
     .desc_tvalid    (pipe_desc_tvalid[5]),
     .desc_tready    (pipe_desc_tready[5]),
     .cmd_valid      (pipe_cmd_valid[5]),
+    .cmd_opcode     (pipe_cmd_opcode[5]),
     .cmd_data       (pipe_cmd_data[5]),
     .cmd_credit     (pipe_cmd_credit[5]),
     .miss_valid     (pipe_miss_valid[5]),
@@ -906,6 +964,7 @@ module qrx_top
     .desc_tvalid    (pipe_desc_tvalid[6]),
     .desc_tready    (pipe_desc_tready[6]),
     .cmd_valid      (pipe_cmd_valid[6]),
+    .cmd_opcode     (pipe_cmd_opcode[6]),
     .cmd_data       (pipe_cmd_data[6]),
     .cmd_credit     (pipe_cmd_credit[6]),
     .miss_valid     (pipe_miss_valid[6]),
@@ -949,6 +1008,7 @@ module qrx_top
     .desc_tvalid    (pipe_desc_tvalid[7]),
     .desc_tready    (pipe_desc_tready[7]),
     .cmd_valid      (pipe_cmd_valid[7]),
+    .cmd_opcode     (pipe_cmd_opcode[7]),
     .cmd_data       (pipe_cmd_data[7]),
     .cmd_credit     (pipe_cmd_credit[7]),
     .miss_valid     (pipe_miss_valid[7]),
