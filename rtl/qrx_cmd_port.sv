@@ -1,5 +1,7 @@
 // Command input and ready registers at the command pins.
-module qrx_cmd_port #(
+module qrx_cmd_port
+  import qrx_pkg::*;
+#(
   parameter int CREDITS = 2                 // entries of the hub's input FIFO
 ) (
   input  logic         clk,
@@ -12,7 +14,7 @@ module qrx_cmd_port #(
 
   input  logic         credit_return,
   output logic         out_valid,
-  output logic [127:0] out_data
+  output logic [CMD_BITS-1:0] out_data     // opcode and operands
 );
 
   localparam int CW = $clog2(CREDITS + 1);
@@ -44,8 +46,12 @@ module qrx_cmd_port #(
   // INPUT REGISTER
   // Data is zero whenever nothing is accepted, which also clears the stages
   // behind it during reset. The register holds the complement, so that the
-  // next stage takes its inverted output directly.
-  logic [127:0] data_complement;
+  // next stage takes its inverted output directly. The reserved bits 123:88
+  // are not taken.
+  logic [CMD_BITS-1:0] data_complement;
+  logic [CMD_BITS-1:0] command;
+
+  assign command = {cmd_data[127:124], cmd_data[87:0]};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -54,7 +60,7 @@ module qrx_cmd_port #(
     else begin
       out_valid <= accept;
     end
-    data_complement <= ~(accept ? cmd_data : '0);
+    data_complement <= ~(accept ? command : '0);
   end
 
   assign out_data = ~data_complement;

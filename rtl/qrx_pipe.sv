@@ -400,7 +400,7 @@ module qrx_pipe #(
     .reg_valid     (reg_valid),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),
-    .reg_wdata     ({16'd0, reg_wdata}),
+    .reg_wdata     (reg_wdata),
     .reg_rvalid    (reg_rvalid),
     .reg_rdata     (reg_rdata),
     .entries       (entries),

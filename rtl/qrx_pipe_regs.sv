@@ -6,7 +6,7 @@ module qrx_pipe_regs (
   input  logic        reg_valid,
   input  logic        reg_write,
   input  logic [1:0]  reg_addr,
-  input  logic [31:0] reg_wdata,
+  input  logic [15:0] reg_wdata,
   output logic        reg_rvalid,
   output logic [31:0] reg_rdata,
 
@@ -23,7 +23,7 @@ module qrx_pipe_regs (
   logic        request_valid;
   logic        request_write;
   logic [1:0]  request_addr;
-  logic [31:0] request_wdata;
+  logic [15:0] request_wdata;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -44,7 +44,7 @@ module qrx_pipe_regs (
     if (reset) begin
       batch_timeout <= 16'd512;
     end else if (request_valid && request_write && request_addr == ADDR_TIMEOUT) begin
-      batch_timeout <= request_wdata[15:0];
+      batch_timeout <= request_wdata;
     end
   end
 

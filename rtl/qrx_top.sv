@@ -385,7 +385,7 @@ module qrx_top
 
   // COMMAND PORT
   logic         port_valid;
-  logic [127:0] port_data;
+  logic [CMD_BITS-1:0] port_data;
   logic         port_credit;
 
   qrx_cmd_port #(
@@ -403,9 +403,8 @@ module qrx_top
   );
 
   // HUB
-  // The hub and the slices carry the opcode and operands only, because the
-  // reserved bits 123:88 must not change any outcome.
-  logic [CMD_BITS-1:0]    command;
+  // The command port, the hub and the slices carry the opcode and operands
+  // only, because the reserved bits 123:88 must not change any outcome.
   logic                   issue_valid;
   logic [CMD_BITS-1:0]    issue_data;
   logic [PIPES-1:0]       slice_credit;
@@ -428,8 +427,6 @@ module qrx_top
   logic                   resp_hit;
   logic [31:0]            resp_rdata;
 
-  assign command = {port_data[127:124], port_data[87:0]};
-
   qrx_hub #(
     .PIPES   (PIPES),
     .CREDITS (CMD_DEPTH),
@@ -440,7 +437,7 @@ module qrx_top
     .open_next     (core_open_next),
     .scan_en       (scan_en),
     .in_valid      (port_valid),
-    .in_data       (command),
+    .in_data       (port_data),
     .credit_return (port_credit),
     .issue_valid   (issue_valid),
     .issue_data    (issue_data),
