@@ -7,11 +7,13 @@ SHELL := /bin/bash
 -include flow/qrx_top/top.mk
 -include tb/bench.mk
 -include model/model.mk
+-include tests/netlist.mk
+-include flow/flat/flat.mk
 
 .PHONY: help ci ci-bench-top ci-bench-pipe ci-early-pipe ci-early-top signoff
 
 help:
-	@echo "targets: ci model throughput synth-pipe place-pipe pipe views-pipe synth-top place-top checks-pipe targets-pipe equivalence-pipe targets-top"
+	@echo "targets: signoff ci model bench throughput pipe views-pipe top netlist-checks flat spef-pipe targets-pipe targets-top equivalence-pipe"
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed; the summary line counts them.
@@ -41,10 +43,31 @@ ci-early-top: build/qrx_top/synth.v
 	signoff run signoff/qrx_top.toml --early build/qrx_top/synth.v -j 4 --out build/ci/early_top
 
 # SIGN-OFF
-# The partition from RTL to GDS and its whole sign-off, then the top as far as
-# its flow reaches (placement, so its sign-off is the early run for now).
+# Both levels from RTL to GDS, each level's whole sign-off, one at a time
+# because each takes most of the memory, and the project's own checks:
+# targets that sign-off does not measure, scan shift and four-state reset
+# on the routed netlists, and flat timing of the block. Every step runs even
+# when an earlier one failed, and the summary line counts them.
+SIGNOFF_STEPS := signoff-pipe signoff-top targets-pipe targets-top netlist-checks flat
+
 signoff:
+	@passed=0; failed=0; missed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); \
+		else failed=$$((failed+1)); missed="$$missed $$step"; fi; \
+	done; \
+	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: signoff-pipe signoff-top
+
+signoff-pipe:
 	$(MAKE) --no-print-directory pipe
+	$(MAKE) --no-print-directory spef-pipe
 	signoff run signoff/qrx_pipe.toml -j 8 --out build/signoff/qrx_pipe
-	$(MAKE) --no-print-directory place-top
-	signoff run signoff/qrx_top.toml --early build/qrx_top/place.def -j 4 --out build/signoff/qrx_top.early
+
+signoff-top:
+	$(MAKE) --no-print-directory top
+	signoff run signoff/qrx_top.toml -j 8 --out build/signoff/qrx_top

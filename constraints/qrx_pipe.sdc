@@ -68,7 +68,7 @@ set_input_delay {*}$outside -min 0 [get_ports {out_tready desc_tready}]
 # and gets 300 ps of the cycle in either direction. The reset comes from the
 # last register of the top's distribution, in the same channel.
 set slice_budget 300
-set slice_inputs [get_ports {cmd_valid cmd_data* reg_valid reg_write reg_addr* reg_wdata* rst_n}]
+set slice_inputs [get_ports {cmd_valid cmd_opcode* cmd_data* reg_valid reg_write reg_addr* reg_wdata* rst_n}]
 set slice_outputs [get_ports {cmd_credit miss_valid miss_data* reg_rvalid reg_rdata* evt_*}]
 set_input_delay {*}$outside -max $slice_budget $slice_inputs
 set_input_delay {*}$outside -min 0 $slice_inputs

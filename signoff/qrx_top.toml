@@ -1,9 +1,14 @@
 include = "signoff/qrx_top.limits.toml"
 design = "designs/qrx_top.json"
 
+# A run can read a saved copy of the layout with -D layout=FOLDER.
+[vars]
+layout = "build/qrx_top"
+
 [files]
-synth = "build/qrx_top/synth.v"
-def = "build/qrx_top/place.def"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/qrx_top.gds"
 
 # MODES
 [[mode]]
@@ -54,6 +59,17 @@ name = ["ring_in_*", "ring_out_*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# RESERVED INPUTS
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[88]", "cmd_data[89]", "cmd_data[90]", "cmd_data[91]", "cmd_data[92]", "cmd_data[93]",
+         "cmd_data[94]", "cmd_data[95]", "cmd_data[96]", "cmd_data[97]", "cmd_data[98]", "cmd_data[99]",
+         "cmd_data[100]", "cmd_data[101]", "cmd_data[102]", "cmd_data[103]", "cmd_data[104]", "cmd_data[105]",
+         "cmd_data[106]", "cmd_data[107]", "cmd_data[108]", "cmd_data[109]", "cmd_data[110]", "cmd_data[111]",
+         "cmd_data[112]", "cmd_data[113]", "cmd_data[114]", "cmd_data[115]", "cmd_data[116]", "cmd_data[117]",
+         "cmd_data[118]", "cmd_data[119]", "cmd_data[120]", "cmd_data[121]", "cmd_data[122]", "cmd_data[123]"]
+reason = "bits 123:88 of a command are reserved and ignored by the interface's command format, so the command port does not take them"
 
 # PARTITIONS
 [[macro]]

@@ -26,7 +26,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend scan_positions $middle
 }
 set middle [expr {$width / 2}]
-place_edge_pins {cmd_valid cmd_data* cmd_credit} north $north_pin_layers $corner [expr {$middle - 4}] $scan_positions
+place_edge_pins {cmd_valid cmd_opcode* cmd_data* cmd_credit} north $north_pin_layers $corner [expr {$middle - 4}] $scan_positions
 place_edge_pins {scan_en rst_n clk} north $north_pin_layers [expr {$middle - 3}] [expr {$middle + 3}] $scan_positions
 place_edge_pins {reg_valid reg_write reg_addr* reg_wdata* reg_rvalid reg_rdata*} north $north_pin_layers \
     [expr {$middle + 4}] [expr {0.64 * $width}] $scan_positions

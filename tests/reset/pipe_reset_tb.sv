@@ -48,9 +48,9 @@ module pipe_reset_tb;
     .in_tdata(128'b0), .in_tkeep(16'b0), .in_tlast(1'b0), .in_tvalid(1'b0), .in_tready,
     .out_tdata, .out_tkeep, .out_tlast, .out_tuser, .out_tvalid, .out_tready(ready),
     .desc_tdata, .desc_tlast, .desc_tvalid, .desc_tready(ready),
-    .cmd_valid(1'b0), .cmd_data(128'b0), .cmd_credit,
+    .cmd_valid(1'b0), .cmd_opcode(4'b0), .cmd_data(88'b0), .cmd_credit,
     .miss_valid, .miss_data,
-    .reg_valid(1'b0), .reg_write(1'b0), .reg_addr(2'b0), .reg_wdata(32'b0), .reg_rvalid, .reg_rdata,
+    .reg_valid(1'b0), .reg_write(1'b0), .reg_addr(2'b0), .reg_wdata(16'b0), .reg_rvalid, .reg_rdata,
     .evt_datagram, .evt_bytes, .evt_packets, .evt_hit, .evt_miss, .evt_malformed, .evt_close,
     .evt_descriptor, .evt_cmd
   );
