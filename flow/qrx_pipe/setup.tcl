@@ -33,7 +33,9 @@ set rec_pattern *u_rec*
 set signal_layers M2-M6
 set clock_layers M4-M6
 set route_adjustment 0.25             ;# share of each layer's tracks kept from global routing
-set overflow_limit 50                 ;# tracks, after the repairs of global routing
+# Overflow counts tracks over the adjusted capacity. Up to 100, spread over
+# edges that all keep free tracks, the detailed router has closed it.
+set overflow_limit 100                ;# tracks, after the repairs of global routing
 set slew_margin 10                    ;# percent of each slew limit kept for detailed routing
 
 # West and east pins share one layer. A mirrored copy can then be placed on
