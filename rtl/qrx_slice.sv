@@ -114,23 +114,27 @@ module qrx_slice
   );
 
   // MISS LINK
-  // A record goes out in two beats, upper half first, straight from the
-  // head entry. It takes its credit with the first beat, and the second
-  // beat always follows in the next cycle, when the record leaves the queue.
+  // A record goes out in two beats, upper half first, from the head entry.
+  // It takes its credit with the first beat, and the second beat always
+  // follows in the next cycle, when the record leaves the queue. Each beat
+  // leaves from the link register, so the wire to the next stage has the
+  // whole cycle.
   assign link_start = head_valid && !link_second && link_credits != '0;
-  assign link_valid = link_start || link_second;
-  assign link_last  = link_second;
-  assign link_data  = link_second ? head_data[MISS_HALF-1:0] : head_data[MISS_BITS-1:MISS_HALF];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       link_second  <= 1'b0;
       link_credits <= LW'(LINK_CREDITS);
+      link_valid   <= 1'b0;
+      link_last    <= 1'b0;
     end
     else begin
       link_second  <= link_start;
       link_credits <= link_credits - LW'(link_start) + LW'(link_credit);
+      link_valid   <= link_start || link_second;
+      link_last    <= link_second;
     end
+    link_data <= link_second ? head_data[MISS_HALF-1:0] : head_data[MISS_BITS-1:MISS_HALF];
   end
 
   // EVENT REGISTERS
