@@ -9,6 +9,7 @@ SHELL := /bin/bash
 -include model/model.mk
 -include tests/netlist.mk
 -include flow/flat/flat.mk
+-include tests/miss_link/miss_link.mk
 
 .PHONY: help ci ci-bench-top ci-bench-pipe ci-early-pipe ci-early-top signoff
 

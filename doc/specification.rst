@@ -280,12 +280,13 @@ A link has 52 wires: 49 data bits, ``valid``, ``last`` and the credit return.
 A record crosses as two beats in consecutive cycles, bits 97:49 first and then bits 48:0 with ``last`` set, both taken from the head entry of the slice's queue into the slice's link register, so that the wire beyond it has the whole cycle.
 The slice spends one credit on the first beat and pops the record with the second, so a link carries one record in two cycles.
 In the north strip ``last`` steers each beat into the upper or the lower queue of the pipe, each of two entries, and a record waits once both heads are valid.
-The merge returns the credit when the record's second beat goes to the port, so the link's two credits stand for exactly the two records that its queues hold.
+The merge returns the credit when the record's second beat goes to the port, so the link's two credits stand for the records in its queues and in the output and skid registers, and a stalled port still holds six records of each pipe.
 The links of pipes 0 to 3 take one register stage in channel 3/4, because they cross more than half the block.
 A round-robin arbiter puts each record on ``miss_data`` as two beats, starting its search after the pipe last served, so every pipe with waiting records is served at least once in eight records.
 
 Without other traffic the first beat of a record is on ``miss_data`` 9 cycles after the pipe's ``miss_valid`` for pipes 4 to 7 and 10 cycles after it for pipes 0 to 3, because the lower half arrives a cycle after the upper one.
-A credit is back in the slice 7 cycles after it was spent (9 for pipes 0 to 3), so the two credits let one pipe alone send two records in 7 cycles (in 9 for pipes 0 to 3), and it drops records when it misses faster for long.
+The merge makes a beat only while its skid register is empty, so ``miss_ready`` reaches the output and skid registers alone.
+A credit is back in the slice 8 cycles after it was spent (10 for pipes 0 to 3), so the two credits let one pipe alone send a record every 4 cycles (every 5 for pipes 0 to 3), and it drops records when it misses faster for long (``make miss-link`` measures both figures).
 As soon as two pipes miss together, the port's one record in two cycles is the limit.
 
 Ring station and crossing

@@ -96,19 +96,25 @@ module qrx_miss_merge
     end
   end
 
-  // OUTPUT REGISTER
+  // BEAT SELECT
+  // The merge makes a beat only while the skid register is empty, which is a
+  // flop, so that miss_ready reaches the output registers alone and not the
+  // queues' shift enables across the north strip.
   logic                     port_open;
-  logic                     out_valid;
-  logic                     out_free;
+  logic                     take;
+  logic                     produce;
   logic                     second;         // beat 1 of the granted record is next
   logic [$clog2(PIPES)-1:0] grant;
   logic [$clog2(PIPES)-1:0] select;
   logic [MISS_BITS-1:0]     record;
+  logic                     beat_last;
+  logic [63:0]              beat_data;
 
-  assign miss_valid = out_valid && port_open;
-  assign out_free   = !out_valid || (port_open && miss_ready);
-  assign select     = second ? grant : pick;
-  assign record     = {upper_data[select], lower_data[select]};
+  assign select    = second ? grant : pick;
+  assign record    = {upper_data[select], lower_data[select]};
+  assign produce   = take && (second || any_waiting);
+  assign beat_last = second;
+  assign beat_data = second ? {27'd0, record[33], record[32], 3'(grant), record[31:0]} : record[97:34];
 
   always_ff @(posedge clk) begin
     port_open <= open_next;
@@ -116,46 +122,85 @@ module qrx_miss_merge
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      out_valid <= 1'b0;
-      second    <= 1'b0;
-      grant     <= '0;
-      pointer   <= '0;
-      miss_last <= 1'b0;
-      miss_data <= '0;
+      second  <= 1'b0;
+      grant   <= '0;
+      pointer <= '0;
     end
-    else if (out_free) begin
+    else if (produce) begin
       if (second) begin
-        out_valid <= 1'b1;
-        second    <= 1'b0;
-        miss_last <= 1'b1;
-        miss_data <= {27'd0, record[33], record[32], 3'(grant), record[31:0]};
-      end
-      else if (any_waiting) begin
-        out_valid <= 1'b1;
-        second    <= 1'b1;
-        grant     <= pick;
-        pointer   <= pick + 1'b1;
-        miss_last <= 1'b0;
-        miss_data <= record[97:34];
+        second <= 1'b0;
       end
       else begin
-        out_valid <= 1'b0;
+        second  <= 1'b1;
+        grant   <= pick;
+        pointer <= pick + 1'b1;
       end
     end
   end
 
   // The record leaves its queue with its second beat.
   for (genvar n = 0; n < PIPES; n++) begin : g_pop
-    assign pop[n] = out_free && second && grant == n;
+    assign pop[n] = produce && second && grant == n;
+  end
+
+  // OUTPUT AND SKID REGISTERS
+  logic        out_valid;
+  logic        out_free;
+  logic        skid_valid;
+  logic        skid_last;
+  logic [63:0] skid_data;
+
+  assign miss_valid = out_valid && port_open;
+  assign out_free   = !out_valid || (port_open && miss_ready);
+  assign take       = !skid_valid;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      out_valid  <= 1'b0;
+      miss_last  <= 1'b0;
+      miss_data  <= '0;
+      skid_valid <= 1'b0;
+      skid_last  <= 1'b0;
+      skid_data  <= '0;
+    end
+    else if (out_free) begin
+      if (skid_valid) begin
+        out_valid  <= 1'b1;
+        miss_last  <= skid_last;
+        miss_data  <= skid_data;
+        skid_valid <= produce;
+        skid_last  <= beat_last;
+        skid_data  <= beat_data;
+      end
+      else begin
+        out_valid <= produce;
+        miss_last <= beat_last;
+        miss_data <= beat_data;
+      end
+    end
+    else if (produce) begin
+      skid_valid <= 1'b1;
+      skid_last  <= beat_last;
+      skid_data  <= beat_data;
+    end
   end
 
   // CREDITS
+  // A credit goes back when the record's second beat leaves on the port, not
+  // when it leaves its queue, so that a record waiting in the output or skid
+  // register still counts against its link.
+  logic port_last;
+
+  assign port_last = miss_valid && miss_ready && miss_last;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       link_credit <= '0;
     end
     else begin
-      link_credit <= pop;
+      for (int n = 0; n < PIPES; n++) begin
+        link_credit[n] <= port_last && miss_data[34:32] == 3'(n);
+      end
     end
   end
 
@@ -170,5 +215,7 @@ module qrx_miss_merge
     assert property (@(posedge clk) disable iff (!reset_n) lower_valid[n] |-> upper_valid[n]);
     assert property (@(posedge clk) disable iff (!reset_n) pop[n] |-> head_valid[n]);
   end
+
+  assert property (@(posedge clk) disable iff (!reset_n) produce && !out_free |-> !skid_valid);
 
 endmodule
