@@ -96,3 +96,52 @@ Each changed the design as stated in the QRX specification.
      - Gating the ports with the raw reset sends asynchronous edges to running neighbours and needs a reset-to-port timing exception.
      - Every top port is closed by flops of its domain's synchronized reset, and the internal reset asserts only after the ports are closed.
      - testbench run ``test=reset`` assertions, and the crossing check of the sign-off
+
+Review of the half-width miss links and chained register responses
+-------------------------------------------------------------------
+
+We read the half-width miss links, the response chains and the narrower command and register buses against their RTL, before the slice's link register was added.
+A testbench of the top with stand-in pipes sent numbered miss records and answered register requests with values known for each pipe, with the checks in the RTL turned on.
+No case changed a record, a register value or a status, and none of the three findings below changes an outcome of the design.
+
+.. list-table:: Findings on the half-width miss links and chained register responses
+   :header-rows: 1
+   :widths: 4 34 8 26 28
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The leaves of the core reset assert in the cycle in which slice 0 answers a read of its ``entries`` register. Slice 0 puts the hit and the data (7) into its chain stage at the first reset edge, slices 1 to 3 pass them on while they are reset, and the chain is clear only after the fifth reset edge. The QRX specification (section Reset control) says that a slice's own part is zero while it is reset and that a chain clears within four stages. The hub is reset throughout, so nothing reaches the master.
+     - minor
+     - Open. The answer must be gated with the reset of the slice, or the specification must give five edges.
+     - A core reset in each cycle of an access through both chains, with a check that no stage is set after the fifth reset edge. The core-reset sweep of testbench run ``test=reset`` reads ``id``, which the master answers itself, so no access through the chains is cut there.
+   * - L2
+     - Testbench run ``test=reset`` starts from random flop values. Before the first reset the leaf of slice 0 is high, ``link_second`` is set and the head of its miss queue is empty, so the new check that a second beat has its record fires at time 0. The run still ends with ``BENCH PASS``, because the verdict counts only the mismatches found by the testbench, and a check that fires fewer than 1,000 times passes unnoticed.
+     - minor
+     - Open. The checks must stay off until the reset has been applied once, and the verdict must fail on any check message.
+     - Testbench run ``test=reset`` without the message, and a verdict that counts the check messages of the RTL in all runs.
+   * - L3
+     - The QRX specification (section Commands) says that the input register's flops for bits 123:88 drive nothing and that synthesis removes them. Since the command port was narrowed, it registers only bits 127:124 and 87:0, so those flops do not exist.
+     - minor
+     - Open. The sentence must say that the port does not take the reserved bits.
+     - The section read against the RTL of the command port.
+
+These cases passed without a fault:
+
+* A record waiting with both credits spent, back-to-back records of one pipe, and all eight pipes missing at random rates with ``miss_ready`` high, random, toggling every cycle or held low.
+  Records stayed in order and intact, delivered and dropped records added up to those sent, and each pipe held six records while the port was stalled.
+* A core reset at 24 offsets after a burst on every link and 60 random resets under traffic.
+  No half record was joined to another and no record from before a reset left after it.
+  A beat can still leave in the first cycle of the slice's reset, as before the change, and the merge drops it because it is reset in the same cycle.
+* A core reset in each of 70 cycles after the request rose at the crossing, for reads at the far end of both chains, reads and writes of ``batch_timeout`` and a counter read.
+  Each access was answered ``ok`` or ``error``, each read of ``entries``, ``stash`` and ``batch_timeout`` that came back ``ok`` carried the right data, and so did the first access after each reset.
+* 95 writes and 400 reads at random addresses, with owners at both ends of both chains in random order and each write followed at once by a read.
+* A ring reset at 40 points of an access, and 40 commands with random reserved bits, which all pipes took with bits 123:88 clear and all other bits intact.
+* Latency and rate as the specification gives them: the first beat 8 cycles after ``miss_valid`` (9 for pipes 0 to 3), the credit back after 6 cycles (8), one pipe alone at one record in 3 cycles (4), and all groups of two or three pipes, pipes 0 to 3, pipes 4 to 7 and all eight at the port limit of one record in two cycles.
+* Behind a link stage both queues of a pipe hold the true value at the head and the complement at the tail, and without a stage the reverse, as before the change.
+* The wire counts of the run record and of the specification's table follow exactly from the RTL, with 692 wires over pipe 7 and 70 response wires into channel 3/4.
+
+A copy of the slice that sends without a credit made the credit and queue checks of the RTL fire, and a copy of the hub that collects answers without clearing at the request failed the register reads, so the testbench sees both faults.
