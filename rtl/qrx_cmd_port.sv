@@ -44,10 +44,11 @@ module qrx_cmd_port
   end
 
   // INPUT REGISTER
-  // Data is zero whenever nothing is accepted, which also clears the stages
-  // behind it during reset. The register holds the complement, so that the
-  // next stage takes its inverted output directly. The reserved bits 123:88
-  // are not taken.
+  // The register takes the pins in every cycle, and the hub loads it only
+  // with out_valid, so cmd_valid does not steer 92 data bits. Data is zero
+  // during reset, which clears the stages behind it. The register holds the
+  // complement, so that the next stage takes its inverted output directly.
+  // The reserved bits 123:88 are not taken.
   logic [CMD_BITS-1:0] data_complement;
   logic [CMD_BITS-1:0] command;
 
@@ -60,7 +61,7 @@ module qrx_cmd_port
     else begin
       out_valid <= accept;
     end
-    data_complement <= ~(accept ? command : '0);
+    data_complement <= ~(reset_n ? command : '0);
   end
 
   assign out_data = ~data_complement;
