@@ -251,10 +251,9 @@ The top holds the command port, the command hub, one slice per pipe, the miss me
 Commands
 ~~~~~~~~
 
-The command input register captures ``cmd_data`` at the pins, and ``cmd_ready`` comes straight from a flop.
+The command input register captures ``cmd_data`` at the pins in every cycle, is cleared by reset alone, and is loaded by the hub only with a valid command, and ``cmd_ready`` comes straight from a flop.
 These are the only command flops near the pins.
-Only the opcode (bits 127:124) and the operands (bits 87:0) go on to the hub, so the hub, the slices and the pipes carry 92 bits, and a reserved bit cannot change any outcome.
-The input register's flops for bits 123:88 drive nothing, and synthesis removes them.
+The input register takes only the opcode (bits 127:124) and the operands (bits 87:0), so the hub, the slices and the pipes carry 92 bits, and a reserved bit cannot change any outcome.
 The port holds two credits, one for each entry of the hub's input FIFO, and raises ``cmd_ready`` while it has one.
 The command travels about 420 um to the hub in channel 3/4, which lies the same distance from the north and the south edges.
 
@@ -286,8 +285,8 @@ A round-robin arbiter puts each record on ``miss_data`` as two beats, starting i
 
 Without other traffic the first beat of a record is on ``miss_data`` 9 cycles after the pipe's ``miss_valid`` for pipes 4 to 7 and 10 cycles after it for pipes 0 to 3, because the lower half arrives a cycle after the upper one.
 The merge makes a beat only while its skid register is empty, so ``miss_ready`` reaches the output and skid registers alone.
-A credit is back in the slice 8 cycles after it was spent (10 for pipes 0 to 3), so the two credits let one pipe alone send a record every 4 cycles (every 5 for pipes 0 to 3), and it drops records when it misses faster for long (``make miss-link`` measures both figures).
-As soon as two pipes miss together, the port's one record in two cycles is the limit.
+A credit is back in the slice 8 cycles after it was spent (10 for pipes 0 to 3), so the two credits let one pipe alone send a record every 4 cycles (every 5 for pipes 0 to 3), and it drops records when it misses faster for long.
+Two pipes that miss in every other cycle carry 0.4 records a cycle where one of them is a pipe of 0 to 3, and three such pipes reach the port's one record in two cycles (``make miss-link`` measures the latencies and these rates).
 
 Ring station and crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -364,7 +363,7 @@ Until a port closes, the logic behind it is still running normally and has not y
 The core reset's synchronizer and sequence flops sit in channel 3/4, and ten leaf flops (one for each slice, one for the hub and one for the north strip) each sit in the region that they drive, so the one long wire is the one from the synchronizer.
 Each pipe takes its reset from its slice's leaf, so all eight pipes leave reset in the same cycle.
 Register stages on long wires have no reset of their own, because every source behind them is held at zero during reset, and they clear within their depth.
-The response chains' stages have none either: a slice's own part is zero while it is reset, so each chain clears within its four stages.
+The response chains' stages have none either: a slice's own part is zero from the second edge of its reset, since an answer can still enter in the first, so each chain clears within five edges.
 
 .. list-table:: Core reset sequence, edges of ``clk`` after ``rst_n`` changes
    :header-rows: 1
