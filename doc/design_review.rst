@@ -116,7 +116,7 @@ No case changed a record, a register value or a status, and none of the three fi
    * - L1
      - The leaves of the core reset assert in the cycle in which slice 0 answers a read of its ``entries`` register. Slice 0 puts the hit and the data (7) into its chain stage at the first reset edge, slices 1 to 3 pass them on while they are reset, and the chain is clear only after the fifth reset edge. The QRX specification (section Reset control) says that a slice's own part is zero while it is reset and that a chain clears within four stages. The hub is reset throughout, so nothing reaches the master.
      - minor
-     - Open. The answer must be gated with the reset of the slice, or the specification must give five edges.
+     - The QRX specification (section Reset control) now gives five edges; the hub is reset throughout them.
      - A core reset in each cycle of an access through both chains, with a check that no stage is set after the fifth reset edge. The core-reset sweep of testbench run ``test=reset`` reads ``id``, which the master answers itself, so no access through the chains is cut there.
    * - L2
      - Testbench run ``test=reset`` starts from random flop values. Before the first reset the leaf of slice 0 is high, ``link_second`` is set and the head of its miss queue is empty, so the new check that a second beat has its record fires at time 0. The run still ends with ``BENCH PASS``, because the verdict counts only the mismatches found by the testbench, and a check that fires fewer than 1,000 times passes unnoticed.
@@ -126,7 +126,7 @@ No case changed a record, a register value or a status, and none of the three fi
    * - L3
      - The QRX specification (section Commands) says that the input register's flops for bits 123:88 drive nothing and that synthesis removes them. Since the command port was narrowed, it registers only bits 127:124 and 87:0, so those flops do not exist.
      - minor
-     - Open. The sentence must say that the port does not take the reserved bits.
+     - The QRX specification (section Commands) now says that the input register takes only bits 127:124 and 87:0.
      - The section read against the RTL of the command port.
 
 These cases passed without a fault:
@@ -145,3 +145,6 @@ These cases passed without a fault:
 * The wire counts of the run record and of the specification's table follow exactly from the RTL, with 692 wires over pipe 7 and 70 response wires into channel 3/4.
 
 A copy of the slice that sends without a credit made the credit and queue checks of the RTL fire, and a copy of the hub that collects answers without clearing at the request failed the register reads, so the testbench sees both faults.
+
+After this review the slice's link register and the merge's skid register were added, and the same testbench found that pairs of pipes no longer reach the port's limit: a pair with one of pipes 0 to 3, each missing in every other cycle, carries 800 records in 2,000 cycles.
+The QRX specification (section Miss links) now gives that rate, and ``make miss-link`` measures it, with three pipes at the limit.
