@@ -32,7 +32,41 @@ report_stage global_place
 # The regions steer global placement only. The placer keeps every cell that
 # is not in a region out of the regions' boxes, and the repair buffers of a
 # slice's nets join none, so the regions go before the repairs.
+set repeaters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getRegion] eq "NULL" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { lappend repeaters $inst }
+}
 foreach region [[ord::get_db_block] getRegions] { odb::dbRegion_destroy $region }
+
+# REPEATERS
+# Every channel is some slice's region, and the placer keeps the cells of no
+# region out of them, so the buffers and inverters of no region, most of them
+# repeaters of timing-driven placement, end at the west ends of the channels
+# and lead the links round the partitions. Each is moved to the mean of the
+# pins on its nets, a few rounds over all of them, which lays a chain
+# straight between its ends, and legalization then takes it to the nearest
+# channel.
+for {set round 0} {$round < $repeater_rounds} {incr round} {
+    foreach inst $repeaters {
+        set x 0
+        set y 0
+        set pins 0
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach other [$net getITerms] {
+                if {[$other getInst] eq $inst} continue
+                set box [$other getBBox]
+                incr x [$box xCenter]
+                incr y [$box yCenter]
+                incr pins
+            }
+        }
+        if {$pins} { $inst setLocation [expr {$x / $pins}] [expr {$y / $pins}] }
+    }
+}
+detailed_placement
+puts "REPEATERS [llength $repeaters] buffers and inverters of no region laid between their pins"
 
 # PORT BUFFERS
 buffer_ports -buffer_cell $port_buffer

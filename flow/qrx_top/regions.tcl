@@ -38,10 +38,10 @@ set north_modules {u_cmd_port u_miss_merge u_reg_master u_ring_station u_ring_re
 # Every pipe has its miss pins over the same part of its width, so the miss
 # links would all run north beside the east strip and overflow the M7 above
 # the partitions there. Each link gets a lane of its own instead. The head
-# entry of the slice's miss queue stands in the lane in the slice's channel,
-# so that the link turns into its lane at the start, where the channel has
-# room, and then runs straight north, through its register stage in channel
-# 3/4 for pipes 0 to 3. The queues in the north strip stay free, since a
+# entry of the slice's miss queue and the link register stand in the lane
+# in the slice's channel, so that the link turns into its lane at the start,
+# where the channel has room, and then runs straight north, through its
+# register stage in channel 3/4 for pipes 0 to 3. The queues in the north strip stay free, since a
 # lane there pushes slice 7 off its pipe's pins.
 set partition_left [[partition_box 0] xMin]
 set partition_span [expr {[[partition_box 0] xMax] - $partition_left}]
@@ -51,9 +51,11 @@ foreach {pipe centre} $miss_lanes {
     set left [expr {$partition_left + round(($centre - $miss_lane_share / 2) * $partition_span)}]
     set right [expr {$partition_left + round(($centre + $miss_lane_share / 2) * $partition_span)}]
     lassign [facing_channel $pipe] x1 bottom x2 top
-    set fifo g_slice\[$pipe\].u_slice.u_miss_fifo
-    set modules [list $fifo.g_entry\[0\]]
+    set slice g_slice\[$pipe\].u_slice
+    set fifo $slice.u_miss_fifo
+    set modules [list $fifo.g_entry\[0\] $slice.link_valid $slice.link_last]
     for {set bit 0} {$bit < $miss_bits} {incr bit} { lappend modules $fifo.entry\[$bit\] }
+    for {set bit 0} {$bit < $miss_bits / 2} {incr bit} { lappend modules $slice.link_data\[$bit\] }
     make_region head$pipe [list $left $bottom $right $top] $modules
     if {$pipe < $partition_count / 2} {
         make_region link$pipe [list $left $middle_bottom $right $middle_top] \

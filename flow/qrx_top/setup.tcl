@@ -63,6 +63,7 @@ set place_density 0.70                ;# the north strip holds about 34% of its 
 set place_bins 256                    ;# bins of 3.6 um in y, so a 12 um channel spans three
 set setup_margin 10
 set port_buffer BUFx4_ASAP7_75t_R
+set repeater_rounds 20               ;# passes that lay placement's repeaters straight
 set route_adjustment 0.25
 # Over the partitions M7 carries straight wires with no pin below them, so
 # the router can fill nearly every track that the straps leave.

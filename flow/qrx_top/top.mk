@@ -89,7 +89,7 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.key
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.key
 	rm -f $@
 	$(PNR) flow/qrx_top/place.tcl > $(TOP_BUILD)/place.log 2>&1 || { tail -40 $(TOP_BUILD)/place.log; exit 1; }
-	@grep -h "^SCAN\|^FIGURES\|^WARNING: the" $(TOP_BUILD)/place.log
+	@grep -h "^SCAN\|^FIGURES\|^REPEATERS\|^WARNING: the" $(TOP_BUILD)/place.log
 	@grep -h "GRT-90" $(TOP_BUILD)/place.log | tail -1
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.key
