@@ -70,6 +70,16 @@ proc dbu {um} { return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicr
 # Places ports, pattern by pattern and in bit order, along one die edge
 # between two coordinates, on the tracks of the listed layers in turn. Tracks
 # within keep microns of a coordinate in avoid are left to other pins.
+# A pin is a wire of the layer's width along its track, long enough for the
+# layer's least area. A square twice as wide breaks the width table of M4 and
+# M5 and leaves the router a shape it cannot join.
+proc edge_pin_size {layer side} {
+    set shape [[ord::get_db_tech] findLayer $layer]
+    set width [$shape getWidth]
+    set depth [expr {max(2 * $width, 24 * ceil([$shape getArea] / double($width) / 24))}]
+    expr {$side in {west east} ? [list [microns $depth] [microns $width]] : [list [microns $width] [microns $depth]]}
+}
+
 proc place_edge_pins {patterns side layers from to {avoid {}} {keep 0.5}} {
     set ports {}
     foreach pattern $patterns {
@@ -104,12 +114,7 @@ proc place_edge_pins {patterns side layers from to {avoid {}} {keep 0.5}} {
         set best [lindex [lsort -real -command [list nearer $want] [dict get $slots $layer]] 0]
         if {$best eq ""} { error "no free track on $layer for $port" }
         dict set slots $layer [lsearch -all -inline -not -exact [dict get $slots $layer] $best]
-        # A pin is a wire of the layer's width along its track, long enough
-        # for the layer's least area. A square twice as wide breaks the width
-        # table of M4 and M5 and leaves the router a shape it cannot join.
-        set width [[$tech findLayer $layer] getWidth]
-        set depth [expr {max(2 * $width, 24 * ceil([[$tech findLayer $layer] getArea] / double($width) / 24))}]
-        set size [expr {$side in {west east} ? [list [microns $depth] [microns $width]] : [list [microns $width] [microns $depth]]}]
+        set size [edge_pin_size $layer $side]
         switch $side {
             west  { set location [list [microns [$die xMin]] $best] }
             east  { set location [list [microns [$die xMax]] $best] }

@@ -25,9 +25,8 @@ proc place_facing_pins {pattern side} {
         set layer [[[lindex [$shape getGeometry] 0] getTechLayer] getName]
         set box [$term getBBox]
         set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-        set width [microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
-        place_pin -pin_name $name -layer $layer -location [list $x $y] \
-            -pin_size [list [expr {2 * $width}] [expr {2 * $width}]] -force_to_die_boundary
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [edge_pin_size $layer $side] \
+            -force_to_die_boundary
         incr count
     }
     if {!$count} { error "no $side port faces a partition pin" }
@@ -57,7 +56,7 @@ for {set index 0} {$index < $partition_count} {incr index} {
 
 # The core clock enters exactly at the middle of channel 3/4, with its reset
 # and the scan enable beside it and the top's own core chains around them.
-place_pin -pin_name clk -layer M4 -location [list 0 $middle] -pin_size {0.048 0.048} -force_to_die_boundary
+place_pin -pin_name clk -layer M4 -location [list 0 $middle] -pin_size [edge_pin_size M4 west] -force_to_die_boundary
 set top_chains {}
 foreach chain $core_chains { lappend top_chains scan_in\[$chain\] scan_out\[$chain\] }
 set half [expr {[llength $top_chains] / 2}]
@@ -79,4 +78,4 @@ place_edge_pins [list ring_rst_n ring_in_valid ring_out_valid scan_in\[$ring_cha
         ring_in_data* ring_out_data*] north $north_pin_layers \
     [expr {0.74 * $width}] [expr {0.94 * $width}]
 place_pin -pin_name ring_clk -layer M5 -location [list [expr {0.84 * $width}] [microns [$die yMax]]] \
-    -pin_size {0.048 0.048} -force_to_die_boundary
+    -pin_size [edge_pin_size M5 north] -force_to_die_boundary
