@@ -6,7 +6,10 @@ set sdc_file constraints/$block.sdc
 # FLOORPLAN
 set target_utilization 0.53
 set aspect_ratio 1.8                  ;# width over height
-set growth_to_route 0.15
+# Cell area grows from the scan netlist to the routed partition by the
+# repairs, the tree and the hold buffers: 6.3% in the first full pass
+# (6,256 um2 projected before growth, 6,647 um2 routed).
+set growth_to_route 0.06
 set hold_buffers_per_input 5
 set die_margin 0.54                   ;# die to core on every side
 
@@ -33,9 +36,9 @@ set rec_pattern *u_rec*
 set signal_layers M2-M6
 set clock_layers M4-M6
 set route_adjustment 0.25             ;# share of each layer's tracks kept from global routing
-# Overflow counts tracks over the adjusted capacity. Up to 100, spread over
+# Overflow counts tracks over the adjusted capacity. Up to 150, spread over
 # edges that all keep free tracks, the detailed router has closed it.
-set overflow_limit 100                ;# tracks, after the repairs of global routing
+set overflow_limit 150                ;# tracks, after the repairs of global routing
 set slew_margin 10                    ;# percent of each slew limit kept for detailed routing
 
 # West and east pins share one layer. A mirrored copy can then be placed on
