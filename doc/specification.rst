@@ -573,6 +573,11 @@ Every flop serves the function, so cutting them is barred, 53% is the most that 
 The partition is therefore about 202.5 x 113.1 um, and the estimates of 25,000 cells and 6,000 flops are replaced by the synthesized 37,222 cells and 9,533 flops.
 With ``BATCH_SLOTS`` at 4 and the complete insert engine, synthesis gives 35,920 cells and 9,247 flops (5,382 um2), and the same projection sizes the core at 199.4 x 111.0 um (die 200.4 x 112.1 um).
 The region widths and the block below follow from it, and the bump columns must be moved over the new macro columns (see Power grid and IR drop).
+
+The first full pass routed the partition at 50.8% on that core, with 6,647 um2 of standard cells where the projection had 7,194.
+Cell area grew by 6.3% from the scan netlist with its hold buffers (6,256 um2) to the routed partition, not 15%, so the projection now takes 6%, and at 53% it sizes the core at 194.4 x 108.0 um (die 195.5 x 109.1 um, 1.80:1).
+That is the outline at RTL freeze, and the partition routes on it at 53.0% (run record of the outline at RTL freeze).
+The block that follows from it is 215.5 x 1,003.3 um (1:4.66).
 The long side runs west to east, the routing uses M2 to M6, and the macros block M1 to M4.
 
 .. list-table:: Partition regions, west to east (um)

@@ -213,3 +213,66 @@ Slacks are at SS in ps, hold at SS and FF, overflow from global routing, area in
      - 25,661 tracks (1%)
      - not routed
      - 10,112
+   * - top_rtl_closure, half-width links and chained responses
+     - top
+     - global route
+     - -146.1
+     - -1,027.0
+     - 10.6 SS, -8.7 FF
+     - 6,736 tracks
+     - not routed
+     - 9,201
+   * - top_rtl_closure, and the link register
+     - top
+     - global route
+     - -76.4
+     - -1,804.9
+     - 9.5 SS, -3.5 FF
+     - 2,867 tracks
+     - not routed
+     - 8,760
+   * - top_rtl_closure, and the skid and command registers
+     - top
+     - global route
+     - -35.3
+     - -553.5
+     - 9.1 SS, 4.1 FF
+     - 4,235 tracks
+     - not routed
+     - 9,011
+   * - top_rtl_closure, repeaters laid straight, link registers in the lanes
+     - top
+     - global route
+     - -40.5
+     - -913.6
+     - 10.1 SS, 7.2 FF
+     - 394 tracks
+     - not routed
+     - 8,758
+   * - top_rtl_closure, first detailed route
+     - top
+     - detailed route
+     - -44.1
+     - -967.3
+     - 9.7 SS, 4.3 FF
+     - 394 tracks
+     - 7,316 by the router (7,314 at square port pins)
+     - 8,758
+   * - pipe_outline, 199.4 x 111.0 um
+     - partition
+     - fill and GDS
+     - 26.3
+     - 0
+     - 27.2 SS, 8.3 FF
+     - 57 tracks
+     - 0 by the router
+     - 6,647
+   * - pipe_outline, 194.4 x 108.0 um at 53%
+     - partition
+     - fill and GDS
+     - 31.5
+     - 0
+     - 27.8 SS, 9.8 FF
+     - 107 tracks
+     - 0 by the router
+     - 6,637
