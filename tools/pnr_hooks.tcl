@@ -16,3 +16,10 @@ proc extract_for_timing {} {
 proc repair_limits_only {} {
     set_signoff_parts -noise_cures 0
 }
+
+# The router repairs on its own extraction in rounds, routes each round and
+# undoes a round that made timing worse.
+proc repair_after_route {setup_margin hold_margin} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules]
+}
