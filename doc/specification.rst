@@ -41,6 +41,10 @@ Figures marked as estimates come from no run yet.
 The top's first synthesis, with the pipe as a black box, gave 25,546 cells of its own (14,866 registers, most of them in the counters and the miss queues, and 1.4% SLVT).
 That is twice the planned size and just under the specification's ceiling of 26,000 cells, and the placed stand-in top holds 38,528 cells once taps and repair buffers are counted, so the top's size against that ceiling is an open risk.
 With the half-width miss links, the response chains and the narrower command and register buses, synthesis gives 25,448 cells and 14,122 registers (run record: half-width miss links and chained register responses).
+The link registers of the slices and the skid register of the miss merge then added 474 registers, and the frozen RTL synthesizes to 26,694 cells (14,596 registers, 1.7% SLVT), 2.7% over the 26,000 cells that the sign-off configuration plans and within its size bar of 1.5 times that (run record of the last RTL changes of the first pass).
+
+The RTL of both levels is frozen at commit 5e9d064, after the last changes that the first full pass called for, each named in the run records with its cause.
+From there on an RTL change needs a reason from a report, a review or a failing test.
 
 Each pipe carries an eighth of the traffic.
 It takes one 128-bit beat per cycle (136 Gb/s) and at most one datagram in two cycles, so eight pipes leave headroom over 800 Gb/s for framing and short datagrams.

@@ -192,6 +192,18 @@ proc build_clock_tree {root buffers skew} {
 # OpenROAD's do without being told.
 proc repair_limits_only {} {}
 
+# Setup and hold repair on the extracted routes of a routed block, and the
+# incremental routing of what the repair changed.
+proc repair_after_route {setup_margin hold_margin} {
+    extract_for_timing
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental
+    detailed_route
+}
+
 proc extract_for_timing {} {
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     set spef [file join $::build_dir extracted.spef]

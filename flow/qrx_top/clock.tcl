@@ -170,10 +170,13 @@ foreach inst [$block getInsts] {
 # LEAF TREES
 # The south strip's leaf buffers are taken one size up after the build, so
 # that the ECO's command registers can join them with the slew in limits.
-# The nets behind the clock gates are left out, so they get no tree.
+# The nets behind the clock gates are left out, so they get no tree. The
+# ring clock's registers in the north strip get a tree of their own from its
+# port.
+set ring_net [[$block findBTerm ring_clk] getNet]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets [dict values $leaf_nets] -buf_list $clock_buffers \
+clock_tree_synthesis -clk_nets [concat [dict values $leaf_nets] [list $ring_net]] -buf_list $clock_buffers \
     -root_buf $trunk_buffer -sink_clustering_size $leaf_cluster -max_skew $leaf_skew
 foreach inst [$block getInsts] {
     if {![string match clkbuf* [$inst getName]] && ![string match clkload* [$inst getName]]} continue

@@ -1,7 +1,7 @@
 source flow/qrx_top/setup.tcl
 source flow/lib/flow.tcl
 
-load_top_stage route $corner_names
+load_top_stage repair $corner_names
 read_constraints 1
 set_propagated_clock [all_clocks]
 

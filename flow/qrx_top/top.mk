@@ -16,7 +16,7 @@ TOP_PARTITION_VIEWS := $(addprefix build/qrx_pipe/qrx_pipe,.lef _SS.lib _TT.lib 
 
 # Runs of the top take four threads on cores of their own.
 TOP_CPUS ?= 3-6
-TOP_TARGETS := synth-top floorplan-top place-top cts-top grt-top route-top final-top gds-top top picture-top targets-top early-top ir-top
+TOP_TARGETS := synth-top floorplan-top place-top cts-top grt-top route-top repair-top final-top gds-top top picture-top targets-top early-top ir-top
 $(TOP_BUILD)/% $(TOP_TARGETS): CPUS = $(TOP_CPUS)
 $(TOP_BUILD)/% $(TOP_TARGETS): THREADS = 4
 
@@ -28,6 +28,7 @@ place-top: $(TOP_BUILD)/place.odb
 cts-top: $(TOP_BUILD)/cts.odb
 grt-top: $(TOP_BUILD)/grt.odb
 route-top: $(TOP_BUILD)/route.odb
+repair-top: $(TOP_BUILD)/repair.odb
 final-top: $(TOP_BUILD)/final.odb
 gds-top: $(TOP_BUILD)/qrx_top.gds
 top: gds-top
@@ -61,7 +62,10 @@ $(TOP_BUILD)/grt.key: $(TOP_BUILD)/cts.odb top-always
 $(TOP_BUILD)/route.key: $(TOP_BUILD)/grt.odb top-always
 	$(call top_key,$< $(TOP_BUILD)/grt.guide $(TOP_SETTINGS) $(TOP_PARTITION_VIEWS) flow/qrx_top/route.tcl,$(PNR_VERSION))
 
-$(TOP_BUILD)/final.key: $(TOP_BUILD)/route.odb top-always
+$(TOP_BUILD)/repair.key: $(TOP_BUILD)/route.odb top-always
+	$(call top_key,$< $(TOP_SETTINGS) $(TOP_PARTITION_VIEWS) flow/qrx_top/repair.tcl,$(PNR_VERSION))
+
+$(TOP_BUILD)/final.key: $(TOP_BUILD)/repair.odb top-always
 	$(call top_key,$< $(TOP_SETTINGS) $(TOP_PARTITION_VIEWS) flow/qrx_top/final.tcl,$(PNR_VERSION))
 
 $(TOP_BUILD)/gds.key: $(TOP_BUILD)/final.odb build/qrx_pipe/qrx_pipe.gds top-always
@@ -106,6 +110,11 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.key
 	rm -f $@
 	$(PNR) flow/qrx_top/route.tcl > $(TOP_BUILD)/route.log 2>&1 || { tail -40 $(TOP_BUILD)/route.log; exit 1; }
 	@grep -h "^FIGURES" $(TOP_BUILD)/route.log
+
+$(TOP_BUILD)/repair.odb: $(TOP_BUILD)/repair.key
+	rm -f $@
+	$(PNR) flow/qrx_top/repair.tcl > $(TOP_BUILD)/repair.log 2>&1 || { tail -40 $(TOP_BUILD)/repair.log; exit 1; }
+	@grep -h "^FIGURES" $(TOP_BUILD)/repair.log
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.key
 	rm -f $@
