@@ -172,5 +172,25 @@ Not covered
 * Capture. Only shift is simulated, with no pattern loaded through the functional paths.
 * The order of flops inside a chain. It is not compared with any list, because the flow writes none, and a shift cannot see it.
 * Resets of one domain alone, resets during traffic and other phases between the clocks, which are left to the testbench's reset run on the RTL.
-* The top's routed netlist, which does not exist yet. The checks take the latest stage by default and are to be run again on it.
 * The top's copied clock gates are ICGx4, which run on the kit's model, while the partition's ICGx1 run on the project's own model.
+
+Routed top
+----------
+
+On the routed and repaired top (final.v) the scan trace first failed, and the simulation passed:
+
+.. code-block:: text
+
+   TRACE chain 80 breaks after \g_slice[0].u_slice.cmd_complement[64]$_DFF_P_
+   TRACE 1153 scan flops on no chain, first \g_slice[2].u_slice.chain_all$_DFF_P_
+   SCAN chain 80, not traced, shifts by 962, not inverted
+
+The repair on the routes had driven some scan paths through the kit's clock inverter CKINVDCx20, which the trace did not take for an inverter.
+With the CKINVDC cells added to the trace's inverters, all four checks pass on the routed netlists of both levels:
+
+.. code-block:: text
+
+   scan-shift-pipe: PASS 10 chains, 9247 flops, 924 to 925 a chain, 1125 shift cycles on clk
+   scan-shift-top: PASS 96 chains, 88572 flops, 166 to 962 a chain, 1162 shift cycles on clk and 366 on ring_clk
+   reset-x-pipe: PASS 15 control outputs known for 1000 cycles after a reset of 31 cycles
+   reset-x-top: PASS 44 control outputs known for 1000 clk and 100 ring_clk cycles after resets of 32 and 8 cycles

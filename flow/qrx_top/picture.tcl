@@ -8,4 +8,5 @@ foreach lef [concat $cell_lefs $macro_lefs [list $partition_lef]] { read_lef $le
 read_def $::env(PICTURE_DEF)
 set resolution [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
 gui::set_display_controls "Misc/Instances/Pin names" visible false
-save_image -width $resolution $::env(PICTURE_PNG)
+# The supply straps would hide the signal wires over the partitions.
+save_image -width $resolution -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $::env(PICTURE_PNG)

@@ -5,7 +5,7 @@ import sys
 
 SCAN_FLOP = re.compile(r"SDF[HL]x\w+_ASAP7")
 BUFFER = re.compile(r"(BUF|HB)\w*_ASAP7")
-INVERTER = re.compile(r"INVx\w*_ASAP7")
+INVERTER = re.compile(r"(INVx|CKINVDCx)\w*_ASAP7")
 CLOCK_GATE = re.compile(r"ICGx\w*_ASAP7")
 IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*)"
 CLOCKS = ("clk", "ring_clk")
