@@ -137,11 +137,13 @@ dict for {side pipes} $spine_order {
         lassign [centre_of [facing_channel $pipe]] x y
         set spine [clock_buffer clk_spine_${side}_$stage $trunk_buffer $x $y $spine]
         set padded [clock_chain clk_pad_$pipe $trunk_buffer [expr {$stages - $stage}] [expr {$x + 4}] $y $spine]
+        dict set spine_pads $pipe [expr {$stages - $stage}]
         dict set pipe_nets $pipe [clock_buffer clk_pipe_$pipe $trunk_buffer [expr {$x + 8}] $y $padded]
         dict set leaf_nets $pipe [clock_buffer clk_leaf_$pipe $trunk_buffer [expr {$x + 12}] $y $padded]
     }
 }
 set padded [clock_chain clk_pad_middle $trunk_buffer $stages [expr {$centre_x + 4}] $middle_y $centre_net]
+dict set spine_pads middle $stages
 dict set leaf_nets middle [clock_buffer clk_leaf_middle $trunk_buffer [expr {$centre_x + 12}] $middle_y $padded]
 
 # Sinks to taps: partitions by index, registers by the nearest channel
@@ -191,7 +193,9 @@ detailed_placement
 # Pipe branches are padded to the latest pipe clock pin. Each channel's
 # register branch is then padded until its registers' mean arrival reaches
 # its pipe's pin plus the partition's own insertion, so that both ends of a
-# path across the partition edge see the same edge.
+# path across the partition edge see the same edge. The placement estimate
+# leaves out the vias that join the buffers of a padding chain on the clock
+# layers, so every padding buffer on a branch counts padding_error more.
 estimate_parasitics -placement
 proc arrival {pins} {
     set total 0.0
@@ -202,9 +206,9 @@ proc arrival {pins} {
     expr {$total / [llength $pins]}
 }
 
-proc pad_to {pins before target name} {
+proc pad_to {pins before target name chain} {
     set count 0
-    while {[arrival $pins] < $target - $::balance_step && $count < 40} {
+    while {[arrival $pins] + $::padding_error * ($chain + $count) < $target - $::balance_step && $count < 40} {
         insert_buffer -buffer_cell $::delay_buffer -load_pins [get_pins $before] -buffer_name ${name}_$count -net_name ${name}_$count
         estimate_parasitics -placement
         incr count
@@ -229,19 +233,26 @@ puts [format "CLOCK partition insertion %.1f ps, %.1f to %.1f ps in its view" $p
 # The common target is the latest pipe pin, or the latest register branch
 # less the partition's insertion where that comes later.
 set latest 0.0
-dict for {pipe net} $pipe_nets { set latest [expr {max($latest, [arrival u_pipe$pipe/clk])}] }
+dict for {pipe net} $pipe_nets {
+    set latest [expr {max($latest, [arrival u_pipe$pipe/clk] + $padding_error * [dict get $spine_pads $pipe])}]
+}
 dict for {leaf pins} $leaf_sinks {
-    set latest [expr {max($latest, [arrival [lrange $pins 0 63]] - $partition_insertion)}]
+    set routed [expr {[arrival [lrange $pins 0 63]] + $padding_error * [dict get $spine_pads $leaf]}]
+    set latest [expr {max($latest, $routed - $partition_insertion)}]
 }
 dict for {pipe net} $pipe_nets {
-    set added [pad_to u_pipe$pipe/clk u_pipe$pipe/clk $latest clk_match_pipe$pipe]
-    puts [format "CLOCK u_pipe%s/clk %.1f ps, %d padding buffers" $pipe [arrival u_pipe$pipe/clk] $added]
+    set chain [dict get $spine_pads $pipe]
+    set added [pad_to u_pipe$pipe/clk u_pipe$pipe/clk $latest clk_match_pipe$pipe $chain]
+    puts [format "CLOCK u_pipe%s/clk %.1f ps with %.1f for %d padding buffers" $pipe [arrival u_pipe$pipe/clk] \
+        [expr {$padding_error * ($chain + $added)}] [expr {$chain + $added}]]
 }
 dict for {leaf pins} $leaf_sinks {
     set sample [lrange $pins 0 63]
     set target [expr {$latest + $partition_insertion}]
-    set added [pad_to $sample clk_leaf_$leaf/A $target clk_match_leaf_$leaf]
-    puts [format "CLOCK leaves %-6s %.1f ps for %.1f, %d padding buffers" $leaf [arrival $sample] $target $added]
+    set chain [dict get $spine_pads $leaf]
+    set added [pad_to $sample clk_leaf_$leaf/A $target clk_match_leaf_$leaf $chain]
+    puts [format "CLOCK leaves %-6s %.1f ps with %.1f for %d padding buffers, for %.1f" $leaf [arrival $sample] \
+        [expr {$padding_error * ($chain + $added)}] [expr {$chain + $added}] $target]
 }
 
 detailed_placement

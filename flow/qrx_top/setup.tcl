@@ -79,6 +79,11 @@ set gate_cell ICGx4_ASAP7_75t_R
 set leaf_skew 15
 set south_leaf_upsize {BUFx4_ASAP7 BUFx8_ASAP7 BUFx8_ASAP7 BUFx12f_ASAP7}
 set balance_step 4                    ;# ps left between pipe clock pins
+# Routed delay that the placement estimate leaves out, for each buffer of a
+# padding chain: 7 ps, from the pipe clock pins of the first routed top
+# (flat timing at SS), which came 2 to 62 ps after their estimate with 0 to
+# 8 padding buffers on their branch.
+set padding_error 7.0
 set hold_margin 5
 
 # SCAN
