@@ -276,3 +276,30 @@ Slacks are at SS in ps, hold at SS and FF, overflow from global routing, area in
      - 107 tracks
      - 0 by the router
      - 6,637
+   * - top_route, square pins mended
+     - top
+     - detailed route
+     - -27.7
+     - -1,165.9
+     - -8.6 SS, 5.8 FF
+     - 1,297 tracks
+     - 0 by the router
+     - 8,995
+   * - top_route, repair stage and ring clock tree
+     - top
+     - fill and GDS
+     - 4.6
+     - 0
+     - 31.0 SS, 9.0 FF
+     - 1,161 tracks
+     - 0 by the router
+     - 8,969
+   * - top_route, padding counted at 7 ps a buffer
+     - top
+     - fill and GDS
+     - 22.0
+     - 0
+     - 18.0 SS, 6.1 FF
+     - 1,159 tracks
+     - 0 by the router
+     - 8,586

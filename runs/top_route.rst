@@ -1,0 +1,105 @@
+First routed top
+================
+
+The top was taken from placement to a filled layout and GDS on the routed partition's views (194.4 x 108.0 um core), with the RTL at freeze.
+Four faults came up on the way, each mended in the flow.
+
+Repeaters round the partitions
+------------------------------
+
+Timing-driven placement buffers long wires while the regions of the slices hold, and the placer keeps the cells of no region out of every channel, so its repeaters and the top's free inverters sat at the west ends of the channels.
+A link from slice 2 ran from its register at x = 104 um west to x = 9 um, north along the port strip, and back east to its stage:
+
+.. code-block:: text
+
+   g_slice[2].u_slice.link_data[9]  @ 104.3,260.3
+   _38014_      INVx3 @ 102.8,262.7
+   rebuffer5059 INVx1 @   9.4,266.8
+   rebuffer5058 INVx3 @   8.7,267.8
+   rebuffer5060 INVx4 @   8.8,383.9
+   rebuffer5061 INVx3 @   8.9,507.9   -> g_slice[2].u_link_forward.g_stages.stage[9] @ 104.5,512.7
+
+Placement now moves every buffer and inverter of no region to the mean of the pins on its nets, twenty rounds, once the regions are dropped, and the lanes also hold the slices' new link registers.
+The overflow of global routing fell from 10,688 to 394 tracks, most of it gone from the west end of channel 3/4.
+
+Square port pins
+----------------
+
+The first detailed route left 7,316 violations, 7,314 of them M4 rectangle and width-table faults at the datagram ports, whose pins were squares twice the wire width.
+They now take the flow library's pin shape, a wire of the layer's width along its track, and the router leaves none.
+
+Ring clock
+----------
+
+The ring clock's 166 registers had no tree, since the tree builder was given only the core clock's leaf nets, and their clock pins saw 419 ps of slew.
+The ring clock's port net is now built with the leaves.
+
+Padding chains
+--------------
+
+With the routes extracted, flat timing failed (setup -35.4 ps and hold -11.2 ps at SS, port-register offset 54.1 ps against its limit of 47.05 ps).
+The pipe clock pins were 2 to 62 ps later than the clock script's estimate, in step with the padding buffers on their branch:
+
+.. list-table:: Pipe clock pins at SS (ps), pins from the mean register arrival less the partition's 212 ps
+   :header-rows: 1
+
+   * - pipe
+     - padding buffers
+     - estimate at the tree
+     - routed
+   * - 0, 7
+     - 0
+     - 312
+     - 314
+   * - 1, 6
+     - 2
+     - 318
+     - 345 to 347
+   * - 2, 5
+     - 5
+     - 320
+     - 357 to 362
+   * - 3, 4
+     - 8
+     - 318
+     - 372 to 376
+
+The placement estimate leaves out the vias that join the buffers of a chain on the clock layers, about 7 ps a buffer.
+The balance step now counts 7 ps for every padding buffer on a branch, for the pipe pins and the register leaves alike.
+
+Repair on the routes
+--------------------
+
+A repair stage now runs between routing and fill: the router's repair on its own extraction, in rounds that are routed again and kept only if they gain.
+On the route before the padding change it took setup from -27.7 to +3.5 ps and hold at SS from -8.6 to +19.6 ps, with no violation left; on the final route it had nothing to mend.
+
+.. list-table:: Top at SS
+   :header-rows: 1
+
+   * - run
+     - stage
+     - WNS (ps)
+     - hold SS / FF (ps)
+     - router violations
+     - flat timing
+   * - square pins, estimate without via delay
+     - route
+     - -27.7
+     - -8.6 / 5.8
+     - 0
+     - not run
+   * - and the repair stage, ring clock tree
+     - final
+     - 4.6
+     - 31.0 / 9.0
+     - 0
+     - FAIL: setup -35.4, hold -11.2 (SS), port offset 54.1
+   * - padding counted at 7 ps a buffer
+     - final
+     - 22.0
+     - 18.0 / 6.1
+     - 0
+     - PASS, 388 checks: flat setup 20.6, hold 15.1 (SS) and 2.0 (FF), port offset 33.3
+
+In the last run the eight pipes' mean register arrivals lie between 527.0 and 562.1 ps at SS, and the top's own registers spread over 87 ps.
+Sign-off's own run on this layout is recorded in the sign-off record.
