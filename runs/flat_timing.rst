@@ -242,11 +242,25 @@ Run time
 The twelve sessions of ``make flat`` took 302 s on four cores (249 s in an earlier run of the same inputs).
 A flat session takes about 45 s and 2.2 GB, and a session of the partition or the top alone about 6 s and under 0.6 GB.
 
+Routed top
+----------
+
+On the first routed top (final stage, extracted like the partition) the script failed: setup -35.4 ps at the egress ports and hold -11.2 ps at SS, and a port-register offset of 54.1 ps, because the pipes with the longest padding chains got their clock up to 62 ps after pipes 0 and 7 (run record of the first routed top).
+After the clock script counted the chains' routed delay, every check passed:
+
+.. code-block:: text
+
+   FLAT flat func SS setup 20.6 hold 15.1
+   FLAT flat func FF setup 229.3 hold 2.0
+   FLAT flat shift SS setup 320.6 hold 15.1
+   FLAT flat shift FF setup 644.4 hold 2.0
+   FLAT TIMING PASS: 388 checks (pipe, top, flat)
+
+The pipes' mean register arrivals lie between 527.0 and 562.1 ps at SS, the port-register offset is 33.3 ps, and every slice-to-pipe path meets setup and hold in both directions.
+
 Open
 ----
 
-* The top's wires are estimated from placement.
-  Once its route or final database exists, ``make flat`` takes the latest of them and extracts it like the partition.
 * One SPEF serves both corners, so neither sees a minimum or maximum RC, and the couplings are grounded.
 * TT was not timed, and the SRAM timing is an estimate at every corner.
 * The port-register check covers ``clk`` and the ingress, egress and command ports, not ``reg_``, ``miss_`` and ``evt_``.
