@@ -17,13 +17,14 @@ proc master {name} {
 }
 
 # Makes a clock buffer at x y (microns) on the given input net and returns
-# its new output net. Legalization below moves it onto a row.
+# its new output net, named apart from the cell, since a netlist reader takes
+# no cell and net of one name. Legalization below moves it onto a row.
 proc clock_buffer {name cell x y input} {
     set inst [odb::dbInst_create $::block [master $cell] $name]
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $::block $name]
+    set output [odb::dbNet_create $::block ${name}_out]
     $output setSigType CLOCK
     [$inst findITerm Y] connect $output
     return $output
@@ -66,7 +67,7 @@ proc copy_clock_gate {gate} {
         set name [$gate getName]_copy$run
         set copy [odb::dbInst_create $::block [$gate getMaster] $name]
         foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
-        set output [odb::dbNet_create $::block $name]
+        set output [odb::dbNet_create $::block ${name}_out]
         $output setSigType CLOCK
         [$copy findITerm GCLK] connect $output
         set x 0
@@ -209,7 +210,7 @@ proc arrival {pins} {
 proc pad_to {pins before target name chain} {
     set count 0
     while {[arrival $pins] + $::padding_error * ($chain + $count) < $target - $::balance_step && $count < 40} {
-        insert_buffer -buffer_cell $::delay_buffer -load_pins [get_pins $before] -buffer_name ${name}_$count -net_name ${name}_$count
+        insert_buffer -buffer_cell $::delay_buffer -load_pins [get_pins $before] -buffer_name ${name}_$count -net_name ${name}_${count}_out
         estimate_parasitics -placement
         incr count
     }
