@@ -60,6 +60,32 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# CROSSINGS
+# The core and ring clocks meet only at the ring crossing, a four-phase
+# handshake whose request, acknowledge and ready levels are synchronized,
+# and whose address, data and status words are held stable while the other
+# side takes them (QRX specification, section Ring station and crossing).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_master.core_ack", "u_reg_master.core_ready", "u_ring_station.ring_req"]
+reason = "handshake levels of the ring crossing, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_station.ring_write", "u_ring_station.ring_wdata", "u_ring_station.ring_addr"]
+reason = "request fields that the ring station holds from before it raises ring_req until the acknowledge returns; the core takes them only once ring_req is synchronized"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_master.core_status", "u_reg_master.core_rdata"]
+reason = "response words that the register master holds from before it raises core_ack until the request falls; the ring station takes them only once core_ack is synchronized"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each pin reset reaches only the first stage of its own domain's reset synchronizer"
+
 # RESERVED INPUTS
 [[allow]]
 what = "unread_input"
