@@ -21,8 +21,12 @@ puts "ROUTE first pass, [overflow_of [stage_path grt congestion.first]] tracks o
 # The global routes' wire delays replace the placement estimate, and the
 # nets that the repairs touch are routed again. The port-strip fences of
 # the placement still hold, so new buffers go to the channels.
+# The scan enable is a constant in the constraints, which the repair would
+# leave unbuffered, so its case is lifted while the repair runs.
 estimate_parasitics -global_routing
-repair_design
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin
+set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -65,6 +65,10 @@ set setup_margin 10
 set port_buffer BUFx4_ASAP7_75t_R
 set repeater_rounds 20               ;# passes that lay placement's repeaters straight
 set route_adjustment 0.25
+# Slew kept in hand by the repair on the global routes. The first routed top
+# ended 17% over the limit on a 232 um wire between two channels and on the
+# scan enables of the clock gate copies.
+set slew_margin 20                    ;# percent of each slew limit
 # Over the partitions M7 carries straight wires with no pin below them, so
 # the router can fill nearly every track that the straps leave.
 set top_layer_adjustment 0.10
