@@ -32,6 +32,7 @@ module qrx_tb;
   // included, are left out of the kind.
   class qrx_errors;
     int count = 0;
+    int printed = 0;              // $error calls
     int seen [string];
 
     function string kind_of(string text);
@@ -62,7 +63,10 @@ module qrx_tb;
       count++;
       if (!seen.exists(kind)) seen[kind] = 0;
       seen[kind]++;
-      if (seen[kind] <= 3) $error("cycle %0d: %s", cycle, text);
+      if (seen[kind] <= 3) begin
+        printed++;
+        $error("cycle %0d: %s", cycle, text);
+      end
       return count >= 5000;
     endfunction
 
@@ -1675,6 +1679,21 @@ module qrx_tb;
     wait_ring(6);
   endtask
 
+  // RTL CHECKS
+  // The checks are held off until the first reset of each domain has reached every leaf,
+  // because from a random start the leaves begin released. The last to assert are the
+  // pipes' internal reset at the sixth core edge and the ring leaf at the fourth ring edge.
+  // A check samples the reset before the edge, so one edge more is waited in each domain.
+  // Later resets leave the checks on, and the disable iff of each check decides there.
+  initial begin
+    $assertoff;
+    fork
+      wait (core_low_edges >= 7);
+      wait (ring_reset_history[4:0] == 5'b00000);
+    join
+    $asserton;
+  end
+
   // COMMANDS
 
   function automatic int command(bit [127:0] word);
@@ -1711,7 +1730,20 @@ module qrx_tb;
   endtask
 
   // RUN END
+  // The checks of the RTL have no action block, so their failures are taken from the
+  // error count of Verilator, less the testbench's own $error calls, because Verilator
+  // ignores them below its error limit and exits with status 0. The four-state simulator
+  // offers no such count but exits with a non-zero status on a failed check.
+  function automatic int failed_checks();
+`ifdef VERILATOR
+    return $c32("Verilated::threadContextp()->errorCount()") - fails.printed;
+`else
+    return 0;
+`endif
+  endfunction
+
   task automatic finish_run();
+    int failures;
     if (finished) return;
     finished = 1;
     $display("FIGURE cycles %0d", cycle);
@@ -1719,7 +1751,9 @@ module qrx_tb;
              beats_checked, descriptors_checked, records_checked, misses_checked, ring_checked, cmd_handshakes);
     if (slots_seen > 0) $display("batch slots inferred from the evictions: %0d", slots_seen);
     fails.summary();
-    if (errors == 0) $display("BENCH PASS");
+    failures = failed_checks();
+    if (failures > 0) $display("%0d failed checks of the RTL", failures);
+    if (errors == 0 && failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
   endtask
