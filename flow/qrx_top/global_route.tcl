@@ -25,7 +25,7 @@ puts "ROUTE first pass, [overflow_of [stage_path grt congestion.first]] tracks o
 # leave unbuffered, so its case is lifted while the repair runs.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

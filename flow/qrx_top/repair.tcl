@@ -10,7 +10,7 @@ repair_limits_only
 # REPAIR
 # The last setup and hold misses are mended on the extracted routes, and
 # each round of repairs is routed again.
-repair_after_route $setup_margin $hold_margin
+repair_after_route $setup_margin $route_hold_margin
 set antennas [check_antennas -report_file [stage_path repair antenna]]
 save_stage repair
 

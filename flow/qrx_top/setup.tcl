@@ -69,6 +69,7 @@ set route_adjustment 0.25
 # ended 17% over the limit on a 232 um wire between two channels and on the
 # scan enables of the clock gate copies.
 set slew_margin 20                    ;# percent of each slew limit
+set max_wire_length 150               ;# um; a channel pitch and a third, so no wire skips a channel
 # Over the partitions M7 carries straight wires with no pin below them, so
 # the router can fill nearly every track that the straps leave.
 set top_layer_adjustment 0.10
@@ -89,6 +90,10 @@ set balance_step 4                    ;# ps left between pipe clock pins
 # 8 padding buffers on their branch.
 set padding_error 7.0
 set hold_margin 5
+# Hold kept in hand by the repair on the routes. Sign-off's extraction read
+# the ports' feedthroughs into the partitions 8 ps worse at FF than the
+# router's did (-2.7 ps where the router saw +5.3 ps).
+set route_hold_margin 15
 
 # SCAN
 set core_chains {}
