@@ -18,8 +18,12 @@ proc repair_limits_only {} {
 }
 
 # The router repairs on its own extraction in rounds, routes each round and
-# undoes a round that made timing worse.
+# undoes a round that made timing worse. Its slew repair keeps the block's
+# slew margin, where the block sets one, since sign-off's extraction reads
+# long wires slower than the router's.
 proc repair_after_route {setup_margin hold_margin} {
-    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    set design {}
+    if {[info exists ::slew_margin]} { set design [list -slew_margin $::slew_margin] }
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -design_args $design \
         -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules]
 }
