@@ -7,6 +7,10 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 repair_limits_only
 
+# The kit's slew limit is 320 ps, and sign-off's extraction reads long wires
+# slower than the router's, so the repair on the routes aims lower.
+set_max_transition $route_max_slew [current_design]
+
 # REPAIR
 # The last setup and hold misses are mended on the extracted routes, and
 # each round of repairs is routed again.

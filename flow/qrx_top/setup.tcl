@@ -94,6 +94,7 @@ set hold_margin 5
 # the ports' feedthroughs into the partitions 8 ps worse at FF than the
 # router's did (-2.7 ps where the router saw +5.3 ps).
 set route_hold_margin 15
+set route_max_slew 256                ;# ps, the kit's 320 ps less the slew margin
 
 # SCAN
 set core_chains {}
