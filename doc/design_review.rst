@@ -121,8 +121,8 @@ No case changed a record, a register value or a status, and none of the three fi
    * - L2
      - Testbench run ``test=reset`` starts from random flop values. Before the first reset the leaf of slice 0 is high, ``link_second`` is set and the head of its miss queue is empty, so the new check that a second beat has its record fires at time 0. The run still ends with ``BENCH PASS``, because the verdict counts only the mismatches found by the testbench, and a check that fires fewer than 1,000 times passes unnoticed.
      - minor
-     - The testbench turns the checks off at time 0 and on again once the first reset has been low for seven edges of ``clk`` and five of ``ring_clk``, by which the pipes' internal reset and the ring leaf have asserted. Later resets leave them on. The core therefore runs up to 16 cycles after its first reset with the checks still off, until the ring reset has reached its leaf. The verdict adds the failed checks that Verilator counts, so any of them ends the run with ``BENCH FAIL``. The four-state simulator gives the testbench no such count, but its exit status fails the run.
-     - Testbench run ``test=reset`` from a random start, with no check message, and all ten runs from all ones and from a random start. A copy of the slice that sends a miss beat without a credit and a copy of the merge whose ``upper_push`` check is inverted each fail run ``test=reset`` after the first reset, the slice with no mismatch of the testbench.
+     - The testbench turns the checks off at time 0 and on again once the first reset has been low for seven edges of ``clk`` and five of ``ring_clk``, by which the pipes' internal reset and the ring leaf have asserted. Later resets leave them on. The core therefore runs up to 16 cycles after its first reset with the checks still off, until the ring reset has reached its leaf. The verdict still counts only the testbench's own mismatches, because reading the simulator's error count needs a call out of SystemVerilog, which sign-off's design check bars; sign-off fails a run on any failed check by itself, and the four-state simulator's exit status does too.
+     - Testbench run ``test=reset`` from a random start, with no check message, and all ten runs from all ones and from a random start. A copy of the slice that sends a miss beat without a credit and a copy of the merge whose ``upper_push`` check is inverted each make their checks fail in run ``test=reset`` after the first reset, which sign-off's bench check fails on; the slice's copy has no mismatch of the testbench, so ``make bench`` alone still prints ``BENCH PASS`` for it.
    * - L3
      - The QRX specification (section Commands) says that the input register's flops for bits 123:88 drive nothing and that synthesis removes them. Since the command port was narrowed, it registers only bits 127:124 and 87:0, so those flops do not exist.
      - minor
