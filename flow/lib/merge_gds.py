@@ -3,7 +3,7 @@ import sys
 
 import pya
 
-settings = {name: globals().get(name, "") for name in ("tech", "lefs", "def", "gds", "top", "empty", "out")}
+settings = {name: globals().get(name, "") for name in ("tech", "lefs", "def", "gds", "top", "empty", "out", "blocks")}
 
 # LAYOUT FROM DEF
 # The LEF files are named here with their full paths, because the
@@ -27,6 +27,20 @@ for cell in layout.each_cell():
         cell.clear()
 for path in settings["gds"].split():
     layout.read(path)
+
+# HARDENED BLOCKS
+# The DEF reader puts a mirrored block at its location by the block's origin,
+# while DEF gives the location of its lower-left corner, so each instance of
+# a block named in blocks is moved until its box starts at that location.
+blocks = settings["blocks"].split()
+for inst in top.each_inst():
+    if inst.cell.name not in blocks:
+        continue
+    box = inst.bbox()
+    shift = pya.Vector(inst.trans.disp.x - box.left, inst.trans.disp.y - box.bottom)
+    if shift != pya.Vector(0, 0):
+        inst.transform(pya.Trans(shift))
+        print("GDS %s moved by %s to its DEF place" % (inst.cell.name, shift.to_dtype(layout.dbu)))
 
 merged = pya.Layout()
 merged.dbu = layout.dbu

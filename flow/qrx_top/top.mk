@@ -129,7 +129,7 @@ $(TOP_BUILD)/qrx_top.gds: $(TOP_BUILD)/gds.key
 	$(PINNED) klayout -zz -r flow/lib/merge_gds.py -rd top=qrx_top -rd def=$(TOP_BUILD)/final.def -rd out=$@ \
 		-rd tech="$(call PIPE_KIT,$$platform_dir/KLayout/asap7.lyt)" \
 		-rd lefs="$(call PIPE_KIT,$$tech_lef $$cell_lefs $$macro_lefs) build/qrx_pipe/qrx_pipe.lef" \
-		-rd gds="$(call PIPE_KIT,$$cell_gds) build/qrx_pipe/qrx_pipe.gds" -rd empty='fake.*' > $(TOP_BUILD)/gds.log 2>&1 \
+		-rd gds="$(call PIPE_KIT,$$cell_gds) build/qrx_pipe/qrx_pipe.gds" -rd empty='fake.*' -rd blocks=qrx_pipe > $(TOP_BUILD)/gds.log 2>&1 \
 		|| { tail -20 $(TOP_BUILD)/gds.log; rm -f $@; exit 1; }
 	@tail -1 $(TOP_BUILD)/gds.log
 
