@@ -942,31 +942,31 @@ Switched copies of both models reproduce the failing cases of design review find
      - result
    * - datagram latency, fixed
      - 16 cycles
-     - 12 by design, not yet run
+     - 12 cycles, spread 0 (testbench run ``workload``)
    * - beats per cycle per pipe
      - 0.999
-     - not yet run
+     - 1.000 (testbench run ``workload``)
    * - datagrams per cycle per pipe
      - 0.499
-     - not yet run
+     - 0.500 (testbench run ``workload``)
    * - partition utilization
      - 53%
-     - 50.8% routed on a 199.4 x 111.0 um core (run record of the partition from placement to GDS)
+     - 53.0% routed on a 194.4 x 108.0 um core (run record of the outline at RTL freeze)
    * - partition slack, routed
      - 0 ps
-     - setup +46.2 ps at SS, hold +6.8 ps at FF, both modes, by sign-off's slack check; SRAM timing an estimate
+     - setup +34.4 ps at SS, hold +9.5 ps at FF, both modes, by sign-off's slack check; SRAM timing an estimate
+   * - top slack, routed
+     - 0 ps
+     - by sign-off's slack check on the partition's views (sign-off record of the top); flat timing of both levels at SS and FF: setup +10.1 ps, hold +7.4 ps, port registers of the eight pipes within 34.2 ps of the mean
    * - SLVT share
      - 25%
-     - partition 4.2% routed, top 1.4% synthesized
+     - partition 4.4%, top 3.0%, routed
    * - scan chain length
      - 1,000 flops
-     - partition 924 or 925 placed (ten chains), top 980
+     - partition 924 or 925 (ten chains), top 166 to 962 (sixteen chains of its own)
    * - static IR drop, partition and top
      - 0.4% and 1.6%
-     - early analyses 0.32% (routed partition) and 1.51%, on default activity and estimated partition power
-   * - top placement, on the partition's abstract
-     - 0 ps
-     - WNS +63.3 ps at SS after placement on the routed partition's views, 1% of the die over 115% in global routing; clock tree not closed (hold -228.1 ps, the gated miss queues 140 to 200 ps late), and repair on the global routes diverged
+     - partition 0.17% by sign-off's IR check; top in the sign-off record of the top
    * - Murphi models, ``table_commands`` and ``lookup_pipeline``
      - no error
      - no error (915,072 and 284,326 states), switched copies fail as expected

@@ -303,3 +303,21 @@ Slacks are at SS in ps, hold at SS and FF, overflow from global routing, area in
      - 1,159 tracks
      - 0 by the router
      - 8,586
+   * - top_route, scan enable buffered, slew margin, 150 um wires
+     - top
+     - fill and GDS
+     - 11.5
+     - 0
+     - 26.7 SS, 5.3 FF; sign-off -2.7 FF
+     - 1,165 tracks
+     - 0 by the router
+     - 8,660
+   * - top_route, 15 ps hold margin and 256 ps slew aim on the routes
+     - top
+     - fill and GDS
+     - 12.8
+     - 0
+     - 17.0 SS, 15.1 FF
+     - 1,152 tracks
+     - 0 by the router
+     - 8,892

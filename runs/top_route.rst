@@ -101,5 +101,44 @@ On the route before the padding change it took setup from -27.7 to +3.5 ps and h
      - 0
      - PASS, 388 checks: flat setup 20.6, hold 15.1 (SS) and 2.0 (FF), port offset 33.3
 
-In the last run the eight pipes' mean register arrivals lie between 527.0 and 562.1 ps at SS, and the top's own registers spread over 87 ps.
-Sign-off's own run on this layout is recorded in the sign-off record.
+In that run the eight pipes' mean register arrivals lie between 527.0 and 562.1 ps at SS, and the top's own registers spread over 87 ps.
+
+Sign-off's first reading
+------------------------
+
+Sign-off's first run on that layout stopped in its netlist reader, because the clock script gave its buffers and their output nets one name (``clk_leaf_0``); the nets now take the suffix ``_out``.
+The next run passed slack at every corner but failed the slew limit at 154 pins:
+
+.. code-block:: text
+
+   fail slew/func/SS: 154 pins over; worst u_miss_merge.g_queue[1].u_lower.g_entry[1].u_gate.u_icg_copy3/SE 0.4183 ns (at most 0.32)
+   fail slew/func/TT: 2 pins over; worst rebuffer1894/A 0.3754 ns (at most 0.32)
+
+The scan enable is a constant in the constraints, so the repair on the global routes had left its net, now with 352 clock gate copies on it, unbuffered; the repair now lifts that case, as the partition's does.
+The other pins sat at the end of a 232 um wire from the command port to the hub that skipped a channel.
+The repair on the global routes now keeps 20% of the slew limit and cuts wires at 150 um, and the repair on the routes aims at 256 ps.
+With those, sign-off also read hold at FF 2.7 ps short on 45 feedthroughs from the ingress ports into the partitions, where the router's extraction had +5.3 ps, so the repair on the routes keeps 15 ps of hold.
+
+.. list-table:: Top after the repair on the routes, sign-off's electrical and slack checks
+   :header-rows: 1
+
+   * - run
+     - setup (ps)
+     - hold (ps)
+     - pins over the slew limit
+   * - padding counted at 7 ps a buffer
+     - passes
+     - passes
+     - 154 (SS)
+   * - scan enable buffered, 20% slew margin, 150 um wires
+     - passes
+     - -2.7 at FF
+     - 5 (SS)
+   * - 15 ps hold margin
+     - 14.9
+     - 9.2
+     - 2 (SS)
+   * - repair on the routes aims at 256 ps
+     - see the sign-off record
+     - see the sign-off record
+     - see the sign-off record
