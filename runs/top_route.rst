@@ -142,3 +142,21 @@ With those, sign-off also read hold at FF 2.7 ps short on 45 feedthroughs from t
      - see the sign-off record
      - see the sign-off record
      - see the sign-off record
+
+Mirrored partitions in the GDS
+------------------------------
+
+Sign-off's layout comparison then failed on the four mirrored partitions:
+
+.. code-block:: text
+
+   fail gds/cells: 8 cells differ between the GDS and the database: u_pipe0 (qrx_pipe) is not at its place in the GDS, ...
+
+The GDS merge's DEF reader placed each mirrored block by its origin, so pipes 0 to 3 lay 109.08 um south of their places, pipe 0 partly outside the die.
+The merge now moves every instance of a hardened block until its box starts at its DEF location:
+
+.. code-block:: text
+
+   GDS qrx_pipe moved by 0,109.08 to its DEF place
+
+The partition's own GDS has no block and is unchanged.
