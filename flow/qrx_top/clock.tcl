@@ -48,8 +48,10 @@ proc centre_of {box} {
 # up to 250 ps after the free registers. Each gate is copied once for every
 # run of gated_group registers in x, the copy placed amid its run, so that
 # every copy is a leaf like a register and drives a short net of its own.
-# The copies and the gates are taken to a size that drives such a run with
-# no tree behind it.
+# A run also ends where it would span more than gated_span in x, since the
+# routed top saw up to 194 ps of clock slew at TT behind longer runs. The
+# copies and the gates are taken to a size that drives such a run with no
+# tree behind it.
 proc copy_clock_gate {gate} {
     set gated [[$gate findITerm GCLK] getNet]
     set sinks {}
@@ -58,31 +60,51 @@ proc copy_clock_gate {gate} {
         lappend sinks [list [[$term getInst] getBBox] $term]
     }
     set sinks [lsort -integer -command {apply {{a b} {expr {[[lindex $a 0] xMin] - [[lindex $b 0] xMin]}}}} $sinks]
-    set runs [expr {([llength $sinks] + $::gated_group - 1) / $::gated_group}]
-    if {$runs < 2} { return 0 }
-    set size [expr {([llength $sinks] + $runs - 1) / $runs}]
 
-    for {set run 1} {$run < $runs} {incr run} {
-        set members [lrange $sinks [expr {$run * $size}] [expr {($run + 1) * $size - 1}]]
-        set name [$gate getName]_copy$run
-        set copy [odb::dbInst_create $::block [$gate getMaster] $name]
-        foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
-        set output [odb::dbNet_create $::block ${name}_out]
-        $output setSigType CLOCK
-        [$copy findITerm GCLK] connect $output
+    # A run ends at gated_group registers or gated_span um in x.
+    set runs {}
+    set run {}
+    foreach sink $sinks {
+        set x [[lindex $sink 0] xMin]
+        if {[llength $run] && ([llength $run] >= $::gated_group || $x - $start > [dbu $::gated_span])} {
+            lappend runs $run
+            set run {}
+        }
+        if {![llength $run]} { set start $x }
+        lappend run $sink
+    }
+    if {[llength $run]} { lappend runs $run }
+
+    # The first run keeps the gate itself, and every gate stands amid its run.
+    set index 0
+    foreach members $runs {
+        if {$index == 0} {
+            set driver $gate
+        } else {
+            set name [$gate getName]_copy$index
+            set driver [odb::dbInst_create $::block [$gate getMaster] $name]
+            foreach pin {CLK ENA SE} { [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+            set output [odb::dbNet_create $::block ${name}_out]
+            $output setSigType CLOCK
+            [$driver findITerm GCLK] connect $output
+            foreach member $members {
+                set term [lindex $member 1]
+                $term disconnect
+                $term connect $output
+            }
+        }
         set x 0
         set y 0
         foreach member $members {
-            lassign $member box term
-            $term disconnect
-            $term connect $output
+            set box [lindex $member 0]
             incr x [$box xCenter]
             incr y [$box yCenter]
         }
-        $copy setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
-        $copy setPlacementStatus PLACED
+        $driver setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+        $driver setPlacementStatus PLACED
+        incr index
     }
-    return [expr {$runs - 1}]
+    return [expr {[llength $runs] - 1}]
 }
 
 set gates 0
@@ -96,7 +118,7 @@ foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} { $inst swapMaster [master $gate_cell] }
 }
 detailed_placement
-puts "CLOCK $gates clock gates, $copies copies for runs of $gated_group registers"
+puts "CLOCK $gates clock gates, $copies copies for runs of $gated_group registers or $gated_span um"
 
 # SINKS
 # Every clock pin on the port's net is taken off it and later hung on the

@@ -81,6 +81,7 @@ set delay_buffer BUFx2_ASAP7_75t_R
 set leaf_cluster 16
 set gated_group 16                    ;# registers behind one clock gate copy
 set gate_cell ICGx4_ASAP7_75t_R
+set gated_span 20.0                   ;# um in x behind one clock gate copy
 set leaf_skew 15
 set south_leaf_upsize {BUFx4_ASAP7 BUFx8_ASAP7 BUFx8_ASAP7 BUFx12f_ASAP7}
 set balance_step 4                    ;# ps left between pipe clock pins
