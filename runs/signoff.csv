@@ -1,0 +1,22 @@
+name,figure,value
+qrx_pipe,bench_batch_slots_seen,4
+qrx_pipe,bench_cycles,26932
+qrx_pipe,bench_datagram_latency_cycles,12
+qrx_pipe,bench_datagram_latency_spread_cycles,0
+qrx_pipe,bench_ingress_beats_per_cycle,1
+qrx_pipe,bench_ingress_datagrams_per_cycle,0.5
+qrx_pipe,bench_table_entries_at_first_rejection,751
+qrx_pipe,bench_window_end_ns,7564.7
+qrx_pipe,bench_window_start_ns,3800.7
+qrx_pipe,cell_area_um2,6636.63
+qrx_pipe,core_area_um2,20995.2
+qrx_pipe,die_area_um2,21323
+qrx_pipe,excepted_endpoints,0
+qrx_pipe,exceptions,1
+qrx_pipe,hold_slack_ns,0.009549
+qrx_pipe,period_ns,0.941
+qrx_pipe,power_mw,31.1264
+qrx_pipe,setup_slack_ns,0.034372
+qrx_pipe,synth_cells,35799
+qrx_pipe,timed_endpoints,38890
+qrx_pipe,wire_length_um,326975
