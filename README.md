@@ -47,6 +47,7 @@ Closed:
 * The partition's whole sign-off run (SIGNOFF PASS, every check) and the top's (SIGNOFF FAIL on ir and clocks, every other check passing).
 * The project's own checks on the routed layouts: scan shift through every chain, the four-state reset run, flat timing across both levels and the floorplan target checks of both levels, each seen to fail on a bad input (runs/).
 * The Murphi models of the table-update protocol.
+* CI: `.ci/run` on a clean clone of commit 6d49e4a, with an empty home folder, passed 5 of 5 steps.
 
 Open:
 * Nothing is signed off until both levels give SIGNOFF PASS; signoff/pending lists what is open.
