@@ -71,5 +71,16 @@ With the plan's bumps as sources (commit 6d49e4a, ``--only ir``) it reads:
 
 VSS misses its share: its bumps stand in four columns against VDD's five, so the bump plan must change.
 The clock-pin slew came from the clock gates of the north-strip queues, whose runs of 16 registers spread over up to 65 um, while the gate that kept the first run stayed where placement had put it.
-Commit 488a9df ends a run at 20 um and places every gate amid its run; on that layout (setup +11.2 ps, hold +15.0 ps by the flow) sign-off's slack, electrical and routing checks pass in a run of those groups alone, and its clock check had not finished when this record was written.
+Commit 488a9df ends a run at 20 um and places every gate amid its run; on that layout (setup +11.2 ps, hold +15.0 ps by the flow) sign-off's clocks, slack, electrical and routing checks pass in a run of those groups alone:
+
+.. code-block:: text
+
+   PASS  clocks      16 of 16
+         slew/func/TT 41.612 ps (at most 60); 0 of 14596 pins over
+         port_skew/func/SS/clk 0.045973 ns (at most 0.04705); 0 of 279 port registers over
+   PASS  slack       36 of 36
+   PASS  electrical  13 of 13
+   PASS  routing      6 of 6
+
+The whole top run has not been repeated on this layout.
 Flat timing, the scan shift and the four-state reset runs pass on the layout of the whole run (runs: flat timing, netlist checks).

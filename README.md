@@ -52,7 +52,7 @@ Closed:
 Open:
 * Nothing is signed off until both levels give SIGNOFF PASS; signoff/pending lists what is open.
 * The top's static drop on VSS is 2.22% against its 1.6% share (VDD 1.45%): the plan's VSS bumps stand in four columns against VDD's five, and the bump plan must change.
-* The top's clock check failed in its whole run: up to 194 ps of clock-pin slew at TT (limit 60) at 217 pins behind the north-strip queues' clock gate copies, and a port-register skew of 55.1 ps (limit 47.05) at 9 of 279 registers. The gate copies now stop at 20 um runs (commit 488a9df), and that layout passes sign-off's slack, electrical and routing checks in a run of those groups alone; its clock check had not finished at this commit. The whole top run has not been repeated on it.
+* The top's clock check failed in its whole run: up to 194 ps of clock-pin slew at TT (limit 60) at 217 pins behind the north-strip queues' clock gate copies, and a port-register skew of 55.1 ps (limit 47.05) at 9 of 279 registers. The gate copies now stop at 20 um runs (commit 488a9df), and that layout passes sign-off's clocks (slew 41.6 ps at TT, port-register skew 46.0 ps at SS), slack, electrical and routing checks in a run of those groups alone. The whole top run has not been repeated on it, so its other checks rest on the earlier layout.
 * The ECO revision (south command bus, 470, 489 and 518 ps budgets) is not started.
 * `make pipe` and `make top` from a clean clone (commit 289131c) reproduced the partition's and the top's final DEF bit for bit; the whole `make signoff` has not been run end to end from a clean checkout in one go, and the top layout of commit 488a9df (clock gate runs of 20 um) has not had a whole sign-off run.
 * Weaknesses: a single pipe missing alone sends a record every 4 cycles (5 behind a link stage), and a pair with one of pipes 0 to 3 carries 0.4 records a cycle, below the port's 0.5 (`make miss-link`); the RTL's checks stay off for up to 16 core cycles after the first core reset (design review, L2); the partition's mutant 108 is a real fault at 7 or more batch slots that the bench catches only at 16; counters read under traffic are untested; the design is 1.9 times the planned 213,000 cells (395,000 routed, block total).
