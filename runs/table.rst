@@ -321,3 +321,12 @@ Slacks are at SS in ps, hold at SS and FF, overflow from global routing, area in
      - 1,152 tracks
      - 0 by the router
      - 8,892
+   * - top_route, clock gate runs of 20 um (commit 488a9df)
+     - top
+     - fill and GDS
+     - 11.2
+     - 0
+     - 17.5 SS, 15.0 FF
+     - 892 tracks
+     - 0 by the router
+     - 8,805

@@ -160,3 +160,11 @@ The merge now moves every instance of a hardened block until its box starts at i
    GDS qrx_pipe moved by 0,109.08 to its DEF place
 
 The partition's own GDS has no block and is unchanged.
+
+Clock gate runs
+---------------
+
+The whole sign-off run then failed the clock check behind the north-strip queues' gate copies (up to 194 ps of clock-pin slew at TT, port-register skew 55.1 ps).
+Runs now also end at 20 um in x, and the gate that keeps the first run stands amid it: 318 copies instead of 298.
+The rebuilt top (setup +11.2 ps, hold +15.0 ps at FF by the flow, 892 tracks of global-route overflow, no router violation) passes sign-off's clocks, slack, electrical and routing checks in a run of those groups (sign-off record).
+The picture runs/top_route.png shows the layout of the whole sign-off run, before this change.
