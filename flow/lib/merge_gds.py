@@ -59,6 +59,10 @@ for cell in merged.each_cell():
         print("GDS %s is not placed" % cell.name)
         faults += 1
 
-merged.write(settings["out"])
+# Without dates, a GDS rebuilt from the same DEF is the same file, as the
+# sign-off of the top requires of its partition's GDS.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+merged.write(settings["out"], save)
 print("GDS %s: %d cells, %d faults" % (settings["out"], merged.cells(), faults))
 sys.exit(1 if faults else 0)
