@@ -21,8 +21,8 @@ NETLIST_MODELS := $(wildcard models/*.v)
 NETLIST_RENAME := s/_ASAP7_75t_(SL|L) /_ASAP7_75t_R /
 
 NETLIST_TARGETS := scan-shift-pipe scan-shift-top reset-x-pipe reset-x-top
-$(NETLIST_TARGETS) netlist-checks: CPUS = $(NETLIST_CPUS)
-$(NETLIST_TARGETS) netlist-checks: THREADS = 4
+$(NETLIST_TARGETS) netlist-checks: private CPUS = $(NETLIST_CPUS)
+$(NETLIST_TARGETS) netlist-checks: private THREADS = 4
 
 .PHONY: $(NETLIST_TARGETS) netlist-checks
 

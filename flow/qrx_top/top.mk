@@ -14,11 +14,12 @@ TOP_SLVT_LIMIT := 25
 TOP_PARTITION := qrx_pipe
 TOP_PARTITION_VIEWS := $(addprefix build/qrx_pipe/qrx_pipe,.lef _SS.lib _TT.lib _FF.lib)
 
-# Runs of the top take four threads on cores of their own.
+# Runs of the top take four threads on cores of their own, and the
+# partition that they read keeps its own count.
 TOP_CPUS ?= 3-6
 TOP_TARGETS := synth-top floorplan-top place-top cts-top grt-top route-top repair-top final-top gds-top top picture-top targets-top early-top ir-top
-$(TOP_BUILD)/% $(TOP_TARGETS): CPUS = $(TOP_CPUS)
-$(TOP_BUILD)/% $(TOP_TARGETS): THREADS = 4
+$(TOP_BUILD)/% $(TOP_TARGETS): private CPUS = $(TOP_CPUS)
+$(TOP_BUILD)/% $(TOP_TARGETS): private THREADS = 4
 
 .PHONY: $(TOP_TARGETS) top-always
 
