@@ -49,8 +49,11 @@ set m6_width 0.288
 set m6_pitch 4.32
 set m7_width 0.544
 set m7_pitch 10.8
-set m8_width 1.6
-set m8_pitch 10.0
+# Sign-off's worst static drop lies at the partitions, whose current M8 takes
+# sideways to the nearest bump column. M8 holds no signals, so its straps are
+# at twice the first density, one micron apart as wide metal must be.
+set m8_width 1.76
+set m8_pitch 5.6
 set m9_width 8.0
 set bump_pitch 50.0                   ;# per rail, each way
 set bump_pad 15.0
