@@ -229,9 +229,9 @@ proc arrival {pins} {
     expr {$total / [llength $pins]}
 }
 
-proc pad_to {pins before target name chain} {
+proc pad_to {pins before target name chain error} {
     set count 0
-    while {[arrival $pins] + $::padding_error * ($chain + $count) < $target - $::balance_step && $count < 40} {
+    while {[arrival $pins] + $error * ($chain + $count) < $target - $::balance_step && $count < 40} {
         insert_buffer -buffer_cell $::delay_buffer -load_pins [get_pins $before] -buffer_name ${name}_$count -net_name ${name}_${count}_out
         estimate_parasitics -placement
         incr count
@@ -253,29 +253,49 @@ foreach kind {min_clock_tree_path max_clock_tree_path} {
 set partition_insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2}]
 puts [format "CLOCK partition insertion %.1f ps, %.1f to %.1f ps in its view" $partition_insertion {*}$paths]
 
+# A branch is judged by the clock pins of all its registers, those behind
+# the clock gate copies included, which come a gate's delay later. The first
+# pins of a branch alone left the registers of channel 3/4, which hang mostly
+# on gates, 50 ps before the mean of the routed top.
+dict for {leaf pins} $leaf_sinks {
+    set registers {}
+    foreach pin $pins {
+        lassign [split $pin /] name port
+        set inst [$block findInst $name]
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            lappend registers $pin
+            continue
+        }
+        foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$term isInputSignal]} { lappend registers [[$term getInst] getName]/[[$term getMTerm] getName] }
+        }
+    }
+    dict set leaf_registers $leaf $registers
+}
+
 # The common target is the latest pipe pin, or the latest register branch
 # less the partition's insertion where that comes later.
 set latest 0.0
 dict for {pipe net} $pipe_nets {
     set latest [expr {max($latest, [arrival u_pipe$pipe/clk] + $padding_error * [dict get $spine_pads $pipe])}]
 }
-dict for {leaf pins} $leaf_sinks {
-    set routed [expr {[arrival [lrange $pins 0 63]] + $padding_error * [dict get $spine_pads $leaf]}]
+dict for {leaf pins} $leaf_registers {
+    set routed [expr {[arrival $pins] + $leaf_padding_error * [dict get $spine_pads $leaf]}]
     set latest [expr {max($latest, $routed - $partition_insertion)}]
 }
 dict for {pipe net} $pipe_nets {
     set chain [dict get $spine_pads $pipe]
-    set added [pad_to u_pipe$pipe/clk u_pipe$pipe/clk $latest clk_match_pipe$pipe $chain]
+    set added [pad_to u_pipe$pipe/clk u_pipe$pipe/clk $latest clk_match_pipe$pipe $chain $padding_error]
     puts [format "CLOCK u_pipe%s/clk %.1f ps with %.1f for %d padding buffers" $pipe [arrival u_pipe$pipe/clk] \
         [expr {$padding_error * ($chain + $added)}] [expr {$chain + $added}]]
 }
-dict for {leaf pins} $leaf_sinks {
-    set sample [lrange $pins 0 63]
+dict for {leaf pins} $leaf_registers {
+    set sample $pins
     set target [expr {$latest + $partition_insertion}]
     set chain [dict get $spine_pads $leaf]
-    set added [pad_to $sample clk_leaf_$leaf/A $target clk_match_leaf_$leaf $chain]
+    set added [pad_to $sample clk_leaf_$leaf/A $target clk_match_leaf_$leaf $chain $leaf_padding_error]
     puts [format "CLOCK leaves %-6s %.1f ps with %.1f for %d padding buffers, for %.1f" $leaf [arrival $sample] \
-        [expr {$padding_error * ($chain + $added)}] [expr {$chain + $added}] $target]
+        [expr {$leaf_padding_error * ($chain + $added)}] [expr {$chain + $added}] $target]
 }
 
 detailed_placement

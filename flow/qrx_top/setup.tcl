@@ -93,6 +93,11 @@ set balance_step 4                    ;# ps left between pipe clock pins
 # (flat timing at SS), which came 2 to 62 ps after their estimate with 0 to
 # 8 padding buffers on their branch.
 set padding_error 7.0
+# On the register branches it is 4 ps: on the top of 583785c the branch of
+# channel 3/4, with 12 padding buffers, came 39 ps before the mean of the
+# other branches (3 to 10 buffers) once routed, and its port registers 50 ps
+# before the mean of all, over sign-off's 47 ps bar.
+set leaf_padding_error 4.0
 set hold_margin 5
 # Hold kept in hand by the repair on the routes. Sign-off's extraction read
 # the ports' feedthroughs into the partitions 8 ps worse at FF than the
