@@ -16,6 +16,10 @@ SYNTH = THREADS=$(THREADS) $(PINNED) gatesyn $(SYNTH_SCRIPT)
 PNR_HOOKS := tools/pnr_hooks.tcl
 PNR = PNR_HOOKS=$(PNR_HOOKS) $(PINNED) laypnr -threads $(THREADS) -no_splash -exit
 
+# $(PNR_ECO) SCRIPT: as PNR, with the router's forms of the ECO procedures too
+PNR_ECO_HOOKS := tools/eco_hooks.tcl
+PNR_ECO = PNR_ECO_HOOKS=$(PNR_ECO_HOOKS) $(PNR)
+
 # $(call pnr_strict,SCRIPT): as PNR, and the run also fails on a command that
 # matches nothing or leaves a value to a default
 STRICT_HOOK := tools/strict.tcl
