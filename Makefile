@@ -10,6 +10,7 @@ SHELL := /bin/bash
 -include tests/netlist.mk
 -include flow/flat/flat.mk
 -include tests/miss_link/miss_link.mk
+-include flow/eco.mk
 
 .PHONY: help ci ci-bench-top ci-bench-pipe ci-early-pipe ci-early-top signoff
 
@@ -44,12 +45,12 @@ ci-early-top: build/qrx_top/synth.v
 	signoff run signoff/qrx_top.toml --early build/qrx_top/synth.v -j 4 --out build/ci/early_top
 
 # SIGN-OFF
-# Both levels from RTL to GDS, each level's whole sign-off, one at a time
+# Both levels from RTL to GDS and both revisions, each whole sign-off one at a time
 # because each takes most of the memory, and the project's own checks:
 # targets that sign-off does not measure, scan shift and four-state reset
 # on the routed netlists, and flat timing of the block. Every step runs even
 # when an earlier one failed, and the summary line counts them.
-SIGNOFF_STEPS := signoff-pipe signoff-top targets-pipe targets-top netlist-checks flat
+SIGNOFF_STEPS := signoff-pipe signoff-top targets-pipe targets-top netlist-checks flat signoff-eco-pipe signoff-eco-top
 
 signoff:
 	@passed=0; failed=0; missed=""; \

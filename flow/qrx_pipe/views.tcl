@@ -5,6 +5,8 @@ source flow/lib/flow.tcl
 # slow clock to output, which hides hold at the top.
 set stage $::env(VIEW_STAGE)
 set corner $::env(VIEW_CORNER)
+# The ECO revision's partition is read and written in a folder of its own.
+if {[info exists ::env(VIEW_BUILD)]} { set build_dir $::env(VIEW_BUILD) }
 load_stage $stage $corner
 
 # CONSTRAINTS

@@ -1,0 +1,80 @@
+# ECO revision: a script on each level's frozen base database, timed to the
+# ECO's constraints. The partition ECO serves all eight instances, and the
+# top's ECO reads its views.
+ECO_PIPE_BUILD := build/qrx_pipe_eco
+ECO_TOP_BUILD := build/qrx_top_eco
+ECO_PIPE_VIEWS := $(addprefix $(ECO_PIPE_BUILD)/qrx_pipe,.lef _SS.lib _TT.lib _FF.lib)
+ECO_TOP_CPUS ?= 3-6
+
+.PHONY: eco eco-pipe eco-top signoff-eco-pipe signoff-eco-top eco-always
+
+eco: eco-pipe eco-top
+eco-pipe: $(ECO_PIPE_BUILD)/qrx_pipe.gds $(ECO_PIPE_VIEWS)
+eco-top: $(ECO_TOP_BUILD)/qrx_top.gds
+
+$(ECO_TOP_BUILD)/% eco-top: private CPUS = $(ECO_TOP_CPUS)
+$(ECO_TOP_BUILD)/% eco-top: private THREADS = 4
+
+# PARTITION
+$(ECO_PIPE_BUILD)/final.key: build/qrx_pipe/final.odb eco-always
+	$(call pipe_key,$< $(PIPE_SETTINGS) flow/lib/eco.tcl $(PNR_ECO_HOOKS) flow/qrx_pipe/eco.tcl constraints/qrx_pipe_eco.sdc,$(PNR_VERSION))
+
+$(ECO_PIPE_BUILD)/final.odb: $(ECO_PIPE_BUILD)/final.key
+	rm -f $@
+	$(PNR_ECO) flow/qrx_pipe/eco.tcl > $(ECO_PIPE_BUILD)/eco.log 2>&1 || { tail -40 $(ECO_PIPE_BUILD)/eco.log; exit 1; }
+	@grep -h "^FIGURES\|^ECO" $(ECO_PIPE_BUILD)/eco.log
+
+$(ECO_PIPE_BUILD)/gds.key: $(ECO_PIPE_BUILD)/final.odb eco-always
+	$(call pipe_key,$(ECO_PIPE_BUILD)/final.def flow/lib/asap7.tcl flow/lib/merge_gds.py,$(KLAYOUT_VERSION))
+
+$(ECO_PIPE_BUILD)/qrx_pipe.gds: $(ECO_PIPE_BUILD)/gds.key
+	rm -f $@
+	$(PINNED) klayout -zz -r flow/lib/merge_gds.py -rd top=qrx_pipe -rd def=$(ECO_PIPE_BUILD)/final.def -rd out=$@ \
+		-rd tech="$(call PIPE_KIT,$$platform_dir/KLayout/asap7.lyt)" \
+		-rd lefs="$(call PIPE_KIT,$$tech_lef $$cell_lefs $$macro_lefs)" \
+		-rd gds="$(call PIPE_KIT,$$cell_gds)" -rd empty='fake.*' > $(ECO_PIPE_BUILD)/gds.log 2>&1 \
+		|| { tail -20 $(ECO_PIPE_BUILD)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(ECO_PIPE_BUILD)/gds.log
+
+$(ECO_PIPE_BUILD)/views.key: $(ECO_PIPE_BUILD)/final.odb eco-always
+	$(call pipe_key,$< $(PIPE_SETTINGS) flow/qrx_pipe/views.tcl,$(PNR_VERSION))
+
+$(ECO_PIPE_VIEWS) &: $(ECO_PIPE_BUILD)/views.key
+	rm -f $(ECO_PIPE_VIEWS)
+	for corner in SS TT FF; do \
+		VIEW_BUILD=$(ECO_PIPE_BUILD) VIEW_STAGE=final VIEW_CORNER=$$corner $(PNR) flow/qrx_pipe/views.tcl \
+			> $(ECO_PIPE_BUILD)/views_$$corner.log 2>&1 \
+			|| { tail -20 $(ECO_PIPE_BUILD)/views_$$corner.log; rm -f $(ECO_PIPE_VIEWS); exit 1; }; \
+		grep -h "^VIEWS" $(ECO_PIPE_BUILD)/views_$$corner.log; \
+	done
+
+# TOP
+$(ECO_TOP_BUILD)/final.key: build/qrx_top/final.odb $(ECO_PIPE_VIEWS) eco-always
+	$(call top_key,$< $(TOP_SETTINGS) $(ECO_PIPE_VIEWS) flow/lib/eco.tcl $(PNR_ECO_HOOKS) flow/qrx_top/eco.tcl \
+		constraints/qrx_top_eco.sdc,$(PNR_VERSION))
+
+$(ECO_TOP_BUILD)/final.odb: $(ECO_TOP_BUILD)/final.key
+	rm -f $@
+	$(PNR_ECO) flow/qrx_top/eco.tcl > $(ECO_TOP_BUILD)/eco.log 2>&1 || { tail -40 $(ECO_TOP_BUILD)/eco.log; exit 1; }
+	@grep -h "^FIGURES\|^ECO" $(ECO_TOP_BUILD)/eco.log
+
+$(ECO_TOP_BUILD)/gds.key: $(ECO_TOP_BUILD)/final.odb $(ECO_PIPE_BUILD)/qrx_pipe.gds eco-always
+	$(call top_key,$(ECO_TOP_BUILD)/final.def $(ECO_PIPE_BUILD)/qrx_pipe.gds flow/lib/merge_gds.py,$(KLAYOUT_VERSION))
+
+$(ECO_TOP_BUILD)/qrx_top.gds: $(ECO_TOP_BUILD)/gds.key
+	rm -f $@
+	$(PINNED) klayout -zz -r flow/lib/merge_gds.py -rd top=qrx_top -rd def=$(ECO_TOP_BUILD)/final.def -rd out=$@ \
+		-rd tech="$(call PIPE_KIT,$$platform_dir/KLayout/asap7.lyt)" \
+		-rd lefs="$(call PIPE_KIT,$$tech_lef $$cell_lefs $$macro_lefs) $(ECO_PIPE_BUILD)/qrx_pipe.lef" \
+		-rd gds="$(call PIPE_KIT,$$cell_gds) $(ECO_PIPE_BUILD)/qrx_pipe.gds" -rd empty='fake.*' -rd blocks=qrx_pipe \
+		> $(ECO_TOP_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_TOP_BUILD)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(ECO_TOP_BUILD)/gds.log
+
+# SIGN-OFF
+signoff-eco-pipe:
+	$(MAKE) --no-print-directory eco-pipe
+	signoff run signoff/qrx_pipe_eco.toml -j 8 --out build/signoff/qrx_pipe_eco
+
+signoff-eco-top:
+	$(MAKE) --no-print-directory eco-top
+	signoff run signoff/qrx_top_eco.toml -j 8 --out build/signoff/qrx_top_eco

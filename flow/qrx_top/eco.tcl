@@ -1,0 +1,254 @@
+source flow/qrx_top/setup.tcl
+source flow/lib/flow.tcl
+source flow/lib/eco.tcl
+
+# The ECO revision starts from the base revision's routed and filled top,
+# and is timed to the ECO's constraints and the ECO partition's views from
+# the start.
+set base_dir $build_dir
+set build_dir build/qrx_top_eco
+set sdc_file constraints/qrx_top_eco.sdc
+set partition_dir build/qrx_pipe_eco
+set partition_lef $partition_dir/$partition.lef
+file mkdir $build_dir
+
+read_top_libraries $corner_names
+read_db $base_dir/final.odb
+read_constraints 1
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+repair_limits_only
+extract_for_timing
+report_checks -path_delay max -group_path_count 10 -fields {slew cap input fanout} -digits 1 > [stage_path base paths]
+report_stage base [list hold_ss_ps [format %.1f [worst_slack -min -corner SS]] \
+    hold_ff_ps [format %.1f [worst_slack -min -corner FF]]]
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+# NETS
+proc signal_driver {net} {
+    foreach term [$net getITerms] { if {[$term isOutputSignal]} { return $term } }
+    return ""
+}
+
+proc signal_loads {net} {
+    lmap term [$net getITerms] { if {[$term isInputSignal]} { set term } else continue }
+}
+
+proc is_repeater {inst} {
+    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+# CLOCK TREE
+# Every cell of both clock trees, clock gates included, is held as built:
+# the ECO changes no clock cell and no clock net but the moved registers'
+# own clock pins.
+proc clock_cells {port} {
+    set cells {}
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach term [signal_loads $net] {
+            set inst [$term getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [dict exists $cells [$inst getName]]} continue
+            if {[$master isSequential] && ![string match ICG* [$master getName]]} continue
+            dict set cells [$inst getName] $inst
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+            }
+        }
+    }
+    dict values $cells
+}
+set tree_cells [concat [clock_cells clk] [clock_cells ring_clk]]
+set_dont_touch [lmap inst $tree_cells { get_cells [$inst getName] }]
+puts "ECO [llength $tree_cells] clock tree cells held"
+
+# COMMAND PATH
+# The command input and ready registers, the logic that only they read, the
+# port buffers and the repeaters from them to the hub and back.
+set moving [dict create]
+foreach inst [$block getInsts] {
+    if {[string match u_cmd_port.* [$inst getName]]} { dict set moving [$inst getName] $inst }
+}
+set registers [dict values $moving]
+if {![llength $registers]} { error "no command register found" }
+
+# Fan-in that feeds nothing else, back to other registers, partitions and ports
+set grown 1
+while {$grown} {
+    set grown 0
+    foreach inst [dict values $moving] {
+        foreach term [$inst getITerms] {
+            if {![$term isInputSignal] || [[$term getMTerm] getName] in {CLK SE SI}} continue
+            set net [$term getNet]
+            if {$net eq "NULL"} continue
+            set driver [signal_driver $net]
+            if {$driver eq ""} continue
+            set source [$driver getInst]
+            set master [$source getMaster]
+            if {[dict exists $moving [$source getName]] || [$master isBlock] || [$master isSequential]} continue
+            if {[$source isDoNotTouch]} continue
+            set own 1
+            foreach out [$source getITerms] {
+                if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+                foreach load [signal_loads [$out getNet]] {
+                    if {![dict exists $moving [[$load getInst] getName]]} { set own 0 }
+                }
+            }
+            if {$own} {
+                dict set moving [$source getName] $source
+                set grown 1
+            }
+        }
+    }
+}
+
+# Repeaters driven from the moved cells, up to the logic that reads them
+set nets {}
+foreach inst [dict values $moving] {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { lappend nets [$term getNet] }
+    }
+}
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [signal_loads $net] {
+        set inst [$load getInst]
+        if {[dict exists $moving [$inst getName]] || ![is_repeater $inst] || [$inst isDoNotTouch]} continue
+        dict set moving [$inst getName] $inst
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+        }
+    }
+}
+puts "ECO [dict size $moving] cells on the command path, [llength $registers] of them registers"
+
+# NEW PLACES
+# The router follows the edits from here on.
+eco_begin
+
+# Cells in the north strip go to the room kept in the south strip, turned
+# over so that the north edge meets the south edge. Repeaters between the
+# strip and the hub are mirrored about the middle of channel 3/4, where the
+# hub lies, and drawn over in x towards the room as they near the edge.
+set strip_bottom [expr {[$core yMax] - [dbu $south_strip_height]}]
+set middle [expr {([[partition_box [expr {$partition_count / 2 - 1}]] yMax] + \
+    [[partition_box [expr {$partition_count / 2}]] yMin]) / 2}]
+set room_centre [expr {([$core xMin] + [$core xMax]) / 2}]
+set room_left [expr {$room_centre - [dbu [expr {$eco_room_width / 2}]]}]
+set room_width [dbu $eco_room_width]
+set room_height [dbu $eco_room_height]
+set room_bottom [$core yMin]
+
+set strip_cells {}
+foreach inst [dict values $moving] {
+    lassign [$inst getLocation] x y
+    if {$y >= $strip_bottom} { lappend strip_cells $inst }
+}
+set left [$core xMax]
+set right [$core xMin]
+foreach inst $strip_cells {
+    lassign [$inst getLocation] x y
+    set left [expr {min($left, $x)}]
+    set right [expr {max($right, $x + [[$inst getMaster] getWidth])}]
+}
+set shift [expr {$room_centre - ($left + $right) / 2}]
+
+foreach inst [dict values $moving] {
+    lassign [$inst getLocation] x y
+    if {$y >= $strip_bottom} {
+        set new_x [expr {$room_left + ($x - $left) * $room_width / max(1, $right - $left)}]
+        set new_y [expr {$room_bottom + ([$core yMax] - $y) * $room_height / [dbu $south_strip_height]}]
+    } else {
+        set new_y [expr {2 * $middle - $y}]
+        set new_x [expr {$x + round($shift * double($y - $middle) / ([$core yMax] - $middle))}]
+    }
+    $inst setLocation [expr {round($new_x)}] [expr {round($new_y)}]
+    $inst setPlacementStatus PLACED
+}
+
+# PINS
+# The command pins face the room from the south edge.
+place_edge_pins {cmd_valid cmd_ready cmd_data*} south $north_pin_layers \
+    [microns $room_left] [microns [expr {$room_left + $room_width}]]
+
+# CLOCK AND SCAN ENABLE
+# Each moved register joins the nearest leaf of the south strip's tree, and
+# the nearest scan enable net there, with at most leaf_limit loads on each.
+set leaf_limit 24
+proc south_nets {pin} {
+    set block [ord::get_db_block]
+    set top [expr {[[$block getCoreArea] yMin] + [dbu $::south_strip_height]}]
+    set found {}
+    foreach net [$block getNets] {
+        set driver [signal_driver $net]
+        if {$driver eq ""} continue
+        lassign [[$driver getInst] getLocation] x y
+        if {$y > $top} continue
+        set count 0
+        foreach load [signal_loads $net] {
+            if {[[$load getMTerm] getName] eq $pin && [[[$load getInst] getMaster] isSequential]} { incr count }
+        }
+        if {$count && ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            lappend found [list $net $x $y [llength [signal_loads $net]]]
+        }
+    }
+    return $found
+}
+
+foreach pin {CLK SE} {
+    set candidates [south_nets $pin]
+    foreach register $registers {
+        if {[string match ICG* [[$register getMaster] getName]]} continue
+        lassign [$register getLocation] x y
+        set best ""
+        foreach candidate $candidates {
+            lassign $candidate net net_x net_y loads
+            if {$loads >= $leaf_limit} continue
+            set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+            if {$best eq "" || $distance < [lindex $best 1]} { set best [list $candidate $distance] }
+        }
+        if {$best eq ""} { error "no $pin net in the south strip has room for [$register getName]" }
+        set net [lindex $best 0 0]
+        set term [$register findITerm $pin]
+        $term disconnect
+        $term connect $net
+        set index [lsearch -exact $candidates [lindex $best 0]]
+        lset candidates $index 3 [expr {[lindex $candidates $index 3] + 1}]
+    }
+}
+
+# PLACE AND REPAIR
+eco_route_globally
+estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+eco_route
+
+# REPAIR ON THE ROUTES
+set_max_transition $route_max_slew [current_design]
+repair_eco $setup_margin $route_hold_margin
+set antennas [check_antennas -report_file [stage_path eco antenna]]
+save_stage eco
+
+# FILL
+filler_placement $fill_masters
+global_connect
+check_placement
+save_stage final
+
+# REPORTS
+extract_for_timing
+report_checks -path_delay max -group_path_count 10 -fields {slew cap input fanout} -digits 1 > [stage_path final paths]
+report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > [stage_path final hold]
+report_clock_skew > [stage_path final skew]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_path final limits]
+report_stage final [list hold_ss_ps [format %.1f [worst_slack -min -corner SS]] \
+    hold_ff_ps [format %.1f [worst_slack -min -corner FF]] antennas $antennas \
+    moved_cells [dict size $moving]]
