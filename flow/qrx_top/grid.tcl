@@ -14,13 +14,21 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset 2.0 -extend_to_boundary
+# M7 straps stand in pairs, a VDD strap beside a VSS strap, with one pair
+# astride the middle of the partitions' M6 supply pins. Sign-off's IR check
+# put the worst drop at the partitions, at the middle of those pins, while
+# the M7 straps stood 2.6 and 2.8 um to either side, and by estimate the M6
+# pins between gave about half of the 11 mV found there on VSS.
+set core_x [microns [[[ord::get_db_block] getCoreArea] xMin]]
+set pin_middle [microns [[partition_box 0] xCenter]]
+set m7_offset [expr {fmod($pin_middle - $core_x - $m7_width - $m7_pair_spacing / 2, $m7_pitch)}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -spacing $m7_pair_spacing \
+    -offset $m7_offset -extend_to_boundary
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset 2.0 -extend_to_boundary
 
 # Bump columns: VDD every bump pitch from the first column and VSS half a
 # pitch east of each, so that one column of each rail lies over the east
 # macro column of every pipe.
-set core_x [microns [[[ord::get_db_block] getCoreArea] xMin]]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch \
     -spacing [expr {$bump_pitch / 2 - $m9_width}] \
     -offset [expr {$vdd_bump_x - $m9_width / 2 - $core_x}] -extend_to_boundary

@@ -49,6 +49,7 @@ set m6_width 0.288
 set m6_pitch 4.32
 set m7_width 0.544
 set m7_pitch 10.8
+set m7_pair_spacing 0.216             ;# VDD to VSS strap of a pair
 # Sign-off's worst static drop lies at the partitions, whose current M8 takes
 # sideways to the nearest bump column. M8 holds no signals, so its straps are
 # at twice the first density, one micron apart as wide metal must be.
