@@ -223,6 +223,51 @@ foreach pin {CLK SE} {
     }
 }
 
+# REACH OF THE REPAIRS
+# Repairs may change only the command path and the paths between the
+# datagram ports and the partitions, whose budgets the ECO moves. Every
+# other cell and net is held, since on estimated wires the rest of the
+# routed top reads hold misses that it does not have (a first ECO without
+# this bound added some 2,000 hold buffers all over the top).
+set editable $moving
+set nets {}
+foreach port [$block getBTerms] {
+    if {[regexp {^(ingress|egress)} [$port getName]] && [$port getNet] ne "NULL"} { lappend nets [$port getNet] }
+}
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        set master [$inst getMaster]
+        if {[dict exists $editable [$inst getName]] || [$master isBlock] || [$master isSequential]} continue
+        if {[$inst isDoNotTouch]} continue
+        dict set editable [$inst getName] $inst
+        foreach other [$inst getITerms] {
+            if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" && $other ne $term} { lappend nets [$other getNet] }
+        }
+    }
+}
+set open_nets {}
+foreach inst [dict values $editable] {
+    foreach term [$inst getITerms] {
+        if {[$term getSigType] eq "SIGNAL" && [[$term getMTerm] getName] ne "CLK" && [$term getNet] ne "NULL"} { dict set open_nets [[$term getNet] getName] 1 }
+    }
+}
+set held_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $editable [$inst getName]] && ![$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
+        lappend held_cells [get_cells [$inst getName]]
+    }
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {![dict exists $open_nets [$net getName]] && ![$net isSpecial]} { lappend held_nets [get_nets [$net getName]] }
+}
+set_dont_touch $held_cells
+set_dont_touch $held_nets
+puts "ECO repairs reach [dict size $editable] cells and [dict size $open_nets] nets"
+
 # PLACE AND REPAIR
 eco_route_globally
 estimate_parasitics -global_routing
