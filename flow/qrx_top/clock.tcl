@@ -291,7 +291,8 @@ dict for {pipe net} $pipe_nets {
 }
 dict for {leaf pins} $leaf_registers {
     set sample $pins
-    set target [expr {$latest + $partition_insertion}]
+    set late [expr {[dict exists $branch_late $leaf] ? [dict get $branch_late $leaf] : 0.0}]
+    set target [expr {$latest + $partition_insertion + $late}]
     set chain [dict get $spine_pads $leaf]
     set added [pad_to $sample clk_leaf_$leaf/A $target clk_match_leaf_$leaf $chain $leaf_padding_error]
     puts [format "CLOCK leaves %-6s %.1f ps with %.1f for %d padding buffers, for %.1f" $leaf [arrival $sample] \

@@ -99,6 +99,10 @@ set padding_error 7.0
 # other branches (3 to 10 buffers) once routed, and its port registers 50 ps
 # before the mean of all, over sign-off's 47 ps bar.
 set leaf_padding_error 4.0
+# Routed, the register branch of channel 3/4 still came 35 ps before the
+# others (575.6 ps against 595 to 625 ps at SS, top of 3363fad), so it is
+# aimed that much later than its estimate.
+set branch_late {middle 35.0}
 set hold_margin 5
 # Hold kept in hand by the repair on the routes. Sign-off's extraction read
 # the ports' feedthroughs into the partitions 8 ps worse at FF than the
