@@ -223,6 +223,71 @@ foreach pin {CLK SE} {
     }
 }
 
+# TAPS
+# A moved cell that reads a signal from outside the command path takes it
+# from the nearest point of that signal's repeater chain with the same
+# polarity, and a reset of the core leaves from the nearest copy of its leaf
+# register, since every copy takes the same next value on the same edge.
+# Left on their north-strip taps, the moved registers' reset and open
+# signals crossed the die twice and came up to 260 ps late.
+proc chain_taps {net} {
+    set taps [list [list $net 0]]
+    set parity 0
+    while {1} {
+        set driver [signal_driver $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {[dict exists $::moving [$inst getName]]} break
+        if {[is_repeater $inst] && ![$inst isDoNotTouch]} {
+            if {[string match INV* [[$inst getMaster] getName]]} { set parity [expr {1 - $parity}] }
+            set input ""
+            foreach term [$inst getITerms] { if {[$term isInputSignal]} { set input $term } }
+            set net [$input getNet]
+            lappend taps [list $net $parity]
+            continue
+        }
+        if {[regexp {^u_core_reset\.reset_n\\?\[\d+\\?\]} [$inst getName]]} {
+            foreach copy [[ord::get_db_block] getInsts] {
+                if {[regexp {^u_core_reset\.reset_n\\?\[\d+\\?\]} [$copy getName]] && $copy ne $inst} {
+                    lappend taps [list [[$copy findITerm QN] getNet] $parity]
+                }
+            }
+        }
+        break
+    }
+    return $taps
+}
+
+set retapped 0
+foreach inst [dict values $moving] {
+    lassign [$inst getLocation] x y
+    foreach term [$inst getITerms] {
+        if {![$term isInputSignal] || [[$term getMTerm] getName] in {CLK SE SI}} continue
+        set net [$term getNet]
+        if {$net eq "NULL"} continue
+        set best $net
+        set best_distance ""
+        foreach tap [chain_taps $net] {
+            lassign $tap candidate parity
+            if {$parity} continue
+            set driver [signal_driver $candidate]
+            if {$driver eq ""} continue
+            lassign [[$driver getInst] getLocation] tap_x tap_y
+            set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $candidate
+                set best_distance $distance
+            }
+        }
+        if {$best ne $net} {
+            $term disconnect
+            $term connect $best
+            incr retapped
+        }
+    }
+}
+puts "ECO $retapped inputs of moved cells taken from nearer taps"
+
 # REACH OF THE REPAIRS
 # Repairs may change only the command path and the paths between the
 # datagram ports and the partitions, whose budgets the ECO moves. Every
