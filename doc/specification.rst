@@ -766,6 +766,8 @@ Each tap then splits into the pipe's own branch and the branch of the channel's 
 
 * Pipe branches are padded to the latest pipe clock pin, in steps of 4 ps.
 * Each channel's register branch is then padded until its registers' mean arrival reaches its pipe's clock pin plus the partition's own insertion (204 ps at SS, from the partition's tree below), so that both ends of a path across a partition edge see the same edge.
+  A branch is judged by all its registers, those behind the clock gate copies included, and each padding buffer counts 4 ps of routed delay that the placement estimate leaves out (7 ps on the pipe branches).
+  The branch of channel 3/4 came 35 ps earlier than the others once routed, so it is aimed 35 ps later (run record of the top's second sign-off pass).
 
 The budgets above count from that common mean arrival.
 The south strip's leaves are built with smaller clusters than the rest, so that the ECO's command registers can join them with their clock-pin slew in limits (design review finding R9).
@@ -800,10 +802,10 @@ The levels' drops add, so the limit is shared out as 0.4% (2.5 mV) inside a part
      - 0.288 wide, 4.32 pitch, in the strips and channels
    * - M7
      -
-     - 0.544 wide, 10.8 pitch, over the whole block, joined to the partitions' M6 pins
+     - 0.544 wide, 10.8 pitch, in VDD-VSS pairs 0.216 apart, one pair astride the middle of the partitions' M6 pins, over the whole block, joined to those pins
    * - M8
      -
-     - 1.6 wide, 10 pitch
+     - 1.76 wide, 5.6 pitch, one micron apart
    * - M9
      -
      - 8 wide, one column per rail every 50 um, under the bumps
@@ -888,17 +890,20 @@ After the base signs off, the chip's timing roll-up gives the parser and the DMA
 Both revisions ship, the base for the current chip floorplan and the ECO for the next.
 
 * Budgets: ingress input 470 ps, egress output 489 ps, commands 518 ps.
-  The partitions were built to these budgets, so the one partition ECO serves all eight instances and is expected to change nothing.
+  The partitions were built to these budgets, so the one partition ECO serves all eight instances.
+  Timed at the top on the base partition's views, the egress readies still missed by 78 ps, although the partition met its own budget on them by 39 ps (run record of the first ECO runs), so the partition ECO brings ``out_tready`` and ``desc_tready`` 100 ps earlier (634 ps) by resizing and buffering on its routed database.
 * Commands: ``cmd_data``, ``cmd_valid`` and ``cmd_ready`` move to the south edge.
-  The command input and ready registers are rebuilt in the area kept free in the south strip, and nothing else on the command path moves.
-  The hub is equidistant from both edges, so the command path keeps its number of stages, the RTL is unchanged, and both revisions stay cycle-exact.
+  The command input and ready registers, the logic that only they read and their port buffers are rebuilt in the area kept free in the south strip, and the repeaters between them and the hub are mirrored about the middle of channel 3/4, so the command path keeps its stages.
+  The hub is equidistant from both edges, so the RTL is unchanged and both revisions stay cycle-exact.
+  The moved cells take the core reset from the nearest copy of its leaf register, which takes the same value on the same edge as the copy in the north strip.
 * Clock tree: frozen.
-  No clock cell or clock connection changes, and the new flops go on the south strip's existing leaves and on an existing top chain.
-* Limits: at most 2% of a partition's and 5% of the top's instances are added or moved.
-  The move touches about 100 flops, their port buffers and the repeaters to the hub, about 520 instances (estimate), about 2% of the top's own 25,546 cells.
+  No clock cell or clock net changes; the moved registers join the south strip's existing leaves and scan enable nets and stay on their scan chain.
+* Limits: at most 2% of a partition's and 5% of the top's cells are added or moved, fill and taps left out (``make eco-changes``).
+  Repairs reach only the command path and the datagram port paths, and every other cell and net of the top is held.
 
-The ECO is a script on the frozen base database, with any RTL or test change as a patch that the build applies to a copy.
-Its sign-off configuration lists the ECO limits ahead of the base ones, because the first matching port entry binds.
+The ECO is a script on each level's frozen base database (``make eco``), timed to the ECO's constraints, which source the base ones and replace the port budgets that the ECO moves.
+No RTL or test changes, so there is no patch.
+Each level's ECO sign-off configuration lists the ECO limits ahead of the base ones, because the first matching port entry binds, and freezes the base's ports, logic, clock tree and outline (the partition also its pins and pin order).
 
 Verification
 ------------

@@ -6,7 +6,7 @@ ECO_TOP_BUILD := build/qrx_top_eco
 ECO_PIPE_VIEWS := $(addprefix $(ECO_PIPE_BUILD)/qrx_pipe,.lef _SS.lib _TT.lib _FF.lib)
 ECO_TOP_CPUS ?= 3-6
 
-.PHONY: eco eco-pipe eco-top signoff-eco-pipe signoff-eco-top eco-always
+.PHONY: eco eco-pipe eco-top eco-changes signoff-eco-pipe signoff-eco-top eco-always
 
 eco: eco-pipe eco-top
 eco-pipe: $(ECO_PIPE_BUILD)/qrx_pipe.gds $(ECO_PIPE_VIEWS)
@@ -78,3 +78,10 @@ signoff-eco-pipe:
 signoff-eco-top:
 	$(MAKE) --no-print-directory eco-top
 	signoff run signoff/qrx_top_eco.toml -j 8 --out build/signoff/qrx_top_eco
+
+# CHANGES
+# Cells added and moved against each level's limit: 2% of the partition's
+# cells and 5% of the top's, fill and taps left out.
+eco-changes:
+	python3 tests/eco/eco_changes.py build/qrx_pipe/final.def $(ECO_PIPE_BUILD)/final.def --limit-pct 2 --level qrx_pipe
+	python3 tests/eco/eco_changes.py build/qrx_top/final.def $(ECO_TOP_BUILD)/final.def --limit-pct 5 --level qrx_top

@@ -20,3 +20,24 @@ qrx_pipe,setup_slack_ns,0.034372
 qrx_pipe,synth_cells,35799
 qrx_pipe,timed_endpoints,38890
 qrx_pipe,wire_length_um,326975
+qrx_pipe_eco,bench_batch_slots_seen,4
+qrx_pipe_eco,bench_cycles,26932
+qrx_pipe_eco,bench_datagram_latency_cycles,12
+qrx_pipe_eco,bench_datagram_latency_spread_cycles,0
+qrx_pipe_eco,bench_ingress_beats_per_cycle,1
+qrx_pipe_eco,bench_ingress_datagrams_per_cycle,0.5
+qrx_pipe_eco,bench_table_entries_at_first_rejection,751
+qrx_pipe_eco,bench_window_end_ns,7564.7
+qrx_pipe_eco,bench_window_start_ns,3800.7
+qrx_pipe_eco,cell_area_um2,6665.26
+qrx_pipe_eco,core_area_um2,20995.2
+qrx_pipe_eco,die_area_um2,21323
+qrx_pipe_eco,excepted_endpoints,0
+qrx_pipe_eco,exceptions,1
+qrx_pipe_eco,hold_slack_ns,0.009798
+qrx_pipe_eco,period_ns,0.941
+qrx_pipe_eco,power_mw,31.1688
+qrx_pipe_eco,setup_slack_ns,0.012197
+qrx_pipe_eco,synth_cells,35799
+qrx_pipe_eco,timed_endpoints,38890
+qrx_pipe_eco,wire_length_um,327327

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Counts the cells that an ECO added, removed, moved or resized against its base layout."""
 import argparse
 import re
 import sys

@@ -1,0 +1,148 @@
+First ECO runs
+==============
+
+The ECO revision gives datagram ingress 470 ps and payload and descriptor egress 489 ps outside the block, and moves the command bus to the south edge with 518 ps.
+The partitions were built to the ingress and egress budgets from the start, so the plan expected the partition ECO to change nothing.
+We timed the base top of commit 583785c (routed, filled) to the ECO's constraints before any edit, with the router's extraction, at SS for setup and FF for hold.
+
+.. list-table:: Base top, worst slack by port group (ps)
+   :header-rows: 1
+
+   * - group
+     - base budgets, setup
+     - ECO budgets, setup
+     - hold at FF
+   * - ingress data into the partitions
+     - 12.3
+     - -81.7
+     - 15.3
+   * - egress readies into the partitions
+     - 18.2
+     - -94.8
+     - 18.1
+   * - commands into the command registers
+     - 11.4
+     - -83.6
+     - 27.3
+   * - ingress readies out of the partitions
+     - 148.1
+     - 54.1
+     - 24.1
+   * - egress data out of the partitions
+     - 48.5
+     - -64.5
+     - 15.1
+   * - cmd_ready
+     - 210.7
+     - 115.7
+     - 41.0
+
+The ingress and egress data paths at the top are port buffers, hold buffers and wire.
+Their hold buffers (nine on ``egress7_tdata[92]``, 281 ps at SS) keep hold at FF against the top's reference register, and the ECO's budgets leave setup no room for them.
+The egress readies are different: at the top they pass only a port buffer and an AND gate (53 ps), and the partition met its own budget of 534 ps on them by 38.7 ps (``out_tready`` to ``u_egress.u_payload.out_word[89]``, through a buffer with 45 loads), yet the top reads the same path 94.8 ps short.
+Of the 133 ps between the two readings, the top's reference register (a slice register, 646.6 ps late at SS) launches 52.8 ps later against the partition's clock pin than the partition's own reference does once the 45 ps of route in the budget are counted, and the top's side takes 8.6 ps more than those 45 ps.
+We have not yet found the rest (about 72 ps) between the partition's view and its own timing. A view written without the clock uncertainty gave the same setup values on these pins, so the uncertainty is not counted twice.
+
+Partition ECO
+-------------
+
+The partition takes the readies' shortfall on itself, because the top's side of those paths is two cells.
+Its ECO constraints bring ``out_tready`` and ``desc_tready`` 100 ps earlier (634 ps), 22 ps beyond the top's miss, and its own limits file carries that budget.
+The ECO script holds the clock tree, removes the fillers and lets the router's repair work on the extracted routes, taking every gain.
+With the router's usual bar for a round the repair did nothing (slack -88.5 ps before and after), since no single wire paid for a miss of that size; with every gain taken two rounds closed it.
+
+.. list-table:: Partition ECO (flow figures, SS setup, FF hold)
+   :header-rows: 1
+
+   * - run
+     - setup
+     - TNS
+     - hold
+     - cells added
+     - moved
+     - resized
+   * - base partition, ECO constraints
+     - -88.5
+     - -21,772
+     - 9.8
+     -
+     -
+     -
+   * - ECO, usual repair
+     - -88.5
+     - -21,772
+     - 9.8
+     - 0
+     - 0
+     - 0
+   * - ECO, every gain taken
+     - 10.5
+     - 0
+     - 10.1
+     - 326
+     - 32
+     - 711
+
+326 added and 32 moved cells are 0.84% of the base partition's 42,434 cells (limit 2%, ``make eco-changes``, fill and taps left out; the script fails on a missing or unread COMPONENTS section and on a share over the limit, as the second top try below showed).
+
+The partition ECO's whole sign-off run (``signoff/qrx_pipe_eco.toml``, commit c053093, ``--record``) passes every check:
+
+.. code-block:: text
+
+   SIGNOFF PASS qrx_pipe_eco: 28 passed; not applicable: antenna, rebuilt, levels, goals, faults, record
+   frozen ports, logic, clock_tree, pins, pin_order, outline: 0 changes each
+   slack setup/func/SS 0.012197 ns, out_tready to u_egress.u_payload.out_word[18]$_SDFFE_PP0P_/D
+   slack hold/func/SS 0.026754 ns; hold at FF 0.009798 ns (figures)
+   clocks port_skew/func/SS/clk 0.0076908 ns (at most 0.04705); 0 of 758 port registers over
+   equiv 9247 of 9247 registers' next states proved equal to the synthesised netlist
+   ir drop/VSS 0.16825 % (at most 0.4)
+
+Top ECO
+-------
+
+The script takes the command input and ready registers (96), the logic that only they read, their port buffers and the repeaters between them and the hub (1,508 cells in all).
+Cells of the north strip go into the room kept at the middle of the south strip, turned over, and the repeaters are mirrored about the middle of channel 3/4, where the hub lies, so that the command path keeps its stages.
+The command pins move to the south edge over the room, each moved register joins the nearest clock leaf and scan enable net of the south strip, and no clock cell changes.
+
+.. list-table:: Top ECO tries (flow figures)
+   :header-rows: 1
+
+   * - try
+     - setup
+     - hold
+     - cells added
+     - moved
+     - share of the base
+   * - repairs over the whole top on estimated wires
+     - -4.9
+     - 13.9
+     - 3,115 (2,262 hold buffers)
+     - 2,035
+     - 8.9%, over the 5% limit
+   * - no timing repair before routing
+     - -1,059.5
+     - 15.1
+     - 1,387
+     - 1,789
+     - 5.5%
+   * - repairs bounded to the command and datagram paths, base of e89acab, ECO partition's views
+     - -258.6
+     - 13.6
+     -
+     - 1,504 on the command path
+     -
+   * - and moved cells take outside signals from the nearest tap
+     - -0.7
+     - 7.8
+     - 1,293
+     - 1,397
+     - 4.69% of 57,378
+
+In the first try the repair on estimated wires found hold misses over the whole top that its routed extraction does not have, and added some 2,000 hold buffers far from the command path.
+In the second the command registers' reset, still driven from its leaf in the north strip, reached the south strip through a chain of small slew buffers 1 ns late.
+The first two tries ran on the base of commit 583785c with the base partition's views, the last two on the base of commit e89acab with the ECO partition's views.
+The script now holds every cell and net outside the command path and the datagram port paths while it repairs, and repairs timing before routing again.
+On the datagram paths the first try reached ingress +2.1 ps, egress data +10.0 ps and commands +8.0 ps, while the egress readies still missed by 77.9 ps on the base partition's views, which the partition ECO above addresses.
+With the bound alone the moved registers still read their reset from its leaf register in the north strip and the port-open signal from the north end of its repeater chain, so both crossed the die twice (up to 258.6 ps late).
+Each moved cell now takes such a signal from the point of its repeater chain nearest to it with the same polarity, and the reset from the nearest copy of the core's leaf register, which takes the same value on the same edge (22 inputs).
+The last try leaves 0.7 ps of setup at an ingress data path into ``u_pipe7``, whose hold buffer keeps hold at FF, and 0.1 ps at the egress ready of ``u_pipe0``; the router's repair undid four further rounds that won less than they lost.
