@@ -258,6 +258,24 @@ After the clock script counted the chains' routed delay, every check passed:
 
 The pipes' mean register arrivals lie between 527.0 and 562.1 ps at SS, the port-register offset is 33.3 ps, and every slice-to-pipe path meets setup and hold in both directions.
 
+Second pass
+-----------
+
+On the top of commit e89acab (M8 at twice the density, paired M7 straps, the register branch of channel 3/4 aimed 35 ps later) the script fails one check in each of two sessions:
+
+.. code-block:: text
+
+   FLAT flat func SS setup -19.3 hold 17.1
+   FLAT flat func FF setup 195.9 hold 5.0
+   FAIL flat/func/SS/out.setup: -19.3 ps, u_pipe0/u_egress.u_desc.out_word[25]$_SDFFE_PP0P_/QN to egress0_desc_tdata[25]
+   FLAT TIMING FAIL: 2 of 388 checks failed (pipe, top, flat)
+
+Flat timing counts the port budgets from the mean arrival of all registers (564.6 ps at SS), where the top alone counts them from its own registers (611.7 ps), which come 47 ps later.
+The top alone meets this output by 22.8 ps, and the difference is that offset.
+The balance aims each register branch at the latest pipe clock pin plus the partition's insertion, so the top's registers end later than the partitions' own by the spread of the pipe pins and the routed drift of the branches.
+The same offset, seen from the other side, is most of what the ECO's egress readies lost at the top (run record of the first ECO runs).
+The miss stands in signoff/pending; aiming the branches at the mean pipe pin, and taking the egress outputs' hold padding against the flat mean, is the next change to try.
+
 Open
 ----
 

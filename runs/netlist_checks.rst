@@ -194,3 +194,17 @@ With the CKINVDC cells added to the trace's inverters, all four checks pass on t
    scan-shift-top: PASS 96 chains, 88572 flops, 166 to 962 a chain, 1162 shift cycles on clk and 366 on ring_clk
    reset-x-pipe: PASS 15 control outputs known for 1000 cycles after a reset of 31 cycles
    reset-x-top: PASS 44 control outputs known for 1000 clk and 100 ring_clk cycles after resets of 32 and 8 cycles
+
+Second pass
+-----------
+
+On the routed netlists of the partition (first-pass layout) and of the top of commit e89acab, ``make netlist-checks`` passes all four runs:
+
+.. code-block:: text
+
+   scan-shift-pipe: PASS 10 chains, 9247 flops, 924 to 925 a chain, 1125 shift cycles on clk
+   scan-shift-top: PASS 96 chains, 88572 flops, 166 to 962 a chain, 1162 shift cycles on clk and 366 on ring_clk
+   reset-x-pipe: PASS 15 control outputs known for 1000 cycles after a reset of 31 cycles
+   reset-x-top: PASS 44 control outputs known for 1000 clk and 100 ring_clk cycles after resets of 32 and 8 cycles
+
+The ECO revision's netlists have not been run through these checks.

@@ -84,3 +84,69 @@ Commit 488a9df ends a run at 20 um and places every gate amid its run; on that l
 
 The whole top run has not been repeated on this layout.
 Flat timing, the scan shift and the four-state reset runs pass on the layout of the whole run (runs: flat timing, netlist checks).
+
+Second pass
+===========
+
+GDS without dates
+-----------------
+
+The top's levels check asks that the partition's own whole run passed on the very GDS that the top reads.
+A rebuild of the partition's GDS from the same DEF differed from the signed-off one in 1,422 bytes, all of them dates in the library and cell headers, so the GDS merge now writes no dates (commit 7c3dc89) and two builds give the same file.
+The partition's layout is that of the first pass (final DEF unchanged), and its GDS was made again once.
+
+Partition
+---------
+
+Whole run of ``signoff/qrx_pipe.toml`` on commit 583785c with ``--record``, on the dateless GDS:
+
+.. code-block:: text
+
+   SIGNOFF PASS qrx_pipe: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   slack setup/func/SS 0.034372 ns, desc_tready to u_egress.u_desc.skid_count[1]$_SDFF_PP0_/D
+   slack hold/func/SS 0.026753 ns
+   clocks port_skew/func/SS/clk 0.007436 ns (at most 0.04705); 0 of 758 port registers over
+   clocks slew/func/TT 25.775 ps (at most 60)
+   ir drop/VSS 0.16825 % (at most 0.4)
+   mutants all 27 of 30 caught (3 others proved equivalent), control 19 of 20
+   coverage lines 1106 of 1106, branches 368 of 368
+
+The lock check is not applicable in the clean worktree where the run was made, because no lock copy lies beside it.
+
+Top: static drop
+----------------
+
+With the plan's bumps as sources (commit 6d49e4a) the top's drop was 1.45% on VDD and 2.22% on VSS at SS, against its 1.6% share, the worst points at the partitions.
+The check reports each partition's drop at the middle of its M6 supply pins (x = 107.77 um), and the drop fell with the distance from that line to the nearest bump column of the rail: 4.7 um for VDD and 20.3 um for VSS.
+Most of the resistance on the way lies in M8, which carries the partitions' current sideways to the M9 columns, and in the M6 pins between that middle and the nearest M7 straps.
+
+.. list-table:: Top drop at SS, sign-off's ir check (partitions at their measured 31.1 mW)
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+     - run
+   * - plan: M7 0.544 at 10.8, M8 1.6 at 10
+     - 1.45%
+     - 2.22%
+     - ``--only ir``, commit 6d49e4a
+   * - M8 1.76 at 5.6, one micron apart (commit 583785c)
+     - 1.29%
+     - 1.75%
+     - ``--only`` run on the layout of commit 3363fad
+   * - and M7 in VDD-VSS pairs, one pair astride the middle of the partition pins (commit 4427fe9)
+     - 0.78%
+     - 1.16%
+     - whole run on the layout of commit e89acab, stopped after its ir check
+
+M8 holds no signals at the top, so its straps could go to the widest that the rule on wide-metal spacing leaves at twice the density.
+The pairs leave the M7 tracks between straps as they were.
+A whole run made while the partition's own run was still going read 0.50% and 0.53%, because the top takes each partition's power from that run and found none; its figures are not used.
+
+Top: port-register skew
+-----------------------
+
+After the gate runs of 20 um the port registers of channel 3/4 (``ingress_open[3]``, ``egress_open[4]`` and others) came 49.7 ps before the mean arrival at SS, against sign-off's 47.05 ps.
+The balance had judged each register branch by its first 64 sink pins, mostly clock gate inputs, and counted 7 ps of routed delay for every padding buffer; routed, the branch of channel 3/4 (12 padding buffers) came 39 ps before the others.
+Judging each branch by all its registers and counting 4 ps a buffer on the register branches left it 35 ps early (47.3 ps at the port registers), so that branch is now aimed 35 ps later than its estimate.

@@ -330,3 +330,57 @@ Slacks are at SS in ps, hold at SS and FF, overflow from global routing, area in
      - 892 tracks
      - 0 by the router
      - 8,805
+   * - top, M8 straps at twice the density (commit 583785c)
+     - top
+     - fill and GDS
+     - 11.2
+     - 0
+     - 15.8 SS, 15.0 FF
+     - 892 tracks
+     - 0 by the router
+     - 8,811
+   * - top, register branches balanced on all their registers (commit 3363fad)
+     - top
+     - fill and GDS
+     - 12.1
+     - 0
+     - 34.3 SS, 15.1 FF
+     - 999 tracks
+     - 0 by the router
+     - 9,039
+   * - top, paired M7 straps and the channel 3/4 branch aimed later (commit e89acab)
+     - top
+     - fill and GDS
+     - 13.5
+     - 0
+     - 32.7 SS, 15.0 FF
+     - 1,118 tracks
+     - 0 by the router
+     - 9,014
+   * - partition ECO, readies 100 ps earlier (commit ec8e586)
+     - partition
+     - ECO, fill and GDS
+     - 10.5
+     - 0
+     - 27.8 SS, 10.1 FF
+     - incremental
+     - 0 by the router
+     - 6,665
+   * - top ECO, repairs over the whole top (base 583785c)
+     - top
+     - ECO, fill and GDS
+     - -4.9
+     - -8.0
+     - 25.5 SS, 13.9 FF
+     - incremental
+     - 0 by the router
+     - 9,181
+   * - top ECO, bounded repairs and nearest taps (commit c053093, base e89acab)
+     - top
+     - ECO, fill and GDS
+     - -0.7
+     - -0.9
+     - 27.6 SS, 7.8 FF
+     - incremental
+     - 0 by the router
+     - 9,038
