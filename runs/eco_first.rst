@@ -146,3 +146,18 @@ On the datagram paths the first try reached ingress +2.1 ps, egress data +10.0 p
 With the bound alone the moved registers still read their reset from its leaf register in the north strip and the port-open signal from the north end of its repeater chain, so both crossed the die twice (up to 258.6 ps late).
 Each moved cell now takes such a signal from the point of its repeater chain nearest to it with the same polarity, and the reset from the nearest copy of the core's leaf register, which takes the same value on the same edge (22 inputs).
 The last try leaves 0.7 ps of setup at an ingress data path into ``u_pipe7``, whose hold buffer keeps hold at FF, and 0.1 ps at the egress ready of ``u_pipe0``; the router's repair undid four further rounds that won less than they lost.
+
+Top ECO sign-off
+----------------
+
+The whole run of ``signoff/qrx_top_eco.toml`` on commit c358ae0 (ECO top of commit c053093, ECO partition's views) fails three checks in its first 23 minutes, where the other checks then done passed:
+
+.. code-block:: text
+
+   FAIL  frozen       4 of 5: clock_tree: 3 changes: clkbuf_leaf_24_clk_leaf_7_out (removed), clkbuf_leaf_25_clk_leaf_7_out (removed), clkbuf_leaf_26_clk_leaf_7_out (removed)
+   FAIL  electrical   11 of 13: slew/func/SS: 25 pins over; worst u_cmd_port.data_complement[12]$_DFF_P_/SE 0.3636 ns (at most 0.32)
+   FAIL  slack        35 of 36: setup/func/SS: -0.048534 ns, u_cmd_port.data_complement[65]$_DFF_P_/QN to u_hub.stage_data[65]$_DFF_P_/D; 15 of 31752 endpoints miss
+
+* The three north-strip leaves fed only the command registers, so once those moved the leaves stay in place, unchanged, with no sink, and the check no longer counts them in the tree. Either the registers keep a sink on each of those leaves, or the frozen table names the three leaves with that reason.
+* The scan-enable nets of the south strip took up to 24 loads each, and their drivers, held as the base built them, cannot drive the moved registers' SE pins within the slew limit; the moved registers need scan-enable nets of their own behind a buffer from the south strip's tree.
+* Sign-off reads the command registers' path to the hub 48 ps worse than the router's repair (-0.7 ps); the mirrored repeater chains are worth timing with sign-off's extraction before the next try.

@@ -150,3 +150,23 @@ Top: port-register skew
 After the gate runs of 20 um the port registers of channel 3/4 (``ingress_open[3]``, ``egress_open[4]`` and others) came 49.7 ps before the mean arrival at SS, against sign-off's 47.05 ps.
 The balance had judged each register branch by its first 64 sink pins, mostly clock gate inputs, and counted 7 ps of routed delay for every padding buffer; routed, the branch of channel 3/4 (12 padding buffers) came 39 ps before the others.
 Judging each branch by all its registers and counting 4 ps a buffer on the register branches left it 35 ps early (47.3 ps at the port registers), so that branch is now aimed 35 ps later than its estimate.
+
+Top
+---
+
+Whole run of ``signoff/qrx_top.toml`` on commit c358ae0 with ``--record`` (layout of commit e89acab, rebuilt by ``make top``), after the partition's run above:
+
+.. code-block:: text
+
+   SIGNOFF FAIL qrx_top (not signed off): 27 passed; failed: drc; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   slack setup/func/SS 0.013931 ns, egress0_tready to u_pipe0/out_tready; hold 0.014189 ns
+   clocks port_skew/func/SS/clk 0.016961 ns (at most 0.04705); 0 of 279 port registers over
+   clocks slew/func/TT 42.373 ps (at most 60); 0 of 14596 pins over
+   ir drop/VDD 0.78095 %, drop/VSS 1.16 % (at most 1.6)
+   levels qrx_pipe: build/signoff/qrx_pipe_e/report.json says PASS
+   mutants all 29 of 30, control 20 of 20
+   fail rule/M9.W.5: 9 of 'Max. width of M9 : 2000nm' at (108.50, 501.66) in qrx_top, (133.50, 501.66) in qrx_top, (83.50, 501.66) in qrx_top and 6 more; stock blocks have none
+
+The deck ran on 445 of the die's 2,222 windows, and every window that holds an M9 bump strap would show the same fault: the plan drew each bump column as one strap 8 um wide, and the kit allows M9 at most 2 um wide.
+Each column must become several straps of at most 2 um under its pad (five of 1.76 um at 2.8 um fill 13 um of the 15 um pad, with more metal than the 8 um strap), with the bump sources spread over them; that changes the top's grid, so it waits for a new layout and whole run.
+The first whole run on this layout was stopped after its ir check, because the IR row was still on the pending list and would have failed the verdict; its checks up to then read the same.
