@@ -27,11 +27,15 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -spacing $
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset 2.0 -extend_to_boundary
 
 # Bump columns: VDD every bump pitch from the first column and VSS half a
-# pitch east of each, so that one column of each rail lies over the east
-# macro column of every pipe.
-add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch \
-    -spacing [expr {$bump_pitch / 2 - $m9_width}] \
-    -offset [expr {$vdd_bump_x - $m9_width / 2 - $core_x}] -extend_to_boundary
+# pitch east of each. M9 may be at most 2 um wide, so each column is a group
+# of straps under its bump's pad.
+for {set strap 0} {$strap < $m9_straps} {incr strap} {
+    set shift [expr {($strap - ($m9_straps - 1) / 2.0) * $m9_strap_pitch - $m9_width / 2 - $core_x}]
+    add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch -nets VDD \
+        -offset [expr {$vdd_bump_x + $shift}] -extend_to_boundary
+    add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch -nets VSS \
+        -offset [expr {$vdd_bump_x + $bump_pitch / 2 + $shift}] -extend_to_boundary
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -24,7 +24,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # BUMPS
 # VDD bumps from the first column and row at the bump pitch, VSS half a
-# pitch east and north of each. Each is fed over the M9 strap under its pad.
+# pitch east and north of each. Each is fed over the M9 straps under its pad.
 set die [[ord::get_db_block] getDieArea]
 set width [microns [$die dx]]
 set height [microns [$die dy]]
@@ -46,8 +46,11 @@ foreach net {VDD VSS} {
     foreach bump [dict get $sources $net] {
         lassign $bump x y
         puts $file [format "%.3f, %.3f, %.1f, %.3f" $x $y $bump_pad $volts]
-        for {set step -2} {$step <= 2} {incr step} {
-            lappend points [format {["M9", %.2f, %.2f]} $x [expr {$y + $step * $bump_pad / 4}]]
+        for {set strap 0} {$strap < $m9_straps} {incr strap} {
+            set strap_x [expr {$x + ($strap - ($m9_straps - 1) / 2.0) * $m9_strap_pitch}]
+            for {set step -2} {$step <= 2} {incr step} {
+                lappend points [format {["M9", %.2f, %.2f]} $strap_x [expr {$y + $step * $bump_pad / 4}]]
+            }
         }
     }
     close $file
