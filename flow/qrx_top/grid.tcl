@@ -28,9 +28,9 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset 2.
 
 # Bump columns: VDD every bump pitch from the first column and VSS half a
 # pitch east of each. M9 may be at most 2 um wide, so each column is a group
-# of straps under its bump's pad.
+# of straps under its bump's pad. The offset places a strap's middle here.
 for {set strap 0} {$strap < $m9_straps} {incr strap} {
-    set shift [expr {($strap - ($m9_straps - 1) / 2.0) * $m9_strap_pitch - $m9_width / 2 - $core_x}]
+    set shift [expr {($strap - ($m9_straps - 1) / 2.0) * $m9_strap_pitch - $core_x}]
     add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch -nets VDD \
         -offset [expr {$vdd_bump_x + $shift}] -extend_to_boundary
     add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch -nets VSS \

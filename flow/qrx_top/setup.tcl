@@ -55,9 +55,9 @@ set m7_pair_spacing 0.216             ;# VDD to VSS strap of a pair
 # at twice the first density, one micron apart as wide metal must be.
 set m8_width 1.76
 set m8_pitch 5.6
-set m9_width 1.76                     ;# the kit allows M9 at most 2 um wide
-set m9_straps 5                       ;# straps under each bump's pad
-set m9_strap_pitch 2.8                ;# one micron apart, as wide metal must be
+set m9_width 1.98                     ;# the kit allows M9 at most 2 um wide
+set m9_straps 3                       ;# straps under each bump's pad
+set m9_strap_pitch 5.6
 set bump_pitch 50.0                   ;# per rail, each way
 set bump_pad 15.0
 set vdd_bump_x 12.5                   ;# first VDD bump column; VSS is half a pitch east
