@@ -48,6 +48,7 @@ foreach net {VDD VSS} {
         puts $file [format "%.3f, %.3f, %.1f, %.3f" $x $y $bump_pad $volts]
         for {set strap 0} {$strap < $m9_straps} {incr strap} {
             set strap_x [expr {$x + ($strap - ($m9_straps - 1) / 2.0) * $m9_strap_pitch}]
+            if {$strap_x - $m9_width / 2 < 0 || $strap_x + $m9_width / 2 > $width} continue
             for {set step -2} {$step <= 2} {incr step} {
                 lappend points [format {["M9", %.2f, %.2f]} $strap_x [expr {$y + $step * $bump_pad / 4}]]
             }
