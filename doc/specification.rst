@@ -808,7 +808,7 @@ The levels' drops add, so the limit is shared out as 0.4% (2.5 mV) inside a part
      - 1.76 wide, 5.6 pitch, one micron apart
    * - M9
      -
-     - 8 wide, one column per rail every 50 um, under the bumps
+     - three straps 1.98 wide at 5.6 pitch under each bump (the kit allows M9 at most 2 um wide), one column per rail every 50 um
 
 The SRAMs' M4 rails take vias up to the M5 straps that cross them.
 The block is fed as a flip-chip die feeds it, with one bump per rail every 50 um each way, entered as sources along the M9 strap under a 15 um pad.

@@ -170,3 +170,8 @@ Whole run of ``signoff/qrx_top.toml`` on commit c358ae0 with ``--record`` (layou
 The deck ran on 445 of the die's 2,222 windows, and every window that holds an M9 bump strap would show the same fault: the plan drew each bump column as one strap 8 um wide, and the kit allows M9 at most 2 um wide.
 Each column must become several straps of at most 2 um under its pad (five of 1.76 um at 2.8 um fill 13 um of the 15 um pad, with more metal than the 8 um strap), with the bump sources spread over them; that changes the top's grid, so it waits for a new layout and whole run.
 The first whole run on this layout was stopped after its ir check, because the IR row was still on the pending list and would have failed the verdict; its checks up to then read the same.
+
+The M9 columns are now three straps of 1.98 um at 5.6 um under each pad, with the bump sources on every strap (2,600 points).
+A first try with five straps of 1.76 um at 2.8 um lost the inner two of each group in the grid generator, which also places a strap by its middle.
+``make top`` builds the new grid (flow figures: setup +13.3 ps, hold +15.0 ps at FF); the top's own early IR script reads 1.52% on VDD and 0.92% on VSS on the placed top with estimated partition power.
+No sign-off run has been made on it.

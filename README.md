@@ -53,11 +53,11 @@ Closed:
 * The project's own checks on the routed layouts, each seen to fail on a bad input (runs/).
 * The ECO revision's scripts, constraints and sign-off configurations at both levels (`make eco`); the partition ECO signs off.
 * The Murphi models of the table-update protocol.
-* CI: `.ci/run` on a clean clone of commit 6d49e4a, with an empty home folder, passed 5 of 5 steps; later commits have not had a CI run.
+* CI: `.ci/run` on a clean clone of commit 4c40ba6, with an empty home folder, passed 5 of 5 steps; the three later commits (M9 straps and bump sources) have not had a CI run.
 
 Open:
 * Nothing is signed off until every level of both revisions gives SIGNOFF PASS and the project's own checks pass; signoff/pending lists what is open.
-* The top's drc check fails on M9's 2 um maximum width: the plan drew each bump column as one 8 um strap, which the kit's deck forbids; each column must become several straps of at most 2 um, which changes the grid and the bump sources, so the top needs a new layout and whole run.
+* The top's drc check fails on M9's 2 um maximum width: the plan drew each bump column as one 8 um strap, which the kit's deck forbids. Commits after 4c40ba6 (last 26a9c71) draw each column as three straps of 1.98 um and feed every strap; `make top` builds that layout (setup +13.3 ps, hold +15.0 ps by the flow), but it has had no sign-off run yet, so its drc and ir results are not known.
 * Flat timing misses by 19.3 ps at SS on an egress output from the partitions: the top's registers come 47 ps after the partitions' own on average, which the top's own check does not see (runs/flat_timing.rst).
 * The ECO top's whole sign-off run fails frozen (three north-strip clock leaves lose all their sinks when the command registers move), electrical (scan-enable slew 364 ps at 25 moved registers) and slack (setup -48.5 ps from the command registers to the hub); the flow read -0.7 ps. Its egress readies needed the partition ECO because of the same clock offset as flat timing (runs/eco_first.rst).
 * `make pipe` and `make top` from a clean clone reproduced both final DEFs bit for bit at commit 289131c; the whole `make signoff` has not been run end to end from a clean checkout in one go.
