@@ -384,3 +384,12 @@ Slacks are at SS in ps, hold at SS and FF, overflow from global routing, area in
      - incremental
      - 0 by the router
      - 9,038
+   * - top, M9 bump columns as three 1.98 um straps (commit 26a9c71), no sign-off run
+     - top
+     - fill and GDS
+     - 13.3
+     - 0
+     - 33.2 SS, 15.0 FF
+     - 1,118 tracks
+     - 0 by the router
+     - 9,013

@@ -53,7 +53,7 @@ Closed:
 * The project's own checks on the routed layouts, each seen to fail on a bad input (runs/).
 * The ECO revision's scripts, constraints and sign-off configurations at both levels (`make eco`); the partition ECO signs off.
 * The Murphi models of the table-update protocol.
-* CI: `.ci/run` on a clean clone of commit 4c40ba6, with an empty home folder, passed 5 of 5 steps; the three later commits (M9 straps and bump sources) have not had a CI run.
+* CI: `.ci/run` on a clean clone of commit 4c40ba6, with an empty home folder, passed 5 of 5 steps in 29 minutes, over the 20-minute aim as in earlier passes; the four later commits (M9 straps, bump sources, documents) have not had a CI run. They change the top's grid scripts and power sources, which CI's steps read only through the configuration check, and `signoff validate` accepts the configuration.
 
 Open:
 * Nothing is signed off until every level of both revisions gives SIGNOFF PASS and the project's own checks pass; signoff/pending lists what is open.
