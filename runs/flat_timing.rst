@@ -276,6 +276,25 @@ The balance aims each register branch at the latest pipe clock pin plus the part
 The same offset, seen from the other side, is most of what the ECO's egress readies lost at the top (run record of the first ECO runs).
 The miss stands in signoff/pending; aiming the branches at the mean pipe pin, and taking the egress outputs' hold padding against the flat mean, is the next change to try.
 
+Signed-off top
+--------------
+
+On the top that passes sign-off (three-strap M9 columns, scripts of commit 26a9c71, script run on commit 32f395f) the script fails the same check, by more:
+
+.. code-block:: text
+
+   make -f Makefile -f flow/flat/flat.mk flat FLAT_TOP_STAGE=final CPUS=13-14 THREADS=2
+
+   FLAT top func SS setup 12.7 hold 20.4
+   FLAT flat func SS setup -28.0 hold 18.0
+   FLAT flat func FF setup 195.8 hold 5.9
+   FAIL flat/func/SS/out.setup: -28.0 ps, u_pipe7/u_egress.u_payload.out_word[126]$_SDFFE_PP0P_/QN to egress7_tdata[126]
+   FLAT TIMING FAIL: 2 of 388 checks failed (pipe, top, flat)
+
+The mean of all registers is 563.7 ps at SS and the top's own 610.9 ps, so the top alone counts its port budgets from 47.2 ps later than flat timing does.
+The routed pipe clock pins spread over 33 ps (341.3 ps at ``u_pipe3`` to 374.4 ps at ``u_pipe6``), where the balance had them within 5 ps on the placement estimate; the routed branches drifted 36 to 58 ps from their estimates, and the drift follows neither the count of padding buffers nor the 7 ps a buffer that the balance assumes.
+The port registers lie within 32.9 ps of the flat mean (SS) and 27.3 ps (FF), under the 47.05 ps bar.
+
 Open
 ----
 

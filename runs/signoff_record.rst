@@ -174,4 +174,28 @@ The first whole run on this layout was stopped after its ir check, because the I
 The M9 columns are now three straps of 1.98 um at 5.6 um under each pad, with the bump sources on every strap (2,600 points).
 A first try with five straps of 1.76 um at 2.8 um lost the inner two of each group in the grid generator, which also places a strap by its middle.
 ``make top`` builds the new grid (flow figures: setup +13.3 ps, hold +15.0 ps at FF); the top's own early IR script reads 1.52% on VDD and 0.92% on VSS on the placed top with estimated partition power.
-No sign-off run has been made on it.
+
+Top, three-strap M9 columns
+---------------------------
+
+Whole run of ``signoff/qrx_top.toml`` on commit 32f395f with ``--record`` (layout of the scripts of commit 26a9c71, rebuilt by ``make top``; the pending list without the drc row), in a clean worktree on 12 cores; drc, the last check to finish, ended 4,839 s after the start:
+
+.. code-block:: text
+
+   SIGNOFF PASS qrx_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   drc deck: ran 258 rules; 0 violations; the deck ran on 445 of the die's 2222 windows
+   drc note: 570264 markers lie in 14 rules that stock blocks break too, and are not judged
+   ir drop/VDD 0.88524 % (at most 1.6), 5.58 mV at u_pipe7 (107.772, 924.036)
+   ir drop/VSS 1.1505 % (at most 1.6), 7.25 mV at u_pipe3 (107.772, 442.26)
+   slack setup/func/SS 0.013052 ns, egress0_tready to u_pipe0/out_tready
+   slack hold/func/FF 0.013903 ns, g_slice[6].u_slice.u_miss_fifo.entry[184]$_DFF_P_/QN to g_slice[6].u_slice.u_miss_fifo.entry[86]$_DFF_P_/D
+   slack output_setup/func/SS 0.091596 ns, u_pipe7/out_tdata[126] to egress7_tdata[126]
+   clocks port_skew/func/SS/clk 0.017204 ns (at most 0.04705), 0 of 279 port registers over
+   clocks slew/func/TT 42.373 ps (at most 60), 0 of 14596 pins over
+   routing 0 of 63065 signal nets open, 0 violations, 0 shorts
+   levels qrx_pipe: build/signoff/qrx_pipe_e/report.json says PASS
+   power total 268.6 mW on the run workload, mode func, corner SS
+
+The lock check, not applicable in the clean worktree, passes in the project's own tree (``signoff run signoff/qrx_top.toml --only lock`` and the same for the partition, on the same commit).
+The drc check judges a sample of windows, as on every run; the windows with the M9 straps that failed before are among its kind, and none shows a marker outside the rules that stock blocks break.
+With the three-strap columns the VDD drop rose from 0.78% to 0.89% and VSS stayed at 1.15%.

@@ -384,7 +384,7 @@ Slacks are at SS in ps, hold at SS and FF, overflow from global routing, area in
      - incremental
      - 0 by the router
      - 9,038
-   * - top, M9 bump columns as three 1.98 um straps (commit 26a9c71), no sign-off run
+   * - top, M9 bump columns as three 1.98 um straps (commit 26a9c71), SIGNOFF PASS in the whole run of commit 32f395f
      - top
      - fill and GDS
      - 13.3

@@ -13,9 +13,9 @@ The top broadcasts table commands to the pipes, merges their misses onto one bus
 
 The RTL of both levels is frozen at commit 5e9d064.
 Both levels are routed to GDS, and the ECO revision has a first form at both levels.
-The figures below come from the partition's whole sign-off run on commit 583785c, the top's on commit c358ae0 (layout of commit e89acab) and the partition ECO's on commit c053093 (runs/signoff_record.rst, runs/eco_first.rst), and from the project's own checks named in each row; runs/table.rst lists every run.
+The figures below come from the partition's whole sign-off run on commit 583785c, the top's on commit 32f395f (layout of the scripts of commit 26a9c71) and the partition ECO's on commit c053093 (runs/signoff_record.rst, runs/eco_first.rst), and from the project's own checks named in each row; runs/table.rst lists every run.
 Every slack through an SRAM rests on the kit's typical-only SRAM model, so those figures are estimates.
-The design is **not signed off**: signoff/pending lists what is open.
+Both levels of the base revision give SIGNOFF PASS, and so does the partition ECO; the design as a whole is **not signed off**, since the top ECO and flat timing are open (signoff/pending).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -28,12 +28,12 @@ The design is **not signed off**: signoff/pending lists what is open.
 | partition size | 25,000 cells planned, 50,000 ceiling | 35,799 cells synthesized (9,247 flops), 42,429 routed | partition sign-off run |
 | partition routing, DRC, LVS | no violation | 0 router violations; sign-off's routing, drc and lvs checks pass | partition sign-off run |
 | partition static IR drop at SS | 0.4% | 0.17% on both rails | partition sign-off run |
-| top setup and hold, SS/TT/FF, both modes | slack at least 0 | setup +13.9 ps (SS), hold +14.2 ps, on the partition's views | top sign-off run |
-| top clocks | port-register skew 47.05 ps, clock-pin slew 60 ps | port-register skew 17.0 ps (SS), clock-pin slew 42.4 ps (TT) | top sign-off run |
+| top setup and hold, SS/TT/FF, both modes | slack at least 0 | setup +13.1 ps (SS), hold +13.9 ps (FF), on the partition's views | top sign-off run |
+| top clocks | port-register skew 47.05 ps, clock-pin slew 60 ps | port-register skew 17.2 ps (SS), clock-pin slew 42.4 ps (TT) | top sign-off run |
 | top size | 13,000 cells planned, 26,000 in the sign-off configuration | 26,694 cells synthesized (14,596 flops), 57,370 routed; the size bar of 1.5 times passes | top sign-off run |
-| top routing, DRC, LVS | no violation | 0 router violations; sign-off's routing and lvs checks pass; **drc fails** on M9's maximum width of 2 um (the bump straps are 8 um wide) | top sign-off run |
-| top static IR drop at SS | 1.6% | VDD 0.78%, VSS 1.16% with the plan's bumps as sources | top sign-off run |
-| flat timing across both levels, SS and FF, both modes | slack at least 0, port registers within 47 ps | **fails**: setup -19.3 ps at SS on one egress output, counted from the mean of all registers; hold +5.0 ps (FF), port-register offset 32.0 ps; 386 of 388 checks pass | `make flat` |
+| top routing, DRC, LVS | no violation | 0 router violations; sign-off's routing, drc and lvs checks pass, with each M9 bump column as three straps of 1.98 um | top sign-off run |
+| top static IR drop at SS | 1.6% | VDD 0.89%, VSS 1.15% with the plan's bumps as sources | top sign-off run |
+| flat timing across both levels, SS and FF, both modes | slack at least 0, port registers within 47 ps | **fails**: setup -28.0 ps at SS on one egress output, counted from the mean of all registers; hold +5.9 ps (FF), port-register offset 32.9 ps; 386 of 388 checks pass | `make flat` on the signed-off top |
 | scan shift, every chain | every chain at its traced length | 10 partition chains (924 or 925 flops) and 96 top chains (166 to 962) | `make netlist-checks` |
 | control outputs after reset, four states | none unknown | 15 partition and 44 top outputs known for 1,000 cycles | `make netlist-checks` |
 | channels between partitions | at most 12 um | 11.8 um | top target check |
@@ -48,7 +48,7 @@ Closed:
 * The full RTL of both levels at full size (eight pipes, 40 SRAMs), frozen at 5e9d064.
 * The self-checking testbench and reference model; every run passes at both levels and on the netlists, with the throughput and latency targets met.
 * Both levels from RTL to a routed, filled layout and GDS: the partition at 53% on a 194.4 x 108.0 um core, the top at 215.5 x 1,003.3 um with all eight instances, each with a repair stage on the routes and no router violation.
-* The partition's whole sign-off run (SIGNOFF PASS, every check) and the top's (SIGNOFF FAIL on drc alone, every other check passing).
+* The partition's whole sign-off run and the top's, each SIGNOFF PASS with every check (the top on commit 32f395f, after the M9 bump columns became three straps of 1.98 um).
 * The top's static drop, after the M8 straps went to twice the density and the M7 straps into pairs astride the partitions' supply pins (runs/signoff_record.rst).
 * The project's own checks on the routed layouts, each seen to fail on a bad input (runs/).
 * The ECO revision's scripts, constraints and sign-off configurations at both levels (`make eco`); the partition ECO signs off.
@@ -57,8 +57,7 @@ Closed:
 
 Open:
 * Nothing is signed off until every level of both revisions gives SIGNOFF PASS and the project's own checks pass; signoff/pending lists what is open.
-* The top's drc check fails on M9's 2 um maximum width: the plan drew each bump column as one 8 um strap, which the kit's deck forbids. Commits after 4c40ba6 (last 26a9c71) draw each column as three straps of 1.98 um and feed every strap; `make top` builds that layout (setup +13.3 ps, hold +15.0 ps by the flow), but it has had no sign-off run yet, so its drc and ir results are not known.
-* Flat timing misses by 19.3 ps at SS on an egress output from the partitions: the top's registers come 47 ps after the partitions' own on average, which the top's own check does not see (runs/flat_timing.rst).
+* Flat timing misses by 28.0 ps at SS on an egress output from the partitions (19.3 ps on the earlier layout of commit e89acab): the top's registers come 47 ps after the partitions' own on average, which the top's own check does not see (runs/flat_timing.rst).
 * The ECO top's whole sign-off run fails frozen (three north-strip clock leaves lose all their sinks when the command registers move), electrical (scan-enable slew 364 ps at 25 moved registers) and slack (setup -48.5 ps from the command registers to the hub); the flow read -0.7 ps. Its egress readies needed the partition ECO because of the same clock offset as flat timing (runs/eco_first.rst).
 * `make pipe` and `make top` from a clean clone reproduced both final DEFs bit for bit at commit 289131c; the whole `make signoff` has not been run end to end from a clean checkout in one go.
 * Weaknesses: a single pipe missing alone sends a record every 4 cycles (5 behind a link stage), and a pair with one of pipes 0 to 3 carries 0.4 records a cycle, below the port's 0.5 (`make miss-link`); the RTL's checks stay off for up to 16 core cycles after the first core reset (design review, L2); the partition's mutant 108 is a real fault at 7 or more batch slots that the bench catches only at 16; counters read under traffic are untested; the design is 1.9 times the planned 213,000 cells (about 400,000 routed, block total); the top's IR check reads each partition's drop at the middle of its supply pins, and the paired M7 straps were placed for that point.
