@@ -161,3 +161,75 @@ The whole run of ``signoff/qrx_top_eco.toml`` on commit c358ae0 (ECO top of comm
 * The three north-strip leaves fed only the command registers, so once those moved the leaves stay in place, unchanged, with no sink, and the check no longer counts them in the tree. Either the registers keep a sink on each of those leaves, or the frozen table names the three leaves with that reason.
 * The scan-enable nets of the south strip took up to 24 loads each, and their drivers, held as the base built them, cannot drive the moved registers' SE pins within the slew limit; the moved registers need scan-enable nets of their own behind a buffer from the south strip's tree.
 * Sign-off reads the command registers' path to the hub 48 ps worse than the router's repair (-0.7 ps); the mirrored repeater chains are worth timing with sign-off's extraction before the next try.
+
+Second round on the signed-off base
+-----------------------------------
+
+The top ECO was made again on the base top that passes sign-off (three-strap M9 columns, 57,364 cells), with the ECO partition's views, in eight tries of ``make eco-top`` (four threads each).
+Three changes answer the three failures above:
+
+* The frozen table names the three north-strip leaves (``clkbuf_leaf_24/25/26_clk_leaf_7_out``), which clocked only the command registers (16 each) and stay as the base built them, with no sink.
+* The moved registers get six clock leaves (``BUFx12f``) and six scan enable buffers (``BUFx4f``) of their own, one of each for 16 registers side by side; the leaves hang on ``clknet_leaf_0_clk_leaf_0_out``, the parent of the south leaf nearest the room.
+* The repairs time the command path's nets 1.3 times late (``set_timing_derate -late -net_delay``), because sign-off's extraction read the first ECO's mirrored chains about 30% slower than the router's: on ``u_cmd_port.data_complement[65]`` to ``u_hub.stage_data[65]`` the wire delay was 266 ps by the router's extraction and 346 ps by sign-off's, with the same total resistance and capacitance on each net within 3%; sign-off's SPEF carries a long segment's couplings at its ends.
+
+.. list-table:: Top ECO tries on the signed-off base (flow figures, setup at SS with the command path's nets derated, hold at FF, ps)
+   :header-rows: 1
+
+   * - try
+     - setup
+     - hold
+     - worst path, cause
+   * - nearest south leaves and scan enable nets as before, scan enable buffers
+     - -21.3
+     - -9.1
+     - ``cmd_valid`` to ``u_cmd_port.cmd_ready``: 13 registers on a net that also feeds nine leaf buffers, 80 ps early; hold on the scan links between registers on leaves 75 ps apart
+   * - only nets that drive nothing but registers as leaves
+     - -226.2
+     - -4.2
+     - the registers spread over leaves from 634 to 698 ps; the routed repair took back its setup rounds (to -46.8 ps) because they cost hold on a scan link driven by the critical chain's first register
+   * - own leaves and scan enable buffers
+     - -16.7
+     - 2.2
+     - ``cmd_valid`` through seven of the base's hold buffers; ``egress7_tready`` -13.5
+   * - and every hold buffer of the command path taken out (673)
+     - -933.9
+     - 4.0
+     - the scan links from the moved registers to the slices lost their buffers and ran 500 um bare
+   * - only those of the registers' fan-in taken out, hold repaired again on estimated wires
+     - -90.1
+     - 2.4
+     - the hold repair on global-route estimates put 1,099 buffers on 97 endpoints, and a 66 ps buffer on ``egress7_tready``, whose hold was 55.5 ps with it
+   * - and hold repaired on the routes alone
+     - -69.9
+     - 1.5
+     - ``u_cmd_port.data_complement[65]`` to ``u_hub.stage_data[65]``, derated
+   * - and the six repeaters in channel 3/4 left unmirrored
+     - -942.4
+     - 2.9
+     - scan links to ``g_slice[7]`` and the hub chain unbuffered after the repair's rounds were taken back
+   * - repeaters placed on the way from their new driver to their loads instead of mirrored
+     - -1,109.2
+     - 1.6
+     - ``cmd_ready``: its output buffer drives a port, which that placement did not count, and stayed in the north strip
+
+The sixth try is what the committed script makes.
+Sign-off's frozen, electrical and slack checks on it (``signoff run signoff/qrx_top_eco.toml --only frozen,electrical,slack``, on a copy of that layout):
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        35 of 36 items passed
+   setup/func/SS fail -0.1253 ns, u_cmd_port.data_complement[65]$_DFF_P_/QN to u_hub.stage_data[65]$_DFF_P_/D; 10 of 31752 endpoints miss, by 0.2049 ns in all
+   also missing: cmd_valid to u_cmd_port.cmd_ready -29.7 ps, egress7_tready to u_pipe7 -22.6 ps, egress3_tready -7.0 ps, egress3_desc_tready -5.6 ps
+
+So the frozen table and the moved registers' own leaves and scan enable buffers mend two of the three failures.
+The slack failure remains and is larger than the derated flow reads (-125.3 ps at sign-off against -69.9 ps):
+
+* The moved registers now clock at 680 ps at SS, 45 ps later than in the first ECO, because the six leaves load their parent net to 54 fF (slew 83 ps), which also slows its other leaves.
+* The base reaches ``u_hub.stage_data[65]`` from the north strip through six repeaters with 184.6 ps of slack at sign-off (the base's own SPEF, read in the router); the mirrored chain takes 14 repeaters and misses by 125 ps.
+  The six repeaters nearest the hub lie in channel 3/4, next to its registers, and mirroring puts them on the far side of the middle, so the chain passes the hub and comes back; the seventh try kept them in place, but the repair then failed elsewhere.
+* ``cmd_valid`` needs hold padding against the moved registers' late clock at FF, and the hold repair puts it on the port's net ahead of the fan-out, so the long branch through the adders pays for the short ones.
+* The egress readies sit in a window of a few picoseconds between the ECO's 489 ps budget and the partition's hold: with no hold buffer the worst ready meets hold by about 20 ps and misses setup by 13 to 23 ps.
+
+The changes worth making next: place each downstream repeater between its new driver and its loads with ports counted (the eighth try's fault), and hang the moved registers' leaves on a net with room for them; pad hold on the command inputs at the registers rather than at the port; and give the egress readies back the setup that the top's reference takes (the same 47 ps offset as flat timing).

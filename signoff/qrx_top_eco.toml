@@ -27,10 +27,12 @@ lib = { slow = "build/qrx_pipe_eco/qrx_pipe_SS.lib", typical = "build/qrx_pipe_e
 
 # FROZEN BASE
 # The command input and ready registers move to the south strip and join
-# its clock leaves and scan enable nets there, so their clock pins are the
-# only sinks of the tree that change.
+# its clock leaves there, with scan enable buffers of their own, so their
+# clock pins are the only sinks of the tree that change. Three leaves of the
+# north strip fed nothing but those registers (16 each); they stay in place
+# as the base built them, with no sink, and so fall out of the tree.
 [frozen]
 start = "build/qrx_top/final.def"
 keep = ["ports", "logic", "clock_tree", "outline"]
-except = ["u_cmd_port.*"]
-reason = "the ECO revision moves the command registers with their pins to the south edge and keeps the base top's function and clock tree"
+except = ["u_cmd_port.*", "clkbuf_leaf_24_clk_leaf_7_out", "clkbuf_leaf_25_clk_leaf_7_out", "clkbuf_leaf_26_clk_leaf_7_out"]
+reason = "the ECO revision moves the command registers with their pins to the south edge and keeps the base top's function and clock tree; the three north-strip leaves that clocked only those registers are left without sinks"

@@ -107,6 +107,8 @@ while {$grown} {
     }
 }
 
+set fan_in [dict keys $moving]
+
 # Repeaters driven from the moved cells, up to the logic that reads them
 set nets {}
 foreach inst [dict values $moving] {
@@ -178,9 +180,21 @@ place_edge_pins {cmd_valid cmd_ready cmd_data*} south $north_pin_layers \
     [microns $room_left] [microns [expr {$room_left + $room_width}]]
 
 # CLOCK AND SCAN ENABLE
-# Each moved register joins the nearest leaf of the south strip's tree, and
-# the nearest scan enable net there, with at most leaf_limit loads on each.
+# The moved registers get clock leaves and scan enable buffers of their
+# own, one of each for at most register_group registers that lie side by
+# side. The leaves hang on the parent of the south strip's leaf nearest
+# the moved registers, so they come as late as their siblings. Joined to the
+# nearest leaves of the strip instead, the registers spread over 64 ps of
+# clock and their scan chain missed hold between them; and the strip's scan
+# enable nets had no room for them (25 scan enable pins broke the slew limit).
+set register_group 16
+set leaf_buffer BUFx12f_ASAP7_75t_R
+set enable_buffer BUFx4f_ASAP7_75t_R
 set leaf_limit 24
+
+# Nets of the south strip driven by other than a clock gate that reach the
+# given pin of registers, as {net x y loads}; for CLK, only leaves, which
+# drive nothing but registers.
 proc south_nets {pin} {
     set block [ord::get_db_block]
     set top [expr {[[$block getCoreArea] yMin] + [dbu $::south_strip_height]}]
@@ -191,9 +205,11 @@ proc south_nets {pin} {
         lassign [[$driver getInst] getLocation] x y
         if {$y > $top} continue
         set count 0
+        set others 0
         foreach load [signal_loads $net] {
-            if {[[$load getMTerm] getName] eq $pin && [[[$load getInst] getMaster] isSequential]} { incr count }
+            if {[[$load getMTerm] getName] eq $pin && [[[$load getInst] getMaster] isSequential]} { incr count } else { incr others }
         }
+        if {$pin eq "CLK" && $others} continue
         if {$count && ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
             lappend found [list $net $x $y [llength [signal_loads $net]]]
         }
@@ -201,27 +217,90 @@ proc south_nets {pin} {
     return $found
 }
 
-foreach pin {CLK SE} {
-    set candidates [south_nets $pin]
-    foreach register $registers {
-        if {[string match ICG* [[$register getMaster] getName]]} continue
-        lassign [$register getLocation] x y
-        set best ""
-        foreach candidate $candidates {
-            lassign $candidate net net_x net_y loads
-            if {$loads >= $leaf_limit} continue
-            set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-            if {$best eq "" || $distance < [lindex $best 1]} { set best [list $candidate $distance] }
-        }
-        if {$best eq ""} { error "no $pin net in the south strip has room for [$register getName]" }
-        set net [lindex $best 0 0]
-        set term [$register findITerm $pin]
-        $term disconnect
-        $term connect $net
-        set index [lsearch -exact $candidates [lindex $best 0]]
-        lset candidates $index 3 [expr {[lindex $candidates $index 3] + 1}]
+# The nearest net among candidates {net x y loads} with room for one more
+# load, and the candidates with that load counted.
+proc nearest_net {candidates x y what} {
+    set best ""
+    foreach candidate $candidates {
+        lassign $candidate net net_x net_y loads
+        if {$loads >= $::leaf_limit} continue
+        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $candidate $distance] }
     }
+    if {$best eq ""} { error "no net in the south strip has room for $what" }
+    set index [lsearch -exact $candidates [lindex $best 0]]
+    lset candidates $index 3 [expr {[lindex $candidates $index 3] + 1}]
+    list [lindex $best 0 0] $candidates
 }
+
+proc new_buffer {master name x y input output} {
+    set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach term [$buffer getITerms] {
+        if {[$term isInputSignal]} { $term connect $input }
+        if {[$term isOutputSignal]} { $term connect $output }
+    }
+    return $buffer
+}
+
+foreach name [list $leaf_buffer $enable_buffer] {
+    if {[[ord::get_db] findMaster $name] eq "NULL"} { error "no cell $name" }
+}
+set flops [lmap register $registers {
+    if {[string match ICG* [[$register getMaster] getName]]} continue
+    list $register {*}[$register getLocation]
+}]
+set flops [lsort -integer -index 1 $flops]
+set sum_x 0
+set sum_y 0
+foreach entry $flops {
+    incr sum_x [lindex $entry 1]
+    incr sum_y [lindex $entry 2]
+}
+lassign [nearest_net [south_nets CLK] [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}] "the moved registers"] sibling
+set sibling_driver [signal_driver $sibling]
+foreach term [[$sibling_driver getInst] getITerms] {
+    if {[$term isInputSignal]} { set parent [$term getNet] }
+}
+puts "ECO clock leaves of the moved registers hang on [$parent getName], parent of [$sibling getName]"
+
+set enable_nets [south_nets SE]
+set leaf_cells {}
+set group_count 0
+for {set first 0} {$first < [llength $flops]} {incr first $register_group} {
+    set group [lrange $flops $first [expr {$first + $register_group - 1}]]
+    set xs [lmap entry $group { lindex $entry 1 }]
+    set ys [lmap entry $group { lindex $entry 2 }]
+    set x [expr {[tcl::mathfunc::round [expr {double([tcl::mathop::+ {*}$xs]) / [llength $group]}]]}]
+    set y [expr {[tcl::mathfunc::round [expr {double([tcl::mathop::+ {*}$ys]) / [llength $group]}]]}]
+    puts [format "ECO register group %d: %d registers over %.1f by %.1f um" $group_count [llength $group] \
+        [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]] \
+        [microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]]
+
+    set clock_net [odb::dbNet_create $block u_cmd_port.clock_leaf_$group_count]
+    $clock_net setSigType CLOCK
+    lappend leaf_cells [new_buffer [[ord::get_db] findMaster $leaf_buffer] u_cmd_port.clock_leaf_buffer_$group_count \
+        $x $y $parent $clock_net]
+
+    set enable_net [odb::dbNet_create $block u_cmd_port.scan_enable_$group_count]
+    lassign [nearest_net $enable_nets $x $y "scan enable buffer $group_count"] source enable_nets
+    set name u_cmd_port.scan_enable_buffer_$group_count
+    dict set moving $name [new_buffer [[ord::get_db] findMaster $enable_buffer] $name $x $y $source $enable_net]
+
+    foreach entry $group {
+        set register [lindex $entry 0]
+        foreach {pin net} [list CLK $clock_net SE $enable_net] {
+            set term [$register findITerm $pin]
+            $term disconnect
+            $term connect $net
+        }
+    }
+    incr group_count
+}
+set_dont_touch [lmap inst $leaf_cells { get_cells [$inst getName] }]
+global_connect
+puts "ECO [llength $flops] moved registers on $group_count clock leaves and scan enable buffers of their own"
 
 # TAPS
 # A moved cell that reads a signal from outside the command path takes it
@@ -288,6 +367,71 @@ foreach inst [dict values $moving] {
 }
 puts "ECO $retapped inputs of moved cells taken from nearer taps"
 
+# HOLD BUFFERS OF THE COMMAND INPUTS
+# The base's hold buffers in the moved registers' fan-in kept hold against
+# the north strip's leaves; on the moved registers' own leaves they only
+# cost setup (seven of them, about 100 ps at SS, on cmd_valid to cmd_ready
+# in an earlier try). They are taken out, and the hold repair below puts
+# back what the new clock asks for. Those on the registers' outputs stay:
+# taken out too, they left scan links to the slices unbuffered over 500 um.
+set hold_buffers [lmap name $fan_in {
+    if {![regexp {^hold\d+$} $name] || ![string match BUF* [[[dict get $moving $name] getMaster] getName]]} continue
+    set name
+}]
+if {[llength $hold_buffers]} {
+    remove_buffers {*}[lmap name $hold_buffers { get_cells $name }]
+    foreach name $hold_buffers { dict unset moving $name }
+}
+puts "ECO [llength $hold_buffers] hold buffers of the command path taken out"
+
+# WIRES OF THE COMMAND PATH
+# Sign-off's extraction read the wires of the first ECO's mirrored command
+# chains 30% slower than the router's own (266 ps against 346 ps of wire
+# delay on u_cmd_port.data_complement[65] to u_hub.stage_data[65], whose
+# setup was -0.7 ps here and -48.5 ps at sign-off, with about the same total
+# resistance and capacitance on each net): its long segments carry their
+# couplings at the ends. The repairs therefore time the command path's nets
+# 1.3 times late, and the nets that new repeaters split off them too. The
+# datagram port paths, which sign-off read as the router did, are left as
+# they are.
+set command_net_derate 1.3
+set late_nets [dict create]
+proc derate_command_nets {} {
+    set block [ord::get_db_block]
+    set queue {}
+    foreach inst [dict values $::moving] {
+        foreach term [$inst getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { lappend queue [$term getNet] }
+        }
+    }
+    foreach name [dict keys $::late_nets] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { lappend queue $net }
+    }
+    set seen [dict create]
+    set added {}
+    while {[llength $queue]} {
+        set net [lindex $queue end]
+        set queue [lreplace $queue end end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        if {[$net isSpecial] || [$net isDoNotTouch]} continue
+        if {![dict exists $::late_nets [$net getName]]} {
+            dict set ::late_nets [$net getName] 1
+            lappend added [get_nets [$net getName]]
+        }
+        foreach load [signal_loads $net] {
+            set inst [$load getInst]
+            if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+            }
+        }
+    }
+    if {[llength $added]} { set_timing_derate -late -net_delay $::command_net_derate $added }
+    puts "ECO [llength $added] more command path nets timed late, [dict size $::late_nets] in all"
+}
+
 # REACH OF THE REPAIRS
 # Repairs may change only the command path and the paths between the
 # datagram ports and the partitions, whose budgets the ECO moves. Every
@@ -332,18 +476,27 @@ foreach net [$block getNets] {
 set_dont_touch $held_cells
 set_dont_touch $held_nets
 puts "ECO repairs reach [dict size $editable] cells and [dict size $open_nets] nets"
+derate_command_nets
 
 # PLACE AND REPAIR
 eco_route_globally
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
+derate_command_nets
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Hold is repaired on the routes alone: on the global routes' estimate the
+# hold repair put 1,099 buffers on 97 endpoints of the command path, and
+# others on egress readies that met hold without them.
 eco_route
 
 # REPAIR ON THE ROUTES
+# In three calls, so that the nets split off the command path between them
+# are timed late too.
 set_max_transition $route_max_slew [current_design]
-repair_eco $setup_margin $route_hold_margin
+foreach call {1 2 3} {
+    derate_command_nets
+    repair_eco $setup_margin $route_hold_margin
+}
 set antennas [check_antennas -report_file [stage_path eco antenna]]
 save_stage eco
 
@@ -354,6 +507,7 @@ check_placement
 save_stage final
 
 # REPORTS
+# The command path's nets stay timed late here, as the repairs timed them.
 extract_for_timing
 report_checks -path_delay max -group_path_count 10 -fields {slew cap input fanout} -digits 1 > [stage_path final paths]
 report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > [stage_path final hold]
