@@ -165,14 +165,14 @@ The whole run of ``signoff/qrx_top_eco.toml`` on commit c358ae0 (ECO top of comm
 Second round on the signed-off base
 -----------------------------------
 
-The top ECO was made again on the base top that passes sign-off (three-strap M9 columns, 57,364 cells), with the ECO partition's views, in eight tries of ``make eco-top`` (four threads each).
+The top ECO was made again on the base top that passes sign-off (three-strap M9 columns, 57,364 cells), with the ECO partition's views, in ten tries of ``make eco-top`` (four threads each).
 Three changes answer the three failures above:
 
 * The frozen table names the three north-strip leaves (``clkbuf_leaf_24/25/26_clk_leaf_7_out``), which clocked only the command registers (16 each) and stay as the base built them, with no sink.
 * The moved registers get six clock leaves (``BUFx12f``) and six scan enable buffers (``BUFx4f``) of their own, one of each for 16 registers side by side; the leaves hang on ``clknet_leaf_0_clk_leaf_0_out``, the parent of the south leaf nearest the room.
-* The repairs time the command path's nets 1.3 times late (``set_timing_derate -late -net_delay``), because sign-off's extraction read the first ECO's mirrored chains about 30% slower than the router's: on ``u_cmd_port.data_complement[65]`` to ``u_hub.stage_data[65]`` the wire delay was 266 ps by the router's extraction and 346 ps by sign-off's, with the same total resistance and capacitance on each net within 3%; sign-off's SPEF carries a long segment's couplings at its ends.
+* The repairs time the command path's nets 1.3 times late (``set_timing_derate -late -net_delay``), because sign-off's extraction read the first ECO's mirrored chains about 30% slower than the router's: on ``u_cmd_port.data_complement[65]`` to ``u_hub.stage_data[65]`` the wire delay was 266 ps by the router's extraction and 346 ps by sign-off's, with the same total resistance and capacitance on each net within 3%; on the one net compared in full, sign-off's SPEF puts a 1,416 ohm segment's 13 fF of coupling at its far end.
 
-.. list-table:: Top ECO tries on the signed-off base (flow figures, setup at SS with the command path's nets derated, hold at FF, ps)
+.. list-table:: Top ECO tries on the signed-off base, each adding to the one before unless it says otherwise (flow figures, setup at SS with the command path's nets derated, hold at FF, ps)
    :header-rows: 1
 
    * - try
@@ -203,16 +203,25 @@ Three changes answer the three failures above:
      - -69.9
      - 1.5
      - ``u_cmd_port.data_complement[65]`` to ``u_hub.stage_data[65]``, derated
-   * - and the six repeaters in channel 3/4 left unmirrored
+   * - and the six repeaters in channel 3/4 and south of it left unmirrored
      - -942.4
      - 2.9
      - scan links to ``g_slice[7]`` and the hub chain unbuffered after the repair's rounds were taken back
    * - repeaters placed on the way from their new driver to their loads instead of mirrored
      - -1,109.2
      - 1.6
-     - ``cmd_ready``: its output buffer drives a port, which that placement did not count, and stayed in the north strip
+     - ``cmd_ready``: its output buffer drives a port, which that placement did not count, and stayed in the north strip (from the seventh try's base, the sixth)
 
-The sixth try is what the committed script makes.
+   * - sixth try, with every repeater downstream of the moved cells placed on the way from its new driver to the loads and ports that it serves
+     - -60.8
+     - 3.8
+     - the hub chain, whose first repeater stood a share of the way off the register, so that the register drove 21 fF itself (137.8 ps)
+   * - and the first repeater by its register, and the small repeaters of those chains taken to strength 6 (401)
+     - -979.5
+     - 2.6
+     - the scan links from the moved registers to the slices and the miss queues (timed at 941 ps in the flow, where scan enable is free), whose hold buffers the upsizing weakened; the routed repair's rounds were taken back
+
+The sixth try is what the committed script makes; the last two were not kept.
 Sign-off's frozen, electrical and slack checks on it (``signoff run signoff/qrx_top_eco.toml --only frozen,electrical,slack``, on a copy of that layout):
 
 .. code-block:: text
@@ -221,15 +230,18 @@ Sign-off's frozen, electrical and slack checks on it (``signoff run signoff/qrx_
    PASS  electrical   13 of 13 items passed
    FAIL  slack        35 of 36 items passed
    setup/func/SS fail -0.1253 ns, u_cmd_port.data_complement[65]$_DFF_P_/QN to u_hub.stage_data[65]$_DFF_P_/D; 10 of 31752 endpoints miss, by 0.2049 ns in all
-   also missing: cmd_valid to u_cmd_port.cmd_ready -29.7 ps, egress7_tready to u_pipe7 -22.6 ps, egress3_tready -7.0 ps, egress3_desc_tready -5.6 ps
+
+Its setup report at SS also lists ``cmd_valid`` to ``u_cmd_port.cmd_ready`` at -29.7 ps, ``egress7_tready`` to ``u_pipe7`` at -22.6 ps, ``egress3_tready`` at -7.0 ps and ``egress3_desc_tready`` at -5.6 ps.
 
 So the frozen table and the moved registers' own leaves and scan enable buffers mend two of the three failures.
 The slack failure remains and is larger than the derated flow reads (-125.3 ps at sign-off against -69.9 ps):
 
 * The moved registers now clock at 680 ps at SS, 45 ps later than in the first ECO, because the six leaves load their parent net to 54 fF (slew 83 ps), which also slows its other leaves.
 * The base reaches ``u_hub.stage_data[65]`` from the north strip through six repeaters with 184.6 ps of slack at sign-off (the base's own SPEF, read in the router); the mirrored chain takes 14 repeaters and misses by 125 ps.
-  The six repeaters nearest the hub lie in channel 3/4, next to its registers, and mirroring puts them on the far side of the middle, so the chain passes the hub and comes back; the seventh try kept them in place, but the repair then failed elsewhere.
+  In the base the chain runs down the west edge (x of 1 to 9 um) from the north strip to the hub, its last repeater at y = 507 um, so the mirrored chain runs up from the room in the same order; mirroring alone does not lengthen it, apart from the drift in x towards the room.
+  The eight repeaters more come from the ECO's repairs, and which wire makes them needed has not been found; a placement on the way from each driver to its loads (ninth try) read 9 ps better in the flow and was not timed by sign-off.
+  Repeaters that the base left small stay small: a BUFx2 drives the last 110 um to the hub (58 and 69 ps), as in the base, where the path had slack to spare.
 * ``cmd_valid`` needs hold padding against the moved registers' late clock at FF, and the hold repair puts it on the port's net ahead of the fan-out, so the long branch through the adders pays for the short ones.
 * The egress readies sit in a window of a few picoseconds between the ECO's 489 ps budget and the partition's hold: with no hold buffer the worst ready meets hold by about 20 ps and misses setup by 13 to 23 ps.
 
-The changes worth making next: place each downstream repeater between its new driver and its loads with ports counted (the eighth try's fault), and hang the moved registers' leaves on a net with room for them; pad hold on the command inputs at the registers rather than at the port; and give the egress readies back the setup that the top's reference takes (the same 47 ps offset as flat timing).
+The changes worth making next: place each downstream repeater between its new driver and its loads with ports counted and the first one by its register, but size the chains by repair rather than by rule, and hang the moved registers' leaves on a net with room for them; pad hold on the command inputs at the registers rather than at the port; and give the egress readies back the setup that the top's reference takes (the same 47 ps offset as flat timing).

@@ -389,9 +389,10 @@ puts "ECO [llength $hold_buffers] hold buffers of the command path taken out"
 # chains 30% slower than the router's own (266 ps against 346 ps of wire
 # delay on u_cmd_port.data_complement[65] to u_hub.stage_data[65], whose
 # setup was -0.7 ps here and -48.5 ps at sign-off, with about the same total
-# resistance and capacitance on each net): its long segments carry their
-# couplings at the ends. The repairs therefore time the command path's nets
-# 1.3 times late, and the nets that new repeaters split off them too. The
+# resistance and capacitance on each net): on the one net compared in full
+# its SPEF put a long segment's coupling at the far end. The repairs time
+# the command path's nets 1.3 times late, and the nets that new repeaters
+# split off them too. The
 # datagram port paths, which sign-off read as the router did, are left as
 # they are.
 set command_net_derate 1.3

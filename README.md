@@ -39,7 +39,7 @@ Both levels of the base revision give SIGNOFF PASS, and so does the partition EC
 | channels between partitions | at most 12 um | 11.8 um | top target check |
 | SLVT share | at most 25% of cells | partition 4.4%, top 3.0% (routed, first pass) | cell mix of the routed netlists |
 | ECO: partition | sign-off with 2% of cells added or moved | SIGNOFF PASS; readies 100 ps earlier, setup +12.2 ps, 0.84% of cells added or moved, logic, clock tree, pins and outline unchanged | partition ECO sign-off run, `make eco-changes` |
-| ECO: top | sign-off with 5% of cells added or moved | command bus on the south edge, 4.69% of cells added or moved; its whole sign-off run **fails** frozen, electrical and slack (setup -48.5 ps at SS) | `make eco-top`, `make eco-changes` |
+| ECO: top | sign-off with 5% of cells added or moved | command bus on the south edge, 4.83% of cells added or moved; frozen and electrical pass, **slack fails** (setup -125.3 ps at SS on the command registers' mirrored chain to the hub) | `make eco-top`, `make eco-changes`, sign-off's frozen, electrical and slack checks (runs/eco_first.rst, second round) |
 | table capacity, random CIDs | about 90% planned | about 71% at the first rejection (the specified walk cycles) | lookup unit test |
 | table-update protocol | model-checked | both Murphi models pass; R1 and R4 failure switches give counterexamples | `make model` |
 
@@ -53,12 +53,12 @@ Closed:
 * The project's own checks on the routed layouts, each seen to fail on a bad input (runs/).
 * The ECO revision's scripts, constraints and sign-off configurations at both levels (`make eco`); the partition ECO signs off.
 * The Murphi models of the table-update protocol.
-* CI: `.ci/run` on a clean clone of commit 4c40ba6, with an empty home folder, passed 5 of 5 steps in 29 minutes, over the 20-minute aim as in earlier passes; the four later commits (M9 straps, bump sources, documents) have not had a CI run. They change the top's grid scripts and power sources, which CI's steps read only through the configuration check, and `signoff validate` accepts the configuration.
+* CI: `.ci/run` on a clean clone of commit 9e44250 (the signed-off top's records), with an empty home folder, passed 5 of 5 steps in 33 minutes, over the 20-minute aim as in earlier passes; the later commits change the top ECO's script, its sign-off configuration and documents, which CI reads only through the configuration check.
 
 Open:
 * Nothing is signed off until every level of both revisions gives SIGNOFF PASS and the project's own checks pass; signoff/pending lists what is open.
 * Flat timing misses by 28.0 ps at SS on an egress output from the partitions (19.3 ps on the earlier layout of commit e89acab): the top's registers come 47 ps after the partitions' own on average, which the top's own check does not see (runs/flat_timing.rst).
-* The ECO top's whole sign-off run fails frozen (three north-strip clock leaves lose all their sinks when the command registers move), electrical (scan-enable slew 364 ps at 25 moved registers) and slack (setup -48.5 ps from the command registers to the hub); the flow read -0.7 ps. Its egress readies needed the partition ECO because of the same clock offset as flat timing (runs/eco_first.rst).
+* The top ECO misses setup at sign-off by 125.3 ps from the moved command registers to the hub, where its mirrored repeater chain takes 14 repeaters against the base's 6 and the cause of the extra ones is not yet found; `cmd_valid` (-29.7 ps) and the egress readies (up to -22.6 ps) miss too. Its frozen and electrical checks pass since the moved registers got clock leaves and scan enable buffers of their own (runs/eco_first.rst, second round, with the ten tries and the next changes).
 * `make pipe` and `make top` from a clean clone reproduced both final DEFs bit for bit at commit 289131c; the whole `make signoff` has not been run end to end from a clean checkout in one go.
 * Weaknesses: a single pipe missing alone sends a record every 4 cycles (5 behind a link stage), and a pair with one of pipes 0 to 3 carries 0.4 records a cycle, below the port's 0.5 (`make miss-link`); the RTL's checks stay off for up to 16 core cycles after the first core reset (design review, L2); the partition's mutant 108 is a real fault at 7 or more batch slots that the bench catches only at 16; counters read under traffic are untested; the design is 1.9 times the planned 213,000 cells (about 400,000 routed, block total); the top's IR check reads each partition's drop at the middle of its supply pins, and the paired M7 straps were placed for that point.
 
