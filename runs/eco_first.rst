@@ -245,3 +245,43 @@ The slack failure remains and is larger than the derated flow reads (-125.3 ps a
 * The egress readies sit in a window of a few picoseconds between the ECO's 489 ps budget and the partition's hold: with no hold buffer the worst ready meets hold by about 20 ps and misses setup by 13 to 23 ps.
 
 The changes worth making next: place each downstream repeater between its new driver and its loads with ports counted and the first one by its register, but size the chains by repair rather than by rule, and hang the moved registers' leaves on a net with room for them; pad hold on the command inputs at the registers rather than at the port; and give the egress readies back the setup that the top's reference takes (the same 47 ps offset as flat timing).
+
+Whole run of the second round
+-----------------------------
+
+Whole run of ``signoff/qrx_top_eco.toml`` on commit d9b7128, on a copy of the sixth try's layout (``-D layout=``), 12 cores, with the partition ECO's run of commit c053093 for the levels check.
+It took 96 minutes (drc, the last, ended 5,739 s after the start).
+Every check but four passes, among them frozen (5 of 5), electrical, clocks, routing, drc, lvs, ir, levels, gatesim (20 of 20 bench runs on the ECO netlist) and mutants:
+
+.. code-block:: text
+
+   SIGNOFF FAIL qrx_top_eco (not signed off): 26 passed; failed: equiv, rtl, record; open: slack; not applicable: lock, antenna, rebuilt, faults
+   ERROR record       error run: runs/signoff.csv has no row for qrx_top_eco: run once with --record, and commit it
+   PASS  drc          3 of 3 items passed; the deck ran on 445 of the die's 2222 windows
+   OPEN  slack        35 of 36 items passed (setup/func/SS -0.1253 ns, as above, on the pending list)
+   FAIL  equiv        5 of 6 items passed
+         fail registers: 80 of 14596 registers' next states differ from the synthesised netlist: u_cmd_port.data_complement[0], u_cmd_port.data_complement[10], ... and 75 more
+   FAIL  rtl          5 of 6 items passed
+         fail registers: 80 of 14596 registers' next states differ from the RTL: u_cmd_port.data_complement[0], ... and 75 more
+
+The record check fails because this run was made without ``--record``, so the figures file has no row of the ECO top yet; the next whole run must record.
+
+The 80 registers are those whose reset the script took from a nearer copy of the core's reset leaf register.
+In the base, ``u_cmd_port.data_complement[0]`` reads ``u_core_reset.reset_n[9]`` through ``_29006_`` (NAND2 with ``cmd_data[0]``); in the ECO it reads ``u_core_reset.reset_n[0]``; the registers that kept ``reset_n[9]`` (``data_complement[25]`` among them) pass.
+Every leaf takes ``leaf_next`` on the same edge (``qrx_reset_ctrl``: ``reset_n <= {LEAVES{leaf_next}}``), so the copies hold the same value from the first edge on, and the gate runs on the ECO netlist pass; but the checks compare next states register by register and treat two leaf copies as two free states, so the swap cannot be proved there.
+The swap is therefore a fault of the ECO script as the sign-off judges it, and it stands in signoff/pending: the reset must reach the moved registers from the same leaf register as in the base, by a buffered path fast enough for the room (left on its north tap, it came 258.6 ps late in the first round), or from a register that the checks accept as a clone.
+
+Own checks on the ECO top
+-------------------------
+
+The scan shift and four-state reset simulations on the ECO top's final netlist, with the ECO partition's netlist in all eight instances, pass:
+
+.. code-block:: text
+
+   make scan-shift-top reset-x-top TOP_NETLIST=build/qrx_top_eco/final.v PIPE_NETLIST=build/qrx_pipe_eco/final.v NETLIST_BUILD=build/netlist_checks_eco NETLIST_CPUS=13-14
+
+   scan-shift-top: PASS 96 chains, 88572 flops, 166 to 962 a chain, 1162 shift cycles on clk and 366 on ring_clk, on build/qrx_top_eco/final.v
+   reset-x-top: PASS 44 control outputs known for 1000 clk and 100 ring_clk cycles after resets of 32 and 8 cycles, ...
+
+So the moved registers' own scan enable buffers and clock leaves keep every chain whole.
+``make eco-changes`` on the same layout: 965 cells added, 1,808 moved (4.83% of the base's 57,372, at most 5%), 749 removed, 1,947 resized.

@@ -393,3 +393,12 @@ Slacks are at SS in ps, hold at SS and FF, overflow from global routing, area in
      - 1,118 tracks
      - 0 by the router
      - 9,013
+   * - top ECO on the signed-off base, own leaves and scan enable buffers, command nets derated 1.3 (commit d9b7128); sign-off setup -125.3, equiv and rtl fail
+     - top
+     - ECO, fill and GDS
+     - -69.9 (derated)
+     - -134.0
+     - 14.9 SS, 1.5 FF
+     - incremental
+     - 0 by the router
+     - 9,031

@@ -13,7 +13,7 @@ The top broadcasts table commands to the pipes, merges their misses onto one bus
 
 The RTL of both levels is frozen at commit 5e9d064.
 Both levels are routed to GDS, and the ECO revision has a first form at both levels.
-The figures below come from the partition's whole sign-off run on commit 583785c, the top's on commit 32f395f (layout of the scripts of commit 26a9c71) and the partition ECO's on commit c053093 (runs/signoff_record.rst, runs/eco_first.rst), and from the project's own checks named in each row; runs/table.rst lists every run.
+The figures below come from the partition's whole sign-off run on commit 583785c, the top's on commit 32f395f (layout of the scripts of commit 26a9c71) the partition ECO's on commit c053093 and the top ECO's on commit d9b7128 (runs/signoff_record.rst, runs/eco_first.rst), and from the project's own checks named in each row; runs/table.rst lists every run.
 Every slack through an SRAM rests on the kit's typical-only SRAM model, so those figures are estimates.
 Both levels of the base revision give SIGNOFF PASS, and so does the partition ECO; the design as a whole is **not signed off**, since the top ECO and flat timing are open (signoff/pending).
 
@@ -39,7 +39,7 @@ Both levels of the base revision give SIGNOFF PASS, and so does the partition EC
 | channels between partitions | at most 12 um | 11.8 um | top target check |
 | SLVT share | at most 25% of cells | partition 4.4%, top 3.0% (routed, first pass) | cell mix of the routed netlists |
 | ECO: partition | sign-off with 2% of cells added or moved | SIGNOFF PASS; readies 100 ps earlier, setup +12.2 ps, 0.84% of cells added or moved, logic, clock tree, pins and outline unchanged | partition ECO sign-off run, `make eco-changes` |
-| ECO: top | sign-off with 5% of cells added or moved | command bus on the south edge, 4.83% of cells added or moved; frozen and electrical pass, **slack fails** (setup -125.3 ps at SS on the command registers' mirrored chain to the hub) | `make eco-top`, `make eco-changes`, sign-off's frozen, electrical and slack checks (runs/eco_first.rst, second round) |
+| ECO: top | sign-off with 5% of cells added or moved | command bus on the south edge, 4.83% of cells added or moved; whole run on commit d9b7128, SIGNOFF FAIL: frozen, electrical, clocks, drc, lvs, ir, levels, gatesim and 18 other checks pass, **slack fails** (setup -125.3 ps at SS on the command registers' chain to the hub), **equiv and rtl fail** on 80 registers whose reset the script takes from another copy of the reset leaf, and record fails because the run was not recorded | `make eco-top`, `make eco-changes`, top ECO sign-off run (runs/eco_first.rst, second round) |
 | table capacity, random CIDs | about 90% planned | about 71% at the first rejection (the specified walk cycles) | lookup unit test |
 | table-update protocol | model-checked | both Murphi models pass; R1 and R4 failure switches give counterexamples | `make model` |
 
@@ -58,7 +58,7 @@ Closed:
 Open:
 * Nothing is signed off until every level of both revisions gives SIGNOFF PASS and the project's own checks pass; signoff/pending lists what is open.
 * Flat timing misses by 28.0 ps at SS on an egress output from the partitions (19.3 ps on the earlier layout of commit e89acab): the top's registers come 47 ps after the partitions' own on average, which the top's own check does not see (runs/flat_timing.rst).
-* The top ECO misses setup at sign-off by 125.3 ps from the moved command registers to the hub, where its mirrored repeater chain takes 14 repeaters against the base's 6 and the cause of the extra ones is not yet found; `cmd_valid` (-29.7 ps) and the egress readies (up to -22.6 ps) miss too. Its frozen and electrical checks pass since the moved registers got clock leaves and scan enable buffers of their own (runs/eco_first.rst, second round, with the ten tries and the next changes).
+* The top ECO misses setup at sign-off by 125.3 ps from the moved command registers to the hub, where its mirrored repeater chain takes 14 repeaters against the base's 6 and the cause of the extra ones is not yet found; `cmd_valid` (-29.7 ps) and the egress readies (up to -22.6 ps) miss too. Its whole run also fails equiv and rtl: the script takes the reset of 80 moved registers from a nearer copy of the core's reset leaf register, which gives the same value on every edge but cannot be proved register by register. Its frozen and electrical checks pass since the moved registers got clock leaves and scan enable buffers of their own, and the project's scan shift and reset simulations pass on its netlist (runs/eco_first.rst, second round, with the ten tries and the next changes).
 * `make pipe` and `make top` from a clean clone reproduced both final DEFs bit for bit at commit 289131c; the whole `make signoff` has not been run end to end from a clean checkout in one go.
 * Weaknesses: a single pipe missing alone sends a record every 4 cycles (5 behind a link stage), and a pair with one of pipes 0 to 3 carries 0.4 records a cycle, below the port's 0.5 (`make miss-link`); the RTL's checks stay off for up to 16 core cycles after the first core reset (design review, L2); the partition's mutant 108 is a real fault at 7 or more batch slots that the bench catches only at 16; counters read under traffic are untested; the design is 1.9 times the planned 213,000 cells (about 400,000 routed, block total); the top's IR check reads each partition's drop at the middle of its supply pins, and the paired M7 straps were placed for that point.
 
