@@ -13,7 +13,7 @@ The top broadcasts table commands to the pipes, merges their misses onto one bus
 
 The RTL of both levels is frozen at commit 5e9d064.
 Both levels are routed to GDS, and the ECO revision has a first form at both levels.
-The figures below come from the partition's whole sign-off run on commit 583785c, the top's on commit 32f395f (layout of the scripts of commit 26a9c71) the partition ECO's on commit c053093 and the top ECO's on commit d9b7128 (runs/signoff_record.rst, runs/eco_first.rst), and from the project's own checks named in each row; runs/table.rst lists every run.
+The figures below come from the partition's whole sign-off run on commit 583785c, the top's on commit 32f395f (layout of the scripts of commit 26a9c71), the partition ECO's on commit c053093 and the top ECO's on commit d9b7128 (runs/signoff_record.rst, runs/eco_first.rst), and from the project's own checks named in each row; runs/table.rst lists every run.
 Every slack through an SRAM rests on the kit's typical-only SRAM model, so those figures are estimates.
 Both levels of the base revision give SIGNOFF PASS, and so does the partition ECO; the design as a whole is **not signed off**, since the top ECO and flat timing are open (signoff/pending).
 
@@ -60,7 +60,7 @@ Open:
 * Flat timing misses by 28.0 ps at SS on an egress output from the partitions (19.3 ps on the earlier layout of commit e89acab): the top's registers come 47 ps after the partitions' own on average, which the top's own check does not see (runs/flat_timing.rst).
 * The top ECO misses setup at sign-off by 125.3 ps from the moved command registers to the hub, where its mirrored repeater chain takes 14 repeaters against the base's 6 and the cause of the extra ones is not yet found; `cmd_valid` (-29.7 ps) and the egress readies (up to -22.6 ps) miss too. Its whole run also fails equiv and rtl: the script takes the reset of 80 moved registers from a nearer copy of the core's reset leaf register, which gives the same value on every edge but cannot be proved register by register. Its frozen and electrical checks pass since the moved registers got clock leaves and scan enable buffers of their own, and the project's scan shift and reset simulations pass on its netlist (runs/eco_first.rst, second round, with the ten tries and the next changes).
 * `make pipe` and `make top` from a clean clone reproduced both final DEFs bit for bit at commit 289131c; the whole `make signoff` has not been run end to end from a clean checkout in one go.
-* Weaknesses: a single pipe missing alone sends a record every 4 cycles (5 behind a link stage), and a pair with one of pipes 0 to 3 carries 0.4 records a cycle, below the port's 0.5 (`make miss-link`); the RTL's checks stay off for up to 16 core cycles after the first core reset (design review, L2); the partition's mutant 108 is a real fault at 7 or more batch slots that the bench catches only at 16; counters read under traffic are untested; the design is 1.9 times the planned 213,000 cells (about 400,000 routed, block total); the top's IR check reads each partition's drop at the middle of its supply pins, and the paired M7 straps were placed for that point.
+* Weaknesses: a single pipe missing alone sends a record every 4 cycles (5 behind a link stage), and a pair with one of pipes 0 to 3 carries 0.4 records a cycle, below the port's 0.5 (`make miss-link`); the RTL's checks stay off for up to 16 core cycles after the first core reset (design review, L2); the partition's mutant 108 is a real fault at 7 or more batch slots that the bench catches only at 16; counters read under traffic are untested; the design is 1.9 times the planned 213,000 cells (about 400,000 routed, block total); the top's IR check reads each partition's drop at the middle of its supply pins, and the paired M7 straps were placed for that point; the router's extraction reads the ECO's long command-path wires about 30% faster than sign-off's, so the ECO script derates them by a factor calibrated on one path; the top's routed pipe clock pins spread over 33 ps where the balance aimed them within 5 ps.
 
 ## Building and testing
 
