@@ -27,3 +27,10 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: the core that 53% utilization of the first full
+# pass's final area gives (194.4 x 108.0 um), with its margins
+[[goal]]
+figure = "die_area_um2"
+min = 21100
+max = 21540

@@ -93,3 +93,10 @@ max = 16
 [[goal]]
 figure = "bench_datagram_latency_spread_cycles"
 max = 0
+
+# Outline at RTL freeze: eight partitions of the 53% outline stacked with
+# their channels and the north and south strips (215.5 x 1,003.3 um)
+[[goal]]
+figure = "die_area_um2"
+min = 214000
+max = 218400
