@@ -5,6 +5,12 @@ proc build_clock_tree {root buffers skew} {
     clock_tree_synthesis -root_buf $root -buf_list $buffers -max_skew $skew
 }
 
+# Estimates foretell the extraction from its rules, in place of the wire
+# values set before.
+proc forecast_extraction {} {
+    set_extraction_rules_file $::platform_dir/rcx_patterns.rules
+}
+
 # The extraction goes to the timer directly, without a SPEF file.
 proc extract_for_timing {} {
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing
