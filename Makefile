@@ -50,7 +50,7 @@ ci-early-top: build/qrx_top/synth.v
 # targets that sign-off does not measure, scan shift and four-state reset
 # on the routed netlists, and flat timing of the block. Every step runs even
 # when an earlier one failed, and the summary line counts them.
-SIGNOFF_STEPS := signoff-pipe signoff-top targets-pipe targets-top netlist-checks flat signoff-eco-pipe signoff-eco-top eco-changes
+SIGNOFF_STEPS := signoff-pipe signoff-top targets-pipe targets-pipe-final targets-top netlist-checks flat signoff-eco-pipe signoff-eco-top eco-changes
 
 signoff:
 	@passed=0; failed=0; missed=""; \

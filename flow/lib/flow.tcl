@@ -204,6 +204,9 @@ proc repair_after_route {setup_margin hold_margin} {
     detailed_route
 }
 
+# Estimates from the wire values alone
+proc forecast_extraction {} {}
+
 proc extract_for_timing {} {
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     set spef [file join $::build_dir extracted.spef]

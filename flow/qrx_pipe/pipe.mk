@@ -13,7 +13,7 @@ PIPE_SLVT_LIMIT := 25
 PIPE_STAGES := place cts grt route final
 PIPE_LATEST ?= $(lastword place $(foreach stage,$(PIPE_STAGES),$(if $(wildcard $(PIPE_BUILD)/$(stage).odb),$(stage))))
 
-.PHONY: synth-pipe floorplan-pipe place-pipe clock-pipe global-route-pipe route-pipe final-pipe gds-pipe pipe views-pipe picture-pipe ir-pipe checks-pipe targets-pipe equivalence-pipe equivalence-route-pipe early-pipe ci-flow pipe-always
+.PHONY: synth-pipe floorplan-pipe place-pipe clock-pipe global-route-pipe route-pipe final-pipe gds-pipe pipe views-pipe picture-pipe ir-pipe checks-pipe targets-pipe targets-pipe-final equivalence-pipe equivalence-route-pipe early-pipe ci-flow pipe-always
 
 synth-pipe: $(PIPE_BUILD)/synth.v
 floorplan-pipe: $(PIPE_BUILD)/floorplan.odb
@@ -120,7 +120,7 @@ pipe: $(PIPE_BUILD)/qrx_pipe.gds
 # VIEWS
 # Abstract and one timing view a corner for the top, from the latest stage
 # database that exists.
-PIPE_VIEWS := $(addprefix $(PIPE_BUILD)/qrx_pipe,.lef _SS.lib _TT.lib _FF.lib)
+PIPE_VIEWS := $(addprefix $(PIPE_BUILD)/qrx_pipe,.lef _SS.lib _TT.lib _FF.lib _SS.clock _TT.clock _FF.clock)
 
 views-pipe: $(PIPE_VIEWS)
 
@@ -159,6 +159,10 @@ checks-pipe: $(PIPE_BUILD)/place.odb
 targets-pipe: $(PIPE_BUILD)/place.odb
 	$(PNR) flow/qrx_pipe/targets.tcl > $(PIPE_BUILD)/targets.log 2>&1; status=$$?; \
 		grep -h "^TARGET\|^Error" $(PIPE_BUILD)/targets.log; exit $$status
+
+# The routed partition's cell mix
+targets-pipe-final: $(PIPE_BUILD)/final.odb
+	tclsh flow/lib/cell_mix.tcl $(PIPE_BUILD)/final.v $(PIPE_SLVT_LIMIT)
 
 equivalence-pipe: $(PIPE_BUILD)/place.odb
 	$(EQUIVALENCE) qrx_pipe $(PIPE_BUILD)/equivalence $(PIPE_BUILD)/place.v $(PIPE_BUILD)/stages $(PIPE_RTL) \

@@ -32,6 +32,13 @@ if {$stage in {route final}} {
     estimate_parasitics -placement
 }
 
+# CLOCK ARRIVAL
+# The top aims its own registers at the mean clock arrival of the
+# partition's registers, which the timing view does not carry.
+set file [open $build_dir/${block}_$corner.clock w]
+puts $file [format "mean_register_clock_ps %.1f" [mean_clock_arrival clk]]
+close $file
+
 # VIEWS
 write_timing_model -library_name ${block}_$corner $build_dir/${block}_$corner.lib
 if {$corner eq [lindex $corner_names 0]} {

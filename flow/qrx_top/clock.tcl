@@ -7,6 +7,7 @@ repair_limits_only
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -signal -layers {M4 M7}
 set_wire_rc -clock -layer M7
+forecast_extraction
 set block [ord::get_db_block]
 
 # CLOCK CELLS
@@ -193,8 +194,6 @@ foreach inst [$block getInsts] {
 }
 
 # LEAF TREES
-# The south strip's leaf buffers are taken one size up after the build, so
-# that the ECO's command registers can join them with the slew in limits.
 # The nets behind the clock gates are left out, so they get no tree. The
 # ring clock's registers in the north strip get a tree of their own from its
 # port.
@@ -203,55 +202,182 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [concat [dict values $leaf_nets] [list $ring_net]] -buf_list $clock_buffers \
     -root_buf $trunk_buffer -sink_clustering_size $leaf_cluster -max_skew $leaf_skew
-foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]] && ![string match clkload* [$inst getName]]} continue
-    set y [microns [[$inst getBBox] yCenter]]
-    if {$y > [microns [[partition_box 0] yMin]]} continue
-    set bigger [string map $south_leaf_upsize [[$inst getMaster] getName]]
-    if {$bigger ne [[$inst getMaster] getName]} { $inst swapMaster [master $bigger] }
-}
-detailed_placement
 
-# BALANCE
-# Pipe branches are padded to the latest pipe clock pin. Each channel's
-# register branch is then padded until its registers' mean arrival reaches
-# its pipe's pin plus the partition's own insertion, so that both ends of a
-# path across the partition edge see the same edge. The placement estimate
-# leaves out the vias that join the buffers of a padding chain on the clock
-# layers, so every padding buffer on a branch counts padding_error more.
-estimate_parasitics -placement
-proc arrival {pins} {
-    set total 0.0
-    foreach pin $pins {
-        set pin [get_pins $pin]
-        set total [expr {$total + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
-    }
-    expr {$total / [llength $pins]}
-}
+# MOVED REGISTERS
+# The ECO takes the command input and ready registers off their leaves in
+# the north strip. A leaf that clocks only such registers trades one of them
+# for the nearest register of a leaf that keeps others, so that no leaf is
+# left without a sink after the move.
+proc clock_net_of {inst} { [$inst findITerm CLK] getNet }
 
-proc pad_to {pins before target name chain error} {
+proc other_sinks {net} {
     set count 0
-    while {[arrival $pins] + $error * ($chain + $count) < $target - $::balance_step && $count < 40} {
-        insert_buffer -buffer_cell $::delay_buffer -load_pins [get_pins $before] -buffer_name ${name}_$count -net_name ${name}_${count}_out
-        estimate_parasitics -placement
-        incr count
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal] && ![string match $::eco_moved_registers [[$term getInst] getName]]} { incr count }
     }
     return $count
 }
 
-# The partition's insertion is the mean of the earliest and the latest clock
-# pin inside it, as its SS timing view gives them at a sharp clock edge.
-set view [open $partition_dir/${partition}_SS.lib]
-set text [read $view]
-close $view
-set paths {}
-foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\(\w+\) \{\s*values\("([\d.]+)}]
-    if {![regexp $pattern $text -> value]} { error "no $kind in the partition's SS view" }
-    lappend paths $value
+set moved_leaves {}
+foreach inst [$block getInsts] {
+    if {[string match $eco_moved_registers [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+        dict lappend moved_leaves [[clock_net_of $inst] getName] $inst
+    }
 }
-set partition_insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2}]
-puts [format "CLOCK partition insertion %.1f ps, %.1f to %.1f ps in its view" $partition_insertion {*}$paths]
+set traded 0
+dict for {name registers} $moved_leaves {
+    set net [$block findNet $name]
+    if {[other_sinks $net]} continue
+    set moved [lindex $registers 0]
+    set x [microns [[$moved getBBox] xCenter]]
+    set y [microns [[$moved getBBox] yCenter]]
+    set partner ""
+    foreach pair [lsort -real -index 1 [lmap inst [flops] { list $inst [expr {abs([microns [[$inst getBBox] xCenter]] - $x) + abs([microns [[$inst getBBox] yCenter]] - $y)}] }]] {
+        set inst [lindex $pair 0]
+        if {[string match $eco_moved_registers [$inst getName]]} continue
+        set other [clock_net_of $inst]
+        if {$other eq "NULL" || ![string match clknet_* [$other getName]] || [other_sinks $other] < 2} continue
+        set partner $inst
+        break
+    }
+    if {$partner eq ""} { error "no register to trade with leaf $name" }
+    set other [clock_net_of $partner]
+    [$moved findITerm CLK] disconnect
+    [$partner findITerm CLK] disconnect
+    [$moved findITerm CLK] connect $other
+    [$partner findITerm CLK] connect $net
+    incr traded
+}
+puts "CLOCK $traded leaves of the moved registers traded a register with a neighbour"
+
+# ECO ROOM
+# The ECO revision moves the command input and ready registers into the room
+# kept free in the south strip, onto clock leaves and scan enable buffers
+# that the base already has there. Each room leaf clocks the nearest
+# south-strip registers that its neighbours can spare, and hangs on the net
+# above the leaf nearest the room, so that it sits at a leaf's depth.
+proc distance_to {inst x y} {
+    set box [$inst getBBox]
+    expr {abs([microns [$box xCenter]] - $x) + abs([microns [$box yCenter]] - $y)}
+}
+
+set core [$block getCoreArea]
+set room_left [expr {[microns [[$block getDieArea] xCenter]] - $eco_room_width / 2}]
+set room_y [expr {[microns [$core yMin]] + $eco_room_height / 2}]
+set south_registers {}
+foreach pin [dict get $leaf_sinks 0] {
+    set inst [$block findInst [lindex [split $pin /] 0]]
+    if {![string match ICG* [[$inst getMaster] getName]]} { lappend south_registers $inst }
+}
+
+set nearest [lindex [lsort -real -index 1 [lmap inst $south_registers \
+    { list $inst [distance_to $inst [expr {$room_left + $eco_room_width / 2}] $room_y] }]] 0 0]
+set leaf_driver [[[$nearest findITerm CLK] getNet] getITerms]
+foreach term $leaf_driver { if {[$term isOutputSignal]} { set leaf_driver [$term getInst] } }
+set room_parent [[$leaf_driver findITerm A] getNet]
+set taken {}
+for {set index 0} {$index < $eco_room_leaves} {incr index} {
+    set x [expr {$room_left + ($index + 0.5) * $eco_room_width / $eco_room_leaves}]
+    set clock_net [clock_buffer clk_room_$index $room_leaf_buffer $x $room_y $room_parent]
+    set enable [odb::dbInst_create $block [master $room_enable_buffer] scan_enable_room_$index]
+    $enable setLocation [dbu $x] [dbu [expr {$room_y + 1.0}]]
+    $enable setPlacementStatus PLACED
+    set enable_net [odb::dbNet_create $block scan_enable_room_${index}_out]
+    [$enable findITerm Y] connect $enable_net
+
+    set count 0
+    foreach pair [lsort -real -index 1 [lmap inst $south_registers { list $inst [distance_to $inst $x $room_y] }]] {
+        set inst [lindex $pair 0]
+        if {$count == $room_base_sinks} break
+        if {[dict exists $taken [$inst getName]]} continue
+        set clock [$inst findITerm CLK]
+        set old [$clock getNet]
+        if {[llength [$old getITerms]] <= 3} continue
+        set scan_enable [$inst findITerm SE]
+        if {$scan_enable eq "NULL" || [$scan_enable getNet] eq "NULL"} continue
+        if {$count == 0} { [$enable findITerm A] connect [$scan_enable getNet] }
+        $clock disconnect
+        $clock connect $clock_net
+        $scan_enable disconnect
+        $scan_enable connect $enable_net
+        dict set taken [$inst getName] 1
+        incr count
+    }
+    if {$count < $room_base_sinks} { error "room leaf $index found $count of $room_base_sinks registers" }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[string match clk_room_* [$inst getName]] || [string match scan_enable_room_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+set_dont_touch [get_cells {clk_room_* scan_enable_room_*}]
+puts [format "CLOCK %d room leaves on %s, %d registers each" $eco_room_leaves [$room_parent getName] $room_base_sinks]
+
+# BALANCE
+# Pipe branches are padded to the latest pipe clock pin. Each channel's
+# register branch is then padded until its registers' mean arrival reaches
+# the pipes' mean pin plus the mean arrival of the partition's registers, so
+# that the top's registers and the pipes' own clock together, as flat timing
+# and the port budgets of both levels count them. The estimates foretell the
+# extraction, which the routed pipe pins of the first routed tops followed to
+# within 10 ps.
+#
+# The balance reads the slow corner alone. With both corners loaded the
+# early arrival is the fast corner's, and the mean of the two that earlier
+# tops balanced on left the routed pipe pins 33 ps apart at SS. Without the
+# derates, the late arrival is the slow corner's midway one, from which the
+# port budgets count.
+unset_timing_derate
+estimate_parasitics -placement
+proc arrival {pins} {
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}] }
+    expr {$total / [llength $pins]}
+}
+
+# Buffers are added while the next one brings the pins nearer to the
+# target, by the step that the last one made, and the last one then takes
+# the size that lands nearest to it, since one buffer moves a branch by
+# about 12 ps.
+proc pad_to {pins before target name} {
+    set count 0
+    set step 0.0
+    while {$count < 40} {
+        set now [arrival $pins]
+        if {$now + $step / 2 >= $target} break
+        insert_buffer -buffer_cell $::delay_buffer -load_pins [get_pins $before] -buffer_name ${name}_$count -net_name ${name}_${count}_out
+        estimate_parasitics -placement
+        set step [expr {[arrival $pins] - $now}]
+        incr count
+    }
+    if {$count} {
+        lassign [split $before /] owner port
+        set last ""
+        foreach term [[[[[ord::get_db_block] findInst $owner] findITerm $port] getNet] getITerms] {
+            if {[$term isOutputSignal]} { set last [$term getInst] }
+        }
+        set best ""
+        foreach cell $::padding_buffers {
+            $last swapMaster [master $cell]
+            estimate_parasitics -placement
+            set miss [expr {abs([arrival $pins] - $target)}]
+            if {$best eq "" || $miss < [lindex $best 1]} { set best [list $cell $miss] }
+        }
+        $last swapMaster [master [lindex $best 0]]
+        estimate_parasitics -placement
+    }
+    return $count
+}
+
+# The partition's flow writes its registers' mean clock arrival at SS.
+set file [open $partition_dir/${partition}_SS.clock]
+set text [read $file]
+close $file
+if {![regexp {mean_register_clock_ps ([\d.]+)} $text -> partition_insertion]} {
+    error "no mean register clock arrival in the partition's SS clock file"
+}
+puts [format "CLOCK partition registers %.1f ps after the pipe clock pin" $partition_insertion]
 
 # A branch is judged by the clock pins of all its registers, those behind
 # the clock gate copies included, which come a gate's delay later. The first
@@ -273,30 +399,27 @@ dict for {leaf pins} $leaf_sinks {
     dict set leaf_registers $leaf $registers
 }
 
-# The common target is the latest pipe pin, or the latest register branch
-# less the partition's insertion where that comes later.
+# The common pipe target is the latest pipe pin, or the latest register
+# branch less the partition's insertion where that comes later.
 set latest 0.0
 dict for {pipe net} $pipe_nets {
-    set latest [expr {max($latest, [arrival u_pipe$pipe/clk] + $padding_error * [dict get $spine_pads $pipe])}]
+    set latest [expr {max($latest, [arrival u_pipe$pipe/clk])}]
 }
 dict for {leaf pins} $leaf_registers {
-    set routed [expr {[arrival $pins] + $leaf_padding_error * [dict get $spine_pads $leaf]}]
-    set latest [expr {max($latest, $routed - $partition_insertion)}]
+    set latest [expr {max($latest, [arrival $pins] - $partition_insertion)}]
 }
+set pipe_total 0.0
 dict for {pipe net} $pipe_nets {
-    set chain [dict get $spine_pads $pipe]
-    set added [pad_to u_pipe$pipe/clk u_pipe$pipe/clk $latest clk_match_pipe$pipe $chain $padding_error]
-    puts [format "CLOCK u_pipe%s/clk %.1f ps with %.1f for %d padding buffers" $pipe [arrival u_pipe$pipe/clk] \
-        [expr {$padding_error * ($chain + $added)}] [expr {$chain + $added}]]
+    set added [pad_to u_pipe$pipe/clk clk_pipe_$pipe/A $latest clk_match_pipe$pipe]
+    set pipe_total [expr {$pipe_total + [arrival u_pipe$pipe/clk]}]
+    puts [format "CLOCK u_pipe%s/clk %.1f ps with %d padding buffers" $pipe [arrival u_pipe$pipe/clk] \
+        [expr {[dict get $spine_pads $pipe] + $added}]]
 }
+set target [expr {$pipe_total / [dict size $pipe_nets] + $partition_insertion}]
 dict for {leaf pins} $leaf_registers {
-    set sample $pins
-    set late [expr {[dict exists $branch_late $leaf] ? [dict get $branch_late $leaf] : 0.0}]
-    set target [expr {$latest + $partition_insertion + $late}]
-    set chain [dict get $spine_pads $leaf]
-    set added [pad_to $sample clk_leaf_$leaf/A $target clk_match_leaf_$leaf $chain $leaf_padding_error]
-    puts [format "CLOCK leaves %-6s %.1f ps with %.1f for %d padding buffers, for %.1f" $leaf [arrival $sample] \
-        [expr {$leaf_padding_error * ($chain + $added)}] [expr {$chain + $added}] $target]
+    set added [pad_to $pins clk_leaf_$leaf/A $target clk_match_leaf_$leaf]
+    puts [format "CLOCK leaves %-6s %.1f ps with %d padding buffers, for %.1f" $leaf [arrival $pins] \
+        [expr {[dict get $spine_pads $leaf] + $added}] $target]
 }
 
 detailed_placement

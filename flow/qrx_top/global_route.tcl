@@ -3,6 +3,7 @@ source flow/lib/flow.tcl
 
 load_top_stage cts $corner_names
 read_constraints 1
+forecast_extraction
 repair_limits_only
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -34,6 +34,15 @@ set miss_bits 98                      ;# one entry of a slice's miss queue
 # port buffers and the repeaters to the hub that the ECO revision adds.
 set eco_room_width 80.0
 set eco_room_height 6.0
+# Clock leaves and scan enable buffers that the base builds in the room. Each
+# clocks room_base_sinks registers of the base and takes room_spare_sinks of
+# the 96 moved registers in the ECO.
+set eco_moved_registers u_cmd_port.*
+set eco_room_leaves 6
+set room_base_sinks 4
+set room_spare_sinks 16
+set room_leaf_buffer BUFx4_ASAP7_75t_R
+set room_enable_buffer BUFx4f_ASAP7_75t_R
 
 # ROUTING
 set signal_layers M2-M7
@@ -84,27 +93,12 @@ set top_layer_adjustment 0.10
 set trunk_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set delay_buffer BUFx2_ASAP7_75t_R
+set padding_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 set leaf_cluster 16
 set gated_group 16                    ;# registers behind one clock gate copy
 set gate_cell ICGx4_ASAP7_75t_R
 set gated_span 20.0                   ;# um in x behind one clock gate copy
 set leaf_skew 15
-set south_leaf_upsize {BUFx4_ASAP7 BUFx8_ASAP7 BUFx8_ASAP7 BUFx12f_ASAP7}
-set balance_step 4                    ;# ps left between pipe clock pins
-# Routed delay that the placement estimate leaves out, for each buffer of a
-# padding chain: 7 ps, from the pipe clock pins of the first routed top
-# (flat timing at SS), which came 2 to 62 ps after their estimate with 0 to
-# 8 padding buffers on their branch.
-set padding_error 7.0
-# On the register branches it is 4 ps: on the top of 583785c the branch of
-# channel 3/4, with 12 padding buffers, came 39 ps before the mean of the
-# other branches (3 to 10 buffers) once routed, and its port registers 50 ps
-# before the mean of all, over sign-off's 47 ps bar.
-set leaf_padding_error 4.0
-# Routed, the register branch of channel 3/4 still came 35 ps before the
-# others (575.6 ps against 595 to 625 ps at SS, top of 3363fad), so it is
-# aimed that much later than its estimate.
-set branch_late {middle 35.0}
 set hold_margin 5
 # Hold kept in hand by the repair on the routes. Sign-off's extraction read
 # the ports' feedthroughs into the partitions 8 ps worse at FF than the

@@ -191,5 +191,50 @@ if {![string match *floorplan* $stage]} {
     }
 }
 
+# ECO ROOM
+# Once the tree is built, the room kept in the south strip holds the clock
+# leaves and scan enable buffers that the ECO hangs its moved registers on,
+# each with the load of room_spare_sinks registers still free, and no leaf
+# clocks only registers that the ECO moves.
+if {$stage ni {floorplan place}} {
+    set room_box [list [expr {[microns [$die xCenter]] - $eco_room_width / 2}] [microns [$core yMin]] \
+        [expr {[microns [$die xCenter]] + $eco_room_width / 2}] [expr {[microns [$core yMin]] + $eco_room_height}]]
+    foreach {kind pattern} {leaves clk_room_* enables scan_enable_room_*} {
+        set found 0
+        set spare 0
+        set faults {}
+        foreach inst [$block getInsts] {
+            if {![string match $pattern [$inst getName]]} continue
+            incr found
+            set box [$inst getBBox]
+            lassign $room_box left bottom right top
+            if {[microns [$box xMin]] < $left || [microns [$box xMax]] > $right || [microns [$box yMin]] < $bottom
+                    || [microns [$box yMax]] > $top} { lappend faults "[$inst getName] outside" }
+            if {![$inst isDoNotTouch]} { lappend faults "[$inst getName] not held" }
+            set loads 0
+            foreach term [[[$inst findITerm Y] getNet] getITerms] { if {[$term isInputSignal]} { incr loads } }
+            if {$loads > $room_base_sinks} { lappend faults "[$inst getName] with $loads loads" }
+            incr spare [expr {$room_base_sinks + $room_spare_sinks - $loads}]
+        }
+        set moved 0
+        foreach inst [flops] { if {[string match $eco_moved_registers [$inst getName]]} { incr moved } }
+        judge room_$kind [expr {$found == $eco_room_leaves && ![llength $faults] && $spare >= $moved}] \
+            "$found in the room, room for $spare registers[expr {[llength $faults] ? "; [join [lrange $faults 0 3] {, }]" : ""}]" \
+            "$eco_room_leaves, held, at most $room_base_sinks loads each, room for the $moved moved registers"
+    }
+    set alone {}
+    foreach inst [flops] {
+        if {![string match $eco_moved_registers [$inst getName]]} continue
+        set net [[$inst findITerm CLK] getNet]
+        set others 0
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal] && ![string match $eco_moved_registers [[$term getInst] getName]]} { incr others }
+        }
+        if {!$others} { dict set alone [$net getName] 1 }
+    }
+    judge moved_leaves [expr {![dict size $alone]}] "[dict size $alone] leaves clock only moved registers" \
+        "every leaf of a moved register also clocks another"
+}
+
 puts "TARGETS $failures failed"
 if {$failures} { exit 1 }

@@ -12,7 +12,7 @@ TOP_SLVT_LIMIT := 25
 
 # The partition's abstract and timing views, written by its own flow
 TOP_PARTITION := qrx_pipe
-TOP_PARTITION_VIEWS := $(addprefix build/qrx_pipe/qrx_pipe,.lef _SS.lib _TT.lib _FF.lib)
+TOP_PARTITION_VIEWS := $(addprefix build/qrx_pipe/qrx_pipe,.lef _SS.lib _TT.lib _FF.lib _SS.clock)
 
 # Runs of the top take four threads on cores of their own, and the
 # partition that they read keeps its own count.
@@ -140,13 +140,15 @@ picture-top: $(TOP_BUILD)/place.odb
 		$(PINNED) openroad -no_splash -exit -threads $(THREADS) flow/qrx_top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 
 # CHECKS
-# Channel widths, partition orientation, pin sides, scan chains and the
-# placed cell mix, which sign-off does not measure, then sign-off's early
-# checks on the placed DEF.
-targets-top: $(TOP_BUILD)/place.odb
-	$(PNR) flow/qrx_top/targets.tcl > $(TOP_BUILD)/targets.log 2>&1; status=$$?; \
-		grep -h "^TARGET\|^Error" $(TOP_BUILD)/targets.log; exit $$status
-	tclsh flow/lib/cell_mix.tcl $(TOP_BUILD)/place.v $(TOP_SLVT_LIMIT)
+# Channel widths, partition orientation, pin sides, scan chains and the ECO
+# room, which sign-off does not measure, on the placed and the final top,
+# and the final cell mix.
+targets-top: $(TOP_BUILD)/final.odb
+	@status=0; for stage in place final; do \
+		TARGETS_STAGE=$$stage $(PNR) flow/qrx_top/targets.tcl > $(TOP_BUILD)/targets_$$stage.log 2>&1 || status=1; \
+		echo "--- $$stage"; grep -h "^TARGET\|^Error" $(TOP_BUILD)/targets_$$stage.log; \
+	done; exit $$status
+	tclsh flow/lib/cell_mix.tcl $(TOP_BUILD)/final.v $(TOP_SLVT_LIMIT)
 
 early-top: $(TOP_BUILD)/place.odb
 	signoff run signoff/qrx_top.toml --early $(TOP_BUILD)/place.def
