@@ -17,7 +17,8 @@ TOP_PARTITION_VIEWS := $(addprefix build/qrx_pipe/qrx_pipe,.lef _SS.lib _TT.lib 
 # Runs of the top take four threads on cores of their own, and the
 # partition that they read keeps its own count.
 TOP_CPUS ?= 3-6
-TOP_TARGETS := synth-top floorplan-top place-top cts-top grt-top route-top repair-top final-top gds-top top picture-top targets-top early-top ir-top
+TOP_TARGETS := synth-top floorplan-top place-top cts-top grt-top route-top repair-top final-top gds-top top picture-top targets-top early-top ir-top \
+	additions-top
 $(TOP_BUILD)/% $(TOP_TARGETS): private CPUS = $(TOP_CPUS)
 $(TOP_BUILD)/% $(TOP_TARGETS): private THREADS = 4
 
@@ -147,6 +148,22 @@ targets-top: $(TOP_BUILD)/place.odb
 	$(PNR) flow/qrx_top/targets.tcl > $(TOP_BUILD)/targets.log 2>&1; status=$$?; \
 		grep -h "^TARGET\|^Error" $(TOP_BUILD)/targets.log; exit $$status
 	tclsh flow/lib/cell_mix.tcl $(TOP_BUILD)/place.v $(TOP_SLVT_LIMIT)
+
+# Cells that the stages add to the synthesized top, by kind, and the hold
+# buffers by path with their delay at SS, in additions.rpt. It reads the
+# stage databases as built and stops on a missing one, so it runs after
+# final-top. Each stage's run adds its column to the table.
+ADDITIONS_STAGES := place cts grt route repair final
+additions-top:
+	rm -f $(TOP_BUILD)/additions.rpt $(addprefix $(TOP_BUILD)/additions.,$(ADDITIONS_STAGES))
+	@stages=""; for stage in $(ADDITIONS_STAGES); do \
+		stages="$$stages $$stage"; \
+		ADDITIONS_STAGE=$$stage ADDITIONS_STAGES="$$stages" $(PNR) flow/qrx_top/additions.tcl \
+			> $(TOP_BUILD)/additions_$$stage.log 2>&1 \
+			|| { tail -20 $(TOP_BUILD)/additions_$$stage.log; rm -f $(TOP_BUILD)/additions.rpt; exit 1; }; \
+		grep -h "^ADDED" $(TOP_BUILD)/additions_$$stage.log; \
+	done; \
+	grep -h "^ADDITIONS" $(TOP_BUILD)/additions_$$stage.log
 
 early-top: $(TOP_BUILD)/place.odb
 	signoff run signoff/qrx_top.toml --early $(TOP_BUILD)/place.def
