@@ -15,7 +15,7 @@ SHELL := /bin/bash
 .PHONY: help ci ci-bench-top ci-bench-pipe ci-early-pipe ci-early-top signoff
 
 help:
-	@echo "targets: signoff ci model bench throughput pipe views-pipe top netlist-checks flat spef-pipe targets-pipe targets-top equivalence-pipe"
+	@echo "targets: signoff ci model bench bench-sim throughput pipe views-pipe top netlist-checks flat spef-pipe targets-pipe targets-top equivalence-pipe"
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed; the summary line counts them.

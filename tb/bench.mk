@@ -52,3 +52,21 @@ throughput:
 .PHONY: bench-build-folder
 bench-build-folder:
 	$(call bench_build,$(BENCH_FOLDER),$(BENCH_FOLDER_RTL))
+
+# FOUR-STATE RUNS
+# The same runs in the project's simulator, compiled from the sources for each run.
+# BENCH_SIM_RUNS picks some of them.
+BENCH_SIM_RUNS ?= $(BENCH_RUNS)
+BENCH_SIM_SEED := 1
+
+.PHONY: bench-sim
+bench-sim:
+	@mkdir -p $(BENCH_BUILD)/sim; failed=0; for run in $(BENCH_SIM_RUNS); do \
+	  args=$$(python3 -c "import json; print(json.load(open('$(BENCH_JSON)'))['bench']['plusargs']['$$run'])"); \
+	  $(call SIM,qrx_tb,$(BENCH_SIM_SEED),,$(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)) $$args \
+	    > $(BENCH_BUILD)/sim/$$run.log 2>&1; \
+	  status=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_BUILD)/sim/$$run.log | tail -1); \
+	  echo "$$run: $${verdict:-no verdict}, exit status $$status"; \
+	  [ "$$verdict" = "BENCH PASS" ] && [ $$status -eq 0 ] || failed=1; \
+	done; exit $$failed

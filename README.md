@@ -81,6 +81,7 @@ The project needs the installed sign-off command `signoff` and the synthesis, pl
 | `make miss-link` | latency and sustained rates of the miss links |
 | `make model` | the two Murphi models of the table-update protocol (outside CI) |
 | `make throughput` | the workload at `BATCH_SLOTS` 8 and 16 (outside sign-off) |
+| `make bench-sim` | the bench runs in the project's simulator, four-state (`BENCH_SIM_RUNS` picks some) |
 
 build/ holds every database and report; make it a link to a folder with room (under /var/cache) before the first build.
 
