@@ -80,7 +80,8 @@
       "reset": "+test=reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7 +verilator+error+limit+1000",
       "ring": "+test=ring +seed=8 +verilator+error+limit+1000",
       "stall": "+test=stall +seed=9 +verilator+error+limit+1000",
-      "misses": "+test=misses +seed=10 +verilator+error+limit+1000"
+      "misses": "+test=misses +seed=10 +verilator+error+limit+1000",
+      "counters": "+test=counters +seed=11 +verilator+error+limit+1000"
     }
   },
   "spec": "doc/specification.rst",

@@ -913,8 +913,8 @@ Verification
 
    * - check
      - covers
-   * - testbench runs ``workload``, ``parse``, ``tables``, ``walk``, ``batch``, ``keys``, ``reset``, ``ring``, ``stall``, ``misses``
-     - function against a reference model, throughput, latency, resets at their minimum length
+   * - testbench runs ``workload``, ``parse``, ``tables``, ``walk``, ``batch``, ``keys``, ``reset``, ``ring``, ``stall``, ``misses``, ``counters``
+     - function against a reference model, throughput, latency, resets at their minimum length, counters read over the ring under line-rate traffic
    * - lookup unit test, runs ``fill``, ``chosen``, ``walk``, ``keys``, ``cases``, ``reset``, ``misc``
      - tables and stash compared exactly with a reference after every command, lookups at line rate through walks and drains, the R1 counterexamples
    * - Murphi models ``lookup_pipeline`` and ``table_commands``

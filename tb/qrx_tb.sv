@@ -16,7 +16,34 @@ module qrx_tb;
   class seen_descriptor;
     bit [127:0] beats [$];
     longint     cycle;
+    longint     end_cycle;              // last beat taken
     longint     snapshot;
+  endclass
+
+  // Sign-off's simulator loses a push_back onto an element of an array of queues inside a
+  // small function, so each counter keeps its events in an object of its own.
+  typedef struct {
+    longint earliest;
+    longint latest;
+    longint low;
+    longint high;
+  } counter_event_t;
+
+  class counter_log;
+    counter_event_t events [$];
+
+    function void add(longint earliest, longint latest, longint low, longint high);
+      counter_event_t entry;
+      entry.earliest = earliest;
+      entry.latest = latest;
+      entry.low = low;
+      entry.high = high;
+      events.push_back(entry);
+    endfunction
+
+    function void clear();
+      events.delete();
+    endfunction
   endclass
 
   class seen_miss;
@@ -670,6 +697,29 @@ module qrx_tb;
   longint count_low [PIPES][COUNTERS];
   longint count_high [PIPES][COUNTERS];
 
+  // COUNTER EVENT LOG
+  // Each event is logged with the first and the last cycle in which its pipe can have
+  // signalled it, so that a read taken under traffic can be judged once every event
+  // up to its response is known.
+  localparam int EVENT_STAGE = 9;           // counter events of a datagram leave its pipe at stage 9
+  localparam int READ_MARGIN = 24;          // events this many cycles before the take are in a read
+
+  typedef struct {
+    int        pipe;
+    int        index;
+    longint    take;
+    longint    response;
+    bit [31:0] value;
+  } counter_read_t;
+
+  bit            log_events = 0;
+  counter_log    counter_logs [PIPES][COUNTERS];
+  counter_read_t counter_reads [$];
+
+  function automatic void log_event(int p, int index, longint earliest, longint latest, longint low, longint high);
+    if (log_events) counter_logs[p][index].add(earliest, latest, low, high);
+  endfunction
+
   // COMMAND STATE
   bit [127:0] cmd_queue [$];
   int         handle_next = 1;
@@ -733,9 +783,12 @@ module qrx_tb;
       for (int i = 0; i < COUNTERS; i++) begin
         count_low[p][i] = 0;
         count_high[p][i] = 0;
+        if (counter_logs[p][i] == null) counter_logs[p][i] = new();
+        counter_logs[p][i].clear();
       end
     end
     restart_candidates();
+    counter_reads.delete();
     miss_cycles.delete();
     miss_second = 0;
     miss_waiting = 0;
@@ -807,6 +860,16 @@ module qrx_tb;
     count_high[p][datagram.hit ? CNT_HITS : CNT_MISSES]++;
     count_low[p][CNT_MALFORMED] += datagram.malformed;
     count_high[p][CNT_MALFORMED] += datagram.malformed;
+
+    begin
+      longint earliest;
+      earliest = datagram.last_cycle + EVENT_STAGE;
+      log_event(p, CNT_DATAGRAMS, earliest, cycle, 1, 1);
+      log_event(p, CNT_BYTES, earliest, cycle, datagram.length, datagram.length);
+      log_event(p, CNT_PACKETS, earliest, cycle, datagram.packets_low, datagram.packets_high);
+      log_event(p, datagram.hit ? CNT_HITS : CNT_MISSES, earliest, cycle, 1, 1);
+      log_event(p, CNT_MALFORMED, earliest, cycle, datagram.malformed, datagram.malformed);
+    end
   endfunction
 
   // EGRESS BEAT CHECK
@@ -871,6 +934,7 @@ module qrx_tb;
     bit [7:0] queue = first[87:80];
     bit [63:0] records [$];
     qrx_datagram first_datagram = null;
+    qrx_datagram last_datagram = null;
     int previous = last_index_for_handle[p].exists(handle) ? last_index_for_handle[p][handle] : -1;
     string where = $sformatf("pipe %0d descriptor %0d (handle %h, %0d records, reason %0d)", p, first[111:96],
                              handle, count, reason);
@@ -904,6 +968,7 @@ module qrx_tb;
       datagram = pending_hits[p][seq];
       pending_hits[p].delete(seq);
       if (i == 0) first_datagram = datagram;
+      last_datagram = datagram;
       if (datagram.handle != handle)
         mismatch($sformatf("%s: record %0d is %s of handle %h", where, i, datagram.describe(), datagram.handle));
       if (!datagram.record_matches(records[i]))
@@ -933,6 +998,11 @@ module qrx_tb;
     endcase
     if (reason < 4) closes_seen[p][reason]++;
 
+    // a batch closes once its last record is written, and before its descriptor leaves
+    if (reason < 4)
+      log_event(p, CNT_CLOSE + reason, last_datagram == null ? 0 : last_datagram.last_cycle + EVENT_STAGE, seen.cycle, 1, 1);
+    log_event(p, CNT_DESCS, seen.cycle, seen.end_cycle, 1, 1);
+
     if (strict_batches && candidates[p].size() > 0) begin
       string expected = "";
       for (int k = candidates[p].size() - 1; k >= 0; k--) begin
@@ -961,9 +1031,12 @@ module qrx_tb;
     qrx_datagram datagram;
     longint waiting_from;
     int served = 0;
+    // a record of a pipe that overtook an older one shows that the older was dropped
     while (expect_miss[p].size() > 0 && expect_miss[p][0].seq != seq) begin
-      void'(expect_miss[p].pop_front());
+      qrx_datagram dropped;
+      dropped = expect_miss[p].pop_front();
       misses_skipped[p]++;
+      log_event(p, CNT_DROPPED, dropped.last_cycle + EVENT_STAGE, seen.cycle, 1, 1);
     end
     if (expect_miss[p].size() == 0) begin
       mismatch($sformatf("pipe %0d: miss record %h %h names sequence %0d, which is no undelivered miss", p, seen.cid,
@@ -1067,10 +1140,12 @@ module qrx_tb;
         int outcome;
         outcome = tables.apply(cmd_data);
         history.command(tables, cmd_data, cycle, stall_count);
+        // The outcome is taken as signalled by the time every lookup sees the command.
         if (outcome >= 0)
           for (int p = 0; p < PIPES; p++) begin
             count_low[p][CNT_OUTCOME + outcome]++;
             count_high[p][CNT_OUTCOME + outcome]++;
+            log_event(p, CNT_OUTCOME + outcome, cycle, cycle + APPLY_CYCLES, 1, 1);
           end
         if (cmd_queue.size() > 0) void'(cmd_queue.pop_front());
         cmd_handshakes++;
@@ -1144,6 +1219,7 @@ module qrx_tb;
             seen = new();
             seen.beats = desc_collect[p];
             seen.cycle = desc_start[p];
+            seen.end_cycle = cycle;
             seen.snapshot = desc_snapshot[p];
             desc_seen[p].push_back(seen);
             records_delivered[p] += desc_collect[p][0][92:88];
@@ -1269,6 +1345,11 @@ module qrx_tb;
   longint    crossing_edge = 0;
   longint    last_completion_edge = -100;
 
+  // core cycles of the last crossing, for reads judged against the counter events
+  longint    ring_edge_cycle = 0;         // at the latest ring edge
+  longint    take_cycle = 0;              // at the edge where the station took the request
+  longint    response_cycle = 0;          // at the edge where its response was seen
+
   function automatic void complete(int status, bit [31:0] data);
     request_status = status;
     request_data = data;
@@ -1299,6 +1380,9 @@ module qrx_tb;
     bit drive_valid;
     bit [63:0] drive_data;
     bit drive_master;
+    longint previous_cycle;
+    previous_cycle = ring_edge_cycle;
+    ring_edge_cycle = cycle;
     m_valid = slot_valid[1];
     message = slot_data[1];
     from_master = slot_master[1];
@@ -1360,6 +1444,7 @@ module qrx_tb;
           crossing = 0;
           crossing_maybe = 0;
           crossing_reset = 0;
+          response_cycle = cycle;
           if (!request_done) complete(status, ring_out_data[31:0]);
         end else begin
           ring_mismatch($sformatf("message %h in an empty slot", ring_out_data));
@@ -1387,6 +1472,7 @@ module qrx_tb;
         crossing_reset = !rst_n;
         crossing_message = message;
         crossing_edge = ring_edge;
+        take_cycle = previous_cycle;
         if (!from_master) pair_status = -2;
       end
     end else begin
@@ -1573,6 +1659,7 @@ module qrx_tb;
       if (desc_seen[p].size() > 0 || miss_seen[p].size() > 0)
         mismatch($sformatf("pipe %0d: descriptors or miss records left unchecked", p));
       misses_skipped[p] += expect_miss[p].size();
+      foreach (expect_miss[p][k]) log_event(p, CNT_DROPPED, expect_miss[p][k].last_cycle + EVENT_STAGE, cycle, 1, 1);
       expect_miss[p].delete();
     end
   endtask
@@ -2592,6 +2679,162 @@ module qrx_tb;
     for (int p = 0; p < PIPES; p++) check_counters(p, 0, CNT_MALFORMED);
   endtask
 
+  // COUNTERS UNDER TRAFFIC
+  // Line-rate traffic of a few hot connections per pipe, with bursts of misses that
+  // overrun the miss bus, so that most counters move while they are read.
+  function automatic void counter_traffic(int p, int cycles, bit [63:0] hot [$]);
+    int planned;
+    planned = 0;
+    while (planned < cycles) begin
+      bit [63:0] cid;
+      int kind;
+      kind = $urandom_range(99);
+      cid = hot[$urandom_range(hot.size() - 1)];
+      repeat ($urandom_range(1, 20)) begin
+        qrx_datagram datagram;
+        int shape;
+        shape = $urandom_range(99);
+        if (kind < 12) datagram = generator.two_beat(generator.random_cid());
+        else if (shape < 70) datagram = generator.two_beat(cid);
+        else if (shape < 92) datagram = generator.short_datagram(cid, $urandom_range(33, 400));
+        else datagram = generator.realistic(generator.pick_cid(30));
+        send_queue[p].push_back(datagram);
+        planned += datagram.beats() < 2 ? 2 : datagram.beats();
+      end
+    end
+  endfunction
+
+  task automatic read_counter(int p, int index);
+    int status;
+    bit [31:0] value;
+    counter_read_t read;
+    register_access(0, counter_address(p, index), 0, status, value);
+    if (status != ST_OK) begin
+      mismatch($sformatf("read of pipe %0d counter %0d gave status %0d", p, index, status));
+      return;
+    end
+    if (response_cycle <= take_cycle)
+      mismatch($sformatf("read of pipe %0d counter %0d answered in cycle %0d, not after its take in cycle %0d", p, index,
+                         response_cycle, take_cycle));
+    read.pipe = p;
+    read.index = index;
+    read.take = take_cycle;
+    read.response = response_cycle;
+    read.value = value;
+    counter_reads.push_back(read);
+  endtask
+
+  // Each read must hold every event surely signalled READ_MARGIN cycles before its take and
+  // may hold those that could have been signalled up to its response, modulo 2^32.
+  function automatic void judge_counter_reads();
+    int moving;
+    longint time_low;
+    longint time_high;
+    moving = 0;
+    time_low = 0;
+    time_high = 0;
+    foreach (counter_reads[r]) begin
+      counter_read_t read;
+      longint low;
+      longint high;
+      bit [31:0] above;
+      counter_event_t events [$];
+      read = counter_reads[r];
+      events = counter_logs[read.pipe][read.index].events;
+      low = 0;
+      high = 0;
+      foreach (events[k]) begin
+        if (events[k].latest <= read.take - READ_MARGIN) low += events[k].low;
+        if (events[k].earliest <= read.response) high += events[k].high;
+      end
+      above = read.value - 32'(low);
+      if (high > low) moving++;
+      if (r == 0 || read.response - read.take < time_low) time_low = read.response - read.take;
+      if (r == 0 || read.response - read.take > time_high) time_high = read.response - read.take;
+      if (above > high - low)
+        mismatch($sformatf("pipe %0d counter %0d read %0d, taken in cycle %0d and answered in %0d, expected %0d to %0d",
+                           read.pipe, read.index, read.value, read.take, read.response, 32'(low), 32'(high)));
+    end
+    $display("counter reads under traffic: %0d, %0d of them with more than one value allowed, %0d to %0d cycles from take to response",
+             counter_reads.size(), moving, time_low, time_high);
+    if (counter_reads.size() < COUNTERS || moving == 0)
+      mismatch($sformatf("%0d counter reads under traffic, %0d of them while their counter moved", counter_reads.size(), moving));
+  endfunction
+
+  // COUNTERS
+  task automatic test_counters();
+    int index;
+    int status_reads;
+    log_events = 1;
+    reset_both();
+    ring_noise_percent = 20;
+
+    // every command before the traffic, so that the outcome counters and the table
+    // registers hold still under it
+    void'(command(load_word()));
+    repeat (40) void'(install_new());
+    void'(install(generator.live[0], handle_next++, 8'h3c));
+    void'(command(remove_word(generator.live[1])));
+    void'(command(remove_word(generator.random_cid())));
+    void'(command(load_word()));
+    void'(command({4'd9, 124'd0}));
+    wait_applied();
+    register_write(REG_TIMEOUT, 160);
+
+    for (int p = 0; p < PIPES; p++) begin
+      bit [63:0] hot [$];
+      repeat (6) hot.push_back(generator.live[$urandom_range(generator.live.size() - 1)]);
+      counter_traffic(p, 16000, hot);
+    end
+    miss_mode = READY_RANDOM;
+
+    // reads at random ring cycles until the traffic ends: every counter in turn, and between
+    // them one of those that the traffic moves, each on a random pipe
+    while (first_accepted[PIPES - 1] == 0) @(negedge clk);
+    wait_cycles(64);
+    index = 0;
+    status_reads = 0;
+    while (!pipes_idle()) begin
+      int pick;
+      int p;
+      pick = $urandom_range(99);
+      p = $urandom_range(PIPES - 1);
+      wait_ring($urandom_range(3));
+      if (pick < 76) begin
+        read_counter(p, index % 2 ? $urandom_range(CNT_DESCS) : (index / 2) % COUNTERS);
+        index++;
+      end else begin
+        status_reads++;
+        if (pick < 86) begin
+          check_tables(p);
+        end else if (pick < 90) begin
+          register_expect(REG_ID, ID_VALUE, "id under traffic");
+        end else if (pick < 94) begin
+          register_expect(REG_TIMEOUT, 160, "batch_timeout under traffic");
+        end else if (pick < 97) begin
+          bit [31:0] value;
+          value = $urandom;
+          register_write(REG_SCRATCH, value);
+          register_expect(REG_SCRATCH, value, "scratch under traffic");
+        end else begin
+          int status;
+          bit [31:0] value;
+          bit [15:0] address;
+          address = counter_address(p, $urandom_range(COUNTERS, 255));
+          register_access(0, address, 0, status, value);
+          if (status != ST_BAD || value != 0)
+            mismatch($sformatf("read of %h under traffic gave status %0d data %h, expected bad address", address, status, value));
+        end
+      end
+    end
+    $display("status reads under traffic: %0d", status_reads);
+
+    miss_mode = READY_ALWAYS;
+    ring_noise_percent = 0;
+    drain();
+    judge_counter_reads();
+  endtask
+
   // RUN
   initial begin
     foreach (tag_aborted[k]) tag_aborted[k] = -100000;
@@ -2617,7 +2860,7 @@ module qrx_tb;
     void'($urandom(seed));
     flush_core();
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
-    if (!(test_name inside {"workload", "parse", "tables", "walk", "batch", "keys", "reset", "ring", "stall", "misses"})) begin
+    if (!(test_name inside {"workload", "parse", "tables", "walk", "batch", "keys", "reset", "ring", "stall", "misses", "counters"})) begin
       mismatch($sformatf("no test named %s", test_name));
       finish_run();
     end
@@ -2711,6 +2954,15 @@ module qrx_tb;
     if (test_name == "misses") begin
       cycle_limit = 60000;
       test_misses();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "counters") begin
+      cycle_limit = 40000;
+      test_counters();
       finish_run();
     end
   end

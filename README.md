@@ -21,7 +21,7 @@ Both levels of the base revision give SIGNOFF PASS, and so does the partition EC
 |---|---|---|---|
 | sustained throughput per pipe | 0.999 beats and 0.499 datagrams per cycle | 1.000 and 0.500 | bench run test=workload, in every sign-off run |
 | datagram latency, port to port | at most 16 cycles, fixed | 12 cycles, spread 0 | bench run test=workload |
-| bench, gate-level runs, coverage | every run passes; 90% of lines and branches | every bench run passes at both levels, on RTL and on the synthesized and final netlists from random starts (20 of 20 at each level); coverage 100% of lines and branches in the partition, and the top's coverage check passes | sign-off runs of both levels |
+| bench, gate-level runs, coverage | every run passes; 90% of lines and branches | every bench run passes at both levels, on RTL and on the synthesized and final netlists from random starts (20 of 20 at each level, before the run test=counters was added, which has run on RTL only); coverage 100% of lines and branches in the partition, and the top's coverage check passes | sign-off runs of both levels |
 | mutants | 26 of 30 and 14 of 20 caught | partition 27 of 30 and 19 of 20 (four survivors shown unreachable, run record of the partition's survivors); top passes | sign-off runs of both levels |
 | partition setup and hold, SS/TT/FF, both modes | slack at least 0 | setup +34.4 ps (SS), hold +9.8 ps (FF), port-register skew 7.4 ps | partition sign-off run |
 | partition utilization | 53% | 53.0% of a 194.4 x 108.0 um core | run record of the outline at RTL freeze |
@@ -60,7 +60,7 @@ Open:
 * Flat timing misses by 28.0 ps at SS on an egress output from the partitions (19.3 ps on the earlier layout of commit e89acab): the top's registers come 47 ps after the partitions' own on average, which the top's own check does not see (runs/flat_timing.rst).
 * The top ECO misses setup at sign-off by 125.3 ps from the moved command registers to the hub, where its mirrored repeater chain takes 14 repeaters against the base's 6 and the cause of the extra ones is not yet found; `cmd_valid` (-29.7 ps) and the egress readies (up to -22.6 ps) miss too. Its whole run also fails equiv and rtl: the script takes the reset of 80 moved registers from a nearer copy of the core's reset leaf register, which gives the same value on every edge but cannot be proved register by register. Its frozen and electrical checks pass since the moved registers got clock leaves and scan enable buffers of their own, and the project's scan shift and reset simulations pass on its netlist (runs/eco_first.rst, second round, with the ten tries and the next changes).
 * `make pipe` and `make top` from a clean clone reproduced both final DEFs bit for bit at commit 289131c; the whole `make signoff` has not been run end to end from a clean checkout in one go.
-* Weaknesses: a single pipe missing alone sends a record every 4 cycles (5 behind a link stage), and a pair with one of pipes 0 to 3 carries 0.4 records a cycle, below the port's 0.5 (`make miss-link`); the RTL's checks stay off for up to 16 core cycles after the first core reset (design review, L2); the partition's mutant 108 is a real fault at 7 or more batch slots that the bench catches only at 16; counters read under traffic are untested; the design is 1.9 times the planned 213,000 cells (about 400,000 routed, block total); the top's IR check reads each partition's drop at the middle of its supply pins, and the paired M7 straps were placed for that point; the router's extraction reads the ECO's long command-path wires about 30% faster than sign-off's, so the ECO script derates them by a factor calibrated on one path; the top's routed pipe clock pins spread over 33 ps where the balance aimed them within 5 ps.
+* Weaknesses: a single pipe missing alone sends a record every 4 cycles (5 behind a link stage), and a pair with one of pipes 0 to 3 carries 0.4 records a cycle, below the port's 0.5 (`make miss-link`); the RTL's checks stay off for up to 16 core cycles after the first core reset (design review, L2); the partition's mutant 108 is a real fault at 7 or more batch slots that the bench catches only at 16; counters read under traffic are now tested (bench run test=counters, on RTL only), but with every command applied before the traffic, so the outcome counters and the entries and stash registers are not read while commands change them; the design is 1.9 times the planned 213,000 cells (about 400,000 routed, block total); the top's IR check reads each partition's drop at the middle of its supply pins, and the paired M7 straps were placed for that point; the router's extraction reads the ECO's long command-path wires about 30% faster than sign-off's, so the ECO script derates them by a factor calibrated on one path; the top's routed pipe clock pins spread over 33 ps where the balance aimed them within 5 ps.
 
 ## Building and testing
 
