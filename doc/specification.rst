@@ -764,13 +764,25 @@ The root drives the centre of channel 3/4, and from there one spine runs south a
 The tap of a channel that lies ``k`` spine stages from the centre waits behind ``4 - k`` padding buffers, so that every pipe sees the same number of stages.
 Each tap then splits into the pipe's own branch and the branch of the channel's registers.
 
-* Pipe branches are padded to the latest pipe clock pin, in steps of 4 ps.
-* Each channel's register branch is then padded until its registers' mean arrival reaches its pipe's clock pin plus the partition's own insertion (204 ps at SS, from the partition's tree below), so that both ends of a path across a partition edge see the same edge.
-  A branch is judged by all its registers, those behind the clock gate copies included, and each padding buffer counts 4 ps of routed delay that the placement estimate leaves out (7 ps on the pipe branches).
-  The branch of channel 3/4 came 35 ps earlier than the others once routed, so it is aimed 35 ps later (run record of the top's second sign-off pass).
+* Pipe branches are padded to the latest pipe clock pin.
+* Each channel's register branch is then padded until its registers' mean arrival reaches the pipes' mean clock pin plus the mean clock arrival of the partition's own registers (189.5 ps at SS, which the partition's view session writes beside the timing view).
+  The top's registers then clock with the partitions' registers, so the port budgets of both levels and flat timing count from the same mean, and a path across a partition edge sees the same edge at both ends.
+  A branch is judged by all its registers, those behind the clock gate copies included.
+* Padding adds buffers until the branch reaches its target, and the buffer that passes it takes the size that lands nearest, or is taken out where the branch was nearer without it.
+* The balance reads the slow corner's arrivals alone, without derates, on estimates that foretell the router's extraction.
+  Earlier tops balanced on the mean of the early and late arrival with both corners loaded, which mixes the fast corner's early arrival into the slow corner's, and their routed pipe pins came 33 ps apart at SS where the estimate had them within 5 ps (run record of flat timing).
+* The trunk and the spines are routed at twice the spacing, so that their delay does not depend on how crowded M7 is beside them.
 
 The budgets above count from that common mean arrival.
-The south strip's leaves are built with smaller clusters than the rest, so that the ECO's command registers can join them with their clock-pin slew in limits (design review finding R9).
+
+The south strip keeps room for the ECO's moved registers (design review finding R9).
+The base builds six clock leaves (BUFx4) and six scan enable buffers (BUFx4f) in the 80 x 6 um area kept free at the middle of the south edge, spread evenly along it.
+Each leaf hangs on the net above the south leaf nearest the room, so it stands at a leaf's depth, and each leaf and scan enable buffer drives four registers of the south strip in the base.
+They are held (dont_touch), and each takes 16 of the ECO's 96 command input and ready registers, so that the ECO adds no clock cell.
+At 20 clock pins within 20 um, a BUFx4 leaf stays far below the 60 ps clock-pin slew bar.
+In the north strip, three leaves clocked only command registers, and each now trades one with the nearest leaf that keeps others, so that no leaf is left without a sink once the ECO moves them.
+The top's target check holds the final top to all three (``room_leaves``, ``room_enables``, ``moved_leaves``).
+
 Skew at the top is judged by flat timing across both levels, because a level's own check counts only its own registers (design review finding R7).
 The ring clock enters at the north edge and stays in the north strip.
 
@@ -895,9 +907,9 @@ Both revisions ship, the base for the current chip floorplan and the ECO for the
 * Commands: ``cmd_data``, ``cmd_valid`` and ``cmd_ready`` move to the south edge.
   The command input and ready registers, the logic that only they read and their port buffers are rebuilt in the area kept free in the south strip, and the repeaters between them and the hub are mirrored about the middle of channel 3/4, so the command path keeps its stages.
   The hub is equidistant from both edges, so the RTL is unchanged and both revisions stay cycle-exact.
-  The moved cells take the core reset from the nearest copy of its leaf register, which takes the same value on the same edge as the copy in the north strip.
+  The moved registers read the core reset from the same bit of the reset leaf register as in the base (``u_core_reset``, in channel 3/4), over repeaters that the ECO adds on that net down to the room, so every register keeps its driver and the equivalence checks compare them one to one.
 * Clock tree: frozen.
-  No clock cell or clock net changes; the moved registers join the south strip's existing leaves and scan enable nets and stay on their scan chain.
+  No clock cell changes; the moved registers join the room leaves and scan enable buffers that the base holds for them (section Clock tree), 16 to each, and stay on their scan chain.
 * Limits: at most 2% of a partition's and 5% of the top's cells are added or moved, fill and taps left out (``make eco-changes``).
   Repairs reach only the command path and the datagram port paths, and every other cell and net of the top is held.
 

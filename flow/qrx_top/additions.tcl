@@ -133,8 +133,9 @@ proc clock_kind {name} {
     switch -regexp -- $name {
         {^clk_trunk_} { return "clock trunk" }
         {^clk_spine_} { return "clock spine" }
-        {^clk_(pad|match)_} { return "clock padding" }
+        {^clk_(pad|match|trim)_} { return "clock padding" }
         {^clk_(leaf|pipe)_} { return "clock leaf buffers" }
+        {^clk_room_} { return "clock room leaves" }
         {_copy\d+$} { return "clock gate copies" }
         {^clkbuf_} { return "clock tree buffers" }
     }
@@ -160,7 +161,7 @@ proc kind_of {inst} {
 
 set kinds {
     "port buffers" "repeaters" "hold buffers" "clock trunk" "clock spine" "clock padding"
-    "clock leaf buffers" "clock gate copies" "clock tree buffers" "scan enable tree" "tap cells"
+    "clock leaf buffers" "clock room leaves" "clock gate copies" "clock tree buffers" "scan enable tree" "tap cells"
     "fill and decap" "remapped logic" "unclassified clock cells" "unclassified logic"
 }
 set physical {"tap cells" "fill and decap"}

@@ -11,11 +11,7 @@ forecast_extraction
 set block [ord::get_db_block]
 
 # CLOCK CELLS
-proc master {name} {
-    set found [[ord::get_db] findMaster $name]
-    if {$found eq "NULL"} { error "no cell $name" }
-    return $found
-}
+source flow/qrx_top/balance.tcl
 
 # Makes a clock buffer at x y (microns) on the given input net and returns
 # its new output net, named apart from the cell, since a netlist reader takes
@@ -161,13 +157,11 @@ dict for {side pipes} $spine_order {
         lassign [centre_of [facing_channel $pipe]] x y
         set spine [clock_buffer clk_spine_${side}_$stage $trunk_buffer $x $y $spine]
         set padded [clock_chain clk_pad_$pipe $trunk_buffer [expr {$stages - $stage}] [expr {$x + 4}] $y $spine]
-        dict set spine_pads $pipe [expr {$stages - $stage}]
         dict set pipe_nets $pipe [clock_buffer clk_pipe_$pipe $trunk_buffer [expr {$x + 8}] $y $padded]
         dict set leaf_nets $pipe [clock_buffer clk_leaf_$pipe $trunk_buffer [expr {$x + 12}] $y $padded]
     }
 }
 set padded [clock_chain clk_pad_middle $trunk_buffer $stages [expr {$centre_x + 4}] $middle_y $centre_net]
-dict set spine_pads middle $stages
 dict set leaf_nets middle [clock_buffer clk_leaf_middle $trunk_buffer [expr {$centre_x + 12}] $middle_y $padded]
 
 # Sinks to taps: partitions by index, registers by the nearest channel
@@ -315,112 +309,9 @@ set_dont_touch [get_cells {clk_room_* scan_enable_room_*}]
 puts [format "CLOCK %d room leaves on %s, %d registers each" $eco_room_leaves [$room_parent getName] $room_base_sinks]
 
 # BALANCE
-# Pipe branches are padded to the latest pipe clock pin. Each channel's
-# register branch is then padded until its registers' mean arrival reaches
-# the pipes' mean pin plus the mean arrival of the partition's registers, so
-# that the top's registers and the pipes' own clock together, as flat timing
-# and the port budgets of both levels count them. The estimates foretell the
-# extraction, which the routed pipe pins of the first routed tops followed to
-# within 10 ps.
-#
-# The balance reads the slow corner alone. With both corners loaded the
-# early arrival is the fast corner's, and the mean of the two that earlier
-# tops balanced on left the routed pipe pins 33 ps apart at SS. Without the
-# derates, the late arrival is the slow corner's midway one, from which the
-# port budgets count.
 unset_timing_derate
-estimate_parasitics -placement
-proc arrival {pins} {
-    set total 0.0
-    foreach pin $pins { set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}] }
-    expr {$total / [llength $pins]}
-}
-
-# Buffers are added while the next one brings the pins nearer to the
-# target, by the step that the last one made, and the last one then takes
-# the size that lands nearest to it, since one buffer moves a branch by
-# about 12 ps.
-proc pad_to {pins before target name} {
-    set count 0
-    set step 0.0
-    while {$count < 40} {
-        set now [arrival $pins]
-        if {$now + $step / 2 >= $target} break
-        insert_buffer -buffer_cell $::delay_buffer -load_pins [get_pins $before] -buffer_name ${name}_$count -net_name ${name}_${count}_out
-        estimate_parasitics -placement
-        set step [expr {[arrival $pins] - $now}]
-        incr count
-    }
-    if {$count} {
-        lassign [split $before /] owner port
-        set last ""
-        foreach term [[[[[ord::get_db_block] findInst $owner] findITerm $port] getNet] getITerms] {
-            if {[$term isOutputSignal]} { set last [$term getInst] }
-        }
-        set best ""
-        foreach cell $::padding_buffers {
-            $last swapMaster [master $cell]
-            estimate_parasitics -placement
-            set miss [expr {abs([arrival $pins] - $target)}]
-            if {$best eq "" || $miss < [lindex $best 1]} { set best [list $cell $miss] }
-        }
-        $last swapMaster [master [lindex $best 0]]
-        estimate_parasitics -placement
-    }
-    return $count
-}
-
-# The partition's flow writes its registers' mean clock arrival at SS.
-set file [open $partition_dir/${partition}_SS.clock]
-set text [read $file]
-close $file
-if {![regexp {mean_register_clock_ps ([\d.]+)} $text -> partition_insertion]} {
-    error "no mean register clock arrival in the partition's SS clock file"
-}
-puts [format "CLOCK partition registers %.1f ps after the pipe clock pin" $partition_insertion]
-
-# A branch is judged by the clock pins of all its registers, those behind
-# the clock gate copies included, which come a gate's delay later. The first
-# pins of a branch alone left the registers of channel 3/4, which hang mostly
-# on gates, 50 ps before the mean of the routed top.
-dict for {leaf pins} $leaf_sinks {
-    set registers {}
-    foreach pin $pins {
-        lassign [split $pin /] name port
-        set inst [$block findInst $name]
-        if {![string match ICG* [[$inst getMaster] getName]]} {
-            lappend registers $pin
-            continue
-        }
-        foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
-            if {[$term isInputSignal]} { lappend registers [[$term getInst] getName]/[[$term getMTerm] getName] }
-        }
-    }
-    dict set leaf_registers $leaf $registers
-}
-
-# The common pipe target is the latest pipe pin, or the latest register
-# branch less the partition's insertion where that comes later.
-set latest 0.0
-dict for {pipe net} $pipe_nets {
-    set latest [expr {max($latest, [arrival u_pipe$pipe/clk])}]
-}
-dict for {leaf pins} $leaf_registers {
-    set latest [expr {max($latest, [arrival $pins] - $partition_insertion)}]
-}
-set pipe_total 0.0
-dict for {pipe net} $pipe_nets {
-    set added [pad_to u_pipe$pipe/clk clk_pipe_$pipe/A $latest clk_match_pipe$pipe]
-    set pipe_total [expr {$pipe_total + [arrival u_pipe$pipe/clk]}]
-    puts [format "CLOCK u_pipe%s/clk %.1f ps with %d padding buffers" $pipe [arrival u_pipe$pipe/clk] \
-        [expr {[dict get $spine_pads $pipe] + $added}]]
-}
-set target [expr {$pipe_total / [dict size $pipe_nets] + $partition_insertion}]
-dict for {leaf pins} $leaf_registers {
-    set added [pad_to $pins clk_leaf_$leaf/A $target clk_match_leaf_$leaf]
-    puts [format "CLOCK leaves %-6s %.1f ps with %d padding buffers, for %.1f" $leaf [arrival $pins] \
-        [expr {[dict get $spine_pads $leaf] + $added}] $target]
-}
+estimate
+balance_clock clk_match
 
 detailed_placement
 set clock_tree_built 1

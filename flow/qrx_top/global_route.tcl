@@ -18,6 +18,21 @@ file delete [stage_path grt congestion.first] [stage_path grt congestion]
 global_route -allow_congestion -verbose -congestion_report_file [stage_path grt congestion.first]
 puts "ROUTE first pass, [overflow_of [stage_path grt congestion.first]] tracks of overflow"
 
+# CLOCK TRIM
+# The branches are balanced again on the first global routes, which see the
+# layers and detours that the placement estimate does not: the routed pipe
+# pins followed the estimate of the global routes within 5 ps, and that of
+# the placement within 10 ps. New padding is routed with the rest below.
+source flow/qrx_top/balance.tcl
+set balance_estimate -global_routing
+unset_timing_derate
+estimate
+trim_clock clk_trim
+detailed_placement
+read_constraints 1
+forecast_extraction
+set_propagated_clock [all_clocks]
+
 # REPAIR
 # The global routes' wire delays replace the placement estimate, and the
 # nets that the repairs touch are routed again. The port-strip fences of

@@ -11,6 +11,73 @@ repair_limits_only
 # slower than the router's, so the repair on the routes aims lower.
 set_max_transition $route_max_slew [current_design]
 
+# CLOCK TRIM
+# The clock is trimmed once more on the extracted routes. Each pipe's own
+# driver and padding take the sizes that bring its routed pin nearest the
+# pipes' mean, and each register branch's those that bring its registers
+# nearest that mean plus the partition's insertion. Each is judged on the
+# placement estimate less what the routes showed it to be off by, since the
+# estimates of the global routes still left the two southern pipes 5 ps
+# faster than the others, and the register branches 5 to 27 ps faster.
+source flow/qrx_top/balance.tcl
+unset_timing_derate
+extract_for_timing
+set branches {}
+for {set pipe 0} {$pipe < $partition_count} {incr pipe} {
+    dict set branches u_pipe$pipe [list clk_pipe_$pipe u_pipe$pipe/clk]
+}
+for {set pipe 0} {$pipe < $partition_count} {incr pipe} {
+    dict set branches leaves_$pipe [list clk_leaf_$pipe [branch_registers $pipe]]
+}
+dict set branches leaves_middle [list clk_leaf_middle [branch_registers middle]]
+set routed {}
+dict for {branch item} $branches { dict set routed $branch [arrival [lindex $item 1]] }
+set total 0.0
+for {set pipe 0} {$pipe < $partition_count} {incr pipe} { set total [expr {$total + [dict get $routed u_pipe$pipe]}] }
+set pipe_mean [expr {$total / $partition_count}]
+set register_mean [expr {$pipe_mean + [partition_insertion]}]
+
+forecast_extraction
+estimate
+set places {}
+foreach inst [[ord::get_db_block] getInsts] { dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]] }
+global_route -start_incremental
+dict for {branch item} $branches {
+    lassign $item name pins
+    set target [expr {[string match u_pipe* $branch] ? $pipe_mean : $register_mean}]
+    set off [expr {[dict get $routed $branch] - [arrival $pins]}]
+    set driver [[ord::get_db_block] findInst $name]
+    size_branch $pins $name/A $driver [expr {$target - $off}]
+    puts [format "CLOCK route %-13s %.1f ps routed, %.1f ps aimed for %.1f" $branch [dict get $routed $branch] \
+        [expr {[arrival $pins] + $off}] $target]
+}
+detailed_placement
+set touched 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    incr touched
+}
+global_route -end_incremental
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+puts "CLOCK route trim rerouted the nets of $touched cells"
+
+# The port budgets count from a register that the constraints pick at the
+# mean clock arrival when they are read, so they are read again on the
+# extracted routes: read on the estimate, they counted 15 ps late and the
+# repair left an egress ready 4 ps short.
+extract_for_timing
+read_constraints 1
+set_propagated_clock [all_clocks]
+set_max_transition $route_max_slew [current_design]
+
 # REPAIR
 # The last setup and hold misses are mended on the extracted routes, and
 # each round of repairs is routed again.

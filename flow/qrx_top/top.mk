@@ -56,16 +56,16 @@ $(TOP_BUILD)/place.key: $(TOP_BUILD)/floorplan.odb top-always
 		$(addprefix flow/qrx_top/,place.tcl scan.tcl),$(PNR_VERSION))
 
 $(TOP_BUILD)/cts.key: $(TOP_BUILD)/place.odb top-always
-	$(call top_key,$< $(TOP_SETTINGS) $(TOP_PARTITION_VIEWS) flow/qrx_top/clock.tcl,$(PNR_VERSION))
+	$(call top_key,$< $(TOP_SETTINGS) $(TOP_PARTITION_VIEWS) flow/qrx_top/clock.tcl flow/qrx_top/balance.tcl,$(PNR_VERSION))
 
 $(TOP_BUILD)/grt.key: $(TOP_BUILD)/cts.odb top-always
-	$(call top_key,$< $(TOP_SETTINGS) $(TOP_PARTITION_VIEWS) flow/qrx_top/global_route.tcl,$(PNR_VERSION))
+	$(call top_key,$< $(TOP_SETTINGS) $(TOP_PARTITION_VIEWS) flow/qrx_top/global_route.tcl flow/qrx_top/balance.tcl,$(PNR_VERSION))
 
 $(TOP_BUILD)/route.key: $(TOP_BUILD)/grt.odb top-always
 	$(call top_key,$< $(TOP_BUILD)/grt.guide $(TOP_SETTINGS) $(TOP_PARTITION_VIEWS) flow/qrx_top/route.tcl,$(PNR_VERSION))
 
 $(TOP_BUILD)/repair.key: $(TOP_BUILD)/route.odb top-always
-	$(call top_key,$< $(TOP_SETTINGS) $(TOP_PARTITION_VIEWS) flow/qrx_top/repair.tcl,$(PNR_VERSION))
+	$(call top_key,$< $(TOP_SETTINGS) $(TOP_PARTITION_VIEWS) flow/qrx_top/repair.tcl flow/qrx_top/balance.tcl,$(PNR_VERSION))
 
 $(TOP_BUILD)/final.key: $(TOP_BUILD)/repair.odb top-always
 	$(call top_key,$< $(TOP_SETTINGS) $(TOP_PARTITION_VIEWS) flow/qrx_top/final.tcl,$(PNR_VERSION))
