@@ -68,8 +68,8 @@ signoff:
 signoff-pipe:
 	$(MAKE) --no-print-directory pipe
 	$(MAKE) --no-print-directory spef-pipe
-	signoff run signoff/qrx_pipe.toml -j 8 --out build/signoff/qrx_pipe
+	signoff run signoff/qrx_pipe.toml -j 8 --record --out build/signoff/qrx_pipe
 
 signoff-top:
 	$(MAKE) --no-print-directory top
-	signoff run signoff/qrx_top.toml -j 8 --out build/signoff/qrx_top
+	signoff run signoff/qrx_top.toml -j 8 --record --out build/signoff/qrx_top
