@@ -204,6 +204,47 @@ proc repair_after_route {setup_margin hold_margin} {
     detailed_route
 }
 
+# EXTRACTION AS SIGN-OFF READS IT
+# The router's own extraction put 40 ps less on a long top path than the
+# open extractor that sign-off runs, with the same rules, so the last repair
+# of a level times the routes on the open extractor's SPEF. The layout goes
+# over as DEF, written before extraction, which drops the router's patches.
+proc extract_as_signoff {stage {lefs {}}} {
+    set def [stage_path $stage rc.def]
+    set spef [stage_path $stage spef]
+    write_def $def
+    exec env EXTRACT_PLATFORM=$::platform EXTRACT_DEF=$def EXTRACT_SPEF=$spef EXTRACT_LEFS=$lefs \
+        openroad -no_splash -exit -threads 4 flow/lib/extract.tcl > [stage_path $stage rc.log] 2>@1
+    read_spef $spef
+}
+
+# Cells' places and masters, to find those that a repair moved or changed
+proc cell_places {} {
+    set places {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $places
+}
+
+# Takes the wires of every net of a cell that moved, changed or came since
+# cell_places, for the router to route them again, and returns the count
+proc unroute_changed {places} {
+    set touched 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        incr touched
+    }
+    return $touched
+}
+
 # Estimates from the wire values alone
 proc forecast_extraction {} {}
 

@@ -39,8 +39,7 @@ set register_mean [expr {$pipe_mean + [partition_insertion]}]
 
 forecast_extraction
 estimate
-set places {}
-foreach inst [[ord::get_db_block] getInsts] { dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]] }
+set places [cell_places]
 global_route -start_incremental
 dict for {branch item} $branches {
     lassign $item name pins
@@ -52,18 +51,7 @@ dict for {branch item} $branches {
         [expr {[arrival $pins] + $off}] $target]
 }
 detailed_placement
-set touched 0
-foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    incr touched
-}
+set touched [unroute_changed $places]
 global_route -end_incremental
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
@@ -82,6 +70,22 @@ set_max_transition $route_max_slew [current_design]
 # The last setup and hold misses are mended on the extracted routes, and
 # each round of repairs is routed again.
 repair_after_route $setup_margin $route_hold_margin
+
+# LAST ROUND
+# One more round of repairs on the open extractor's reading of the routes,
+# which sign-off shares, with the constraints read after it.
+extract_as_signoff repair $partition_lef
+read_constraints 1
+set_propagated_clock [all_clocks]
+set_max_transition $route_max_slew [current_design]
+set places [cell_places]
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+puts "REPAIR last round on the sign-off extraction changed [unroute_changed $places] cells"
+global_route -end_incremental
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 set antennas [check_antennas -report_file [stage_path repair antenna]]
 save_stage repair
 

@@ -65,10 +65,10 @@ $(TOP_BUILD)/route.key: $(TOP_BUILD)/grt.odb top-always
 	$(call top_key,$< $(TOP_BUILD)/grt.guide $(TOP_SETTINGS) $(TOP_PARTITION_VIEWS) flow/qrx_top/route.tcl,$(PNR_VERSION))
 
 $(TOP_BUILD)/repair.key: $(TOP_BUILD)/route.odb top-always
-	$(call top_key,$< $(TOP_SETTINGS) $(TOP_PARTITION_VIEWS) flow/qrx_top/repair.tcl flow/qrx_top/balance.tcl,$(PNR_VERSION))
+	$(call top_key,$< $(TOP_SETTINGS) $(TOP_PARTITION_VIEWS) flow/qrx_top/repair.tcl flow/qrx_top/balance.tcl flow/lib/extract.tcl,$(PNR_VERSION))
 
 $(TOP_BUILD)/final.key: $(TOP_BUILD)/repair.odb top-always
-	$(call top_key,$< $(TOP_SETTINGS) $(TOP_PARTITION_VIEWS) flow/qrx_top/final.tcl,$(PNR_VERSION))
+	$(call top_key,$< $(TOP_SETTINGS) $(TOP_PARTITION_VIEWS) flow/qrx_top/final.tcl flow/lib/extract.tcl,$(PNR_VERSION))
 
 $(TOP_BUILD)/gds.key: $(TOP_BUILD)/final.odb build/qrx_pipe/qrx_pipe.gds top-always
 	$(call top_key,$(TOP_BUILD)/final.def build/qrx_pipe/qrx_pipe.gds flow/lib/merge_gds.py,$(KLAYOUT_VERSION))
