@@ -295,10 +295,101 @@ The mean of all registers is 563.7 ps at SS and the top's own 610.9 ps, so the t
 The routed pipe clock pins spread over 33 ps (341.3 ps at ``u_pipe3`` to 374.4 ps at ``u_pipe6``), where the balance had them within 5 ps on the placement estimate; the routed branches drifted 36 to 58 ps from their estimates, and the drift follows neither the count of padding buffers nor the 7 ps a buffer that the balance assumes.
 The port registers lie within 32.9 ps of the flat mean (SS) and 27.3 ps (FF), under the 47.05 ps bar.
 
+Balanced on the slow corner
+---------------------------
+
+The cause of the drift was the balance itself.
+It read each clock pin as the mean of ``arrival_min_rise`` and ``arrival_max_rise`` with both corners loaded, which is the fast corner's early arrival and the slow corner's late one.
+A branch with more wire has a larger share of delay that does not scale from FF to SS, so branches that met on that mixed figure came apart at SS.
+We printed the property on the routed top of commit c5d382b to see it (``u_pipe3/clk``: 182.0 ps early, 391.9 ps late, where SS alone gives about 370).
+The corrections that earlier passes fitted to the routed tops (7 ps and 4 ps per padding buffer, channel 3/4 aimed 35 ps late) had absorbed part of this error, and they go.
+
+The clock script of commit 9bbca76 balances on SS alone without derates, on estimates that foretell the router's extraction, and aims the register branches at the pipes' mean pin plus the partition's mean register arrival (189.5 ps at SS) instead of the latest pin plus the middle of the view's insertion range.
+It then trims on the first global routes and on the extracted routes (specification, section Clock tree).
+We measured the pipe pins at SS, midway between early and late, from the router's extraction of each stage's database:
+
+.. list-table:: Pipe clock pins at SS (ps), estimate and routed
+   :header-rows: 1
+
+   * - top
+     - u_pipe0
+     - u_pipe1
+     - u_pipe2
+     - u_pipe3
+     - u_pipe4
+     - u_pipe5
+     - u_pipe6
+     - u_pipe7
+     - spread
+   * - c5d382b, routed
+     - 344.1
+     - 366.0
+     - 354.9
+     - 341.3
+     - 342.3
+     - 358.2
+     - 374.4
+     - 353.3
+     - 33.1
+   * - SS balance only, routed
+     - 358.8
+     - 364.1
+     - 360.6
+     - 366.2
+     - 367.5
+     - 364.8
+     - 374.6
+     - 374.2
+     - 15.8
+   * - with both trims, before the routed trim
+     - 372.2
+     - 365.8
+     - 372.9
+     - 380.7
+     - 381.9
+     - 388.2
+     - 384.8
+     - 387.3
+     - 22.4
+   * - 9bbca76, final
+     - 373.0
+     - 367.8
+     - 374.5
+     - 371.7
+     - 374.6
+     - 373.1
+     - 373.9
+     - 372.8
+     - 6.8
+
+Once routed, the placement estimate was off by 3 to 13 ps per pipe and the estimate of the global routes by 9 to 15 ps, the two southern pipes most, so no estimate alone got the pins within 10 ps.
+A padding buffer moves a pin by 12 to 25 ps, which is also why the trim on the global routes could not close the gap with buffers.
+The trim on the extracted routes only resizes each pipe's driver and padding, so it needs no new cell, and the router reroutes the nets of the 35 cells that moved.
+Twice the spacing on the trunk and spine nets did not remove the southern offset and tripled the overflow of global routing, so it was dropped.
+
+On the top of commit 9bbca76 ``make flat`` passes:
+
+.. code-block:: text
+
+   make flat FLAT_TOP_STAGE=final CPUS=7-10 THREADS=4
+
+   FLAT top func SS setup 13.0 hold 42.5
+   FLAT top func FF setup 216.7 hold 15.1
+   FLAT flat func SS setup 10.6 hold 27.8
+   FLAT flat func FF setup 216.8 hold 9.8
+   FLAT flat shift SS setup 299.5 hold 27.8
+   FLAT flat shift FF setup 632.4 hold 9.8
+   FLAT TIMING PASS: 388 checks (pipe, top, flat)
+
+The mean of all registers is 566.2 ps at SS and the top's own 558.1 ps, 8.1 ps apart (47.2 ps before).
+The rest of the gap is the partition's insertion under the top's own drivers, about 195 ps where its view session gives 189.5.
+Port registers lie within 9.8 ps of the flat mean at SS and 23.5 ps at FF.
+The top's hold buffers fell from 14,465 to 7,498, and those on the egress data outputs from 7,136 to none (run record of the top's additions).
+
 Open
 ----
 
 * One SPEF serves both corners, so neither sees a minimum or maximum RC, and the couplings are grounded.
 * TT was not timed, and the SRAM timing is an estimate at every corner.
 * The port-register check covers ``clk`` and the ingress, egress and command ports, not ``reg_``, ``miss_`` and ``evt_``.
-* The reference of the top's port budgets under flat timing is open (see Results).
+* The balance is judged at SS; at FF the pipes' registers come 15 to 25 ps after the top's, which the hold repair pads on the ingress paths.

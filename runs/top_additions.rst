@@ -194,6 +194,68 @@ Other is mostly the slices' counters and the pipes' event pins.
 
 We checked that the target stops, prints an error and leaves no report when a stage database or the synthesized netlist is missing, when a netlist line cannot be read or the netlist ends early, when a count differs from the stage's figures, and when an earlier stage's counts are missing or older than its database.
 
+After the clock balance on the slow corner
+-----------------------------------------
+
+The top of commit 9bbca76 clocks its registers with the partitions' own (run record of flat timing), and ``make additions-top`` on it counts:
+
+.. list-table:: Final top, before and after (cells)
+   :header-rows: 1
+
+   * - kind
+     - c5d382b
+     - 9bbca76
+   * - port buffers
+     - 4,127
+     - 4,127
+   * - repeaters
+     - 9,559
+     - 9,364
+   * - hold buffers
+     - 14,465
+     - 7,498
+   * - clock cells (trunk, spine, padding, leaves, room leaves, gate copies, tree)
+     - 1,391
+     - 1,479
+   * - scan enable tree
+     - 1,065
+     - 1,064
+   * - routed cells, taps and fill aside
+     - 57,364
+     - 50,302
+
+.. list-table:: Hold buffers by path at final, before and after (count, summed delay at SS in ns)
+   :header-rows: 1
+
+   * - group
+     - c5d382b
+     - 9bbca76
+   * - ingress
+     - 257, 13.1
+     - 1,825, 81.8
+   * - egress data
+     - 7,136, 214.0
+     - 0, 0
+   * - readies
+     - 15, 0.4
+     - 19, 0.5
+   * - commands
+     - 753, 21.1
+     - 675, 19.4
+   * - misses
+     - 1,899, 60.4
+     - 922, 31.5
+   * - scan links
+     - 3,088, 104.9
+     - 3,432, 115.8
+   * - other
+     - 1,317, 38.8
+     - 625, 19.8
+
+The egress data outputs lose all their hold padding, because the pipes' registers that launch them no longer clock 47 ps before the mean that the output budgets count from.
+The ingress inputs gain padding for the same reason seen from the other side, at FF, where the pipes' registers come 15 to 25 ps after the top's (the balance is judged at SS).
+Hold binds only at FF: the final top has 42.5 ps of hold at SS and 15.1 ps at FF, the repair's margin on the routes, so every buffer left serves FF.
+
 Not checked
 -----------
 
