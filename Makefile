@@ -12,37 +12,81 @@ SHELL := /bin/bash
 -include tests/miss_link/miss_link.mk
 -include flow/eco.mk
 
-.PHONY: help ci ci-bench-top ci-bench-pipe ci-early-pipe ci-early-top signoff
+.PHONY: help ci signoff
 
 help:
 	@echo "targets: signoff ci model bench throughput pipe views-pipe top netlist-checks flat spef-pipe targets-pipe targets-top equivalence-pipe"
 
 # CONTINUOUS INTEGRATION
-# Each step runs even when an earlier one failed; the summary line counts them.
-CI_STEPS := ci-bench-top ci-bench-pipe ci-flow ci-early-pipe ci-early-top
+# The steps run side by side in lanes, each lane on cores of its own (15 in
+# all). A lane is CORES:JOBS:STEPS; it runs its steps one after another, each
+# even when an earlier one failed, and each sign-off run there takes JOBS
+# jobs. The layout and synthesis runs keep CI_THREADS threads in every lane,
+# since their databases repeat exactly only at one count. The top's mutant
+# check sets the length: it reads the RTL and prepares its proofs for about
+# 16 minutes, on one core a task, before the first mutant runs, and only the
+# rest of it shares out over the lane's cores, so it has the most. Each step writes
+# build/ci/STEP.log, and when every lane is done the logs are printed in the
+# order of CI_STEPS; the last line counts the steps that passed and failed.
+CI_THREADS := 4
+CI_LANES := 0-9:10:ci-mutants-top \
+	10-12:3:ci-mutants-pipe,ci-bench-pipe \
+	13-14:2:ci-flow,ci-early-pipe,ci-early-top,ci-bench-top
+comma := ,
+CI_STEPS := $(foreach lane,$(CI_LANES),$(subst $(comma), ,$(word 3,$(subst :, ,$(lane)))))
+# Jobs of a step started alone (make ci-bench-top): THREADS, on the cores in CPUS
+CI_JOBS ?= $(THREADS)
+
+.PHONY: ci-mutants-top ci-mutants-pipe ci-bench-top ci-bench-pipe ci-early-pipe ci-early-top
 
 ci:
-	@mkdir -p build/ci; passed=0; failed=0; missed=""; \
+	@rm -f build/ci/*.log build/ci/*.status build/ci/*.seconds; mkdir -p build/ci; \
+	start=$$(date +%s); \
+	for lane in $(CI_LANES); do \
+		cpus=$${lane%%:*}; rest=$${lane#*:}; jobs=$${rest%%:*}; steps=$${rest#*:}; \
+		echo "lane on cores $$cpus, $$jobs jobs: $${steps//,/ }"; \
+		( for step in $${steps//,/ }; do \
+			begin=$$(date +%s); \
+			$(MAKE) --no-print-directory $$step CPUS=$$cpus CI_JOBS=$$jobs THREADS=$(CI_THREADS) \
+				> build/ci/$$step.log 2>&1 < /dev/null; \
+			status=$$?; echo $$status > build/ci/$$step.status; \
+			echo $$(( $$(date +%s) - begin )) > build/ci/$$step.seconds; \
+			echo "done $$step: exit $$status after $$(cat build/ci/$$step.seconds) s"; \
+		done ) & \
+	done; \
+	wait; \
+	passed=0; failed=0; missed=""; \
 	for step in $(CI_STEPS); do \
-		echo "=== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); \
+		status=$$(cat build/ci/$$step.status 2>/dev/null || echo none); \
+		echo "=== $$step (exit $$status, $$(cat build/ci/$$step.seconds 2>/dev/null || echo ?) s)"; \
+		cat build/ci/$$step.log 2>/dev/null || echo "no log"; \
+		if [ "$$status" = 0 ]; then passed=$$((passed+1)); \
 		else failed=$$((failed+1)); missed="$$missed $$step"; fi; \
 	done; \
+	echo "all lanes done after $$(( $$(date +%s) - start )) s"; \
 	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# Sign-off's function checks; each run has a folder of its own, which it empties
+ci-mutants-top:
+	$(PINNED) signoff run signoff/qrx_top.toml --only mutants -j $(CI_JOBS) --out build/ci/mutants_top
+
+ci-mutants-pipe:
+	$(PINNED) signoff run signoff/qrx_pipe.toml --only mutants -j $(CI_JOBS) --out build/ci/mutants_pipe
+
 ci-bench-top:
-	signoff run signoff/qrx_top.toml --only lock,design,bench,mutants -j 8 --out build/ci/bench_top
+	$(PINNED) signoff run signoff/qrx_top.toml --only lock,design,bench,coverage -j $(CI_JOBS) --out build/ci/bench_top
 
 ci-bench-pipe:
-	signoff run signoff/qrx_pipe.toml --only lock,design,bench -j 4 --out build/ci/bench_pipe
+	$(PINNED) signoff run signoff/qrx_pipe.toml --only lock,design,bench,coverage -j $(CI_JOBS) --out build/ci/bench_pipe
 
+# Early constraint checks, on the placed partition and the synthesised top
 ci-early-pipe: build/qrx_pipe/place.odb
-	signoff run signoff/qrx_pipe.toml --early build/qrx_pipe/place.def -j 4 --out build/ci/early_pipe
+	$(PINNED) signoff run signoff/qrx_pipe.toml --early build/qrx_pipe/place.def -j $(CI_JOBS) --out build/ci/early_pipe
 
 ci-early-top: build/qrx_top/synth.v
-	signoff run signoff/qrx_top.toml --early build/qrx_top/synth.v -j 4 --out build/ci/early_top
+	$(PINNED) signoff run signoff/qrx_top.toml --early build/qrx_top/synth.v -j $(CI_JOBS) --out build/ci/early_top
 
 # SIGN-OFF
 # Both levels from RTL to GDS and both revisions, each whole sign-off one at a time

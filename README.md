@@ -53,7 +53,7 @@ Closed:
 * The project's own checks on the routed layouts, each seen to fail on a bad input (runs/).
 * The ECO revision's scripts, constraints and sign-off configurations at both levels (`make eco`); the partition ECO signs off.
 * The Murphi models of the table-update protocol.
-* CI: `.ci/run` on a clean clone of commit 9e44250 (the signed-off top's records), with an empty home folder, passed 5 of 5 steps in 33 minutes, over the 20-minute aim as in earlier passes; the later commits change the top ECO's script, its sign-off configuration and documents, which CI reads only through the configuration check.
+* CI: `.ci/run` on a clean clone of commit 9e44250 (the signed-off top's records), with an empty home folder, passed 5 of 5 steps in 33 minutes, over the 20-minute aim as in earlier passes; the later commits change the top ECO's script, its sign-off configuration and documents, which CI reads only through the configuration check. CI has since been split into seven steps in three lanes that run side by side, with coverage at both levels and mutants at the partition as well; no clean-clone run of that CI has been made yet.
 
 Open:
 * Nothing is signed off until every level of both revisions gives SIGNOFF PASS and the project's own checks pass; signoff/pending lists what is open.
@@ -69,7 +69,7 @@ The project needs the installed sign-off command `signoff` and the synthesis, pl
 
 | target | does |
 |---|---|
-| `.ci/run` (`make ci`) | the test command: sign-off's lock, design and bench checks at both levels and its mutant check at the top, the partition flow through placement with its constraint, supply, macro, equivalence and floorplan checks, and sign-off's early checks at both levels |
+| `.ci/run` (`make ci`) | the test command, seven steps in three lanes side by side, each lane pinned to cores of its own with fixed job and thread counts: sign-off's mutant check at the top (10 cores); its mutant check at the partition, then its lock, design, bench and coverage checks there (3 cores); the partition flow through placement with its constraint, supply, macro, equivalence and floorplan checks, sign-off's early checks at both levels, and its lock, design, bench and coverage checks at the top (2 cores). Every step runs even when another fails; the step logs (build/ci/STEP.log) are printed in a fixed order at the end, and the last line counts the steps passed and failed |
 | `make signoff` | both levels from RTL to GDS, each level's whole `signoff run`, the floorplan target checks of both levels, the netlist checks and flat timing, then the ECO revision of both levels, its whole sign-off runs and its change count |
 | `make pipe` | the partition from RTL to GDS and its abstract and timing views |
 | `make top` | the top from RTL to GDS on the partition's views |
