@@ -56,8 +56,8 @@ The plan was changed for every finding, and each change is covered by a named te
    * - R9
      - About 130 new command flops on the south strip's frozen leaves raise a leaf's clock-pin slew from about 25 ps to about 95 ps at TT, over the 60 ps bar.
      - serious
-     - South strip leaves are built with headroom and the new flops are spread over them.
-     - ECO run, clock-pin slew at TT and the unchanged clock cells
+     - The base builds six clock leaves and six scan enable buffers in the room kept in the south strip, each with four registers and room for 16 more, and no north leaf clocks only command registers (QRX specification, section Clock tree).
+     - the top's target check (room_leaves, room_enables, moved_leaves) on the final top, seen to fail with a room leaf taken out; ECO run, clock-pin slew at TT and the unchanged clock cells
    * - R10
      - An east macro column draws about 3.2 W/mm2, about 2% drop at the top alone under the bump plan, and the targets are set at SS, where 2% is 12.6 mV.
      - serious

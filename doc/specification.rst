@@ -783,6 +783,14 @@ At 20 clock pins within 20 um, a BUFx4 leaf stays far below the 60 ps clock-pin 
 In the north strip, three leaves clocked only command registers, and each now trades one with the nearest leaf that keeps others, so that no leaf is left without a sink once the ECO moves them.
 The top's target check holds the final top to all three (``room_leaves``, ``room_enables``, ``moved_leaves``).
 
+The clock is trimmed twice more, on the first global routes and on the extracted routes.
+On the global routes each branch takes one padding buffer more, one less or none, and the size of its own driver, whichever lands nearest.
+On the extracted routes each pipe's driver and padding, and each register branch's, only change size, judged on the placement estimate less the offset that the routes showed, and the router reroutes the nets of the cells that moved.
+The estimates left the routed pipe pins 15 to 22 ps apart, and the trim on the routes brings them within 7 ps (run record of flat timing).
+
+The top's repair ends with one round of setup and hold repair on the open extractor's SPEF, which sign-off also runs, with the kit's rules and via resistances.
+The router's own extraction has the same totals of R and C but splits long wires into about four times as many pieces, and it read a 500 um path from slice 7 to the hub 40 ps faster than sign-off.
+
 Skew at the top is judged by flat timing across both levels, because a level's own check counts only its own registers (design review finding R7).
 The ring clock enters at the north edge and stays in the north strip.
 
