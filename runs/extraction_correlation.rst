@@ -45,9 +45,9 @@ Loads under 1 ps of sign-off wire delay are left out of the delay ratios, so the
        --out /var/cache/qrx/build_corr/signoff_top -D layout=/var/cache/qrx/build_corr/qrx_top
 
    cd /var/cache/qrx/wt_corr    # build -> /var/cache/qrx/build_corr
-   PNR_HOOKS=tools/pnr_hooks.tcl taskset -c 11-14 laypnr -threads 4 -no_splash -exit flow/qrx_pipe/spef.tcl
+   $PNR flow/qrx_pipe/spef.tcl         # PNR: the router command of tools/tools.mk, CPUS=11-14 THREADS=4
    FLAT_TOP_STAGE=final FLAT_TOP_SPEF=build/qrx_top/flow_after.spef PNR_HOOKS=tools/pnr_hooks.tcl \
-       taskset -c 11-14 laypnr -threads 4 -no_splash -exit flow/flat/parasitics.tcl
+       $PNR flow/flat/parasitics.tcl
    python3 flow/correlation/correlate.py nets build/qrx_top/final.def build/qrx_top/nets.tsv
    python3 flow/correlation/correlate.py sample build/qrx_top/nets.tsv qrx_top build/qrx_top/sample.tsv
    CORR_LEVEL=qrx_top CORR_NETLIST=build/qrx_top/final.v CORR_SPEF=build/signoff_top/parasitics/SS.spef \
