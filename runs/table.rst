@@ -402,3 +402,39 @@ Slacks are at SS in ps, hold at SS and FF, overflow from global routing, area in
      - incremental
      - 0 by the router
      - 9,031
+   * - top, balance on SS with the mean target, no trims (commit 05c322d, before the rounding of the padding)
+     - top
+     - fill and GDS
+     - 12.4
+     - 0
+     - 15.2 SS, 5.3 FF
+     - 1,103 tracks
+     - 0 by the router
+     - 8,423
+   * - top, trunk and spines at twice the spacing (tried, dropped)
+     - top
+     - route
+     - 27.1
+     - 0
+     - 19.3 SS, 6.8 FF
+     - 3,778 tracks
+     - 0 by the router
+     - 8,324
+   * - top, trims on the global and the extracted routes (commit 9bbca76); make flat passes, sign-off slack -15.5 on one path (--only)
+     - top
+     - fill and GDS
+     - 14.0
+     - 0
+     - 42.5 SS, 15.1 FF
+     - 989 tracks
+     - 0 by the router
+     - 8,380
+   * - top, last repair round on the open extractor (commit 0dbbfcb); sign-off slack and electrical pass (--only)
+     - top
+     - fill and GDS
+     - 15.2
+     - 0
+     - 40.7 SS, 9.9 FF
+     - 989 tracks
+     - 0 by the router
+     - 8,466
