@@ -407,7 +407,7 @@ Slacks are at SS in ps, hold at SS and FF, overflow from global routing, area in
      - fill and GDS
      - 12.4
      - 0
-     - 15.2 SS, 5.3 FF
+     - 37.9 SS, 5.3 FF
      - 1,103 tracks
      - 0 by the router
      - 8,423
