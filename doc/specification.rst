@@ -776,10 +776,10 @@ Each tap then splits into the pipe's own branch and the branch of the channel's 
 The budgets above count from that common mean arrival.
 
 The south strip keeps room for the ECO's moved registers (design review finding R9).
-The base builds six clock leaves (BUFx4) and six scan enable buffers (BUFx4f) in the 80 x 6 um area kept free at the middle of the south edge, spread evenly along it.
-Each leaf hangs on the net above the south leaf nearest the room, so it stands at a leaf's depth, and each leaf and scan enable buffer drives four registers of the south strip in the base.
+The base builds six clock leaves (BUFx8) and six scan enable buffers (BUFx4f) in the 80 x 6 um area kept free at the middle of the south edge, spread evenly along it.
+Each leaf hangs on the input of the south tree's leaf buffer nearest the room, so it is a leaf buffer of that tree itself, and each leaf and scan enable buffer drives four registers of the south strip in the base.
 They are held (dont_touch), and each takes 16 of the ECO's 96 command input and ready registers, so that the ECO adds no clock cell.
-At 20 clock pins within 20 um, a BUFx4 leaf stays far below the 60 ps clock-pin slew bar.
+At 20 clock pins within 20 um, a BUFx8 leaf stays far below the 60 ps clock-pin slew bar.
 In the north strip, three leaves clocked only command registers, and each now trades one with the nearest leaf that keeps others, so that no leaf is left without a sink once the ECO moves them.
 The top's target check holds the final top to all three (``room_leaves``, ``room_enables``, ``moved_leaves``).
 

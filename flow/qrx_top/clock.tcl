@@ -248,8 +248,10 @@ puts "CLOCK $traded leaves of the moved registers traded a register with a neigh
 # The ECO revision moves the command input and ready registers into the room
 # kept free in the south strip, onto clock leaves and scan enable buffers
 # that the base already has there. Each room leaf clocks the nearest
-# south-strip registers that its neighbours can spare, and hangs on the net
-# above the leaf nearest the room, so that it sits at a leaf's depth.
+# south-strip registers that its neighbours can spare, and hangs on the
+# input of the tree's leaf buffer nearest the room, so that it is a leaf
+# buffer itself. Hung on that leaf buffer's output, the moved registers came
+# a buffer later than the others, 74 ps after the mean at FF.
 proc distance_to {inst x y} {
     set box [$inst getBBox]
     expr {abs([microns [$box xCenter]] - $x) + abs([microns [$box yCenter]] - $y)}
@@ -264,11 +266,13 @@ foreach pin [dict get $leaf_sinks 0] {
     if {![string match ICG* [[$inst getMaster] getName]]} { lappend south_registers $inst }
 }
 
-set nearest [lindex [lsort -real -index 1 [lmap inst $south_registers \
-    { list $inst [distance_to $inst [expr {$room_left + $eco_room_width / 2}] $room_y] }]] 0 0]
-set leaf_driver [[[$nearest findITerm CLK] getNet] getITerms]
-foreach term $leaf_driver { if {[$term isOutputSignal]} { set leaf_driver [$term getInst] } }
-set room_parent [[$leaf_driver findITerm A] getNet]
+set south_leaves [lmap inst [$block getInsts] {
+    if {![string match clkbuf_leaf_*_clk_leaf_0_out [$inst getName]]} continue
+    list $inst [distance_to $inst [expr {$room_left + $eco_room_width / 2}] $room_y]
+}]
+if {![llength $south_leaves]} { error "no leaf buffer in the south strip's tree" }
+set nearest [lindex [lsort -real -index 1 $south_leaves] 0 0]
+set room_parent [[$nearest findITerm A] getNet]
 set taken {}
 for {set index 0} {$index < $eco_room_leaves} {incr index} {
     set x [expr {$room_left + ($index + 0.5) * $eco_room_width / $eco_room_leaves}]

@@ -41,7 +41,7 @@ set eco_moved_registers u_cmd_port.*
 set eco_room_leaves 6
 set room_base_sinks 4
 set room_spare_sinks 16
-set room_leaf_buffer BUFx4_ASAP7_75t_R
+set room_leaf_buffer BUFx8_ASAP7_75t_R
 set room_enable_buffer BUFx4f_ASAP7_75t_R
 
 # ROUTING
