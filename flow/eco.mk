@@ -50,7 +50,7 @@ $(ECO_PIPE_VIEWS) &: $(ECO_PIPE_BUILD)/views.key
 
 # TOP
 $(ECO_TOP_BUILD)/final.key: build/qrx_top/final.odb $(ECO_PIPE_VIEWS) eco-always
-	$(call top_key,$< $(TOP_SETTINGS) $(ECO_PIPE_VIEWS) flow/lib/eco.tcl $(PNR_ECO_HOOKS) flow/qrx_top/eco.tcl \
+	$(call top_key,$< $(TOP_SETTINGS) $(ECO_PIPE_VIEWS) flow/lib/eco.tcl $(PNR_ECO_HOOKS) flow/qrx_top/eco.tcl flow/lib/extract.tcl \
 		constraints/qrx_top_eco.sdc,$(PNR_VERSION))
 
 $(ECO_TOP_BUILD)/final.odb: $(ECO_TOP_BUILD)/final.key

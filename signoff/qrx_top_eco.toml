@@ -34,5 +34,5 @@ lib = { slow = "build/qrx_pipe_eco/qrx_pipe_SS.lib", typical = "build/qrx_pipe_e
 [frozen]
 start = "build/qrx_top/final.def"
 keep = ["ports", "logic", "clock_tree", "outline"]
-except = ["u_cmd_port.*", "clkbuf_leaf_24_clk_leaf_7_out", "clkbuf_leaf_25_clk_leaf_7_out", "clkbuf_leaf_26_clk_leaf_7_out"]
-reason = "the ECO revision moves the command registers with their pins to the south edge and keeps the base top's function and clock tree; the three north-strip leaves that clocked only those registers are left without sinks"
+except = ["u_cmd_port.*"]
+reason = "the ECO revision moves the command input and ready registers, with the logic that only they read, to the south edge, where they join the base's room leaves as clock sinks; no clock cell is added and every north leaf keeps a sink"

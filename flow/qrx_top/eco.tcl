@@ -180,135 +180,46 @@ place_edge_pins {cmd_valid cmd_ready cmd_data*} south $north_pin_layers \
     [microns $room_left] [microns [expr {$room_left + $room_width}]]
 
 # CLOCK AND SCAN ENABLE
-# The moved registers get clock leaves and scan enable buffers of their
-# own, one of each for at most register_group registers that lie side by
-# side. The leaves hang on the parent of the south strip's leaf nearest
-# the moved registers, so they come as late as their siblings. Joined to the
-# nearest leaves of the strip instead, the registers spread over 64 ps of
-# clock and their scan chain missed hold between them; and the strip's scan
-# enable nets had no room for them (25 scan enable pins broke the slew limit).
-set register_group 16
-set leaf_buffer BUFx12f_ASAP7_75t_R
-set enable_buffer BUFx4f_ASAP7_75t_R
-set leaf_limit 24
-
-# Nets of the south strip driven by other than a clock gate that reach the
-# given pin of registers, as {net x y loads}; for CLK, only leaves, which
-# drive nothing but registers.
-proc south_nets {pin} {
-    set block [ord::get_db_block]
-    set top [expr {[[$block getCoreArea] yMin] + [dbu $::south_strip_height]}]
-    set found {}
-    foreach net [$block getNets] {
-        set driver [signal_driver $net]
-        if {$driver eq ""} continue
-        lassign [[$driver getInst] getLocation] x y
-        if {$y > $top} continue
-        set count 0
-        set others 0
-        foreach load [signal_loads $net] {
-            if {[[$load getMTerm] getName] eq $pin && [[[$load getInst] getMaster] isSequential]} { incr count } else { incr others }
-        }
-        if {$pin eq "CLK" && $others} continue
-        if {$count && ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
-            lappend found [list $net $x $y [llength [signal_loads $net]]]
-        }
-    }
-    return $found
+# The moved registers join the clock leaves and scan enable buffers that
+# the base keeps in the room for them, room_spare_sinks to each, in order of
+# x, so that the ECO adds no clock cell.
+proc room_cells {pattern} {
+    set cells [lmap inst [[ord::get_db_block] getInsts] {
+        if {![string match $pattern [$inst getName]]} continue
+        list $inst [lindex [$inst getLocation] 0]
+    }]
+    if {[llength $cells] != $::eco_room_leaves} { error "[llength $cells] cells $pattern in the base, not $::eco_room_leaves" }
+    lmap entry [lsort -integer -index 1 $cells] { lindex $entry 0 }
 }
-
-# The nearest net among candidates {net x y loads} with room for one more
-# load, and the candidates with that load counted.
-proc nearest_net {candidates x y what} {
-    set best ""
-    foreach candidate $candidates {
-        lassign $candidate net net_x net_y loads
-        if {$loads >= $::leaf_limit} continue
-        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $candidate $distance] }
-    }
-    if {$best eq ""} { error "no net in the south strip has room for $what" }
-    set index [lsearch -exact $candidates [lindex $best 0]]
-    lset candidates $index 3 [expr {[lindex $candidates $index 3] + 1}]
-    list [lindex $best 0 0] $candidates
-}
-
-proc new_buffer {master name x y input output} {
-    set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    foreach term [$buffer getITerms] {
-        if {[$term isInputSignal]} { $term connect $input }
-        if {[$term isOutputSignal]} { $term connect $output }
-    }
-    return $buffer
-}
-
-foreach name [list $leaf_buffer $enable_buffer] {
-    if {[[ord::get_db] findMaster $name] eq "NULL"} { error "no cell $name" }
-}
+set room_leaves [room_cells clk_room_*]
+set room_enables [room_cells scan_enable_room_*]
 set flops [lmap register $registers {
     if {[string match ICG* [[$register getMaster] getName]]} continue
-    list $register {*}[$register getLocation]
+    list $register [lindex [$register getLocation] 0]
 }]
-set flops [lsort -integer -index 1 $flops]
-set sum_x 0
-set sum_y 0
-foreach entry $flops {
-    incr sum_x [lindex $entry 1]
-    incr sum_y [lindex $entry 2]
+if {[llength $flops] > $eco_room_leaves * $room_spare_sinks} {
+    error "[llength $flops] moved registers, room for [expr {$eco_room_leaves * $room_spare_sinks}]"
 }
-lassign [nearest_net [south_nets CLK] [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}] "the moved registers"] sibling
-set sibling_driver [signal_driver $sibling]
-foreach term [[$sibling_driver getInst] getITerms] {
-    if {[$term isInputSignal]} { set parent [$term getNet] }
-}
-puts "ECO clock leaves of the moved registers hang on [$parent getName], parent of [$sibling getName]"
-
-set enable_nets [south_nets SE]
-set leaf_cells {}
-set group_count 0
-for {set first 0} {$first < [llength $flops]} {incr first $register_group} {
-    set group [lrange $flops $first [expr {$first + $register_group - 1}]]
-    set xs [lmap entry $group { lindex $entry 1 }]
-    set ys [lmap entry $group { lindex $entry 2 }]
-    set x [expr {[tcl::mathfunc::round [expr {double([tcl::mathop::+ {*}$xs]) / [llength $group]}]]}]
-    set y [expr {[tcl::mathfunc::round [expr {double([tcl::mathop::+ {*}$ys]) / [llength $group]}]]}]
-    puts [format "ECO register group %d: %d registers over %.1f by %.1f um" $group_count [llength $group] \
-        [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]] \
-        [microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]]
-
-    set clock_net [odb::dbNet_create $block u_cmd_port.clock_leaf_$group_count]
-    $clock_net setSigType CLOCK
-    lappend leaf_cells [new_buffer [[ord::get_db] findMaster $leaf_buffer] u_cmd_port.clock_leaf_buffer_$group_count \
-        $x $y $parent $clock_net]
-
-    set enable_net [odb::dbNet_create $block u_cmd_port.scan_enable_$group_count]
-    lassign [nearest_net $enable_nets $x $y "scan enable buffer $group_count"] source enable_nets
-    set name u_cmd_port.scan_enable_buffer_$group_count
-    dict set moving $name [new_buffer [[ord::get_db] findMaster $enable_buffer] $name $x $y $source $enable_net]
-
-    foreach entry $group {
-        set register [lindex $entry 0]
-        foreach {pin net} [list CLK $clock_net SE $enable_net] {
-            set term [$register findITerm $pin]
-            $term disconnect
-            $term connect $net
-        }
+set index 0
+foreach entry [lsort -integer -index 1 $flops] {
+    set register [lindex $entry 0]
+    set group [expr {$index / $room_spare_sinks}]
+    foreach {pin cell} [list CLK [lindex $room_leaves $group] SE [lindex $room_enables $group]] {
+        set term [$register findITerm $pin]
+        $term disconnect
+        $term connect [[$cell findITerm Y] getNet]
     }
-    incr group_count
+    incr index
 }
-set_dont_touch [lmap inst $leaf_cells { get_cells [$inst getName] }]
-global_connect
-puts "ECO [llength $flops] moved registers on $group_count clock leaves and scan enable buffers of their own"
+puts "ECO $index moved registers on the base's $eco_room_leaves room leaves and scan enable buffers"
 
 # TAPS
 # A moved cell that reads a signal from outside the command path takes it
 # from the nearest point of that signal's repeater chain with the same
-# polarity, and a reset of the core leaves from the nearest copy of its leaf
-# register, since every copy takes the same next value on the same edge.
-# Left on their north-strip taps, the moved registers' reset and open
-# signals crossed the die twice and came up to 260 ps late.
+# polarity. Left on their north-strip taps, the moved registers' inputs
+# crossed the die twice and came up to 260 ps late. Every driver stays as in
+# the base, the core reset's leaf register among them, and the repairs
+# buffer the longer nets.
 proc chain_taps {net} {
     set taps [list [list $net 0]]
     set parity 0
@@ -324,13 +235,6 @@ proc chain_taps {net} {
             set net [$input getNet]
             lappend taps [list $net $parity]
             continue
-        }
-        if {[regexp {^u_core_reset\.reset_n\\?\[\d+\\?\]} [$inst getName]]} {
-            foreach copy [[ord::get_db_block] getInsts] {
-                if {[regexp {^u_core_reset\.reset_n\\?\[\d+\\?\]} [$copy getName]] && $copy ne $inst} {
-                    lappend taps [list [[$copy findITerm QN] getNet] $parity]
-                }
-            }
         }
         break
     }
@@ -384,55 +288,6 @@ if {[llength $hold_buffers]} {
 }
 puts "ECO [llength $hold_buffers] hold buffers of the command path taken out"
 
-# WIRES OF THE COMMAND PATH
-# Sign-off's extraction read the wires of the first ECO's mirrored command
-# chains 30% slower than the router's own (266 ps against 346 ps of wire
-# delay on u_cmd_port.data_complement[65] to u_hub.stage_data[65], whose
-# setup was -0.7 ps here and -48.5 ps at sign-off, with about the same total
-# resistance and capacitance on each net): on the one net compared in full
-# its SPEF put a long segment's coupling at the far end. The repairs time
-# the command path's nets 1.3 times late, and the nets that new repeaters
-# split off them too. The
-# datagram port paths, which sign-off read as the router did, are left as
-# they are.
-set command_net_derate 1.3
-set late_nets [dict create]
-proc derate_command_nets {} {
-    set block [ord::get_db_block]
-    set queue {}
-    foreach inst [dict values $::moving] {
-        foreach term [$inst getITerms] {
-            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { lappend queue [$term getNet] }
-        }
-    }
-    foreach name [dict keys $::late_nets] {
-        set net [$block findNet $name]
-        if {$net ne "NULL"} { lappend queue $net }
-    }
-    set seen [dict create]
-    set added {}
-    while {[llength $queue]} {
-        set net [lindex $queue end]
-        set queue [lreplace $queue end end]
-        if {[dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
-        if {[$net isSpecial] || [$net isDoNotTouch]} continue
-        if {![dict exists $::late_nets [$net getName]]} {
-            dict set ::late_nets [$net getName] 1
-            lappend added [get_nets [$net getName]]
-        }
-        foreach load [signal_loads $net] {
-            set inst [$load getInst]
-            if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
-            foreach out [$inst getITerms] {
-                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
-            }
-        }
-    }
-    if {[llength $added]} { set_timing_derate -late -net_delay $::command_net_derate $added }
-    puts "ECO [llength $added] more command path nets timed late, [dict size $::late_nets] in all"
-}
-
 # REACH OF THE REPAIRS
 # Repairs may change only the command path and the paths between the
 # datagram ports and the partitions, whose budgets the ECO moves. Every
@@ -477,13 +332,21 @@ foreach net [$block getNets] {
 set_dont_touch $held_cells
 set_dont_touch $held_nets
 puts "ECO repairs reach [dict size $editable] cells and [dict size $open_nets] nets"
-derate_command_nets
+
+# Cells that the repairs may not reach are locked while it legalizes, so that
+# only the moved, new and resized cells move. Legalized free, the first
+# round of this script moved 1,679 more cells beside the command path.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $editable [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
 
 # PLACE AND REPAIR
 eco_route_globally
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
-derate_command_nets
 repair_timing -setup -setup_margin $setup_margin
 # Hold is repaired on the routes alone: on the global routes' estimate the
 # hold repair put 1,099 buffers on 97 endpoints of the command path, and
@@ -491,14 +354,23 @@ repair_timing -setup -setup_margin $setup_margin
 eco_route
 
 # REPAIR ON THE ROUTES
-# In three calls, so that the nets split off the command path between them
-# are timed late too.
+# A round on the router's extraction, then the last on the open extractor's
+# SPEF, which sign-off shares, with the constraints read after it.
 set_max_transition $route_max_slew [current_design]
-foreach call {1 2 3} {
-    derate_command_nets
-    repair_eco $setup_margin $route_hold_margin
-}
+repair_eco $setup_margin $route_hold_margin
+extract_as_signoff eco $partition_lef
+read_constraints 1
+set_propagated_clock [all_clocks]
+set_max_transition $route_max_slew [current_design]
+set places [cell_places]
+eco_begin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+puts "ECO last round on the sign-off extraction changed [unroute_changed $places] cells"
+eco_route
 set antennas [check_antennas -report_file [stage_path eco antenna]]
+foreach inst $locked { $inst setPlacementStatus PLACED }
 save_stage eco
 
 # FILL
@@ -508,8 +380,9 @@ check_placement
 save_stage final
 
 # REPORTS
-# The command path's nets stay timed late here, as the repairs timed them.
-extract_for_timing
+extract_as_signoff final $partition_lef
+read_constraints 1
+set_propagated_clock [all_clocks]
 report_checks -path_delay max -group_path_count 10 -fields {slew cap input fanout} -digits 1 > [stage_path final paths]
 report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > [stage_path final hold]
 report_clock_skew > [stage_path final skew]
