@@ -12,55 +12,56 @@ The top broadcasts table commands to the pipes, merges their misses onto one bus
 ## Status
 
 The RTL of both levels is frozen at commit 5e9d064.
-Both levels are routed to GDS, and the ECO revision has a first form at both levels.
-The figures below come from the partition's whole sign-off run on commit 583785c, the top's on commit 32f395f (layout of the scripts of commit 26a9c71), the partition ECO's on commit c053093 and the top ECO's on commit d9b7128 (runs/signoff_record.rst, runs/eco_first.rst), and from the project's own checks named in each row; runs/table.rst lists every run.
+This pass closed the base's clock at its cause, gave the base the room that the ECO needs, and moved the top's last repair onto the extractor that sign-off runs (issue of the base's closure; runs/flat_timing.rst, runs/top_additions.rst, runs/extraction_correlation.rst).
+The figures below name their run: the partition's whole sign-off run with `--record`, made by `make signoff` from a clean checkout (started on commit 40fb553, whose partition files are those of c2c7f42), the project's own checks on the top built from the scripts of commit c2c7f42, the partition ECO's whole run on commit c053093, and the first ECO on the new base, which ran locally only.
+The top's whole run on the base of c2c7f42 was still running in that `make signoff` when these figures were written, so the top rows give the flow's own figures and sign-off's `--only slack,electrical` on the top of commit 0dbbfcb, which differs from c2c7f42 only in where the room leaves hang.
 Every slack through an SRAM rests on the kit's typical-only SRAM model, so those figures are estimates.
-Both levels of the base revision give SIGNOFF PASS, and so does the partition ECO; the design as a whole is **not signed off**, since the top ECO and flat timing are open (signoff/pending).
+The design is **not signed off**: the top's whole run of this base has not finished, and the top ECO is open (signoff/pending).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained throughput per pipe | 0.999 beats and 0.499 datagrams per cycle | 1.000 and 0.500 | bench run test=workload, in every sign-off run |
+| sustained throughput per pipe | 0.999 beats and 0.499 datagrams per cycle | 1.000 and 0.500 | bench run test=workload, partition sign-off run |
 | datagram latency, port to port | at most 16 cycles, fixed | 12 cycles, spread 0 | bench run test=workload |
-| bench, gate-level runs, coverage | every run passes; 90% of lines and branches | every bench run passes at both levels, on RTL and on the synthesized and final netlists from random starts (20 of 20 at each level, before the run test=counters was added, which has run on RTL only); coverage 100% of lines and branches in the partition, and the top's coverage check passes | sign-off runs of both levels |
-| mutants | 26 of 30 and 14 of 20 caught | partition 27 of 30 and 19 of 20 (four survivors shown unreachable, run record of the partition's survivors); top passes | sign-off runs of both levels |
-| partition setup and hold, SS/TT/FF, both modes | slack at least 0 | setup +34.4 ps (SS), hold +9.8 ps (FF), port-register skew 7.4 ps | partition sign-off run |
-| partition utilization | 53% | 53.0% of a 194.4 x 108.0 um core | run record of the outline at RTL freeze |
+| bench, gate-level runs, coverage | every run passes; 90% of lines and branches | every bench run passes at the partition on RTL and netlists, coverage 100% of lines and branches; the top's bench with the new run test=counters passes on RTL in CI (both simulators) and has not yet run on the top's netlists | partition sign-off run; CI |
+| mutants | 26 of 30 and 14 of 20 caught | partition 27 of 30 and 19 of 20 (four survivors shown unreachable, run record of the partition's survivors); top 29 of 30 and 20 of 20 | partition sign-off run; CI |
+| partition setup and hold, SS/TT/FF, both modes | slack at least 0 | setup +34.4 ps (SS), hold +9.5 ps (FF), port-register skew 7.4 ps | partition sign-off run |
+| partition outline | 21,100 to 21,540 um2 die; 53% | 21,323 um2 (195.5 x 109.1 um); 53.5% of a 194.4 x 108.0 um core | partition sign-off run |
 | partition size | 25,000 cells planned, 50,000 ceiling | 35,799 cells synthesized (9,247 flops), 42,429 routed | partition sign-off run |
 | partition routing, DRC, LVS | no violation | 0 router violations; sign-off's routing, drc and lvs checks pass | partition sign-off run |
 | partition static IR drop at SS | 0.4% | 0.17% on both rails | partition sign-off run |
-| top setup and hold, SS/TT/FF, both modes | slack at least 0 | setup +13.1 ps (SS), hold +13.9 ps (FF), on the partition's views | top sign-off run |
-| top clocks | port-register skew 47.05 ps, clock-pin slew 60 ps | port-register skew 17.2 ps (SS), clock-pin slew 42.4 ps (TT) | top sign-off run |
-| top size | 13,000 cells planned, 26,000 in the sign-off configuration | 26,694 cells synthesized (14,596 flops), 57,370 routed; the size bar of 1.5 times passes | top sign-off run |
-| top routing, DRC, LVS | no violation | 0 router violations; sign-off's routing, drc and lvs checks pass, with each M9 bump column as three straps of 1.98 um | top sign-off run |
-| top static IR drop at SS | 1.6% | VDD 0.89%, VSS 1.15% with the plan's bumps as sources | top sign-off run |
-| flat timing across both levels, SS and FF, both modes | slack at least 0, port registers within 47 ps | **fails**: setup -28.0 ps at SS on one egress output, counted from the mean of all registers; hold +5.9 ps (FF), port-register offset 32.9 ps; 386 of 388 checks pass | `make flat` on the signed-off top |
-| scan shift, every chain | every chain at its traced length | 10 partition chains (924 or 925 flops) and 96 top chains (166 to 962) | `make netlist-checks` |
-| control outputs after reset, four states | none unknown | 15 partition and 44 top outputs known for 1,000 cycles | `make netlist-checks` |
+| top setup and hold, SS/TT/FF, both modes | slack at least 0 | flow, on the open extractor: setup +12.5 ps (SS), hold +14.0 ps (FF); sign-off's slack and electrical checks pass on the top of 0dbbfcb | flow of c2c7f42; `--only` run on 0dbbfcb |
+| top outline | 214,000 to 218,400 um2 die | 216,211 um2 (215.5 x 1,003.3 um) | top target check |
+| top size | 13,000 cells planned, 26,000 in the sign-off configuration | 26,694 cells synthesized (14,596 flops), 51,506 routed (57,364 before this pass) | flow of c2c7f42 |
+| top hold padding | what FF needs | 7,498 hold buffers where there were 14,465, none on the egress data outputs (7,136 before); hold binds only at FF | `make additions-top` on the top of 9bbca76 |
+| top clock: pipe clock pins | within about 10 ps | 367.8 to 374.6 ps at SS (6.8 ps), 33.1 ps before this pass | router's extraction of the top of 9bbca76 |
+| flat timing across both levels, SS and FF, both modes | slack at least 0, port registers within 47 ps | passes all 388 checks: flat setup +6.0 ps (SS), hold +9.8 ps (FF); the flat mean and the top's own mean 8 ps apart (47.2 before) | `make flat` on the top of c2c7f42 |
+| ECO room in the base | clock and scan enable room for the 96 moved registers | six room leaves and six scan enable buffers, room for 96; no leaf clocks only moved registers | top target check on the final top of c2c7f42 |
+| scan shift, every chain | every chain at its traced length | 10 partition chains (924 or 925 flops) and 96 top chains (166 to 962) | `make netlist-checks` (earlier base; not yet run on c2c7f42) |
+| control outputs after reset, four states | none unknown | 15 partition and 44 top outputs known for 1,000 cycles | `make netlist-checks` (earlier base; not yet run on c2c7f42) |
 | channels between partitions | at most 12 um | 11.8 um | top target check |
-| SLVT share | at most 25% of cells | partition 4.4%, top 3.0% (routed, first pass) | cell mix of the routed netlists |
-| ECO: partition | sign-off with 2% of cells added or moved | SIGNOFF PASS; readies 100 ps earlier, setup +12.2 ps, 0.84% of cells added or moved, logic, clock tree, pins and outline unchanged | partition ECO sign-off run, `make eco-changes` |
-| ECO: top | sign-off with 5% of cells added or moved | command bus on the south edge, 4.83% of cells added or moved; whole run on commit d9b7128, SIGNOFF FAIL: frozen, electrical, clocks, drc, lvs, ir, levels, gatesim and 18 other checks pass, **slack fails** (setup -125.3 ps at SS on the command registers' chain to the hub), **equiv and rtl fail** on 80 registers whose reset the script takes from another copy of the reset leaf, and record fails because the run was not recorded | `make eco-top`, `make eco-changes`, top ECO sign-off run (runs/eco_first.rst, second round) |
+| SLVT share | at most 25% of cells | partition 4.4%, top 3.2% (final netlists) | `make targets-pipe-final`, top target check |
+| ECO: partition | sign-off with 2% of cells added or moved | SIGNOFF PASS on commit c053093; 0.84% of cells added or moved | partition ECO sign-off run, `make eco-changes` |
+| ECO: top | sign-off with 5% of cells added or moved | first local run on the new base of 0dbbfcb: no clock cell added, setup +1.5 ps, hold -14.9 ps at FF, 8.15% changed; not yet signed off | `make eco-top`, `make eco-changes` (runs/eco_first.rst for the earlier rounds) |
 | table capacity, random CIDs | about 90% planned | about 71% at the first rejection (the specified walk cycles) | lookup unit test |
 | table-update protocol | model-checked | both Murphi models pass; R1 and R4 failure switches give counterexamples | `make model` |
 
 Closed:
-* The specification, the interface, the integration notes and the design review, with the review of the half-width miss links (doc/).
+* The specification, the interface, the integration notes and the design review (doc/).
 * The full RTL of both levels at full size (eight pipes, 40 SRAMs), frozen at 5e9d064.
-* The self-checking testbench and reference model; every run passes at both levels and on the netlists, with the throughput and latency targets met.
-* Both levels from RTL to a routed, filled layout and GDS: the partition at 53% on a 194.4 x 108.0 um core, the top at 215.5 x 1,003.3 um with all eight instances, each with a repair stage on the routes and no router violation.
-* The partition's whole sign-off run and the top's, each SIGNOFF PASS with every check (the top on commit 32f395f, after the M9 bump columns became three straps of 1.98 um).
-* The top's static drop, after the M8 straps went to twice the density and the M7 straps into pairs astride the partitions' supply pins (runs/signoff_record.rst).
-* The project's own checks on the routed layouts, each seen to fail on a bad input (runs/).
-* The ECO revision's scripts, constraints and sign-off configurations at both levels (`make eco`); the partition ECO signs off.
-* The Murphi models of the table-update protocol.
-* CI: `.ci/run` on a clean clone of commit 9e44250 (the signed-off top's records), with an empty home folder, passed 5 of 5 steps in 33 minutes, over the 20-minute aim as in earlier passes; the later commits change the top ECO's script, its sign-off configuration and documents, which CI reads only through the configuration check. CI has since been split into seven steps in three lanes that run side by side, with coverage at both levels and mutants at the partition as well; no clean-clone run of that CI has been made yet.
+* The self-checking testbench and reference model, now with a run that reads counters over the ring under traffic (test=counters).
+* The partition: routed, filled and SIGNOFF PASS in its whole run with `--record` from a clean `make signoff`.
+* The top's clock: balanced on the slow corner, trimmed on the global and the extracted routes; the routed pipe pins lie within 6.8 ps and flat timing passes every check (runs/flat_timing.rst).
+* The top's hold padding: halved, none left on the egress data outputs (runs/top_additions.rst).
+* The extraction gap: measured at both levels against sign-off (runs/extraction_correlation.rst); the top's last repair times the routes on the same open extractor that sign-off runs.
+* The base's room for the ECO, in the specification's floorplan and clocking and held by the top's target check, which fails when a room leaf is taken out.
+* CI: `.ci/run` on a clean clone of commit 4bdbf03 with an empty home folder passed 7 of 7 steps in 35.4 minutes, with coverage and mutants at both levels, in three lanes side by side; that run shared the machine with a `make signoff` and two layout runs, and the steps measured alone point to about 22 to 24 minutes (the top's mutant check, 16 minutes of it before the first mutant runs).
 
 Open:
 * Nothing is signed off until every level of both revisions gives SIGNOFF PASS and the project's own checks pass; signoff/pending lists what is open.
-* Flat timing misses by 28.0 ps at SS on an egress output from the partitions (19.3 ps on the earlier layout of commit e89acab): the top's registers come 47 ps after the partitions' own on average, which the top's own check does not see (runs/flat_timing.rst).
-* The top ECO misses setup at sign-off by 125.3 ps from the moved command registers to the hub, where its mirrored repeater chain takes 14 repeaters against the base's 6 and the cause of the extra ones is not yet found; `cmd_valid` (-29.7 ps) and the egress readies (up to -22.6 ps) miss too. Its whole run also fails equiv and rtl: the script takes the reset of 80 moved registers from a nearer copy of the core's reset leaf register, which gives the same value on every edge but cannot be proved register by register. Its frozen and electrical checks pass since the moved registers got clock leaves and scan enable buffers of their own, and the project's scan shift and reset simulations pass on its netlist (runs/eco_first.rst, second round, with the ten tries and the next changes).
-* `make pipe` and `make top` from a clean clone reproduced both final DEFs bit for bit at commit 289131c; the whole `make signoff` has not been run end to end from a clean checkout in one go.
-* Weaknesses: a single pipe missing alone sends a record every 4 cycles (5 behind a link stage), and a pair with one of pipes 0 to 3 carries 0.4 records a cycle, below the port's 0.5 (`make miss-link`); the RTL's checks stay off for up to 16 core cycles after the first core reset (design review, L2); the partition's mutant 108 is a real fault at 7 or more batch slots that the bench catches only at 16; counters read under traffic are now tested (bench run test=counters, on RTL only), but with every command applied before the traffic, so the outcome counters and the entries and stash registers are not read while commands change them; the design is 1.9 times the planned 213,000 cells (about 400,000 routed, block total); the top's IR check reads each partition's drop at the middle of its supply pins, and the paired M7 straps were placed for that point; the router's extraction reads the ECO's long command-path wires about 30% faster than sign-off's, so the ECO script derates them by a factor calibrated on one path; the top's routed pipe clock pins spread over 33 ps where the balance aimed them within 5 ps.
+* The top's whole sign-off run on the base of c2c7f42, in the clean `make signoff`, had not finished when this was written; the netlist checks and the ECO steps of that run come after it.
+* The top ECO on the new base: hold at FF and the change count miss in its first local run (above); the whole ECO runs, `make handoff` and the release are not started.
+* `make signoff` from a clean checkout has run through the partition; its checkout was fast-forwarded from 40fb553 to c2c7f42, which changes only the top's scripts, before its top steps began.
+* Weaknesses: a single pipe missing alone sends a record every 4 cycles (5 behind a link stage), and a pair with one of pipes 0 to 3 carries 0.4 records a cycle, below the port's 0.5 (`make miss-link`); the RTL's checks stay off for up to 16 core cycles after the first core reset (design review, L2); the partition's mutant 108 is a real fault at 7 or more batch slots that the bench catches only at 16; counters are read under traffic with every command applied before it, so the outcome counters and the entries and stash registers are not read while commands change them; the design is 1.9 times the planned 213,000 cells (about 400,000 routed, block total); the top's IR check reads each partition's drop at the middle of its supply pins; the router's own extraction, used by the repairs before the top's last round and by the partition, reads long coupled wires up to 30% faster than sign-off's; the top's register branches are balanced at SS, and at FF the pipes' registers come 15 to 25 ps after the top's, which the hold repair pads on the ingress inputs.
 
 ## Building and testing
 
@@ -70,7 +71,7 @@ The project needs the installed sign-off command `signoff` and the synthesis, pl
 | target | does |
 |---|---|
 | `.ci/run` (`make ci`) | the test command, seven steps in three lanes side by side, each lane pinned to cores of its own with fixed job and thread counts: sign-off's mutant check at the top (10 cores); its mutant check at the partition, then its lock, design, bench and coverage checks there (3 cores); the partition flow through placement with its constraint, supply, macro, equivalence and floorplan checks, sign-off's early checks at both levels, and its lock, design, bench and coverage checks at the top (2 cores). Every step runs even when another fails; the step logs (build/ci/STEP.log) are printed in a fixed order at the end, and the last line counts the steps passed and failed |
-| `make signoff` | both levels from RTL to GDS, each level's whole `signoff run`, the floorplan target checks of both levels, the netlist checks and flat timing, then the ECO revision of both levels, its whole sign-off runs and its change count |
+| `make signoff` | both levels from RTL to GDS, each level's whole `signoff run --record`, the floorplan and cell-mix target checks of both levels (the top's on its placed and final databases, the ECO room included), the netlist checks and flat timing, then the ECO revision of both levels, its whole sign-off runs with `--record` and its change count |
 | `make pipe` | the partition from RTL to GDS and its abstract and timing views |
 | `make top` | the top from RTL to GDS on the partition's views |
 | `make eco` | the ECO revision: the partition ECO and its views, then the top ECO, each to GDS, on the base databases |
@@ -81,6 +82,8 @@ The project needs the installed sign-off command `signoff` and the synthesis, pl
 | `make miss-link` | latency and sustained rates of the miss links |
 | `make model` | the two Murphi models of the table-update protocol (outside CI) |
 | `make throughput` | the workload at `BATCH_SLOTS` 8 and 16 (outside sign-off) |
+| `make additions-top` | the cells that each stage adds to the top, by kind, and its hold buffers by path with their delay at SS |
+| `make targets-pipe-final` | the routed partition's cell mix |
 | `make bench-sim` | the bench runs in the project's simulator, four-state (`BENCH_SIM_RUNS` picks some) |
 
 build/ holds every database and report; make it a link to a folder with room (under /var/cache) before the first build.
