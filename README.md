@@ -41,7 +41,7 @@ The design is **not signed off**: the top's whole run of this base has not finis
 | channels between partitions | at most 12 um | 11.8 um | top target check |
 | SLVT share | at most 25% of cells | partition 4.4%, top 3.2% (final netlists) | `make targets-pipe-final`, top target check |
 | ECO: partition | sign-off with 2% of cells added or moved | SIGNOFF PASS on commit c053093; 0.84% of cells added or moved | partition ECO sign-off run, `make eco-changes` |
-| ECO: top | sign-off with 5% of cells added or moved | first local run on the new base of 0dbbfcb: no clock cell added, setup +1.5 ps, hold -14.9 ps at FF, 8.15% changed; not yet signed off | `make eco-top`, `make eco-changes` (runs/eco_first.rst for the earlier rounds) |
+| ECO: top | sign-off with 5% of cells added or moved | local run of the script of e86ea7b on the base of c2c7f42: no clock cell added, the command chain to the hub meets setup, hold +14.0 ps (FF), setup -13.6 ps on pipe 6's egress ready, 6.61% changed; not yet signed off | `make eco-top`, `make eco-changes` (runs/eco_room.rst; runs/eco_first.rst for the earlier rounds) |
 | table capacity, random CIDs | about 90% planned | about 71% at the first rejection (the specified walk cycles) | lookup unit test |
 | table-update protocol | model-checked | both Murphi models pass; R1 and R4 failure switches give counterexamples | `make model` |
 
@@ -59,7 +59,7 @@ Closed:
 Open:
 * Nothing is signed off until every level of both revisions gives SIGNOFF PASS and the project's own checks pass; signoff/pending lists what is open.
 * The top's whole sign-off run on the base of c2c7f42, in the clean `make signoff`, had not finished when this was written; the netlist checks and the ECO steps of that run come after it.
-* The top ECO on the new base: hold at FF and the change count miss in its first local run (above); the whole ECO runs, `make handoff` and the release are not started.
+* The top ECO on the new base: pipe 6's egress ready misses setup by 8 to 14 ps and the change count is 6.6% against 5% in its local runs (runs/eco_room.rst); its whole runs, the cycle-exactness check, `make handoff` and the release are not started.
 * `make signoff` from a clean checkout has run through the partition; its checkout was fast-forwarded from 40fb553 to c2c7f42, which changes only the top's scripts, before its top steps began.
 * Weaknesses: a single pipe missing alone sends a record every 4 cycles (5 behind a link stage), and a pair with one of pipes 0 to 3 carries 0.4 records a cycle, below the port's 0.5 (`make miss-link`); the RTL's checks stay off for up to 16 core cycles after the first core reset (design review, L2); the partition's mutant 108 is a real fault at 7 or more batch slots that the bench catches only at 16; counters are read under traffic with every command applied before it, so the outcome counters and the entries and stash registers are not read while commands change them; the design is 1.9 times the planned 213,000 cells (about 400,000 routed, block total); the top's IR check reads each partition's drop at the middle of its supply pins; the router's own extraction, used by the repairs before the top's last round and by the partition, reads long coupled wires up to 30% faster than sign-off's; the top's register branches are balanced at SS, and at FF the pipes' registers come 15 to 25 ps after the top's, which the hold repair pads on the ingress inputs.
 
