@@ -386,6 +386,8 @@ The rest of the gap is the partition's insertion under the top's own drivers, ab
 Port registers lie within 9.8 ps of the flat mean at SS and 23.5 ps at FF.
 The top's hold buffers fell from 14,465 to 7,498, and those on the egress data outputs from 7,136 to none (run record of the top's additions).
 
+The later tops of this pass keep passing: after the last repair round on the open extractor (commit 0dbbfcb) flat setup is +2.0 ps at SS, and on the top of commit c2c7f42, whose room leaves are leaf buffers of the south tree, every one of the 388 checks passes with flat setup +6.0 ps at SS and hold +9.8 ps at FF.
+
 Open
 ----
 
