@@ -35,3 +35,7 @@ EQUIVALENCE = THREADS=$(THREADS) $(PINNED) $(EQUIVALENCE_SCRIPT)
 # non-zero on $error, $fatal or a failed assertion.
 SIM = $(PINNED) poppy sim --threads $(THREADS) --build-threads $(THREADS) -nospecify --timescale 1ns/1ps \
 	--top $(1) --seed $(2) $(addprefix -v ,$(3)) $(4)
+
+# $(CYCLE_EXACT) TOP FOLDER BASE ECO [BOXED NETLIST...], with the clocks in CYCLE_EXACT_CLOCKS
+CYCLE_EXACT_SCRIPT := tools/cycle_exact.sh
+CYCLE_EXACT = THREADS=$(THREADS) $(PINNED) $(CYCLE_EXACT_SCRIPT)
