@@ -11,6 +11,7 @@ SHELL := /bin/bash
 -include flow/flat/flat.mk
 -include tests/miss_link/miss_link.mk
 -include flow/eco.mk
+-include tests/eco/cycle_exact.mk
 
 .PHONY: help ci signoff
 
@@ -92,9 +93,10 @@ ci-early-top: build/qrx_top/synth.v
 # Both levels from RTL to GDS and both revisions, each whole sign-off one at a time
 # because each takes most of the memory, and the project's own checks:
 # targets that sign-off does not measure, scan shift and four-state reset
-# on the routed netlists, and flat timing of the block. Every step runs even
-# when an earlier one failed, and the summary line counts them.
-SIGNOFF_STEPS := signoff-pipe signoff-top targets-pipe targets-pipe-final targets-top netlist-checks flat signoff-eco-pipe signoff-eco-top eco-changes
+# on the routed netlists, flat timing of the block, and the ECO netlists
+# proved cycle-exact to the base's. Every step runs even when an earlier one
+# failed, and the summary line counts them.
+SIGNOFF_STEPS := signoff-pipe signoff-top targets-pipe targets-pipe-final targets-top netlist-checks flat signoff-eco-pipe signoff-eco-top eco-changes cycle-exact
 
 signoff:
 	@passed=0; failed=0; missed=""; \

@@ -76,6 +76,7 @@ The project needs the installed sign-off command `signoff` and the synthesis, pl
 | `make top` | the top from RTL to GDS on the partition's views |
 | `make eco` | the ECO revision: the partition ECO and its views, then the top ECO, each to GDS, on the base databases |
 | `make eco-changes` | cells added and moved by each level's ECO against the 2% and 5% limits |
+| `make cycle-exact` | each level's ECO netlist proved cycle-exact to the base's, register for register with `scan_en` at 0, the partition first and then the top with the partitions as boxes |
 | `make spef-pipe` | the partition's SPEF |
 | `make netlist-checks` | scan shift through every chain and the four-state reset run, on the routed netlists of both levels |
 | `make flat` | flat timing of the block: the top with the eight partitions' netlists and parasitics, both modes, SS and FF |
