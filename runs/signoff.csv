@@ -50,16 +50,16 @@ qrx_top,bench_ingress_datagrams_per_cycle,0.5
 qrx_top,bench_table_entries_at_first_rejection,751
 qrx_top,bench_window_end_ns,7564.7
 qrx_top,bench_window_start_ns,3800.7
-qrx_top,cell_area_um2,9013.36
+qrx_top,cell_area_um2,8476.87
 qrx_top,core_area_um2,214914
 qrx_top,die_area_um2,216230
 qrx_top,excepted_endpoints,572
 qrx_top,exceptions,7
-qrx_top,hold_slack_ns,0.013903
+qrx_top,hold_slack_ns,0.014018
 qrx_top,max_delays_ns,0.941
 qrx_top,period_ns,0.941
-qrx_top,power_mw,268.636
-qrx_top,setup_slack_ns,0.013052
+qrx_top,power_mw,269.027
+qrx_top,setup_slack_ns,0.012491
 qrx_top,synth_cells,26694
 qrx_top,timed_endpoints,68904
-qrx_top,wire_length_um,1.06547e+06
+qrx_top,wire_length_um,1.13385e+06

@@ -14,9 +14,9 @@ The top broadcasts table commands to the pipes, merges their misses onto one bus
 The RTL of both levels is frozen at commit 5e9d064.
 This pass closed the base's clock at its cause, gave the base the room that the ECO needs, and moved the top's last repair onto the extractor that sign-off runs (issue of the base's closure; runs/flat_timing.rst, runs/top_additions.rst, runs/extraction_correlation.rst).
 The figures below name their run: the partition's whole sign-off run with `--record`, made by `make signoff` from a clean checkout (started on commit 40fb553, whose partition files are those of c2c7f42), the project's own checks on the top built from the scripts of commit c2c7f42, the partition ECO's whole run on commit c053093, and the first ECO on the new base, which ran locally only.
-The top's whole run on the base of c2c7f42 was still running in that `make signoff` when these figures were written, so the top rows give the flow's own figures and sign-off's `--only slack,electrical` on the top of commit 0dbbfcb, which differs from c2c7f42 only in where the room leaves hang.
+The top's whole run with `--record` in the same `make signoff` (checkout fast-forwarded to e86ea7b before its top steps, which changes only the top's scripts from c2c7f42 on) gives SIGNOFF PASS, and its target checks, netlist checks and flat timing pass too.
 Every slack through an SRAM rests on the kit's typical-only SRAM model, so those figures are estimates.
-The design is **not signed off**: the top's whole run of this base has not finished, and the top ECO is open (signoff/pending).
+Both levels of the base give SIGNOFF PASS with `--record`; the design is **not signed off**, since the top ECO is open (signoff/pending).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -29,7 +29,8 @@ The design is **not signed off**: the top's whole run of this base has not finis
 | partition size | 25,000 cells planned, 50,000 ceiling | 35,799 cells synthesized (9,247 flops), 42,429 routed | partition sign-off run |
 | partition routing, DRC, LVS | no violation | 0 router violations; sign-off's routing, drc and lvs checks pass | partition sign-off run |
 | partition static IR drop at SS | 0.4% | 0.17% on both rails | partition sign-off run |
-| top setup and hold, SS/TT/FF, both modes | slack at least 0 | flow, on the open extractor: setup +12.5 ps (SS), hold +14.0 ps (FF); sign-off's slack and electrical checks pass on the top of 0dbbfcb | flow of c2c7f42; `--only` run on 0dbbfcb |
+| top setup and hold, SS/TT/FF, both modes | slack at least 0 | setup +12.5 ps (SS), hold +14.0 ps (FF), port-register skew 22.6 ps, clock-pin slew 42.7 ps (TT) | top sign-off run |
+| top routing, DRC, LVS, IR | no violation; 1.6% drop | 0 router violations, drc and lvs pass, IR 1.15% at SS | top sign-off run |
 | top outline | 214,000 to 218,400 um2 die | 216,211 um2 (215.5 x 1,003.3 um) | top target check |
 | top size | 13,000 cells planned, 26,000 in the sign-off configuration | 26,694 cells synthesized (14,596 flops), 51,506 routed (57,364 before this pass) | flow of c2c7f42 |
 | top hold padding | what FF needs | 7,498 hold buffers where there were 14,465, none on the egress data outputs (7,136 before); hold binds only at FF | `make additions-top` on the top of 9bbca76 |
@@ -58,9 +59,9 @@ Closed:
 
 Open:
 * Nothing is signed off until every level of both revisions gives SIGNOFF PASS and the project's own checks pass; signoff/pending lists what is open.
-* The top's whole sign-off run on the base of c2c7f42, in the clean `make signoff`, had not finished when this was written; the netlist checks and the ECO steps of that run come after it.
+* The clean `make signoff` was stopped in its ECO top sign-off run, after the partition ECO's SIGNOFF PASS on the new base; there frozen, equiv and rtl pass, and slack (-14.8 ps on egress1_tready) and one slew (323.6 ps against 320 ps) fail; its eco-changes and cycle-exact steps did not run.
 * The top ECO on the new base: pipe 6's egress ready misses setup by 8 to 14 ps and the change count is 6.6% against 5% in its local runs (runs/eco_room.rst); its whole runs, `make handoff` and the release are not started. The project's cycle-exactness check (`make cycle-exact`) proves both levels' ECO netlists equal to the base's, register for register, on the local netlists of this pass (the top's from a trial variant of the ECO script; runs/cycle_exact.rst).
-* `make signoff` from a clean checkout has run through the partition; its checkout was fast-forwarded from 40fb553 to c2c7f42, which changes only the top's scripts, before its top steps began.
+* `make signoff` from a clean checkout ran through both base levels, their target checks, the netlist checks, flat timing and the partition ECO; its checkout was fast-forwarded from 40fb553 to e86ea7b, which changes only the top's scripts, before its top steps began.
 * Weaknesses: a single pipe missing alone sends a record every 4 cycles (5 behind a link stage), and a pair with one of pipes 0 to 3 carries 0.4 records a cycle, below the port's 0.5 (`make miss-link`); the RTL's checks stay off for up to 16 core cycles after the first core reset (design review, L2); the partition's mutant 108 is a real fault at 7 or more batch slots that the bench catches only at 16; counters are read under traffic with every command applied before it, so the outcome counters and the entries and stash registers are not read while commands change them; the design is 1.9 times the planned 213,000 cells (about 400,000 routed, block total); the top's IR check reads each partition's drop at the middle of its supply pins; the router's own extraction, used by the repairs before the top's last round and by the partition, reads long coupled wires up to 30% faster than sign-off's; the top's register branches are balanced at SS, and at FF the pipes' registers come 15 to 25 ps after the top's, which the hold repair pads on the ingress inputs.
 
 ## Building and testing
