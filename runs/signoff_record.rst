@@ -199,3 +199,22 @@ Whole run of ``signoff/qrx_top.toml`` on commit 32f395f with ``--record`` (layou
 The lock check, not applicable in the clean worktree, passes in the project's own tree (``signoff run signoff/qrx_top.toml --only lock`` and the same for the partition, on the same commit).
 The drc check judges a sample of windows, as on every run; the windows with the M9 straps that failed before are among its kind, and none shows a marker outside the rules that stock blocks break.
 With the three-strap columns the VDD drop rose from 0.78% to 0.89% and VSS stayed at 1.15%.
+
+Base of the closure pass (clean make signoff)
+---------------------------------------------
+
+One ``make signoff`` ran from a clean clone with build/ under /var/cache, started on commit 40fb553 and fast-forwarded to e86ea7b before its top steps (the partition's files are the same in both; the top's scripts are those of c2c7f42).
+Both levels ran whole with ``--record``, and the renewed runs/signoff.csv landed in commit e6afd2f.
+
+.. code-block:: text
+
+   SIGNOFF PASS qrx_pipe: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS qrx_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   top: setup +12.5 ps (func SS), hold +14.0 ps (FF), port skew 22.6 ps, clock slew 42.7 ps, IR 1.15%, 0 drc violations
+   targets-top: TARGETS 0 failed (place and final), CELLS 51506 (SLVT 3.2%)
+   netlist-checks: 4 passed, 0 failed
+   FLAT TIMING PASS: 388 checks (pipe, top, flat)
+   SIGNOFF PASS qrx_pipe_eco: 28 passed
+
+The run was stopped in the top ECO's whole run, where frozen, equiv, rtl, placement, corners, crossings, bench and coverage had passed, and slack (-14.8 ps, egress1_tready into u_pipe1) and electrical (one slew of 323.6 ps against 320 ps) had failed; its drc, record and the change count and cycle-exactness steps did not run.
+The lock check, not applicable in the clone, passes in the project's tree on the same files.

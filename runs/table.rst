@@ -438,3 +438,12 @@ Slacks are at SS in ps, hold at SS and FF, overflow from global routing, area in
      - 989 tracks
      - 0 by the router
      - 8,466
+   * - top, room leaves as leaf buffers (scripts of c2c7f42), SIGNOFF PASS with --record in the clean make signoff
+     - top
+     - fill and GDS
+     - 12.5
+     - 0
+     - 41.4 SS, 14.0 FF
+     - 989 tracks
+     - 0 by the router
+     - 8,477
