@@ -921,6 +921,7 @@ Both revisions ship, the base for the current chip floorplan and the ECO for the
 * Limits: at most 2% of a partition's and 5% of the top's cells are added or moved, fill and taps left out (``make eco-changes``).
   Repairs reach only the command path and the datagram port paths, and every other cell and net of the top is held.
 
+The frozen base is commit e86ea7b: both levels of the base give SIGNOFF PASS with ``--record`` on its scripts in one ``make signoff`` from a clean checkout, and its RTL, constraints and base scripts stay as they are, so make rebuilds the base databases from them.
 The ECO is a script on each level's frozen base database (``make eco``), timed to the ECO's constraints, which source the base ones and replace the port budgets that the ECO moves.
 No RTL or test changes, so there is no patch.
 Each level's ECO sign-off configuration lists the ECO limits ahead of the base ones, because the first matching port entry binds, and freezes the base's ports, logic, clock tree and outline (the partition also its pins and pin order).

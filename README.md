@@ -12,6 +12,7 @@ The top broadcasts table commands to the pipes, merges their misses onto one bus
 ## Status
 
 The RTL of both levels is frozen at commit 5e9d064.
+The frozen base for the ECO revision is commit e86ea7b: both base levels give SIGNOFF PASS with `--record` on its scripts, and make rebuilds the base's databases from them; the ECO revision is scripts on those databases.
 This pass closed the base's clock at its cause, gave the base the room that the ECO needs, and moved the top's last repair onto the extractor that sign-off runs (issue of the base's closure; runs/flat_timing.rst, runs/top_additions.rst, runs/extraction_correlation.rst).
 The figures below name their run: the partition's whole sign-off run with `--record`, made by `make signoff` from a clean checkout (started on commit 40fb553, whose partition files are those of c2c7f42), the project's own checks on the top built from the scripts of commit c2c7f42, the partition ECO's whole run on commit c053093, and the first ECO on the new base, which ran locally only.
 The top's whole run with `--record` in the same `make signoff` (checkout fast-forwarded to e86ea7b before its top steps, which changes only the top's scripts from c2c7f42 on) gives SIGNOFF PASS, and its target checks, netlist checks and flat timing pass too.
