@@ -9,39 +9,125 @@ The ports and registers are specified in the QRX interface, and the structure, b
 Deliverables
 ------------
 
-Each view is to be built from the checkout by a hand-off target of the build, for both revisions.
-That target is not yet written.
-The partition's flow reaches a routed and filled layout, and ``make pipe`` builds its GDS, LEF abstract and SS, TT and FF timing views, while the top's flow reaches placement.
+``make handoff`` builds both revisions from the checkout, each into a folder of its own (``build/handoff/base`` and ``build/handoff/eco``).
+Every folder holds the same 20 files for the two levels and a ``manifest.txt`` with each file's name, size in bytes and SHA-256.
+Each file is copied or written by a make rule from the level's final database, so a missing input stops the target instead of leaving a file out.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - ``qrx_pipe``
-     - ``qrx_top``
-   * - GDS
-     - yes, merged into the top
-     - merged, partitions included
-   * - LEF abstract
-     - yes, used by the top
-     - yes, for the chip
-   * - Liberty timing view
-     - SS, FF and TT, used by the top
-     - SS, FF and TT, for the chip
-   * - pin order
-     - yes
-     - yes
-   * - netlist (Verilog)
-     - routed, with scan
-     - routed, with scan, partitions as instances
-   * - SPEF
-     - SS and FF
-     - SS and FF
-   * - SDC
-     - modes ``func`` and ``shift``
-     - modes ``func`` and ``shift``
+   * - file (``LEVEL`` is ``qrx_top`` or ``qrx_pipe``)
+     - use
+     - made from
+   * - ``LEVEL.gds``
+     - the layout for the chip's GDS merge; the top holds the partition in each of its eight instances
+     - the flow's filled layout with the kit's cell layouts
+   * - ``LEVEL.lef``
+     - abstract for the chip's floorplan and routing
+     - ``write_abstract_lef`` on the final database
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing of the block at the chip, one corner a file
+     - ``write_timing_model``, one corner a session
+   * - ``LEVEL.v``
+     - routed and filled netlist with scan; the top keeps the partitions as ``qrx_pipe`` instances
+     - the final stage
+   * - ``LEVEL.spef``
+     - parasitics of the level's own routes for flat timing and the chip's checks
+     - the open extractor with the kit's rules
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode, as plain SDC
+     - the level's constraints read on the final database
+   * - ``LEVEL_pins.csv``
+     - pin order for the chip's floorplan
+     - the final DEF
+   * - ``manifest.txt``
+     - file list with sizes and SHA-256
+     - the make rule
 
-The timing views rest on the kit's SRAM models, which have a typical view only, so timing through the SRAMs at SS and FF is an estimate in every view.
+The partition's files are what the top was built and timed with, so the chip only needs them for a flat analysis or a merge of its own.
+
+Timing views
+~~~~~~~~~~~~
+
+Each corner's view is written in a session that loads that corner alone.
+With several corners loaded, every view took the slow clock to output, and the fast view then hid hold at the chip.
+The top's views are timed on the final stage's extracted routes and the revision's own constraints and partition views.
+The constraints are read without ``set_driving_cell``, because the model would otherwise count the clock port's driving cell into every arc.
+The model leaves out path exceptions given with ``-through`` or ``-to``, which are the bounds between ``clk`` and ``ring_clk``, so the views are tighter than the constraints on those crossings.
+
+Each view carries the block's clock tree as a clock tree path from ``clk`` and ``ring_clk``, and its clock to output arcs include the insertion delay.
+Inputs of the top carry a negative setup and a large hold time against the clock pin for the same reason, as the figures below show.
+
+.. list-table:: Base top, input ``ingress0_tvalid`` and output ``egress0_tvalid``, zero slew and load (ps)
+   :header-rows: 1
+
+   * - corner
+     - clock to output, late arc
+     - clock tree path, late
+     - setup
+     - hold
+   * - SS
+     - 832.1
+     - 627.7
+     - -130.8
+     - 335.5
+   * - TT
+     - 601.6
+     - 467.3
+     - -135.4
+     - 277.3
+   * - FF
+     - 468.8
+     - 374.6
+     - -130.3
+     - 239.3
+
+The kit's SRAM models have a typical view only, and every corner reads the same macro view, so timing through the SRAMs is an estimate at SS and FF in every view of both levels.
+
+Parasitics
+~~~~~~~~~~
+
+Each level has one SPEF, which serves every corner because the kit's extraction rules hold a single process model.
+The top's file is the extraction that its final stage writes, and the partition's is its final DEF extracted by the same open extractor with the same rules and via resistances, which sign-off also runs.
+The partition's own SPEF for flat timing (``make spef-pipe``) comes from the router's extraction, which reads 4 to 22% more capacitance on M2 to M5, and it is not delivered.
+
+Constraints
+~~~~~~~~~~~
+
+Both modes of a level share one constraints file, which takes its mode from ``SIGNOFF_MODE`` and counts the port budgets from the layout's mean clock arrival.
+The hand-off writes each mode as plain SDC from a session on the final database with its extracted routes and that mode set, so the chip's tools need neither the variable nor the arrival procedure.
+The written files hold:
+
+* the mode's clock periods (``clk`` 941 ps in ``func`` and 10 ns in ``shift``) with propagated clocks;
+* ``scan_en`` held by ``set_case_analysis``, at 0 in ``func`` and 1 in ``shift`` (the block has no ``test_mode`` port, and make fails a file that holds ``scan_en`` otherwise);
+* every port delay against a reference pin, the register clock pin nearest the mean clock arrival, so the budget counts from the clock as it reaches the registers;
+* the driving cell, loads, derates and exceptions of the level's constraints, with the driving cell named without its library so that every corner finds it.
+
+The ECO's files come from its own constraints, which read the base's and replace the datagram and command budgets.
+
+Pin order
+~~~~~~~~~
+
+``LEVEL_pins.csv`` has one row a signal pin: ``pin``, ``direction``, ``edge``, ``order``, ``layer``, ``x_um`` and ``y_um`` (the pin's centre).
+The order counts from 1 along each edge, west to east on the south and north edges and south to north on the west and east edges.
+The supply pins are left out, because they are the level's power grid (M8 and M9 at the top, M6 straps in the partition).
+``make handoff`` also compares the two revisions' files (``build/handoff/pin_changes.txt``).
+
+.. list-table:: ECO against base
+   :header-rows: 1
+
+   * - level
+     - pins
+     - moved edge
+     - otherwise
+   * - ``qrx_top``
+     - 4,180
+     - 130, north to south: ``cmd_data[127:0]``, ``cmd_valid``, ``cmd_ready``
+     - every other pin in place, on the same layer
+   * - ``qrx_pipe``
+     - 768
+     - none
+     - every pin in place
 
 Clocks and resets
 -----------------
@@ -176,8 +262,7 @@ The early IR analysis of the top assumed about 400 mW in all, with 45 mW per pip
 Status
 ------
 
-No view is built yet.
-The partition has been synthesized and placed, and the top has been placed with a stand-in partition view, and both grids have had an early IR analysis.
-No level has been routed, the top has not been placed with the real partition, and sign-off has not been run.
-The ECO revision is planned and not yet built.
+Both levels of the base revision are routed and give SIGNOFF PASS in a whole sign-off run with ``--record``.
+The partition ECO gives SIGNOFF PASS, and the top ECO is built but not signed off (project README, section Status).
+``make handoff`` builds the folders of both revisions, so the ECO's folder holds a top that has not yet signed off.
 Every length, power and area above that no run has given is an estimate.

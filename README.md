@@ -61,7 +61,7 @@ Closed:
 Open:
 * Nothing is signed off until every level of both revisions gives SIGNOFF PASS and the project's own checks pass; signoff/pending lists what is open.
 * The clean `make signoff` was stopped in its ECO top sign-off run, after the partition ECO's SIGNOFF PASS on the new base; there frozen, equiv and rtl pass, and slack (-14.8 ps on egress1_tready) and one slew (323.6 ps against 320 ps) fail; its eco-changes and cycle-exact steps did not run.
-* The top ECO on the new base: pipe 6's egress ready misses setup by 8 to 14 ps and the change count is 6.6% against 5% in its local runs (runs/eco_room.rst); its whole runs, `make handoff` and the release are not started. The project's cycle-exactness check (`make cycle-exact`) proves both levels' ECO netlists equal to the base's, register for register, on the local netlists of this pass (the top's from a trial variant of the ECO script; runs/cycle_exact.rst).
+* The top ECO on the new base: pipe 6's egress ready misses setup by 8 to 14 ps and the change count is 6.6% against 5% in its local runs (runs/eco_room.rst); its whole runs and the release are not started, and `make handoff` builds its folder from the local build (runs/handoff.rst). The project's cycle-exactness check (`make cycle-exact`) proves both levels' ECO netlists equal to the base's, register for register, on the local netlists of this pass (the top's from a trial variant of the ECO script; runs/cycle_exact.rst).
 * `make signoff` from a clean checkout ran through both base levels, their target checks, the netlist checks, flat timing and the partition ECO; its checkout was fast-forwarded from 40fb553 to e86ea7b, which changes only the top's scripts, before its top steps began.
 * Weaknesses: a single pipe missing alone sends a record every 4 cycles (5 behind a link stage), and a pair with one of pipes 0 to 3 carries 0.4 records a cycle, below the port's 0.5 (`make miss-link`); the RTL's checks stay off for up to 16 core cycles after the first core reset (design review, L2); the partition's mutant 108 is a real fault at 7 or more batch slots that the bench catches only at 16; counters are read under traffic with every command applied before it, so the outcome counters and the entries and stash registers are not read while commands change them; the design is 1.9 times the planned 213,000 cells (about 400,000 routed, block total); the top's IR check reads each partition's drop at the middle of its supply pins; the router's own extraction, used by the repairs before the top's last round and by the partition, reads long coupled wires up to 30% faster than sign-off's; the top's register branches are balanced at SS, and at FF the pipes' registers come 15 to 25 ps after the top's, which the hold repair pads on the ingress inputs.
 
@@ -88,6 +88,7 @@ The project needs the installed sign-off command `signoff` and the synthesis, pl
 | `make additions-top` | the cells that each stage adds to the top, by kind, and its hold buffers by path with their delay at SS |
 | `make targets-pipe-final` | the routed partition's cell mix |
 | `make bench-sim` | the bench runs in the project's simulator, four-state (`BENCH_SIM_RUNS` picks some) |
+| `make handoff` | for the base and the ECO revision, a folder each under build/handoff with both levels' GDS, LEF abstract, SS, TT and FF timing views, final netlist, SPEF, SDC of each mode and pin order, and a manifest of sizes and SHA-256; also the pins that the ECO moves (integration notes, section Deliverables) |
 
 build/ holds every database and report; make it a link to a folder with room (under /var/cache) before the first build.
 
