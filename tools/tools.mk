@@ -20,6 +20,10 @@ PNR = PNR_HOOKS=$(PNR_HOOKS) $(PINNED) laypnr -threads $(THREADS) -no_splash -ex
 PNR_ECO_HOOKS := tools/eco_hooks.tcl
 PNR_ECO = PNR_ECO_HOOKS=$(PNR_ECO_HOOKS) $(PNR)
 
+# $(PNR_ECO_TOP) SCRIPT: as PNR_ECO, with the router's options for the top ECO's repairs
+PNR_ECO_TOP_HOOKS := tools/eco_top_hooks.tcl
+PNR_ECO_TOP = PNR_ECO_TOP_HOOKS=$(PNR_ECO_TOP_HOOKS) $(PNR_ECO)
+
 # $(call pnr_strict,SCRIPT): as PNR, and the run also fails on a command that
 # matches nothing or leaves a value to a default
 STRICT_HOOK := tools/strict.tcl
