@@ -50,12 +50,12 @@ $(ECO_PIPE_VIEWS) &: $(ECO_PIPE_BUILD)/views.key
 
 # TOP
 $(ECO_TOP_BUILD)/final.key: build/qrx_top/final.odb $(ECO_PIPE_VIEWS) eco-always
-	$(call top_key,$< $(TOP_SETTINGS) $(ECO_PIPE_VIEWS) flow/lib/eco.tcl $(PNR_ECO_HOOKS) flow/qrx_top/eco.tcl flow/lib/extract.tcl \
+	$(call top_key,$< $(TOP_SETTINGS) $(ECO_PIPE_VIEWS) flow/lib/eco.tcl $(PNR_ECO_HOOKS) $(PNR_ECO_TOP_HOOKS) flow/qrx_top/eco.tcl flow/lib/extract.tcl \
 		constraints/qrx_top_eco.sdc,$(PNR_VERSION))
 
 $(ECO_TOP_BUILD)/final.odb: $(ECO_TOP_BUILD)/final.key
 	rm -f $@
-	$(PNR_ECO) flow/qrx_top/eco.tcl > $(ECO_TOP_BUILD)/eco.log 2>&1 || { tail -40 $(ECO_TOP_BUILD)/eco.log; exit 1; }
+	$(PNR_ECO_TOP) flow/qrx_top/eco.tcl > $(ECO_TOP_BUILD)/eco.log 2>&1 || { tail -40 $(ECO_TOP_BUILD)/eco.log; exit 1; }
 	@grep -h "^FIGURES\|^ECO" $(ECO_TOP_BUILD)/eco.log
 
 $(ECO_TOP_BUILD)/gds.key: $(ECO_TOP_BUILD)/final.odb $(ECO_PIPE_BUILD)/qrx_pipe.gds eco-always

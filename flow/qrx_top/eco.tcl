@@ -2,11 +2,17 @@ source flow/qrx_top/setup.tcl
 source flow/lib/flow.tcl
 source flow/lib/eco.tcl
 
+# The router may give the top ECO's repairs options of its own.
+proc eco_repair_options {} { return {} }
+proc repair_eco_top {setup_margin hold_margin} { repair_eco $setup_margin $hold_margin }
+if {[info exists ::env(PNR_ECO_TOP_HOOKS)]} { source $::env(PNR_ECO_TOP_HOOKS) }
+
 # The ECO revision starts from the base revision's routed and filled top,
 # and is timed to the ECO's constraints and the ECO partition's views from
 # the start.
 set base_dir $build_dir
 set build_dir build/qrx_top_eco
+if {[info exists ::env(ECO_BUILD)]} { set build_dir $::env(ECO_BUILD) }
 set sdc_file constraints/qrx_top_eco.sdc
 set partition_dir build/qrx_pipe_eco
 set partition_lef $partition_dir/$partition.lef
@@ -14,6 +20,7 @@ file mkdir $build_dir
 
 read_top_libraries $corner_names
 read_db $base_dir/final.odb
+set base_places [cell_places]
 read_constraints 1
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -343,32 +350,90 @@ foreach inst [$block getInsts] {
     lappend locked $inst
 }
 
+# Cells that no edit has touched are locked whenever the edits are
+# legalized, because every cell that legalization pushes aside counts as
+# moved.
+proc lock_unchanged {} {
+    set ::unchanged {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {[dict exists $::moving $name] || ![dict exists $::base_places $name]} continue
+        if {[dict get $::base_places $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+        $inst setPlacementStatus LOCKED
+        lappend ::unchanged $inst
+    }
+}
+proc unlock_unchanged {} {
+    foreach inst $::unchanged { $inst setPlacementStatus PLACED }
+    set ::unchanged {}
+}
+
 # PLACE AND REPAIR
+lock_unchanged
 eco_route_globally
+unlock_unchanged
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}[eco_repair_options]
 # Hold is repaired on the routes alone: on the global routes' estimate the
 # hold repair put 1,099 buffers on 97 endpoints of the command path, and
 # others on egress readies that met hold without them.
+lock_unchanged
 eco_route
+unlock_unchanged
 
 # REPAIR ON THE ROUTES
+# The routed repairs lock the unchanged cells too, so they only size what an
+# edit already moved or added. Hold is padded to 8 ps, not the base's 15,
+# because the last round times the sign-off extraction, and hold repair keeps
+# the setup margin: at 15 ps without it, hold buffers on the egress readies
+# took the setup that the ECO's 489 ps budget leaves them.
+set eco_hold_margin 8
 # A round on the router's extraction, then the last on the open extractor's
 # SPEF, which sign-off shares, with the constraints read after it.
 set_max_transition $route_max_slew [current_design]
-repair_eco $setup_margin $route_hold_margin
+lock_unchanged
+repair_eco_top $setup_margin $eco_hold_margin
+unlock_unchanged
 extract_as_signoff eco $partition_lef
 read_constraints 1
 set_propagated_clock [all_clocks]
 set_max_transition $route_max_slew [current_design]
 set places [cell_places]
 eco_begin
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+
+# Drivers of the nets over the slew limit are released for repair, even where
+# held: the command repeaters towards the slices reach them, and one net of
+# the base (323.6 ps at sign-off) went over the kit's limit.
+set report [stage_path eco slews]
+report_check_types -max_slew -violators > $report
+set file [open $report]
+set released 0
+foreach line [split [read $file] \n] {
+    if {![regexp {^(\S+/\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+    set term [$block findITerm $name]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} { error "no pin $name" }
+    set driver [signal_driver [$term getNet]]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    if {[lsearch -exact $tree_cells $inst] >= 0} { error "clock cell [$inst getName] over the slew limit" }
+    unset_dont_touch [get_cells [$inst getName]]
+    unset_dont_touch [get_nets [[$term getNet] getName]]
+    incr released
+}
+close $file
+puts "ECO $released drivers over the slew limit released"
+repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin $setup_margin {*}[eco_repair_options]
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
+lock_unchanged
 detailed_placement
+unlock_unchanged
 puts "ECO last round on the sign-off extraction changed [unroute_changed $places] cells"
+lock_unchanged
 eco_route
+unlock_unchanged
 set antennas [check_antennas -report_file [stage_path eco antenna]]
 foreach inst $locked { $inst setPlacementStatus PLACED }
 save_stage eco
