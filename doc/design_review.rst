@@ -148,3 +148,58 @@ A copy of the slice that sends without a credit made the credit and queue checks
 
 After this review the slice's link register and the merge's skid register were added, and the same testbench found that pairs of pipes no longer reach the port's limit: a pair with one of pipes 0 to 3, each missing in every other cycle, carries 800 records in 2,000 cycles.
 The QRX specification (section Miss links) now gives that rate, and ``make miss-link`` measures it, with three pipes at the limit.
+
+Review of the base's closure and the ECO
+----------------------------------------
+
+A reading of the base and of the first ECO found the faults below in the layout and its scripts, not in the RTL.
+Each is covered by a named run or check.
+
+.. list-table:: Closure and ECO findings
+   :header-rows: 1
+   :widths: 4 34 32 30
+
+   * - 
+     - finding
+     - fix
+     - covered by
+   * - C1
+     - Flat timing failed (setup -28.0 ps at SS), and the routed pipe clock pins spread over 33 ps where the balance aimed them within 5 ps.
+     - The balance reads SS alone, aims the register branches at the pipes' mean pin plus the partition's mean register arrival, and trims on the global and the extracted routes.
+     - ``make flat`` (all checks, both modes, SS and FF) on the final base; run record of flat timing
+   * - C2
+     - The router's parasitics read 266 ps on the ECO's command path where sign-off's read 346 ps, and the ECO answered with a net derate.
+     - Both extractors were measured at both levels, the top's last repair round and final report time the open extractor that sign-off runs, and the derate is gone.
+     - run record of the extraction correlation; the ECO's final report against the top ECO's sign-off slack
+   * - C3
+     - Up to nine hold buffers on datagram port paths, and the top grew from 26,694 to 57,370 cells.
+     - Hold padding only where FF needs it.
+     - ``make additions-top`` (hold buffers 14,465 to 7,498, none left on the egress data)
+   * - C4
+     - The base gave the ECO no clock or scan room in the south strip (R9).
+     - Six room leaves and six scan enable buffers in the kept room.
+     - the top's target check, seen to fail with a room leaf taken out
+   * - C5
+     - CI took 33 minutes and lacked coverage and the partition's mutants.
+     - Pinned lanes, coverage and mutants at both levels.
+     - ``.ci/run`` on a clean clone with an empty HOME
+   * - C6
+     - ``make signoff`` had never run from a clean checkout.
+     - One run from a clean checkout.
+     - run record of the clean ``make signoff``
+   * - E1
+     - The top ECO added six clock leaf buffers under ``u_cmd_port``, which the frozen check's ``except`` hid.
+     - The moved registers hang on the base's room leaves and scan enable buffers, and ``except`` names only the moved registers.
+     - sign-off's frozen check of the top ECO, with ``except = ["u_cmd_port.*"]`` matching no added cell
+   * - E2
+     - The moved registers read the core reset from another copy of its leaf register, so equiv and rtl failed on 80 registers.
+     - Every driver stays as in the base, and the repairs buffer the longer nets.
+     - sign-off's equiv and rtl checks of the top ECO; ``make cycle-exact``
+   * - E3
+     - The command chain to the hub missed setup by 125.3 ps, with 14 repeaters against the base's 6, and ``cmd_valid`` and the egress readies missed too.
+     - The moved registers sit one buffer higher, on the room leaves, the last round times the sign-off extraction, and hold repair keeps the setup margin, so no hold buffer takes an egress ready's setup.
+     - the top ECO's sign-off slack check; run record of the top ECO on the base's room
+   * - E4
+     - The ECO's whole run of the top was not recorded.
+     - Every deciding whole run uses ``--record``.
+     - runs/signoff.csv rows of the top ECO
