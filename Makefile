@@ -97,7 +97,7 @@ ci-early-top: build/qrx_top/synth.v
 # on the routed netlists, flat timing of the block, and the ECO netlists
 # proved cycle-exact to the base's. Every step runs even when an earlier one
 # failed, and the summary line counts them.
-SIGNOFF_STEPS := signoff-pipe signoff-top targets-pipe targets-pipe-final targets-top netlist-checks flat signoff-eco-pipe signoff-eco-top eco-changes cycle-exact handoff
+SIGNOFF_STEPS := signoff-pipe signoff-top targets-pipe targets-pipe-final targets-top netlist-checks flat signoff-eco-pipe signoff-eco-top eco-changes eco-clock-cells cycle-exact handoff
 
 signoff:
 	@passed=0; failed=0; missed=""; \

@@ -6,7 +6,7 @@ ECO_TOP_BUILD := build/qrx_top_eco
 ECO_PIPE_VIEWS := $(addprefix $(ECO_PIPE_BUILD)/qrx_pipe,.lef _SS.lib _TT.lib _FF.lib)
 ECO_TOP_CPUS ?= 3-6
 
-.PHONY: eco eco-pipe eco-top eco-changes signoff-eco-pipe signoff-eco-top eco-always
+.PHONY: eco eco-pipe eco-top eco-changes eco-clock-cells signoff-eco-pipe signoff-eco-top eco-always
 
 eco: eco-pipe eco-top
 eco-pipe: $(ECO_PIPE_BUILD)/qrx_pipe.gds $(ECO_PIPE_VIEWS)
@@ -85,3 +85,9 @@ signoff-eco-top:
 eco-changes:
 	python3 tests/eco/eco_changes.py build/qrx_pipe/final.def $(ECO_PIPE_BUILD)/final.def --limit-pct 2 --level qrx_pipe
 	python3 tests/eco/eco_changes.py build/qrx_top/final.def $(ECO_TOP_BUILD)/final.def --limit-pct 5 --level qrx_top
+
+# Clock cells of both revisions: count, masters, places and the nets between
+# them equal, register sinks free to move
+eco-clock-cells:
+	python3 tests/eco/clock_cells.py build/qrx_pipe/final.def $(ECO_PIPE_BUILD)/final.def --level qrx_pipe
+	python3 tests/eco/clock_cells.py build/qrx_top/final.def $(ECO_TOP_BUILD)/final.def --level qrx_top

@@ -97,3 +97,18 @@ Hold is padded to 8 ps on the sign-off extraction, with hold repair keeping the 
 The kept run's worst slew is 269 ps (limit 320 ps, flow's target 256 ps), where ``g_slice[0].u_slice.cmd_complement[72]`` had 320.1 ps before the release.
 Freeing the kit's HB delay cells for hold repair made no difference (the repair did not choose them), and padding hold on the command side of the reset gate found no end under 20 ps after the first routing, so neither was kept.
 ``make cycle-exact`` passes on this run's netlists at both levels (12 s).
+
+Clock cells of both revisions
+-----------------------------
+
+``make eco-clock-cells`` compares the clock tree of each level's ECO DEF with the base's: every instance on a clock net other than a register, partition or SRAM clock pin, by name, master and place, and the tree pins of every clock net.
+Register sinks may change net, which is how the moved registers join the room leaves.
+On the ECO of bc893b2::
+
+    CLOCK CELLS PASS qrx_pipe: 712 tree cells in the base, 712 in the ECO, 0 differing in master, place or tree nets; 713 and 713 clock nets; 0 nets with other register sinks
+    CLOCK CELLS PASS qrx_top: 1558 tree cells in the base, 1558 in the ECO, 0 differing in master, place or tree nets; 1560 and 1560 clock nets; 16 nets with other register sinks (clk_room_0_out to clk_room_5_out, clknet_leaf_48_clk_leaf_7_out ...)
+
+The top's masters are BUFx2, BUFx4, BUFx4f, BUFx5, BUFx6f, BUFx8, BUFx10, BUFx12f and BUFx16f (RVT), ICGx1 (SLVT) and ICGx4 (RVT) in both revisions.
+The 16 nets with other register sinks are the six room leaves, each from 4 registers to 20, and the ten north leaves that gave up the 96 moved registers, each keeping 1 to 13 of its own.
+A copy of the ECO DEF with ``clk_room_0`` moved by 0.432 um fails (``cell clk_room_0: ... 74412, 3510 ... in the base, ... 74844, 3510 ... in the ECO``, exit 1), and so does a copy with it sized to BUFx12f.
+

@@ -127,3 +127,11 @@ Not checked
 * The ECO's SDCs and the ``shift`` SDCs were not read back, and no slack was taken from the read-back sessions.
 * The SPEFs were not read back or compared with the router's extraction.
 * The views were not compared with flat timing of the netlists and SPEFs.
+
+Rebuild on the kept ECO
+-----------------------
+
+``make handoff CPUS=3-6 TOP_CPUS=3-6 ECO_TOP_CPUS=3-6 THREADS=4`` in the project's own build, after the top ECO of bc893b2 (setup +1.4 ps, hold +2.9 ps at FF, 4.77% changed), built both folders in 211 s; every view was written again there, the top's views in six sessions, one corner each.
+The pin comparison read the same 130 command pins moved from the north to the south edge and no other change.
+The netlist checks ran on that ECO's netlists too (``make netlist-checks TOP_NETLIST=build/qrx_top_eco/final.v PIPE_NETLIST=build/qrx_pipe_eco/final.v NETLIST_BUILD=build/netlist_checks_eco``): scan shift of all 96 top chains (166 to 962 flops) and 10 partition chains, and the four-state reset of both levels, pass, as on the base.
+
