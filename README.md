@@ -7,17 +7,16 @@ The top broadcasts table commands to the pipes, merges their misses onto one bus
 
 ![Routed partition qrx_pipe](runs/pipe_route.png)
 
-*The routed partition `qrx_pipe` at 53% (run record of the outline at RTL freeze): datagrams enter west and leave east, the key SRAMs `u_key0` and `u_key1`, the result SRAMs and the record SRAM `u_rec` stand in columns, commands and the ring side are on the north edge. The routed top of commit c2c7f42 is in runs/top_route.png, and the earlier ECO revision's top, with the command pins on the south edge, in runs/top_eco_route.png.*
+*The routed partition `qrx_pipe` at 53% (run record of the outline at RTL freeze): datagrams enter west and leave east, the key SRAMs `u_key0` and `u_key1`, the result SRAMs and the record SRAM `u_rec` stand in columns, commands and the ring side are on the north edge. The routed top of commit c2c7f42 is in runs/top_route.png, and the ECO revision's top of commit bc893b2, with the command pins on the south edge, in runs/top_eco_route.png.*
 
 ## Status
 
 The RTL of both levels is frozen at commit 5e9d064.
 The frozen base for the ECO revision is commit e86ea7b: both base levels give SIGNOFF PASS with `--record` on its scripts, and make rebuilds the base's databases from them; the ECO revision is scripts on those databases.
-This pass closed the base's clock at its cause, gave the base the room that the ECO needs, and moved the top's last repair onto the extractor that sign-off runs (issue of the base's closure; runs/flat_timing.rst, runs/top_additions.rst, runs/extraction_correlation.rst).
-The figures below name their run: the partition's whole sign-off run with `--record`, made by `make signoff` from a clean checkout (started on commit 40fb553, whose partition files are those of c2c7f42), the project's own checks on the top built from the scripts of commit c2c7f42, the partition ECO's whole run on commit c053093, and the first ECO on the new base, which ran locally only.
-The top's whole run with `--record` in the same `make signoff` (checkout fast-forwarded to e86ea7b before its top steps, which changes only the top's scripts from c2c7f42 on) gives SIGNOFF PASS, and its target checks, netlist checks and flat timing pass too.
+This pass closed the top ECO on that base and wrote the hand-off (issue of the ECO revision; runs/eco_room.rst, runs/handoff.rst).
+The figures below name their run: the base's whole sign-off runs with `--record` from one `make signoff` on a clean checkout (started on commit 40fb553, whose partition files are those of e86ea7b, and fast-forwarded to e86ea7b before its top steps), the partition ECO's whole run with `--record` in that same `make signoff`, and the top ECO's whole run with `--record` started on commit bc893b2.
 Every slack through an SRAM rests on the kit's typical-only SRAM model, so those figures are estimates.
-Both levels of the base give SIGNOFF PASS with `--record`; the design is **not signed off**, since the top ECO is open (signoff/pending).
+Three of the four levels (both base levels and the partition ECO) have given SIGNOFF PASS with `--record`; the top ECO's whole run with `--record` was still in drc when this commit landed, with every check done by then passing. No `make signoff` from a clean checkout has run through both revisions and no `signoff run --release` has been made: release 1.0 is **not declared** and the design is **not signed off** (signoff/pending).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -38,32 +37,33 @@ Both levels of the base give SIGNOFF PASS with `--record`; the design is **not s
 | top clock: pipe clock pins | within about 10 ps | 367.8 to 374.6 ps at SS (6.8 ps), 33.1 ps before this pass | router's extraction of the top of 9bbca76 |
 | flat timing across both levels, SS and FF, both modes | slack at least 0, port registers within 47 ps | passes all 388 checks: flat setup +6.0 ps (SS), hold +9.8 ps (FF); the flat mean and the top's own mean 8 ps apart (47.2 before) | `make flat` on the top of c2c7f42 |
 | ECO room in the base | clock and scan enable room for the 96 moved registers | six room leaves and six scan enable buffers, room for 96; no leaf clocks only moved registers | top target check on the final top of c2c7f42 |
-| scan shift, every chain | every chain at its traced length | 10 partition chains (924 or 925 flops) and 96 top chains (166 to 962) | `make netlist-checks` (earlier base; not yet run on c2c7f42) |
-| control outputs after reset, four states | none unknown | 15 partition and 44 top outputs known for 1,000 cycles | `make netlist-checks` (earlier base; not yet run on c2c7f42) |
+| scan shift, every chain | every chain at its traced length | 10 partition chains (924 or 925 flops) and 96 top chains (166 to 962) | `make netlist-checks` in the clean `make signoff` (base) and on the ECO netlists of bc893b2 |
+| control outputs after reset, four states | none unknown | 15 partition and 44 top outputs known for 1,000 cycles | `make netlist-checks` in the clean `make signoff` (base) and on the ECO netlists of bc893b2 |
 | channels between partitions | at most 12 um | 11.8 um | top target check |
 | SLVT share | at most 25% of cells | partition 4.4%, top 3.2% (final netlists) | `make targets-pipe-final`, top target check |
-| ECO: partition | sign-off with 2% of cells added or moved | SIGNOFF PASS on commit c053093; 0.84% of cells added or moved | partition ECO sign-off run, `make eco-changes` |
-| ECO: top | sign-off with 5% of cells added or moved | local run of the script of e86ea7b on the base of c2c7f42: no clock cell added, the command chain to the hub meets setup, hold +14.0 ps (FF), setup -13.6 ps on pipe 6's egress ready, 6.61% changed; not yet signed off | `make eco-top`, `make eco-changes` (runs/eco_room.rst; runs/eco_first.rst for the earlier rounds) |
+| ECO: partition | sign-off with 2% of cells added or moved | SIGNOFF PASS with `--record`; 0.84% of cells added or moved; 712 clock cells equal | partition ECO sign-off run in the clean `make signoff`, `make eco-changes`, `make eco-clock-cells` |
+| ECO: top | sign-off with 5% of cells added or moved, clock cells as in the base | whole run with `--record` started on bc893b2: at this commit 27 checks done and passed (slack: setup +1.5 ps at SS, hold +2.2 ps at FF; electrical, frozen, equiv, rtl, lvs, ir, bench, gatesim, coverage, mutants), drc and the last checks still running; 4.77% of cells added or moved (1,527 added, 930 moved, 645 removed); 1,558 clock cells equal in name, master and place | top ECO sign-off run on bc893b2, `make eco-changes`, `make eco-clock-cells` (runs/eco_room.rst) |
+| cycle-exactness of the revisions | proved at both levels | both levels' ECO netlists equal to the base's, register for register (partition 9,270 and top 14,980 registers paired) | `make cycle-exact` on the ECO of bc893b2 |
+| hand-off views | both revisions, both levels | GDS, LEF, SS/TT/FF Liberty, netlist, SPEF, SDC per mode and pin order of each level in build/handoff/base and build/handoff/eco; 130 command pins move from the north to the south edge, no other pin changes | `make handoff` on bc893b2 (runs/handoff.rst) |
 | table capacity, random CIDs | about 90% planned | about 71% at the first rejection (the specified walk cycles) | lookup unit test |
 | table-update protocol | model-checked | both Murphi models pass; R1 and R4 failure switches give counterexamples | `make model` |
 
 Closed:
 * The specification, the interface, the integration notes and the design review (doc/).
 * The full RTL of both levels at full size (eight pipes, 40 SRAMs), frozen at 5e9d064.
-* The self-checking testbench and reference model, now with a run that reads counters over the ring under traffic (test=counters).
-* The partition: routed, filled and SIGNOFF PASS in its whole run with `--record` from a clean `make signoff`.
-* The top's clock: balanced on the slow corner, trimmed on the global and the extracted routes; the routed pipe pins lie within 6.8 ps and flat timing passes every check (runs/flat_timing.rst).
-* The top's hold padding: halved, none left on the egress data outputs (runs/top_additions.rst).
-* The extraction gap: measured at both levels against sign-off (runs/extraction_correlation.rst); the top's last repair times the routes on the same open extractor that sign-off runs.
-* The base's room for the ECO, in the specification's floorplan and clocking and held by the top's target check, which fails when a room leaf is taken out.
-* CI: `.ci/run` on a clean clone of commit 4bdbf03 with an empty home folder passed 7 of 7 steps in 35.4 minutes, with coverage and mutants at both levels, in three lanes side by side; that run shared the machine with a `make signoff` and two layout runs, and the steps measured alone point to about 22 to 24 minutes (the top's mutant check, 16 minutes of it before the first mutant runs).
+* The self-checking testbench and reference model, with a run that reads counters over the ring under traffic (test=counters).
+* The base: both levels SIGNOFF PASS with `--record` from one clean `make signoff`, with the target checks, netlist checks and flat timing passing on the same layouts (runs/signoff_record.rst).
+* The partition ECO: SIGNOFF PASS with `--record` on the frozen base, 0.84% changed.
+* The top ECO's layout: 4.77% of the top changed against the 5% limit, no clock cell added, moved or resized (`make eco-clock-cells`), the moved registers on the base's room leaves (runs/eco_room.rst).
+* Both revisions proved cycle-exact at both levels (`make cycle-exact`), and the scan shift and four-state reset runs pass on both revisions' netlists.
+* The hand-off of both revisions (`make handoff`; integration notes, section Deliverables).
+* CI: `.ci/run` runs coverage and mutants at both levels in three pinned lanes; the landing of commit 3a35eaa passed it in 1,482 s (24.7 minutes), over the 20-minute aim.
 
 Open:
-* Nothing is signed off until every level of both revisions gives SIGNOFF PASS and the project's own checks pass; signoff/pending lists what is open.
-* The clean `make signoff` was stopped in its ECO top sign-off run, after the partition ECO's SIGNOFF PASS on the new base; there frozen, equiv and rtl pass, and slack (-14.8 ps on egress1_tready) and one slew (323.6 ps against 320 ps) fail; its eco-changes and cycle-exact steps did not run.
-* The top ECO on the new base: pipe 6's egress ready misses setup by 8 to 14 ps and the change count is 6.6% against 5% in its local runs (runs/eco_room.rst); its whole runs and the release are not started, and `make handoff` builds its folder from the local build (runs/handoff.rst). The project's cycle-exactness check (`make cycle-exact`) proves both levels' ECO netlists equal to the base's, register for register, on the local netlists of this pass (the top's from a trial variant of the ECO script; runs/cycle_exact.rst).
-* `make signoff` from a clean checkout ran through both base levels, their target checks, the netlist checks, flat timing and the partition ECO; its checkout was fast-forwarded from 40fb553 to e86ea7b, which changes only the top's scripts, before its top steps began.
-* Weaknesses: a single pipe missing alone sends a record every 4 cycles (5 behind a link stage), and a pair with one of pipes 0 to 3 carries 0.4 records a cycle, below the port's 0.5 (`make miss-link`); the RTL's checks stay off for up to 16 core cycles after the first core reset (design review, L2); the partition's mutant 108 is a real fault at 7 or more batch slots that the bench catches only at 16; counters are read under traffic with every command applied before it, so the outcome counters and the entries and stash registers are not read while commands change them; the design is 1.9 times the planned 213,000 cells (about 400,000 routed, block total); the top's IR check reads each partition's drop at the middle of its supply pins; the router's own extraction, used by the repairs before the top's last round and by the partition, reads long coupled wires up to 30% faster than sign-off's; the top's register branches are balanced at SS, and at FF the pipes' registers come 15 to 25 ps after the top's, which the hold repair pads on the ingress inputs.
+* The top ECO's whole sign-off run with `--record` (started on bc893b2) had not ended at this landing; its verdict goes into the next commit.
+* Release 1.0: one `make signoff` from a clean checkout through every level of both revisions and the hand-off, then `signoff run --release` on each configuration. Neither has run on this commit; until they have, the design is not released.
+* CI takes about 25 minutes against the 20-minute aim; the top's mutant check is the long pole.
+* Weaknesses: a single pipe missing alone sends a record every 4 cycles (5 behind a link stage), and a pair with one of pipes 0 to 3 carries 0.4 records a cycle, below the port's 0.5 (`make miss-link`); the RTL's checks stay off for up to 16 core cycles after the first core reset (design review, L2); the partition's mutant 108 is a real fault at 7 or more batch slots that the bench catches only at 16; counters are read under traffic with every command applied before it, so the outcome counters and the entries and stash registers are not read while commands change them; the design is 1.9 times the planned 213,000 cells (about 400,000 routed, block total); the top's IR check reads each partition's drop at the middle of its supply pins; the router's own extraction, used by the repairs before the top's last round and by the partition, reads long coupled wires up to 30% faster than sign-off's; the top's register branches are balanced at SS, and at FF the pipes' registers come 15 to 25 ps after the top's, which the hold repair pads on the ingress inputs; the top ECO's hold slack is small (+2.9 ps at FF in the flow's report); the hand-off's timing views drop the path exceptions between `clk` and `ring_clk`, so they are tighter than the constraints there (integration notes).
 
 ## Building and testing
 
@@ -73,11 +73,12 @@ The project needs the installed sign-off command `signoff` and the synthesis, pl
 | target | does |
 |---|---|
 | `.ci/run` (`make ci`) | the test command, seven steps in three lanes side by side, each lane pinned to cores of its own with fixed job and thread counts: sign-off's mutant check at the top (10 cores); its mutant check at the partition, then its lock, design, bench and coverage checks there (3 cores); the partition flow through placement with its constraint, supply, macro, equivalence and floorplan checks, sign-off's early checks at both levels, and its lock, design, bench and coverage checks at the top (2 cores). Every step runs even when another fails; the step logs (build/ci/STEP.log) are printed in a fixed order at the end, and the last line counts the steps passed and failed |
-| `make signoff` | both levels from RTL to GDS, each level's whole `signoff run --record`, the floorplan and cell-mix target checks of both levels (the top's on its placed and final databases, the ECO room included), the netlist checks and flat timing, then the ECO revision of both levels, its whole sign-off runs with `--record` and its change count |
+| `make signoff` | both levels from RTL to GDS, each level's whole `signoff run --record`, the floorplan and cell-mix target checks of both levels (the top's on its placed and final databases, the ECO room included), the netlist checks and flat timing, then the ECO revision of both levels, its whole sign-off runs with `--record`, its change count, its clock cells against the base's and cycle-exactness, and last the hand-off |
 | `make pipe` | the partition from RTL to GDS and its abstract and timing views |
 | `make top` | the top from RTL to GDS on the partition's views |
 | `make eco` | the ECO revision: the partition ECO and its views, then the top ECO, each to GDS, on the base databases |
 | `make eco-changes` | cells added and moved by each level's ECO against the 2% and 5% limits |
+| `make eco-clock-cells` | each level's ECO clock tree against the base's: every clock cell by name, master and place, and the nets between them |
 | `make cycle-exact` | each level's ECO netlist proved cycle-exact to the base's, register for register with `scan_en` at 0, the partition first and then the top with the partitions as boxes |
 | `make spef-pipe` | the partition's SPEF |
 | `make netlist-checks` | scan shift through every chain and the four-state reset run, on the routed netlists of both levels |
@@ -89,6 +90,8 @@ The project needs the installed sign-off command `signoff` and the synthesis, pl
 | `make targets-pipe-final` | the routed partition's cell mix |
 | `make bench-sim` | the bench runs in the project's simulator, four-state (`BENCH_SIM_RUNS` picks some) |
 | `make handoff` | for the base and the ECO revision, a folder each under build/handoff with both levels' GDS, LEF abstract, SS, TT and FF timing views, final netlist, SPEF, SDC of each mode and pin order, and a manifest of sizes and SHA-256; also the pins that the ECO moves (integration notes, section Deliverables) |
+
+Each revision is rebuilt from the checkout: the base by `make pipe top` (the partition from RTL to GDS and its views, then the top on them), and the ECO by `make eco`, which runs the partition ECO and then the top ECO as scripts on the base's routed databases, timed to the ECO's constraints; `make handoff` then writes both folders.
 
 build/ holds every database and report; make it a link to a folder with room (under /var/cache) before the first build.
 
