@@ -263,6 +263,6 @@ Status
 ------
 
 Both levels of the base revision are routed and give SIGNOFF PASS in a whole sign-off run with ``--record``.
-The partition ECO gives SIGNOFF PASS, and the top ECO meets setup and hold in its whole sign-off run, which had not ended when this was written (project README, section Status).
+The partition ECO gives SIGNOFF PASS, and the top ECO passes every check of its whole sign-off run but levels, which wants the partition ECO's run in the same build folder (project README, section Status).
 ``make handoff`` builds the folders of both revisions.
 Every length, power and area above that no run has given is an estimate.

@@ -218,3 +218,28 @@ Both levels ran whole with ``--record``, and the renewed runs/signoff.csv landed
 
 The run was stopped in the top ECO's whole run, where frozen, equiv, rtl, placement, corners, crossings, bench and coverage had passed, and slack (-14.8 ps, egress1_tready into u_pipe1) and electrical (one slew of 323.6 ps against 320 ps) had failed; its drc, record and the change count and cycle-exactness steps did not run.
 The lock check, not applicable in the clone, passes in the project's tree on the same files.
+
+Top ECO on the frozen base
+--------------------------
+
+The top ECO of commit bc893b2 (script on the base databases of e86ea7b, built by ``make eco-top``) ran whole with ``--record`` in the project's own build, on cores 7 to 14 (124 minutes, drc 7,449 s of it).
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       5 of 5 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  levels       0 of 1 items passed
+           fail qrx_pipe: no run of its own has judged this GDS; see 'signoff help levels'
+   figures: ... setup_slack_ns=0.001545 hold_slack_ns=0.002219 ... die_area_um2=2.1623e+05 ... power_mw=20.28
+   SIGNOFF FAIL qrx_top_eco (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+
+Setup is +1.5 ps at SS and hold +2.2 ps at FF, against +1.4 ps and +2.9 ps in the flow's own final report on the same extractor.
+The one failure is of the run's order, not of the layout: the partition ECO's whole run that judged this partition GDS (sha256 2e7f63ba...) was made in the clean ``make signoff``'s build folder, and none had run in the project's own build, where the levels check looks.
+``make signoff`` runs the partition ECO's sign-off ahead of the top's in one build, so it does not meet this.
+A whole partition ECO run was started in the project's build after this one; a top ECO run after it is still to come.

@@ -16,7 +16,7 @@ The frozen base for the ECO revision is commit e86ea7b: both base levels give SI
 This pass closed the top ECO on that base and wrote the hand-off (issue of the ECO revision; runs/eco_room.rst, runs/handoff.rst).
 The figures below name their run: the base's whole sign-off runs with `--record` from one `make signoff` on a clean checkout (started on commit 40fb553, whose partition files are those of e86ea7b, and fast-forwarded to e86ea7b before its top steps), the partition ECO's whole run with `--record` in that same `make signoff`, and the top ECO's whole run with `--record` started on commit bc893b2.
 Every slack through an SRAM rests on the kit's typical-only SRAM model, so those figures are estimates.
-Three of the four levels (both base levels and the partition ECO) have given SIGNOFF PASS with `--record`; the top ECO's whole run with `--record` was still in drc when this commit landed, with every check done by then passing. No `make signoff` from a clean checkout has run through both revisions and no `signoff run --release` has been made: release 1.0 is **not declared** and the design is **not signed off** (signoff/pending).
+Three of the four levels (both base levels and the partition ECO) have given SIGNOFF PASS with `--record`; the top ECO's whole run with `--record` passed 29 checks, timing, drc and lvs among them, and failed only levels, because the partition ECO's own run that judged the same partition GDS had been made in another build folder (runs/signoff_record.rst). No `make signoff` from a clean checkout has run through both revisions and no `signoff run --release` has been made: release 1.0 is **not declared** and the design is **not signed off** (signoff/pending).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -42,7 +42,7 @@ Three of the four levels (both base levels and the partition ECO) have given SIG
 | channels between partitions | at most 12 um | 11.8 um | top target check |
 | SLVT share | at most 25% of cells | partition 4.4%, top 3.2% (final netlists) | `make targets-pipe-final`, top target check |
 | ECO: partition | sign-off with 2% of cells added or moved | SIGNOFF PASS with `--record`; 0.84% of cells added or moved; 712 clock cells equal | partition ECO sign-off run in the clean `make signoff`, `make eco-changes`, `make eco-clock-cells` |
-| ECO: top | sign-off with 5% of cells added or moved, clock cells as in the base | whole run with `--record` started on bc893b2: at this commit 27 checks done and passed (slack: setup +1.5 ps at SS, hold +2.2 ps at FF; electrical, frozen, equiv, rtl, lvs, ir, bench, gatesim, coverage, mutants), drc and the last checks still running; 4.77% of cells added or moved (1,527 added, 930 moved, 645 removed); 1,558 clock cells equal in name, master and place | top ECO sign-off run on bc893b2, `make eco-changes`, `make eco-clock-cells` (runs/eco_room.rst) |
+| ECO: top | sign-off with 5% of cells added or moved, clock cells as in the base | whole run with `--record` on bc893b2: 29 checks pass (setup +1.5 ps at SS, hold +2.2 ps at FF, electrical, frozen, equiv, rtl, drc, lvs, ir, bench, gatesim, coverage, mutants), levels fails because the partition ECO's own run was in another build folder (SIGNOFF FAIL); 4.77% of cells added or moved (1,527 added, 930 moved, 645 removed); 1,558 clock cells equal in name, master and place | top ECO sign-off run on bc893b2, `make eco-changes`, `make eco-clock-cells` (runs/eco_room.rst) |
 | cycle-exactness of the revisions | proved at both levels | both levels' ECO netlists equal to the base's, register for register (partition 9,270 and top 14,980 registers paired) | `make cycle-exact` on the ECO of bc893b2 |
 | hand-off views | both revisions, both levels | GDS, LEF, SS/TT/FF Liberty, netlist, SPEF, SDC per mode and pin order of each level in build/handoff/base and build/handoff/eco; 130 command pins move from the north to the south edge, no other pin changes | `make handoff` on bc893b2 (runs/handoff.rst) |
 | table capacity, random CIDs | about 90% planned | about 71% at the first rejection (the specified walk cycles) | lookup unit test |
@@ -60,7 +60,7 @@ Closed:
 * CI: `.ci/run` runs coverage and mutants at both levels in three pinned lanes; the landing of commit 3a35eaa passed it in 1,482 s (24.7 minutes), over the 20-minute aim.
 
 Open:
-* The top ECO's whole sign-off run with `--record` (started on bc893b2) had not ended at this landing; its verdict goes into the next commit.
+* The top ECO: SIGNOFF FAIL on levels alone (the partition ECO's run in the same build is needed first); a partition ECO run in the project's build and then a top ECO whole run are still to come.
 * Release 1.0: one `make signoff` from a clean checkout through every level of both revisions and the hand-off, then `signoff run --release` on each configuration. Neither has run on this commit; until they have, the design is not released.
 * CI takes about 25 minutes against the 20-minute aim; the top's mutant check is the long pole.
 * Weaknesses: a single pipe missing alone sends a record every 4 cycles (5 behind a link stage), and a pair with one of pipes 0 to 3 carries 0.4 records a cycle, below the port's 0.5 (`make miss-link`); the RTL's checks stay off for up to 16 core cycles after the first core reset (design review, L2); the partition's mutant 108 is a real fault at 7 or more batch slots that the bench catches only at 16; counters are read under traffic with every command applied before it, so the outcome counters and the entries and stash registers are not read while commands change them; the design is 1.9 times the planned 213,000 cells (about 400,000 routed, block total); the top's IR check reads each partition's drop at the middle of its supply pins; the router's own extraction, used by the repairs before the top's last round and by the partition, reads long coupled wires up to 30% faster than sign-off's; the top's register branches are balanced at SS, and at FF the pipes' registers come 15 to 25 ps after the top's, which the hold repair pads on the ingress inputs; the top ECO's hold slack is small (+2.9 ps at FF in the flow's report); the hand-off's timing views drop the path exceptions between `clk` and `ring_clk`, so they are tighter than the constraints there (integration notes).
