@@ -242,4 +242,13 @@ The top ECO of commit bc893b2 (script on the base databases of e86ea7b, built by
 Setup is +1.5 ps at SS and hold +2.2 ps at FF, against +1.4 ps and +2.9 ps in the flow's own final report on the same extractor.
 The one failure is of the run's order, not of the layout: the partition ECO's whole run that judged this partition GDS (sha256 2e7f63ba...) was made in the clean ``make signoff``'s build folder, and none had run in the project's own build, where the levels check looks.
 ``make signoff`` runs the partition ECO's sign-off ahead of the top's in one build, so it does not meet this.
-A whole partition ECO run was started in the project's build after this one; a top ECO run after it is still to come.
+The partition ECO then ran whole with ``--record`` in the project's build (47.5 minutes), and the top ECO's levels check alone, run after it with its own output folder, finds that run::
+
+   SIGNOFF PASS qrx_pipe_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   (setup +12.2 ps, hold +9.8 ps)
+   signoff run signoff/qrx_top_eco.toml --only levels --out build/signoff/levels_top_eco
+   FAIL  levels       1 of 2 items passed
+           fail pending/*: nothing fails under the pending row qrx_top_eco:levels: remove the row
+
+The item of the partition passes there, and the other item only names the pending row of the earlier run, which is now kept under a project key.
+A whole top ECO run in the same build is still to come.

@@ -60,7 +60,7 @@ Closed:
 * CI: `.ci/run` runs coverage and mutants at both levels in three pinned lanes; the landing of commit 3a35eaa passed it in 1,482 s (24.7 minutes), over the 20-minute aim.
 
 Open:
-* The top ECO: SIGNOFF FAIL on levels alone (the partition ECO's run in the same build is needed first); a partition ECO run in the project's build and then a top ECO whole run are still to come.
+* The top ECO: SIGNOFF FAIL on levels alone in its recorded whole run; the partition ECO's whole run in the project's build has since given SIGNOFF PASS and the levels check alone passes on it, but the top ECO's whole run has not been repeated.
 * Release 1.0: one `make signoff` from a clean checkout through every level of both revisions and the hand-off, then `signoff run --release` on each configuration. Neither has run on this commit; until they have, the design is not released.
 * CI takes about 25 minutes against the 20-minute aim; the top's mutant check is the long pole.
 * Weaknesses: a single pipe missing alone sends a record every 4 cycles (5 behind a link stage), and a pair with one of pipes 0 to 3 carries 0.4 records a cycle, below the port's 0.5 (`make miss-link`); the RTL's checks stay off for up to 16 core cycles after the first core reset (design review, L2); the partition's mutant 108 is a real fault at 7 or more batch slots that the bench catches only at 16; counters are read under traffic with every command applied before it, so the outcome counters and the entries and stash registers are not read while commands change them; the design is 1.9 times the planned 213,000 cells (about 400,000 routed, block total); the top's IR check reads each partition's drop at the middle of its supply pins; the router's own extraction, used by the repairs before the top's last round and by the partition, reads long coupled wires up to 30% faster than sign-off's; the top's register branches are balanced at SS, and at FF the pipes' registers come 15 to 25 ps after the top's, which the hold repair pads on the ingress inputs; the top ECO's hold slack is small (+2.2 ps at FF in its sign-off run, +2.9 ps in the flow's report); the hand-off's timing views drop the path exceptions between `clk` and `ring_clk`, so they are tighter than the constraints there (integration notes).
