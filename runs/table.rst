@@ -447,3 +447,30 @@ Slacks are at SS in ps, hold at SS and FF, overflow from global routing, area in
      - 989 tracks
      - 0 by the router
      - 8,477
+   * - top ECO on the room, script of e86ea7b (base e86ea7b), change count 6.61%
+     - top
+     - ECO, fill and GDS
+     - -13.6
+     - -13.6
+     - 39.6 SS, 14.0 FF
+     - incremental
+     - 0 by the router
+     - 8,631
+   * - top ECO, unchanged cells locked, hold 8 ps keeping the setup margin, slew drivers released (commit bc893b2), change count 4.77%; sign-off setup +1.5, hold +2.2 FF, 29 checks pass, levels fails (partition run in another build)
+     - top
+     - ECO, fill and GDS
+     - 1.4
+     - 0
+     - 39.0 SS, 2.9 FF
+     - incremental
+     - 0 by the router
+     - 8,589
+   * - partition ECO again in the project's build (files of c053093's ECO on the frozen base), SIGNOFF PASS with --record
+     - partition
+     - ECO, fill and GDS
+     - 12.2 (sign-off)
+     - 0
+     - 9.8 FF (sign-off)
+     - incremental
+     - 0 by the router
+     - n/a
