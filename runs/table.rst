@@ -473,4 +473,4 @@ Slacks are at SS in ps, hold at SS and FF, overflow from global routing, area in
      - 9.8 FF (sign-off)
      - incremental
      - 0 by the router
-     - n/a
+     - 6,665
