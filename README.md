@@ -57,7 +57,7 @@ Closed:
 * The top ECO's layout: 4.77% of the top changed against the 5% limit, no clock cell added, moved or resized (`make eco-clock-cells`), the moved registers on the base's room leaves (runs/eco_room.rst).
 * Both revisions proved cycle-exact at both levels (`make cycle-exact`), and the scan shift and four-state reset runs pass on both revisions' netlists.
 * The hand-off of both revisions (`make handoff`; integration notes, section Deliverables).
-* CI: `.ci/run` runs coverage and mutants at both levels in three pinned lanes; the landing of commit 3a35eaa passed it in 1,482 s (24.7 minutes), over the 20-minute aim.
+* CI: `.ci/run` runs coverage and mutants at both levels in three pinned lanes; a clean clone of commit 03fc17f with an empty HOME passed 7 of 7 steps in 26.5 minutes on an idle machine (lanes 1,589 s, the top's mutant check the longest), and the landing of 3a35eaa passed it in 1,482 s; both are over the 20-minute aim.
 
 Open:
 * The top ECO: SIGNOFF FAIL on levels alone in its recorded whole run; the partition ECO's whole run in the project's build has since given SIGNOFF PASS and the levels check alone passes on it, but the top ECO's whole run has not been repeated.
