@@ -91,32 +91,102 @@ ci-early-top: build/qrx_top/synth.v
 	$(PINNED) signoff run signoff/qrx_top.toml --early build/qrx_top/synth.v -j $(CI_JOBS) --out build/ci/early_top
 
 # SIGN-OFF
-# Both levels from RTL to GDS and both revisions, each whole sign-off one at a time
-# because each takes most of the memory, and the project's own checks:
-# targets that sign-off does not measure, scan shift and four-state reset
-# on the routed netlists, flat timing of the block, and the ECO netlists
-# proved cycle-exact to the base's. Every step runs even when an earlier one
-# failed, and the summary line counts them.
-SIGNOFF_STEPS := signoff-pipe signoff-top targets-pipe targets-pipe-final targets-top netlist-checks flat signoff-eco-pipe signoff-eco-top eco-changes eco-clock-cells cycle-exact handoff
+# Both levels from RTL to GDS and both revisions, each level's whole sign-off
+# run with --record, and the project's own checks: targets that sign-off does
+# not measure, scan shift and four-state reset on the routed netlists, flat
+# timing of the block, the ECO's change count and clock cells, the ECO
+# netlists proved cycle-exact to the base's, and the hand-off views.
+# The steps run in two lanes. The layouts and the own checks run one after
+# another on the cores in SIGNOFF_LANE_CPUS (the partition's layout, alone at
+# first, on its usual cores). Of the whole runs, the two partitions' go side by
+# side, each on cores of its own, and then the two tops one at a time on
+# SIGNOFF_TOP_CPUS, since a top's run takes most of the memory. A top runs
+# after its partition's run, whose report its levels check reads. Every step
+# runs even when an earlier one failed: a step's log, status and seconds go
+# to build/signoff_steps, and the summary line counts them. The layouts keep
+# the thread counts of their own targets, so their databases repeat.
+SIGNOFF_STEPS := layout-pipe run-qrx_pipe layout-top layout-eco-pipe run-qrx_pipe_eco layout-eco-top \
+	targets-pipe targets-pipe-final targets-top netlist-checks flat eco-changes eco-clock-cells cycle-exact \
+	run-qrx_top run-qrx_top_eco handoff
+SIGNOFF_LANE_CPUS ?= 0-4
+SIGNOFF_PIPE_CPUS ?= 8-14
+SIGNOFF_PIPE_JOBS ?= 7
+SIGNOFF_ECO_PIPE_CPUS ?= 0-7
+SIGNOFF_ECO_PIPE_JOBS ?= 8
+SIGNOFF_TOP_CPUS ?= 3-14
+SIGNOFF_TOP_JOBS ?= 10
+STEPS := build/signoff_steps
 
 signoff:
-	@passed=0; failed=0; missed=""; \
+	@rm -rf $(STEPS); mkdir -p $(STEPS); start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j 4 $(foreach step,$(SIGNOFF_STEPS),$(STEPS)/$(step).status); \
+	passed=0; failed=0; missed=""; \
 	for step in $(SIGNOFF_STEPS); do \
-		echo "=== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); \
+		status=$$(cat $(STEPS)/$$step.status 2>/dev/null || echo none); \
+		echo "=== $$step (exit $$status, $$(cat $(STEPS)/$$step.seconds 2>/dev/null || echo ?) s)"; \
+		cat $(STEPS)/$$step.log 2>/dev/null || echo "no log"; \
+		if [ "$$status" = 0 ]; then passed=$$((passed+1)); \
 		else failed=$$((failed+1)); missed="$$missed $$step"; fi; \
 	done; \
+	echo "all steps done after $$(( $$(date +%s) - start )) s"; \
 	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: signoff-pipe signoff-top
+# One step: its log, exit status and seconds. The step's own failure is kept
+# in its status, so that the steps after it still run.
+$(STEPS)/%.status:
+	@begin=$$(date +%s); echo "start $* at $$(date -u +%H:%M:%S)"; \
+	$(MAKE) --no-print-directory $(STEP_ARGS_$*) $* > $(STEPS)/$*.log 2>&1 < /dev/null; \
+	status=$$?; echo $$(( $$(date +%s) - begin )) > $(STEPS)/$*.seconds; echo $$status > $@; \
+	echo "done $*: exit $$status after $$(cat $(STEPS)/$*.seconds) s"
 
+# The lane of the layouts and own checks, one step after another
+LANE_STEPS := layout-top layout-eco-pipe layout-eco-top targets-pipe targets-pipe-final targets-top \
+	netlist-checks flat eco-changes eco-clock-cells cycle-exact handoff
+$(STEPS)/layout-top.status: $(STEPS)/layout-pipe.status
+$(STEPS)/layout-eco-pipe.status: $(STEPS)/layout-top.status
+$(STEPS)/layout-eco-top.status: $(STEPS)/layout-eco-pipe.status
+$(STEPS)/targets-pipe.status: $(STEPS)/layout-eco-top.status
+$(STEPS)/targets-pipe-final.status: $(STEPS)/targets-pipe.status
+$(STEPS)/targets-top.status: $(STEPS)/targets-pipe-final.status
+$(STEPS)/netlist-checks.status: $(STEPS)/targets-top.status
+$(STEPS)/flat.status: $(STEPS)/netlist-checks.status
+$(STEPS)/eco-changes.status: $(STEPS)/flat.status
+$(STEPS)/eco-clock-cells.status: $(STEPS)/eco-changes.status
+$(STEPS)/cycle-exact.status: $(STEPS)/eco-clock-cells.status
+$(STEPS)/handoff.status: $(STEPS)/cycle-exact.status
+$(foreach step,$(LANE_STEPS),$(eval STEP_ARGS_$(step) := CPUS=$(SIGNOFF_LANE_CPUS)))
+
+# The lane of the whole runs
+$(STEPS)/run-qrx_pipe.status: $(STEPS)/layout-pipe.status
+$(STEPS)/run-qrx_pipe_eco.status: $(STEPS)/layout-eco-pipe.status
+$(STEPS)/run-qrx_top.status: $(STEPS)/layout-top.status $(STEPS)/run-qrx_pipe.status $(STEPS)/run-qrx_pipe_eco.status
+$(STEPS)/run-qrx_top_eco.status: $(STEPS)/layout-eco-top.status $(STEPS)/run-qrx_pipe_eco.status $(STEPS)/run-qrx_top.status
+STEP_ARGS_run-qrx_pipe := RUN_CPUS=$(SIGNOFF_PIPE_CPUS) RUN_JOBS=$(SIGNOFF_PIPE_JOBS)
+STEP_ARGS_run-qrx_pipe_eco := RUN_CPUS=$(SIGNOFF_ECO_PIPE_CPUS) RUN_JOBS=$(SIGNOFF_ECO_PIPE_JOBS)
+STEP_ARGS_run-qrx_top := RUN_CPUS=$(SIGNOFF_TOP_CPUS) RUN_JOBS=$(SIGNOFF_TOP_JOBS)
+STEP_ARGS_run-qrx_top_eco := RUN_CPUS=$(SIGNOFF_TOP_CPUS) RUN_JOBS=$(SIGNOFF_TOP_JOBS)
+
+.PHONY: layout-pipe layout-top layout-eco-pipe layout-eco-top signoff-pipe signoff-top
+
+layout-pipe: pipe spef-pipe
+layout-top: top
+layout-eco-pipe: eco-pipe
+layout-eco-top: eco-top
+
+# A whole run of one configuration on its layout as it stands
+RUN_CPUS ?= $(CPUS)
+RUN_JOBS ?= 8
+run-%:
+	taskset -c $(RUN_CPUS) signoff run signoff/$*.toml -j $(RUN_JOBS) --record --out build/signoff/$*
+
+# A level's layout and its whole run, one after the other
 signoff-pipe:
 	$(MAKE) --no-print-directory pipe
 	$(MAKE) --no-print-directory spef-pipe
-	signoff run signoff/qrx_pipe.toml -j 8 --record --out build/signoff/qrx_pipe
+	$(MAKE) --no-print-directory run-qrx_pipe
 
 signoff-top:
 	$(MAKE) --no-print-directory top
-	signoff run signoff/qrx_top.toml -j 8 --record --out build/signoff/qrx_top
+	$(MAKE) --no-print-directory run-qrx_top

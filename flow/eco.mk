@@ -73,11 +73,11 @@ $(ECO_TOP_BUILD)/qrx_top.gds: $(ECO_TOP_BUILD)/gds.key
 # SIGN-OFF
 signoff-eco-pipe:
 	$(MAKE) --no-print-directory eco-pipe
-	signoff run signoff/qrx_pipe_eco.toml -j 8 --record --out build/signoff/qrx_pipe_eco
+	$(MAKE) --no-print-directory run-qrx_pipe_eco
 
 signoff-eco-top:
 	$(MAKE) --no-print-directory eco-top
-	signoff run signoff/qrx_top_eco.toml -j 8 --record --out build/signoff/qrx_top_eco
+	$(MAKE) --no-print-directory run-qrx_top_eco
 
 # CHANGES
 # Cells added and moved against each level's limit: 2% of the partition's
