@@ -134,10 +134,11 @@ signoff:
 	[ $$failed -eq 0 ]
 
 # One step: its log, exit status and seconds. The step's own failure is kept
-# in its status, so that the steps after it still run.
+# in its status, so that the steps after it still run. Inside a step, make runs
+# one job at a time, as the step's own target was written for.
 $(STEPS)/%.status:
 	@begin=$$(date +%s); echo "start $* at $$(date -u +%H:%M:%S)"; \
-	$(MAKE) --no-print-directory $(STEP_ARGS_$*) $* > $(STEPS)/$*.log 2>&1 < /dev/null; \
+	$(MAKE) --no-print-directory -j 1 $(STEP_ARGS_$*) $* > $(STEPS)/$*.log 2>&1 < /dev/null; \
 	status=$$?; echo $$(( $$(date +%s) - begin )) > $(STEPS)/$*.seconds; echo $$status > $@; \
 	echo "done $*: exit $$status after $$(cat $(STEPS)/$*.seconds) s"
 
