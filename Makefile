@@ -14,7 +14,7 @@ SHELL := /bin/bash
 -include tests/eco/cycle_exact.mk
 -include flow/handoff.mk
 
-.PHONY: help ci signoff
+.PHONY: help ci signoff release
 
 help:
 	@echo "targets: signoff ci model bench bench-sim throughput pipe views-pipe top netlist-checks flat spef-pipe targets-pipe targets-top equivalence-pipe"
@@ -117,14 +117,16 @@ SIGNOFF_TOP_CPUS ?= 3-14
 SIGNOFF_TOP_JOBS ?= 10
 STEPS := build/signoff_steps
 
-signoff:
-	@rm -rf $(STEPS); mkdir -p $(STEPS); start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k -j 4 $(foreach step,$(SIGNOFF_STEPS),$(STEPS)/$(step).status); \
+# $(call run_steps,FOLDER,STEPS): the steps' status files, side by side as
+# their rules allow, then each step's log and a summary line
+define run_steps
+	@rm -rf $(1); mkdir -p $(1); start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j 4 $(foreach step,$(2),$(1)/$(step).status); \
 	passed=0; failed=0; missed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-		status=$$(cat $(STEPS)/$$step.status 2>/dev/null || echo none); \
-		echo "=== $$step (exit $$status, $$(cat $(STEPS)/$$step.seconds 2>/dev/null || echo ?) s)"; \
-		cat $(STEPS)/$$step.log 2>/dev/null || echo "no log"; \
+	for step in $(2); do \
+		status=$$(cat $(1)/$$step.status 2>/dev/null || echo none); \
+		echo "=== $$step (exit $$status, $$(cat $(1)/$$step.seconds 2>/dev/null || echo ?) s)"; \
+		cat $(1)/$$step.log 2>/dev/null || echo "no log"; \
 		if [ "$$status" = 0 ]; then passed=$$((passed+1)); \
 		else failed=$$((failed+1)); missed="$$missed $$step"; fi; \
 	done; \
@@ -132,15 +134,22 @@ signoff:
 	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+endef
+
+signoff:
+	$(call run_steps,$(STEPS),$(SIGNOFF_STEPS))
 
 # One step: its log, exit status and seconds. The step's own failure is kept
 # in its status, so that the steps after it still run. Inside a step, make runs
 # one job at a time, as the step's own target was written for.
-$(STEPS)/%.status:
+define run_step
 	@begin=$$(date +%s); echo "start $* at $$(date -u +%H:%M:%S)"; \
-	$(MAKE) --no-print-directory -j 1 $(STEP_ARGS_$*) $* > $(STEPS)/$*.log 2>&1 < /dev/null; \
-	status=$$?; echo $$(( $$(date +%s) - begin )) > $(STEPS)/$*.seconds; echo $$status > $@; \
-	echo "done $*: exit $$status after $$(cat $(STEPS)/$*.seconds) s"
+	$(MAKE) --no-print-directory -j 1 $(STEP_ARGS_$*) $* > $(@D)/$*.log 2>&1 < /dev/null; \
+	status=$$?; echo $$(( $$(date +%s) - begin )) > $(@D)/$*.seconds; echo $$status > $@; \
+	echo "done $*: exit $$status after $$(cat $(@D)/$*.seconds) s"
+endef
+$(STEPS)/%.status:
+	$(run_step)
 
 # The lane of the layouts and own checks, one step after another
 LANE_STEPS := layout-top layout-eco-pipe layout-eco-top targets-pipe targets-pipe-final targets-top \
@@ -191,3 +200,28 @@ signoff-pipe:
 signoff-top:
 	$(MAKE) --no-print-directory top
 	$(MAKE) --no-print-directory run-qrx_top
+
+# RELEASE
+# After make signoff, on its layouts: each configuration's whole run with
+# --release, which compares the figures with the record in runs/signoff.csv
+# and lets nothing stand open. The partitions' runs go side by side, then the
+# tops one at a time, on the cores of make signoff's runs; each report is in
+# build/signoff/NAME_release, and each step's log in build/release_steps.
+RELEASE_STEPS := release-qrx_pipe release-qrx_pipe_eco release-qrx_top release-qrx_top_eco
+RELEASED := build/release_steps
+
+release:
+	$(call run_steps,$(RELEASED),$(RELEASE_STEPS))
+
+$(RELEASED)/%.status:
+	$(run_step)
+
+$(RELEASED)/release-qrx_top.status: $(RELEASED)/release-qrx_pipe.status $(RELEASED)/release-qrx_pipe_eco.status
+$(RELEASED)/release-qrx_top_eco.status: $(RELEASED)/release-qrx_top.status
+STEP_ARGS_release-qrx_pipe := $(STEP_ARGS_run-qrx_pipe)
+STEP_ARGS_release-qrx_pipe_eco := $(STEP_ARGS_run-qrx_pipe_eco)
+STEP_ARGS_release-qrx_top := $(STEP_ARGS_run-qrx_top)
+STEP_ARGS_release-qrx_top_eco := $(STEP_ARGS_run-qrx_top_eco)
+
+release-%:
+	taskset -c $(RUN_CPUS) signoff run signoff/$*.toml --release -j $(RUN_JOBS) --out build/signoff/$*_release
