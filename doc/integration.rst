@@ -1,7 +1,7 @@
 QRX integration notes
 =====================
 
-QRX is delivered as one hard block, ``qrx_top``, 222.5 x 1,023.8 um in ASAP7, containing eight hardened copies of the partition ``qrx_pipe``.
+QRX is delivered as one hard block, ``qrx_top``, 215.5 x 1,003.3 um in ASAP7, containing eight hardened copies of the partition ``qrx_pipe``.
 It ships in two revisions: the base, for the current chip floorplan, and the ECO, for the next one, in which the command bus moves to the south edge and the chip's port budgets are tighter.
 Both revisions are cycle-exact to each other.
 The ports and registers are specified in the QRX interface, and the structure, budgets and floorplans in the QRX specification.
@@ -176,8 +176,8 @@ Every port has a buffer at the top.
 Floorplan and pins
 ------------------
 
-The block is 222.5 x 1,023.8 um with the partitions stacked, pipe 0 at the south.
-It was planned at 200 x 920 um, and grew with the partition after the partition's first synthesis (QRX specification, section Partition).
+The block is 215.5 x 1,003.3 um with the partitions stacked, pipe 0 at the south.
+It was planned at 200 x 920 um and grew with the partition, whose outline at RTL freeze it follows (QRX specification, section Block, and run record 'Outline at RTL freeze').
 It routes signals up to M7, and M8 and M9 carry its power grid, so the chip routes no signal over it.
 
 .. list-table:: Pin edges
@@ -214,7 +214,7 @@ It routes signals up to M7, and M8 and M9 carry its power grid, so the chip rout
      - north
      - north
 
-Pipe ``n`` starts about ``18 + 124.9 n`` um from the south edge and is 113.1 um high, with 11.8 um channels between the pipes.
+Pipe ``n`` starts about ``24 + 120.9 n`` um from the south edge, above the 24 um south strip, and is 109.1 um high, with 11.8 um channels between the pipes.
 Each datagram port stands level with the partition pin that it feeds, on the west and east edges on M4.
 North and south edge pins are on M5.
 On the north edge the commands take the west half, the misses the next fifth and the ring the east part, with ``ring_clk`` at 84% of the width.
