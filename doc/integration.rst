@@ -233,19 +233,19 @@ In mode ``shift`` both clocks run at 10 ns, and the ring chain shifts on ``ring_
 
    * - ``scan_in`` and ``scan_out`` bits
      - chain
-     - length (estimate)
+     - length (flops)
    * - ``10 n`` to ``10 n + 9`` (``n`` = 0 to 7)
      - chains 0 to 9 of ``u_pipe{n}``, passed through
-     - about 953 flops
+     - 924 or 925
    * - 80 to 94
      - the top's own core chains
-     - about 980 flops
+     - at most 962
    * - 95
      - the ring chain
-     - about 170 flops
+     - 166
 
-The ECO adds the moved command flops to an existing top core chain and takes them from another, so chain lengths differ between the revisions.
-Each revision's chain lengths are delivered with its netlist.
+The lengths are those traced on the routed netlists (run record 'Scan shift and four-state reset on the layout netlists', sections Results and Second pass).
+The moved command flops stay on their chains in the ECO, and the netlist checks trace the same 96 chains of 166 to 962 flops on the ECO's netlists (run record 'Hand-off of both revisions', section Rebuild on the kept ECO).
 
 Power
 -----
