@@ -251,12 +251,13 @@ Power
 -----
 
 The supply is 0.63 V at SS, and the static drop inside the block stays within 2% per rail.
-The block expects one bump per rail every 50 um each way, each on a 15 um pad over an 8 um M9 strap.
-VDD bumps start 12.5 um from the west edge and 10 um from the south edge, and VSS bumps lie half a pitch east and north of them, so the pattern is symmetric about the middle channel.
-M8 straps (1.6 um wide, 10 um pitch) run west to east over the whole block.
-Each pipe's east macro column draws about 9 mW on 34 x 84 um, and one bump column of each rail is to lie over those columns, which the larger block still needs.
+The block expects one bump per rail every 50 um each way, each on a 15 um pad over three M9 straps 1.98 um wide at 5.6 um pitch.
+VDD bumps start 12.5 um from the west edge and 10 um from the south edge, and VSS bumps lie half a pitch east and north of them, so the pattern is symmetric about the middle of channel 3/4.
+M8 straps (1.76 um wide, 5.6 um pitch) run west to east over the whole block (run record 'Sign-off of the first full pass', sections Top: static drop and Top).
+Each pipe's east macro column draws about 9 mW on 34 x 84 um, and the bump plan put one column of each rail over those columns in the planned 200 um block.
+No run record shows where the columns of the 215.5 um block lie against them.
 The SRAMs draw 15 mW per pipe, 120 mW in all.
-The block's total power is not yet known and will come from the testbench's workload run.
+On the testbench's workload at SS in mode ``func`` the base block draws 269.0 mW and each partition 31.1 mW, by sign-off's power check (run record 'Sign-off of the first full pass', sections Base of the closure pass and Partition).
 The early IR analysis of the top assumed about 400 mW in all, with 45 mW per pipe (estimate).
 
 Status
