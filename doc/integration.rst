@@ -3,7 +3,7 @@ QRX integration notes
 
 QRX is delivered as one hard block, ``qrx_top``, 215.5 x 1,003.3 um in ASAP7, containing eight hardened copies of the partition ``qrx_pipe``.
 It ships in two revisions: the base, for the current chip floorplan, and the ECO, for the next one, in which the command bus moves to the south edge and the chip's port budgets are tighter.
-Both revisions are cycle-exact to each other.
+Both revisions are cycle-exact to each other (run record 'Top ECO on the base's room', section Change count and the egress readies).
 The ports and registers are specified in the QRX interface, and the structure, budgets and floorplans in the QRX specification.
 
 Deliverables
@@ -264,6 +264,7 @@ Status
 ------
 
 Both levels of the base revision are routed and give SIGNOFF PASS in a whole sign-off run with ``--record``.
-The partition ECO gives SIGNOFF PASS, and the top ECO passes every check of its whole sign-off run but levels, which wants the partition ECO's run in the same build folder (project README, section Status).
+The partition ECO gives SIGNOFF PASS, and the top ECO passes every check of its whole sign-off run but levels, which wanted the partition ECO's run in the same build folder.
+Run alone after the partition ECO's run was made there, the levels check passes its item of the partition, and a whole top ECO run in one build is still to come (run record 'Sign-off of the first full pass', section Top ECO on the frozen base).
 ``make handoff`` builds the folders of both revisions.
 Every length, power and area above that no run has given is an estimate.
