@@ -51,7 +51,7 @@ The plan was changed for every finding, and each change is covered by a named te
    * - R8
      - The regions sum to 175 um plus halos, and 170 x 94 um leaves 3,975 um2 for about 4,800 um2 of final cells.
      - serious
-     - Outline from the projected final area, 180 x 100 um, and the block 200 x 920 um. The first synthesis projects 202.5 x 113.1 um, which the specification adopts, with the block at 222.5 x 1,023.8 um (QRX specification, section Partition).
+     - Outline from the projected final area, 180 x 100 um, and the block 200 x 920 um. The first synthesis projected 202.5 x 113.1 um, and the outline at RTL freeze is 195.5 x 109.1 um, with the block at 215.5 x 1,003.3 um (QRX specification, section Partition, and run record 'Outline at RTL freeze').
      - first synthesis area, and placed utilization from the project's floorplan check in CI
    * - R9
      - About 130 new command flops on the south strip's frozen leaves raise a leaf's clock-pin slew from about 25 ps to about 95 ps at TT, over the 60 ps bar.
