@@ -140,14 +140,15 @@ These cases passed without a fault:
   Each access was answered ``ok`` or ``error``, each read of ``entries``, ``stash`` and ``batch_timeout`` that came back ``ok`` carried the right data, and so did the first access after each reset.
 * 95 writes and 400 reads at random addresses, with owners at both ends of both chains in random order and each write followed at once by a read.
 * A ring reset at 40 points of an access, and 40 commands with random reserved bits, which all pipes took with bits 123:88 clear and all other bits intact.
-* Latency and rate as the specification gives them: the first beat 8 cycles after ``miss_valid`` (9 for pipes 0 to 3), the credit back after 6 cycles (8), one pipe alone at one record in 3 cycles (4), and all groups of two or three pipes, pipes 0 to 3, pipes 4 to 7 and all eight at the port limit of one record in two cycles.
+* Latency and rate as the specification then gave them: the first beat 8 cycles after ``miss_valid`` (9 for pipes 0 to 3), the credit back after 6 cycles (8), one pipe alone at one record in 3 cycles (4), and all groups of two or three pipes, pipes 0 to 3, pipes 4 to 7 and all eight at the port limit of one record in two cycles.
+  With the link and skid registers added below, the QRX specification, section Miss merge, gives the first beat after 9 cycles (10), the credit back after 8 (10) and one pipe alone at one record every 4 cycles (5).
 * Behind a link stage both queues of a pipe hold the true value at the head and the complement at the tail, and without a stage the reverse, as before the change.
 * The wire counts of the run record and of the specification's table follow exactly from the RTL, with 692 wires over pipe 7 and 70 response wires into channel 3/4.
 
 A copy of the slice that sends without a credit made the credit and queue checks of the RTL fire, and a copy of the hub that collects answers without clearing at the request failed the register reads, so the testbench sees both faults.
 
 After this review the slice's link register and the merge's skid register were added, and the same testbench found that pairs of pipes no longer reach the port's limit: a pair with one of pipes 0 to 3, each missing in every other cycle, carries 800 records in 2,000 cycles.
-The QRX specification (section Miss links) now gives that rate, and ``make miss-link`` measures it, with three pipes at the limit.
+The QRX specification (section Miss merge) now gives that rate, and ``make miss-link`` measures it, with three pipes at the limit.
 
 Review of the base's closure and the ECO
 ----------------------------------------
