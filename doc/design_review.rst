@@ -173,7 +173,7 @@ Each is covered by a named run or check.
      - Both extractors were measured at both levels, the top's last repair round and final report time the open extractor that sign-off runs, and the derate is gone.
      - run record of the extraction correlation; the ECO's final report against the top ECO's sign-off slack
    * - C3
-     - Up to nine hold buffers on datagram port paths, and the top grew from 26,694 to 57,370 cells.
+     - Up to nine hold buffers on datagram port paths, and the top grew from 26,694 to 57,364 cells (run record 'Cells added to the top by the layout flow').
      - Hold padding only where FF needs it.
      - ``make additions-top`` (hold buffers 14,465 to 7,498, none left on the egress data)
    * - C4
