@@ -1,7 +1,7 @@
 QRX design review
 =================
 
-The first plan of QRX was read by reviewers who had no part in it, and each finding is backed by a concrete failing case.
+Each finding on the first plan of QRX is backed by a concrete failing case.
 The plan was changed for every finding, and each change is covered by a named test or run.
 
 .. list-table:: Findings on the first plan
@@ -26,8 +26,8 @@ The plan was changed for every finding, and each change is covered by a named te
    * - R3
      - Eight slots fill together, or two new connections arrive two cycles apart with every slot full, and a record lands in a region not yet read out.
      - serious
-     - One free list of records, freed on readout, closes only on complete datagrams, a close on a low free list, and readout at twice the write rate.
-     - testbench run ``test=batch`` at ``BATCH_SLOTS`` 4 (cap, back-to-back evictions, timeouts, low free list, descriptor backpressure), descriptors checked against the reference model; throughput runs of ``test=workload`` at ``BATCH_SLOTS`` 8 and 16 (``make throughput``)
+     - One map of free words for the records, freed on readout, closes only on complete datagrams, the low close, and readout at twice the write rate.
+     - testbench run ``test=batch`` at ``BATCH_SLOTS`` 4 (cap, back-to-back evictions, timeouts, the low close, descriptor backpressure), descriptors checked against the reference model; throughput runs of ``test=workload`` at ``BATCH_SLOTS`` 8 and 16 (``make throughput``)
    * - R4
      - Pipe 3 is held by egress backpressure with six installs queued, a hash-key register write reaches all pipes at once, and pipe 3 places the six under the new key.
      - serious
@@ -203,4 +203,4 @@ Each is covered by a named run or check.
    * - E4
      - The ECO's whole run of the top was not recorded.
      - Every deciding whole run uses ``--record``.
-     - runs/signoff.csv rows of the top ECO
+     - the top ECO's recorded sign-off figures (run record 'Sign-off of the first full pass', section Top ECO on the frozen base)
