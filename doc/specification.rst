@@ -574,7 +574,7 @@ The first synthesis of the pipe came out half again over the plan, most of the e
 
 We keep the outline that the projection gives.
 Every flop serves the function, so cutting them is barred, 53% is the most that the specification allows, and ``BATCH_SLOTS`` at the low end of its range (4), which the pipe now uses, saves only about 290 flops, 3% (estimate).
-The partition is therefore about 202.5 x 113.1 um, and the estimates of 25,000 cells and 6,000 flops are replaced by the synthesized 37,222 cells and 9,533 flops.
+The partition was therefore about 202.5 x 113.1 um at first, and the estimates of 25,000 cells and 6,000 flops are replaced by the synthesized 37,222 cells and 9,533 flops.
 With ``BATCH_SLOTS`` at 4 and the complete insert engine, synthesis gives 35,920 cells and 9,247 flops (5,382 um2), and the same projection sizes the core at 199.4 x 111.0 um (die 200.4 x 112.1 um).
 The region widths and the block below follow from it, and the bump columns must be moved over the new macro columns (see Power grid and IR drop).
 
@@ -648,7 +648,7 @@ Pipes 0 to 3 are mirrored (MX) and pipes 4 to 7 are placed R0, so that the pin e
      - slice 0, and an 80 x 6 um area at the middle of the south edge kept free for the ECO's command registers
    * - pipes 0 to 3 with channels 0/1, 1/2, 2/3
      - 4 x 100 + 3 x 12
-     - 4 x 112.05 + 3 x 11.8
+     - 4 x 109.1 + 3 x 11.8
      - slices 1, 2 and 3
    * - channel 3/4
      - 12
@@ -656,7 +656,7 @@ Pipes 0 to 3 are mirrored (MX) and pipes 4 to 7 are placed R0, so that the pin e
      - command hub, core reset control, register stages of the miss links of pipes 0 to 3, core clock root
    * - pipes 4 to 7 with channels 4/5, 5/6, 6/7
      - 4 x 100 + 3 x 12
-     - 4 x 112.05 + 3 x 11.8
+     - 4 x 109.1 + 3 x 11.8
      - slices 4, 5 and 6
    * - north strip
      - 18
@@ -666,7 +666,7 @@ Pipes 0 to 3 are mirrored (MX) and pipes 4 to 7 are placed R0, so that the pin e
 Channels are drawn 11.8 um wide, under the specification's 12 um, because placing a partition on its pins' tracks can move it by up to 0.2 um.
 The block follows the partition's abstract.
 Its width is the partition's width plus a 10 um port-buffer strip on the west and on the east, and its height is the two end strips, the eight partitions and the seven channels, each sum rounded up to whole sites and rows.
-With the routed partition's abstract of 200.45 x 112.05 um this gives 220.5 x 1,027.1 um (1:4.66).
+With the partition's abstract at RTL freeze, 195.5 x 109.1 um, this gives 215.5 x 1,003.3 um (1:4.66, run record 'Outline at RTL freeze').
 The target check holds the die to these sums with the channels counted at their 12 um limit.
 The planned 200 x 920 um followed from the planned 180 x 100 um partition and 18 um strips, and no longer applies.
 
@@ -831,9 +831,10 @@ The levels' drops add, so the limit is shared out as 0.4% (2.5 mV) inside a part
      - three straps 1.98 wide at 5.6 pitch under each bump (the kit allows M9 at most 2 um wide), one column per rail every 50 um
 
 The SRAMs' M4 rails take vias up to the M5 straps that cross them.
-The block is fed as a flip-chip die feeds it, with one bump per rail every 50 um each way, entered as sources along the M9 strap under a 15 um pad.
+The block is fed as a flip-chip die feeds it, with one bump per rail every 50 um each way, entered as sources along the three M9 straps under a 15 um pad.
 The VDD columns start 12.5 um from the west edge and the VSS columns lie half a pitch east of them, so that in the planned 200 um block one column of each rail lies over the east macro column of every pipe.
-In the 222.5 um block the columns no longer both lie over it, and they must be moved with the macros before the top is routed.
+In the 222.5 um block of the first synthesis the columns no longer both lay over it, and they were to be moved with the macros.
+No run record shows where the columns of the 215.5 um block lie against the macro columns.
 The VDD rows start 10 um from the south edge and the VSS rows lie half a pitch north of them, which makes the bump pattern symmetric about the middle of channel 3/4.
 
 .. list-table:: SRAM power for IR drop (total, the Liberty's share included)
@@ -864,7 +865,8 @@ With the M5 straps every 1.08 um it gives 1.90 mV (0.30%) on VDD and 2.02 mV (0.
 The top's early analysis runs on the placed top, with each partition drawing an estimated 45 mW at its M6 pins until the partition's own runs give its power.
 With 4 um M9 straps and bump rows starting 25 um from the south edge, it found 2.1% in the north strip, over the top's 1.6% share.
 Centring the bump rows and widening the M9 straps to 8 um brought the worst drop to 0.9% (early figure, on estimated partition power).
-On the 222.5 x 1,023.8 um floorplan the same analysis gives 1.00% on VDD and 1.51% on VSS, close to the share, with the bump columns not yet moved.
+On the 222.5 x 1,023.8 um floorplan of the first synthesis the same analysis gave 1.00% on VDD and 1.51% on VSS, close to the share, with the bump columns not yet moved.
+On the routed 215.5 x 1,003.3 um block sign-off's ir check reads 1.15% (run record 'Sign-off of the first full pass', section Base of the closure pass).
 
 Scan
 ----
