@@ -883,20 +883,21 @@ Chains are separate per clock domain and at most 1,000 flops long, and no chain 
      - domain
      - stitching
    * - partition
-     - 10 (about 953 flops each)
+     - 10 (924 or 925 flops each)
      - ``clk``
      - flops split west to east into equal groups, each chain snaking north and back so that it starts and ends at its north-edge pins
    * - top, own
-     - 15 (about 980 flops each)
+     - 15 (at most 962 flops each)
      - ``clk``
      - flops cut south to north into equal groups, each chain running out from the west-edge pins at channel 3/4 and back
    * - top, ring
-     - 1 (about 170 flops)
+     - 1 (166 flops)
      - ``ring_clk``
      - from the north edge
 
 The block has ``K`` = 96 chains, and their order is given in the integration notes.
-With 9,533 flops the pipe needs ten chains (about 953 flops each) to stay under 1,000, so the partition has ten-bit scan ports.
+With 9,247 flops the pipe needs ten chains (924 or 925 flops each) to stay under 1,000, so the partition has ten-bit scan ports.
+The lengths are those traced on the routed netlists (run record 'Scan shift and four-state reset on the layout netlists', sections Results and Second pass).
 
 Cell mix
 --------
