@@ -796,7 +796,8 @@ The ring clock enters at the north edge and stays in the north strip.
 
 The partition builds its own tree from its ``clk`` pin on the north edge, with LVT buffers and the skew held to 25 ps.
 The SRAM clock pins are taken off the clock net before the tree is built, and each SRAM then gets a leaf buffer of its own beside the nearest ungated leaf, on that leaf's input, so that it is clocked with the registers around it rather than on a macro tree of its own.
-On the routed partition sign-off finds the registers' mean clock arrival at 204 ps at SS, 150 ps at TT and 121 ps at FF, with 22 ps of skew and 31 ps of clock-pin slew at TT.
+On an earlier routed partition sign-off found the registers' mean clock arrival at 204 ps at SS, 150 ps at TT and 121 ps at FF, with 22 ps of skew and 31 ps of clock-pin slew at TT (run record 'Partition from placement to GDS', section Sign-off on the routed partition).
+On the signed-off partition sign-off reads 25.8 ps of clock-pin slew at TT and 7.4 ps of skew at the port registers (run record 'Sign-off of the first full pass', section Second pass, Partition), and the tree's skew and mean arrivals were not recorded there.
 The SS view gives 179 ps to the earliest clock pin (the clock gates) and 247 ps to the latest.
 
 Power grid and IR drop
