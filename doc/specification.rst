@@ -987,16 +987,16 @@ Switched copies of both models reproduce the failing cases of design review find
      - setup +34.4 ps at SS, hold +9.5 ps at FF, both modes, by sign-off's slack check; SRAM timing an estimate
    * - top slack, routed
      - 0 ps
-     - by sign-off's slack check on the partition's views (sign-off record of the top); flat timing of both levels at SS and FF: setup +10.1 ps, hold +7.4 ps, port registers of the eight pipes within 34.2 ps of the mean
+     - setup +12.5 ps at SS, hold +14.0 ps at FF, by sign-off's slack check on the partition's views (run record 'Sign-off of the first full pass', section Base of the closure pass); flat timing of both levels at SS and FF on the top of commit c2c7f42: setup +6.0 ps, hold +9.8 ps; port registers of the eight pipes within 9.8 ps of the flat mean at SS on the top of commit 9bbca76 (run record 'Flat timing of the block on the clock-tree top', section Balanced on the slow corner)
    * - SLVT share
      - 25%
-     - partition 4.4%, top 3.0%, routed
+     - top 3.2% by the target check of the final top (run record 'Sign-off of the first full pass', section Base of the closure pass); no run record gives the routed partition's share, which was 6.4% at synthesis of the RTL of commit c4ee1c8 (run record 'Partition from placement to GDS', section Synthesis and placement)
    * - scan chain length
      - 1,000 flops
      - partition 924 or 925 (ten chains), top 166 to 962 (sixteen chains of its own)
    * - static IR drop, partition and top
      - 0.4% and 1.6%
-     - partition 0.17% by sign-off's IR check; top in the sign-off record of the top
+     - partition 0.17% on VSS and top 1.15%, by sign-off's IR check (run record 'Sign-off of the first full pass', sections Second pass, Partition and Base of the closure pass)
    * - Murphi models, ``table_commands`` and ``lookup_pipeline``
      - no error
      - no error (915,072 and 284,326 states), switched copies fail as expected
