@@ -54,6 +54,7 @@ Inputs
 The ECO top checked here is not the result of the committed top ECO script.
 It comes from the trial variant that kept the base's hold buffers in the command path's fan-in (the third run in the run record Top ECO on the base's room).
 Its function is the same as the committed script's result, but that result itself has not been through this check.
+``make cycle-exact`` has since passed at both levels on the netlists of the committed script of commit bc893b2 (run record 'Top ECO on the base's room', section Change count and the egress readies).
 
 Results
 -------
@@ -124,8 +125,8 @@ Each of these made the target exit non-zero.
 Not checked
 -----------
 
-* The netlist of the committed top ECO script, which must be checked once it is built.
-* Mode ``shift`` (``scan_en`` at 1) and ``scan_out``. The scan input of every flop is compared with ``scan_en`` at 0, but no shift is proven, and the scan shift netlist check runs on the base only.
+* The netlist of the committed top ECO script, which must be checked once it is built. It has since been checked at commit bc893b2 (run record 'Top ECO on the base's room', section Change count and the egress readies).
+* Mode ``shift`` (``scan_en`` at 1) and ``scan_out``. The scan input of every flop is compared with ``scan_en`` at 0, but no shift is proven, and the scan shift netlist check runs on the base only. It has since run on the ECO netlists of commit bc893b2 (run record 'Hand-off of both revisions', section Rebuild on the kept ECO).
 * The SRAM macros' contents and the partitions' insides at the top, beyond their pins.
 * Glitches and crossings between ``clk`` and ``ring_clk``, which the checker guards on a best-effort basis only, and all timing.
 * The cells removed from the copies are chosen by having no pin connected, not by their library entries.

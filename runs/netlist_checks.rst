@@ -208,3 +208,4 @@ On the routed netlists of the partition (first-pass layout) and of the top of co
    reset-x-top: PASS 44 control outputs known for 1000 clk and 100 ring_clk cycles after resets of 32 and 8 cycles
 
 The ECO revision's netlists have not been run through these checks.
+They have since been run on the ECO netlists of commit bc893b2, where all four pass (run record 'Hand-off of both revisions', section Rebuild on the kept ECO).
