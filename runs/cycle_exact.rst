@@ -15,7 +15,7 @@ Commands
 --------
 
 The runs used cores 11 to 14 with 4 threads, a wall budget of 1,200 s and a memory budget of 8 GB.
-The netlists were copied from the lead's build into ``build/inputs`` first and named on the command line::
+The netlists were copied from another build folder into ``build/inputs`` first and named on the command line::
 
     make cycle-exact \
         CYCLE_PIPE_BASE=build/inputs/qrx_pipe/final.v CYCLE_PIPE_ECO=build/inputs/qrx_pipe_eco/final.v \
