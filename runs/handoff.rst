@@ -7,7 +7,7 @@ We ran ``make handoff`` in the hand-off worktree, on the files of commit 9379f95
 
 It took 667 s, with a peak of 3.2 GB in one session.
 About 6 minutes of that went to the top ECO, which make ran again on the base because its stage key did not match the copied database.
-Its setup and hold match the local runs named in the project README (setup -13.6 ps, hold +14.0 ps at FF)::
+Its setup and hold match the local run of the top ECO script of e86ea7b in the run record 'Top ECO on the base's room' (setup -13.6 ps, hold +14.0 ps at FF)::
 
     FIGURES stage final cells 52659 ... setup_wns_ps -13.6 setup_tns_ps -13.6 hold_wns_ps 14.0 hold_ss_ps 39.6 hold_ff_ps 14.0 antennas 0 moved_cells 848
 
@@ -133,5 +133,5 @@ Rebuild on the kept ECO
 
 ``make handoff CPUS=3-6 TOP_CPUS=3-6 ECO_TOP_CPUS=3-6 THREADS=4`` in the project's own build, after the top ECO of bc893b2 (setup +1.4 ps, hold +2.9 ps at FF, 4.77% changed), built both folders in 211 s; every view was written again there, the top's views in six sessions, one corner each.
 The pin comparison read the same 130 command pins moved from the north to the south edge and no other change.
-The netlist checks ran on that ECO's netlists too (``make netlist-checks TOP_NETLIST=build/qrx_top_eco/final.v PIPE_NETLIST=build/qrx_pipe_eco/final.v NETLIST_BUILD=build/netlist_checks_eco``): scan shift of all 96 top chains (166 to 962 flops) and 10 partition chains, and the four-state reset of both levels, pass, as on the base.
+The netlist checks ran on that ECO's netlists too (``make netlist-checks TOP_NETLIST=build/qrx_top_eco/final.v PIPE_NETLIST=build/qrx_pipe_eco/final.v NETLIST_BUILD=build/netlist_checks_eco``): scan shift of all 96 chains of the block (166 to 962 flops) and the 10 partition chains, and the four-state reset of both levels, pass, as on the base.
 
