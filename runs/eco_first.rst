@@ -269,7 +269,7 @@ The record check fails because this run was made without ``--record``, so the fi
 The 80 registers are those whose reset the script took from a nearer copy of the core's reset leaf register.
 In the base, ``u_cmd_port.data_complement[0]`` reads ``u_core_reset.reset_n[9]`` through ``_29006_`` (NAND2 with ``cmd_data[0]``); in the ECO it reads ``u_core_reset.reset_n[0]``; the registers that kept ``reset_n[9]`` (``data_complement[25]`` among them) pass.
 Every leaf takes ``leaf_next`` on the same edge (``qrx_reset_ctrl``: ``reset_n <= {LEAVES{leaf_next}}``), so the copies hold the same value from the first edge on, and the gate runs on the ECO netlist pass; but the checks compare next states register by register and treat two leaf copies as two free states, so the swap cannot be proved there.
-The swap is therefore a fault of the ECO script as the sign-off judges it, and it stands in signoff/pending: the reset must reach the moved registers from the same leaf register as in the base, by a buffered path fast enough for the room (left on its north tap, it came 258.6 ps late in the first round), or from a register that the checks accept as a clone.
+The swap is therefore a fault of the ECO script as the sign-off judges it, and it stands on sign-off's pending list: the reset must reach the moved registers from the same leaf register as in the base, by a buffered path fast enough for the room (left on its north tap, it came 258.6 ps late in the first round), or from a register that the checks accept as a clone.
 
 Own checks on the ECO top
 -------------------------

@@ -274,7 +274,8 @@ Flat timing counts the port budgets from the mean arrival of all registers (564.
 The top alone meets this output by 22.8 ps, and the difference is that offset.
 The balance aims each register branch at the latest pipe clock pin plus the partition's insertion, so the top's registers end later than the partitions' own by the spread of the pipe pins and the routed drift of the branches.
 The same offset, seen from the other side, is most of what the ECO's egress readies lost at the top (run record of the first ECO runs).
-The miss stands in signoff/pending; aiming the branches at the mean pipe pin, and taking the egress outputs' hold padding against the flat mean, is the next change to try.
+The miss stands on sign-off's pending list.
+Aiming the branches at the mean pipe pin, and taking the egress outputs' hold padding against the flat mean, is the next change to try.
 
 Signed-off top
 --------------

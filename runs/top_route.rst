@@ -139,9 +139,9 @@ With those, sign-off also read hold at FF 2.7 ps short on 45 feedthroughs from t
      - 9.2
      - 2 (SS)
    * - repair on the routes aims at 256 ps
-     - see the sign-off record
-     - see the sign-off record
-     - see the sign-off record
+     - see run record 'Sign-off of the first full pass', section Top
+     - the same
+     - the same
 
 Mirrored partitions in the GDS
 ------------------------------
@@ -166,5 +166,5 @@ Clock gate runs
 
 The whole sign-off run then failed the clock check behind the north-strip queues' gate copies (up to 194 ps of clock-pin slew at TT, port-register skew 55.1 ps).
 Runs now also end at 20 um in x, and the gate that keeps the first run stands amid it: 318 copies instead of 298.
-The rebuilt top (setup +11.2 ps, hold +15.0 ps at FF by the flow, 892 tracks of global-route overflow, no router violation) passes sign-off's clocks, slack, electrical and routing checks in a run of those groups (sign-off record).
-The picture runs/top_route.png shows the layout of the whole sign-off run, before this change.
+The rebuilt top (setup +11.2 ps, hold +15.0 ps at FF by the flow, 892 tracks of global-route overflow, no router violation) passes sign-off's clocks, slack, electrical and routing checks in a run of those groups (run record 'Sign-off of the first full pass', section Top).
+The picture of the routed top that goes with this record first showed the layout of the whole sign-off run, before this change, and since commit 030207f it shows the routed top of commit c2c7f42.
