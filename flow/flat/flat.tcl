@@ -1,5 +1,6 @@
 source flow/qrx_top/setup.tcl
 source flow/lib/flow.tcl
+source flow/flat/revision.tcl
 
 set level $::env(FLAT_LEVEL)
 set corner $::env(FLAT_CORNER)
@@ -24,7 +25,7 @@ switch $level {
         read_verilog $partition_dir/final.v
         link_design -hier $partition
         read_spef $partition_spef
-        set sdc_file constraints/$partition.sdc
+        set sdc_file $partition_sdc
         set tree_built 1
     }
     top {

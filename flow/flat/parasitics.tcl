@@ -1,5 +1,6 @@
 source flow/qrx_top/setup.tcl
 source flow/lib/flow.tcl
+source flow/flat/revision.tcl
 
 set stage $::env(FLAT_TOP_STAGE)
 set spef $::env(FLAT_TOP_SPEF)

@@ -1,6 +1,9 @@
 source flow/qrx_pipe/setup.tcl
 source flow/lib/flow.tcl
 
+# The ECO revision's partition is read and written in a folder of its own.
+if {[info exists ::env(VIEW_BUILD)]} { set build_dir $::env(VIEW_BUILD) }
+
 # One file serves every corner, because the kit's extraction rules hold a
 # single process model.
 load_stage final [lindex $corner_names 0]
