@@ -204,3 +204,7 @@ Each is covered by a named run or check.
      - The ECO's whole run of the top was not recorded.
      - Every deciding whole run uses ``--record``.
      - the top ECO's recorded sign-off figures (run record 'Sign-off of the first full pass', section Top ECO on the frozen base)
+   * - E5
+     - The ECO revision was judged only level by level. Flat, with the budgets counted from the mean arrival of all the block's registers, it misses setup by 11.5 ps at SS on the command inputs and by 9.1 ps on the egress readies of pipe 6. The room leaves hang on the wire-heavy south spine, so the moved registers are clocked 80 ps early at SS and 60 ps late at FF against the reference.
+     - Open. The top ECO is to be timed from the mean arrival of all the block's registers, with the hold padding on its port paths held to what FF needs.
+     - ``make flat-eco`` (run record 'Flat timing of the ECO revision'), which fails on the ECO of the signed-off scripts

@@ -48,7 +48,7 @@ $(FLAT_BUILD)/top_$(FLAT_TOP_STAGE).key: flat-always
 
 $(FLAT_BUILD)/top_$(FLAT_TOP_STAGE).spef: $(FLAT_BUILD)/top_$(FLAT_TOP_STAGE).key
 	rm -f $@
-	FLAT_REVISION=$(FLAT_REVISION) FLAT_TOP_STAGE=$(FLAT_TOP_STAGE) FLAT_TOP_SPEF=$@ $(PNR) flow/flat/parasitics.tcl > $(FLAT_BUILD)/top_$(FLAT_TOP_STAGE).log 2>&1 \
+	FLAT_REVISION=$(FLAT_REVISION) FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_TOP_STAGE=$(FLAT_TOP_STAGE) FLAT_TOP_SPEF=$@ $(PNR) flow/flat/parasitics.tcl > $(FLAT_BUILD)/top_$(FLAT_TOP_STAGE).log 2>&1 \
 		|| { tail -20 $(FLAT_BUILD)/top_$(FLAT_TOP_STAGE).log; exit 1; }
 	@grep -h "^SPEF" $(FLAT_BUILD)/top_$(FLAT_TOP_STAGE).log
 
@@ -65,7 +65,7 @@ flat:
 	@$(MAKE) --no-print-directory -f tools/tools.mk -f $(FLAT_FILE) $(FLAT_SPEFS) || echo "SPEF hand-off failed"
 	@for level in $(FLAT_LEVELS); do for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 		session=$(FLAT_BUILD)/$${level}_$${mode}_$$corner; rm -f $$session.figures; \
-		FLAT_REVISION=$(FLAT_REVISION) FLAT_BUILD=$(FLAT_BUILD) FLAT_LEVEL=$$level SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner \
+		FLAT_REVISION=$(FLAT_REVISION) FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_BUILD=$(FLAT_BUILD) FLAT_LEVEL=$$level SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner \
 			FLAT_TOP_STAGE=$(FLAT_TOP_STAGE) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PIPE_SPEF=$(FLAT_PIPE_SPEF) \
 			$(PNR) flow/flat/flat.tcl > $$session.log 2>&1; \
 		grep -h "^FLAT" $$session.log || echo "$$level $$mode $$corner stopped, see $$session.log"; \

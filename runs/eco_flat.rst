@@ -1,0 +1,84 @@
+Flat timing of the ECO revision
+===============================
+
+The ECO revision had been judged only level by level: the partition ECO against its own budgets, and the top ECO on the partition ECO's timing views.
+``make flat-eco`` now runs the flat sessions of ``make flat`` on the ECO databases and constraints (the top with the eight partitions' netlists and parasitics, both modes, SS and FF), so that the port budgets count from the mean clock arrival of every register of the block, as they do for the base.
+
+First run
+---------
+
+On the ECO databases of the scripts of bc893b2, in the project's build (the same change count and clock cells as the clean ``make signoff`` of 7c94151), flat timing fails at SS:
+
+.. code-block:: text
+
+   FLAT top func SS setup -1.4 hold 41.9
+   FLAT flat func SS setup -11.5 hold 27.8
+   FLAT flat func FF setup 181.2 hold 10.1
+   FAIL flat/func/SS/setup: -11.5 ps
+   FAIL flat/func/SS/into.setup: -9.1 ps, egress6_tready to u_pipe6/u_egress.u_payload.out_word[39]$_SDFFE_PP0P_/D
+   FLAT TIMING FAIL: 4 of 388 checks failed (pipe, top, flat)
+
+The base passes the same check with setup +6.0 ps and hold +9.8 ps.
+Five endpoints miss: the moved command registers of ``cmd_data[25]`` (-11.5 ps) and ``cmd_data[61]`` (-10.6 ps), and three payload registers of pipe 6 behind ``egress6_tready`` (-9.1 to -8.8 ps).
+Sign-off's top ECO run, timed on the partition's views, reads +1.5 ps on these paths, and the top's own flat session -1.4 ps.
+
+Cause
+-----
+
+The flat reference is the register nearest the mean of all 88,406 registers, about 10 ps later than the mean of the top's own registers, so every port path of the top loses that much against its own timing.
+The command paths lose more to their clock.
+The room leaves hang on the south spine, whose four long segments are mostly wire, and wire delay barely changes with the corner.
+Against the reference register the moved registers are clocked early at SS and late at FF:
+
+.. list-table:: Clock arrival of ``u_cmd_port.data_complement[25]`` against the reference register (ps, top session on the flat SPEF)
+   :header-rows: 1
+
+   * - corner
+     - reference
+     - moved register
+     - difference
+   * - SS
+     - 590.6
+     - 510.6
+     - 80.0 early
+   * - FF
+     - 284.1
+     - 343.6
+     - 59.5 late
+
+So the command inputs need hold padding at FF that SS setup pays for at about 2.5 times its FF delay.
+The hold repair pads in whole buffers: ``cmd_data[25]`` carried six ECO hold buffers before its gate and two after it, with 37.7 ps of hold slack at FF against the 8 ps margin.
+
+Fixes under trial
+-----------------
+
+* A hold recovery stage at the end of the top ECO takes out each hold buffer that the ECO added on a command input or egress ready while the FF hold slack through it, less its own FF delay, stays 2 ps above the margin. On the sign-off extraction it took out 15 buffers, and the change count fell from 4.77% to 4.74% (1,512 added, 930 moved). Flat timing then passes on the command paths, and its worst is the readies of pipe 6:
+
+  .. code-block:: text
+
+     FLAT flat func SS setup -9.1 hold 27.8
+     FAIL flat/func/SS/into.setup: -9.1 ps, egress6_tready to u_pipe6/u_egress.u_payload.out_word[39]$_SDFFE_PP0P_/D
+
+* The readies cross the partition edge, and the partition ECO's budget for them (the base's plus 100 ps) was set from the top's timing on the partition's views. With the readies due 125 ps earlier in the partition (trial), the partition ECO misses its own budget by 4.8 ps (``desc_tready`` to ``u_egress.u_desc.skid_count[1]``), so its internal ready path gives some 20 ps more and no further. The top ECO on those views then passes its own flat session (+3.1 ps), and flat timing misses by 6.4 ps on another class of port path:
+
+  .. code-block:: text
+
+     FLAT pipe func SS setup -4.8 hold 27.8
+     FLAT flat func SS setup -6.4 hold 27.8
+     FAIL flat/func/SS/into.setup: -6.4 ps, ingress0_tdata[103] to u_pipe0/u_ingress.pin_beat[103]$_SDFF_PP0_/D
+
+A third trial let the recovery take the base's hold buffers too, and those on the ingress data. It took out 1,486 buffers, and the FF hold slack fell to -25.1 ps in the flow's report and -22.8 ps in the top's flat session (``ingress7_tdata[70]``), while the readies of pipe 6 still missed by 9.3 ps.
+The recovery's estimate counts each buffer's own delay, and a hold buffer placed off the straight route also takes its detour with it, so the estimate is not safe on a large scale.
+That trial ran from a copy of the script outside the repository and is not kept.
+
+Both trials are kept on the branch ``eco-flat-trials`` (commits 10a2359 and e5f48c7) and not on the main line, whose ECO scripts are those that the clean ``make signoff`` signed off.
+
+What is left
+------------
+
+Every class of the ECO's port paths (ingress at 470 ps, egress readies at 489 ps through the partition, commands at 518 ps) ends within about 10 ps of its budget in the top's own timing, and that is the shift of the flat reference.
+The top ECO times its budgets from the mean of its own registers, so its repairs stop short by that shift.
+The fix we take next is to time the top ECO from the mean clock arrival of all the block's registers, which the partition's views carry beside them (``mean_register_clock_ps``), so that its repairs close the paths as flat timing reads them, with the hold recovery above and the partition's ready budget set from the same reference.
+The top ECO's change count (4.74% of the 5% allowed) leaves about 130 cells for that.
+Until flat timing passes on the ECO revision, the ECO revision is not closed at the block level and release 1.0 is not made.
+
