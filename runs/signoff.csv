@@ -80,7 +80,7 @@ qrx_top_eco,exceptions,7
 qrx_top_eco,hold_slack_ns,0.002219
 qrx_top_eco,max_delays_ns,0.941
 qrx_top_eco,period_ns,0.941
-qrx_top_eco,power_mw,20.2796
+qrx_top_eco,power_mw,269.63
 qrx_top_eco,setup_slack_ns,0.001545
 qrx_top_eco,synth_cells,26694
 qrx_top_eco,timed_endpoints,68904

@@ -252,3 +252,93 @@ The partition ECO then ran whole with ``--record`` in the project's build (47.5 
 
 The item of the partition passes there, and the other item only names the pending row of the earlier run, which is now kept under a project key.
 A whole top ECO run in the same build is still to come.
+
+Both revisions from a clean checkout
+------------------------------------
+
+One ``make signoff`` ran on a clean clone of commit 7c94151, with build/ a link to an empty folder under /var/cache, on 15 cores.
+It rebuilt both levels of both revisions from RTL to GDS and ran every step in two lanes: the layouts and the project's own checks one after another, and the whole runs with ``--record``, the two partitions side by side (7 and 8 jobs on cores of their own) and then the two tops one at a time (10 jobs on 12 cores).
+The first start, on commit ffc87e8, was stopped after four minutes: its lanes' job server reached into each step's own make, which then started the partition's SPEF before the partition's database existed.
+Commit 7c94151 runs each step's make one job at a time.
+
+.. code-block:: text
+
+   step                  exit  seconds   step                  exit  seconds
+   layout-pipe              0      220   netlist-checks           0       54
+   run-qrx_pipe             0    3,088   flat                     0      280
+   layout-top               0      853   eco-changes              0       12
+   layout-eco-pipe          0      107   eco-clock-cells          0       15
+   run-qrx_pipe_eco         0    2,881   cycle-exact              0       19
+   layout-eco-top           0      546   handoff                  0      404
+   targets-pipe             0        4   run-qrx_top              0    6,166
+   targets-pipe-final       0        5   run-qrx_top_eco       0    6,171
+   targets-top              0       15
+   all steps done after 16,401 s; 17 passed, 0 failed
+
+.. code-block:: text
+
+   SIGNOFF PASS qrx_pipe: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS qrx_pipe_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS qrx_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS qrx_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   targets-top: TARGETS 0 failed (place and final); CELLS 51506: RVT 47346, LVT 2513, SLVT 1647 (3.2%)
+   targets-pipe-final: CELLS 42429: RVT 36596, LVT 3957, SLVT 1876 (4.4%)
+   netlist-checks: 4 passed, 0 failed
+   FLAT TIMING PASS: 388 checks (pipe, top, flat); flat func SS setup 6.0, flat func FF hold 9.8
+   ECO CHANGES PASS qrx_pipe: 42434 base cells, 326 added, 32 moved (0.84% of the base, at most 2.0%), 0 removed, 711 resized
+   ECO CHANGES PASS qrx_top: 51514 base cells, 1527 added, 930 moved (4.77% of the base, at most 5.0%), 645 removed, 1087 resized
+   CLOCK CELLS PASS qrx_pipe: 712 tree cells in the base, 712 in the ECO, 0 differing in master, place or tree nets
+   CLOCK CELLS PASS qrx_top: 1558 tree cells in the base, 1558 in the ECO, 0 differing in master, place or tree nets
+   cycle-exact: 2 passed, 0 failed
+
+.. list-table:: Main figures of the four whole runs (sign-off's, slack in ps)
+   :header-rows: 1
+
+   * - run
+     - setup (SS)
+     - hold (FF)
+     - port registers' arrival
+     - clock-pin slew (TT)
+     - IR drop (SS)
+     - power (SS)
+     - drc
+   * - partition
+     - +34.4
+     - +9.5
+     - 7.4 ps
+     - 25.8 ps
+     - 0.17%
+     - 31.1 mW
+     - 0 violations on 44 of 220 windows
+   * - top
+     - +12.5
+     - +14.0
+     - 22.6 ps
+     - 42.7 ps
+     - 1.15% (VSS)
+     - 269.0 mW, block
+     - 0 violations on 445 of 2,222 windows
+   * - partition ECO
+     - +12.2
+     - +9.8
+     - 7.7 ps
+     - 25.8 ps
+     - 0.17%
+     - 31.2 mW
+     - 0 violations on 44 of 220 windows
+   * - top ECO
+     - +1.5
+     - +2.2
+     - 20.8 ps
+     - 50.9 ps
+     - 0.89% VDD and 1.15% VSS
+     - 269.6 mW, block
+     - 0 violations on 445 of 2,222 windows
+
+The recorded figures of the three runs that had been recorded before came out equal, so runs/signoff.csv did not change for them.
+The top ECO's power figure moved from 20.3 mW to 269.6 mW, and the renewed figures file landed with this record.
+The top ECO's run in the project's build had read the block's power as 20.3 mW, because without the partition ECO's own run in that build it counted the partitions at nothing; here each partition counts with the 31.2 mW of its own run.
+
+The partitions' two runs side by side held up to 39 GB, and the top's run peaked at 42.7 GB, when the equiv and rtl checks each held about 10 GB.
+Flat timing has run on the base only.
+The lock check is not applicable in the clone, which has no lock folder beside it; it passes in the project's tree on the same files.

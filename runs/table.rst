@@ -474,3 +474,57 @@ Slacks are at SS in ps, hold at SS and FF, overflow from global routing, area in
      - incremental
      - 0 by the router
      - 6,665
+   * - partition, clean make signoff of 7c94151, SIGNOFF PASS with --record
+     - partition
+     - fill and GDS
+     - 34.4 (sign-off)
+     - 0
+     - 9.5 FF (sign-off)
+     - 107 tracks
+     - 0 by the router
+     - 6,637
+   * - top, clean make signoff of 7c94151, SIGNOFF PASS with --record; make flat passes (setup +6.0, hold +9.8)
+     - top
+     - fill and GDS
+     - 12.5 (sign-off)
+     - 0
+     - 14.0 FF (sign-off)
+     - 989 tracks
+     - 0 by the router
+     - 8,477
+   * - partition ECO, clean make signoff of 7c94151, SIGNOFF PASS with --record
+     - partition
+     - ECO, fill and GDS
+     - 12.2 (sign-off)
+     - 0
+     - 9.8 FF (sign-off)
+     - incremental
+     - 0 by the router
+     - 6,665
+   * - top ECO, clean make signoff of 7c94151, SIGNOFF PASS with --record; make flat-eco fails (-11.5)
+     - top
+     - ECO, fill and GDS
+     - 1.5 (sign-off)
+     - 0
+     - 2.2 FF (sign-off)
+     - incremental
+     - 0 by the router
+     - 8,589
+   * - top ECO with hold recovery (branch eco-flat-trials, 10a2359), change count 4.74%; make flat-eco -9.1 (egress6_tready)
+     - top
+     - ECO, fill and GDS
+     - 1.4
+     - 0
+     - 39.0 SS, 2.9 FF
+     - incremental
+     - 0 by the router
+     - 8,588
+   * - partition ECO with readies due 125 ps earlier and top ECO with hold recovery (e5f48c7); partition -4.8, make flat-eco -6.4 (ingress0_tdata[103])
+     - top
+     - ECO, fill and GDS
+     - -4.4
+     - -4.4
+     - 35.0 SS, 1.0 FF
+     - incremental
+     - 0 by the router
+     - 8,589

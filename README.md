@@ -7,63 +7,68 @@ The top broadcasts table commands to the pipes, merges their misses onto one bus
 
 ![Routed partition qrx_pipe](runs/pipe_route.png)
 
-*The routed partition `qrx_pipe` at 53% (run record of the outline at RTL freeze): datagrams enter west and leave east, the key SRAMs `u_key0` and `u_key1`, the result SRAMs and the record SRAM `u_rec` stand in columns, commands and the ring side are on the north edge. The routed top of commit c2c7f42 is in runs/top_route.png, and the ECO revision's top of commit bc893b2, with the command pins on the south edge, in runs/top_eco_route.png.*
+*The routed partition `qrx_pipe` at 53% (run record of the outline at RTL freeze): datagrams enter west and leave east, the key SRAMs `u_key0` and `u_key1`, the result SRAMs and the record SRAM `u_rec` stand in columns, commands and the register bus are on the north edge. The routed top of commit c2c7f42 is in runs/top_route.png, and the ECO revision's top of commit bc893b2, with the command pins on the south edge, in runs/top_eco_route.png.*
 
 ## Status
 
-The RTL of both levels is frozen at commit 5e9d064.
-The frozen base for the ECO revision is commit e86ea7b: both base levels give SIGNOFF PASS with `--record` on its scripts, and make rebuilds the base's databases from them; the ECO revision is scripts on those databases.
-This pass closed the top ECO on that base and wrote the hand-off (issue of the ECO revision; runs/eco_room.rst, runs/handoff.rst).
-The figures below name their run: the base's whole sign-off runs with `--record` from one `make signoff` on a clean checkout (started on commit 40fb553, whose partition files are those of e86ea7b, and fast-forwarded to e86ea7b before its top steps), the partition ECO's whole run with `--record` in that same `make signoff`, and the top ECO's whole run with `--record` started on commit bc893b2.
+The RTL of both levels is frozen at commit 5e9d064, and the frozen base for the ECO revision is commit e86ea7b; the ECO revision is scripts on the base's databases.
+Every figure below comes from one `make signoff` on a clean checkout of commit 7c94151, with build/ a link under /var/cache, unless its row names another run.
+That pass rebuilt both levels of both revisions from RTL to GDS and ran its 17 steps in 4.6 hours: all 17 passed, the four whole sign-off runs with `--record` giving SIGNOFF PASS (partition, top, partition ECO, top ECO) and the project's own checks passing on the same layouts (run record 'Sign-off of the first full pass', section Both revisions from a clean checkout).
+Flat timing of the ECO revision, a check added after that pass (`make flat-eco`, commit e2e1c37), fails by 11.5 ps at SS on the command inputs and the egress readies of pipe 6, which the level-by-level sign-off runs do not see (run record 'Flat timing of the ECO revision').
+The ECO revision is therefore not closed at the block level, no `signoff run --release` has been made, release 1.0 is **not declared** and the design is **not signed off** (the pending list, signoff/pending).
 Every slack through an SRAM rests on the kit's typical-only SRAM model, so those figures are estimates.
-Three of the four levels (both base levels and the partition ECO) have given SIGNOFF PASS with `--record`; the top ECO's whole run with `--record` passed 29 checks, timing, drc and lvs among them, and failed only levels, because the partition ECO's own run that judged the same partition GDS had been made in another build folder (runs/signoff_record.rst). No `make signoff` from a clean checkout has run through both revisions and no `signoff run --release` has been made: release 1.0 is **not declared** and the design is **not signed off** (signoff/pending).
 
-| target | limit | measured | run |
-|---|---|---|---|
-| sustained throughput per pipe | 0.999 beats and 0.499 datagrams per cycle | 1.000 and 0.500 | bench run test=workload, partition sign-off run |
-| datagram latency, port to port | at most 16 cycles, fixed | 12 cycles, spread 0 | bench run test=workload |
-| bench, gate-level runs, coverage | every run passes; 90% of lines and branches | every bench run passes at the partition on RTL and netlists, coverage 100% of lines and branches; the top's bench with the new run test=counters passes on RTL in CI (both simulators) and has not yet run on the top's netlists | partition sign-off run; CI |
-| mutants | 26 of 30 and 14 of 20 caught | partition 27 of 30 and 19 of 20 (four survivors shown unreachable, run record of the partition's survivors); top 29 of 30 and 20 of 20 | partition sign-off run; CI |
-| partition setup and hold, SS/TT/FF, both modes | slack at least 0 | setup +34.4 ps (SS), hold +9.5 ps (FF), port-register skew 7.4 ps | partition sign-off run |
-| partition outline | 21,100 to 21,540 um2 die; 53% | 21,323 um2 (195.5 x 109.1 um); 53.5% of a 194.4 x 108.0 um core | partition sign-off run |
-| partition size | 25,000 cells planned, 50,000 ceiling | 35,799 cells synthesized (9,247 flops), 42,429 routed | partition sign-off run |
-| partition routing, DRC, LVS | no violation | 0 router violations; sign-off's routing, drc and lvs checks pass | partition sign-off run |
-| partition static IR drop at SS | 0.4% | 0.17% on both rails | partition sign-off run |
-| top setup and hold, SS/TT/FF, both modes | slack at least 0 | setup +12.5 ps (SS), hold +14.0 ps (FF), port-register skew 22.6 ps, clock-pin slew 42.7 ps (TT) | top sign-off run |
-| top routing, DRC, LVS, IR | no violation; 1.6% drop | 0 router violations, drc and lvs pass, IR 1.15% at SS | top sign-off run |
-| top outline | 214,000 to 218,400 um2 die | 216,211 um2 (215.5 x 1,003.3 um) | top target check |
-| top size | 13,000 cells planned, 26,000 in the sign-off configuration | 26,694 cells synthesized (14,596 flops), 51,506 routed (57,364 before this pass) | flow of c2c7f42 |
-| top hold padding | what FF needs | 7,498 hold buffers where there were 14,465, none on the egress data outputs (7,136 before); hold binds only at FF | `make additions-top` on the top of 9bbca76 |
-| top clock: pipe clock pins | within about 10 ps | 367.8 to 374.6 ps at SS (6.8 ps), 33.1 ps before this pass | router's extraction of the top of 9bbca76 |
-| flat timing across both levels, SS and FF, both modes | slack at least 0, port registers within 47 ps | passes all 388 checks: flat setup +6.0 ps (SS), hold +9.8 ps (FF); the flat mean and the top's own mean 8 ps apart (47.2 before) | `make flat` on the top of c2c7f42 |
-| ECO room in the base | clock and scan enable room for the 96 moved registers | six room leaves and six scan enable buffers, room for 96; no leaf clocks only moved registers | top target check on the final top of c2c7f42 |
-| scan shift, every chain | every chain at its traced length | 10 partition chains (924 or 925 flops) and 96 top chains (166 to 962) | `make netlist-checks` in the clean `make signoff` (base) and on the ECO netlists of bc893b2 |
-| control outputs after reset, four states | none unknown | 15 partition and 44 top outputs known for 1,000 cycles | `make netlist-checks` in the clean `make signoff` (base) and on the ECO netlists of bc893b2 |
-| channels between partitions | at most 12 um | 11.8 um | top target check |
-| SLVT share | at most 25% of cells | partition 4.4%, top 3.2% (final netlists) | `make targets-pipe-final`, top target check |
-| ECO: partition | sign-off with 2% of cells added or moved | SIGNOFF PASS with `--record`; 0.84% of cells added or moved; 712 clock cells equal | partition ECO sign-off run in the clean `make signoff`, `make eco-changes`, `make eco-clock-cells` |
-| ECO: top | sign-off with 5% of cells added or moved, clock cells as in the base | whole run with `--record` on bc893b2: 29 checks pass (setup +1.5 ps at SS, hold +2.2 ps at FF, electrical, frozen, equiv, rtl, drc, lvs, ir, bench, gatesim, coverage, mutants), levels fails because the partition ECO's own run was in another build folder (SIGNOFF FAIL); 4.77% of cells added or moved (1,527 added, 930 moved, 645 removed); 1,558 clock cells equal in name, master and place | top ECO sign-off run on bc893b2, `make eco-changes`, `make eco-clock-cells` (runs/eco_room.rst) |
-| cycle-exactness of the revisions | proved at both levels | both levels' ECO netlists equal to the base's, register for register (partition 9,270 and top 14,980 registers paired) | `make cycle-exact` on the ECO of bc893b2 |
-| hand-off views | both revisions, both levels | GDS, LEF, SS/TT/FF Liberty, netlist, SPEF, SDC per mode and pin order of each level in build/handoff/base and build/handoff/eco; 130 command pins move from the north to the south edge, no other pin changes | `make handoff` on bc893b2 (runs/handoff.rst) |
-| table capacity, random CIDs | about 90% planned | about 71% at the first rejection (the specified walk cycles) | lookup unit test |
-| table-update protocol | model-checked | both Murphi models pass; R1 and R4 failure switches give counterexamples | `make model` |
+| target | limit | base | ECO revision | run |
+|---|---|---|---|---|
+| sustained throughput per pipe | at least 0.999 beats and 0.499 datagrams a cycle | 1.000 and 0.500 | 1.000 and 0.500 | bench check of each whole run (testbench run `workload`) |
+| datagram latency, port to port | at most 16 cycles, fixed | 12 cycles, spread 0 | 12 cycles, spread 0 | bench check of each whole run |
+| testbench on RTL and routed netlists | every run passes | bench and gatesim pass at both levels | bench and gatesim pass at both levels | whole runs |
+| coverage | sign-off's 90% of lines and branches | 100% and 100% at both levels (partition 1,106 lines, 368 branches; top 1,474 and 494) | as the base | whole runs |
+| mutants | sign-off's 85% of all and 70% of control mutants | partition 27 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | partition 27 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | whole runs |
+| equivalence, RTL to routed netlist | proved | equiv and rtl pass at both levels | equiv and rtl pass at both levels | whole runs |
+| cycle-exactness of the revisions | proved at both levels | | both levels' ECO netlists equal to the base's, register for register | `make cycle-exact` |
+| partition setup and hold, SS/TT/FF, both modes | slack at least 0 | setup +34.4 ps (SS), hold +9.5 ps (FF) | setup +12.2 ps (SS), hold +9.8 ps (FF) | partition runs |
+| top setup and hold, SS/TT/FF, both modes | slack at least 0 | setup +12.5 ps (SS), hold +14.0 ps (FF) | setup +1.5 ps (SS), hold +2.2 ps (FF) | top runs, on the partition's views |
+| flat timing across both levels, SS and FF, both modes | slack at least 0 | 388 checks pass: setup +6.0 ps (SS), hold +9.8 ps (FF); the port registers of the pipes within 8.0 ps of the flat mean at SS | **fails** 4 of 388 checks: setup -11.5 ps (SS, `cmd_data[25]`), -9.1 ps into pipe 6 (`egress6_tready`); hold +10.1 ps (FF) | `make flat` in the clean pass; `make flat-eco` on the ECO of bc893b2's scripts |
+| port registers' clock arrival | within 47 ps of the mean (5% of the period) | partition 7.4 ps, top 22.6 ps | partition 7.7 ps, top 20.8 ps | whole runs |
+| clock-pin slew at TT | at most 60 ps | partition 25.8 ps, top 42.7 ps | partition 25.8 ps, top 50.9 ps | whole runs |
+| partition clock skew | at most 25 ps | 14.8 ps | 15.0 ps | partition runs |
+| partition outline | 21,100 to 21,540 um2 die | 21,323 um2 (195.5 x 109.1 um) | the same | partition runs |
+| block outline | 214,000 to 218,400 um2 die | 216,230 um2 (215.5 x 1,003.3 um) | the same | top runs |
+| partition utilization | 53% | 51.9% placed, 53.5% routed (sign-off's figure, taps and fill counted) | 53.6% routed | partition target check, partition runs |
+| channels between partitions | at most 12 um | 11.78 to 11.83 um | the same | top target check |
+| partition size | 25,000 cells planned, 50,000 at most | 35,799 cells synthesized (9,247 flops), 42,429 placed and routed | 42,755 | partition runs |
+| top size | 13,000 cells planned, 26,000 at most, and sign-off's bar of 1.5 times that | 26,694 cells synthesized (14,596 flops), 51,506 routed | 52,388 placed and routed | top runs |
+| block size | 213,000 cells planned | 390,938 placed and routed (8 x 42,429 + 51,506) | 394,428 (8 x 42,755 + 52,388) | partition and top runs |
+| SLVT share | at most 25% of cells | partition 4.4%, top 3.2% (final netlists) | not measured | `make targets-pipe-final`, top target check |
+| routing, DRC, LVS | no violation | 0 router violations; routing, drc and lvs pass at both levels | the same | whole runs |
+| static IR drop at SS | 0.4% in the partition, 1.6% at the top | partition 0.17% (VDD and VSS), top 0.89% VDD and 1.15% VSS | partition 0.17%, top 0.89% VDD and 1.15% VSS | whole runs |
+| power at SS on the workload | no limit | partition 31.1 mW, block 269.0 mW | partition 31.2 mW, block 269.6 mW | whole runs |
+| scan shift, every chain | at most 1,000 flops a chain | 10 partition chains of 924 or 925 flops, 96 block chains of 166 to 962 | the same chains | `make netlist-checks` (base); the ECO's on the netlists of bc893b2 (run record 'Top ECO on the base's room') |
+| control outputs after reset, four states | none unknown | 15 partition and 44 top outputs known for 1,000 cycles | as the base | `make netlist-checks` (base); the ECO's on the netlists of bc893b2 |
+| ECO room in the base | clock and scan enable room for the 96 moved registers | six room leaves and six scan enable buffers, room for 96 | | top target check |
+| ECO change count | 2% of the partition's cells, 5% of the top's, added or moved | | partition 0.84% (326 added, 32 moved), top 4.77% (1,527 added, 930 moved, 645 removed) | `make eco-changes` |
+| ECO clock tree | clock cells as in the base | | partition 712 and top 1,558 clock cells equal in name, master, place and nets | `make eco-clock-cells`, frozen check of the ECO runs |
+| hand-off views | both levels of both revisions | GDS, LEF, SS/TT/FF Liberty, netlist, SPEF, SDC per mode and pin order of each level | the same; 130 command pins move from the north to the south edge, no other pin changes | `make handoff` |
+| table capacity, random CIDs | about 71% | 751 of 1,024 entries (73%) at the first rejection | as the base | bench check |
+| table-update protocol | model-checked | both Murphi models pass; R1 and R4 failure switches give counterexamples | | `make model` (outside `make signoff`) |
+| top hold padding | what FF needs | 7,498 hold buffers where there were 14,465, none on the egress data outputs (7,136 before); hold binds only at FF | | `make additions-top` on the top of 9bbca76 |
+| top clock: pipe clock pins | within about 10 ps | 367.8 to 374.6 ps at SS (6.8 ps), 33.1 ps before the closure pass | | router's extraction of the top of 9bbca76 |
 
 Closed:
 * The specification, the interface, the integration notes and the design review (doc/).
 * The full RTL of both levels at full size (eight pipes, 40 SRAMs), frozen at 5e9d064.
-* The self-checking testbench and reference model, with a run that reads counters over the ring under traffic (test=counters).
-* The base: both levels SIGNOFF PASS with `--record` from one clean `make signoff`, with the target checks, netlist checks and flat timing passing on the same layouts (runs/signoff_record.rst).
-* The partition ECO: SIGNOFF PASS with `--record` on the frozen base, 0.84% changed.
-* The top ECO's layout: 4.77% of the top changed against the 5% limit, no clock cell added, moved or resized (`make eco-clock-cells`), the moved registers on the base's room leaves (runs/eco_room.rst).
-* Both revisions proved cycle-exact at both levels (`make cycle-exact`), and the scan shift and four-state reset runs pass on both revisions' netlists.
+* The self-checking testbench and reference model, with a run that reads counters over the ring under traffic (testbench run `counters`).
+* The base at every level: SIGNOFF PASS with `--record` for the partition and the top in one clean `make signoff` of 7c94151, with the target checks, netlist checks and flat timing passing on the same layouts.
+* The ECO revision level by level: SIGNOFF PASS with `--record` for the partition ECO and the top ECO in the same pass, 0.84% of the partition and 4.77% of the top added or moved, no clock cell added, moved or resized, the moved registers on the base's room leaves, both levels cycle-exact to the base (run record 'Top ECO on the base's room').
 * The hand-off of both revisions (`make handoff`; integration notes, section Deliverables).
-* CI: `.ci/run` runs coverage and mutants at both levels in three pinned lanes; a clean clone of commit 03fc17f with an empty HOME passed 7 of 7 steps in 26.5 minutes on an idle machine (lanes 1,589 s, the top's mutant check the longest), and the landing of 3a35eaa passed it in 1,482 s; both are over the 20-minute aim.
+* CI: `.ci/run` runs coverage and mutants at both levels in three pinned lanes; a clean clone of commit 03fc17f with an empty HOME passed 7 of 7 steps in 26.5 minutes on an idle machine (lanes 1,589 s, the top's mutant check the longest), and the landing of 3a35eaa passed it in 1,482 s.
 
 Open:
-* The top ECO: SIGNOFF FAIL on levels alone in its recorded whole run; the partition ECO's whole run in the project's build has since given SIGNOFF PASS and the levels check alone passes on it, but the top ECO's whole run has not been repeated.
-* Release 1.0: one `make signoff` from a clean checkout through every level of both revisions and the hand-off, then `signoff run --release` on each configuration. Neither has run on this commit; until they have, the design is not released.
-* CI takes about 25 minutes against the 20-minute aim; the top's mutant check is the long pole.
-* Weaknesses: a single pipe missing alone sends a record every 4 cycles (5 behind a link stage), and a pair with one of pipes 0 to 3 carries 0.4 records a cycle, below the port's 0.5 (`make miss-link`); the RTL's checks stay off for up to 16 core cycles after the first core reset (design review, L2); the partition's mutant 108 is a real fault at 7 or more batch slots that the bench catches only at 16; counters are read under traffic with every command applied before it, so the outcome counters and the entries and stash registers are not read while commands change them; the design is 1.9 times the planned 213,000 cells (about 400,000 routed, block total); the top's IR check reads each partition's drop at the middle of its supply pins; the router's own extraction, used by the repairs before the top's last round and by the partition, reads long coupled wires up to 30% faster than sign-off's; the top's register branches are balanced at SS, and at FF the pipes' registers come 15 to 25 ps after the top's, which the hold repair pads on the ingress inputs; the top ECO's hold slack is small (+2.2 ps at FF in its sign-off run, +2.9 ps in the flow's report); the hand-off's timing views drop the path exceptions between `clk` and `ring_clk`, so they are tighter than the constraints there (integration notes).
+* The ECO revision at the block level: flat timing fails by 11.5 ps at SS. The room leaves hang on the wire-heavy south spine and clock the moved command registers 80 ps early at SS and 60 ps late at FF against the reference, the hold padding this needs costs SS setup, and flat timing counts the budgets from a reference about 10 ps later than the top's own. A hold recovery stage and a tighter partition ready budget, tried on the branch `eco-flat-trials`, bring the miss to 9.1 and 6.4 ps. Next: time the top ECO from the mean arrival of all the block's registers (run record 'Flat timing of the ECO revision').
+* Release 1.0: `make release` (each configuration's whole `signoff run --release` on the layouts of a clean `make signoff`) waits for the ECO's flat timing. Until it has run, the design is not released.
+* CI takes about 25 minutes against the 20-minute aim. The top's mutant check is the long pole: about 15 minutes of it pass in reading the RTL and preparing the proofs on one core before the first mutant runs.
+* Weaknesses: a single pipe missing alone sends a record every 4 cycles (5 behind a link stage), and a pair with one of pipes 0 to 3 carries 0.4 records a cycle, below the port's 0.5 (`make miss-link`); the RTL's checks stay off for up to 16 core cycles after the first core reset (design review, L2); the partition's mutant 108 is a real fault at 7 or more batch slots that the testbench catches only at 16; counters are read under traffic with every command applied before it, so the outcome counters and the entries and stash registers are not read while commands change them; the block is 1.8 times the planned 213,000 cells (390,938 placed and routed); the top's IR check reads each partition's drop at the middle of its supply pins; the router's own extraction, used by the repairs before the top's last round and by the partition, reads long coupled wires faster than sign-off's (run record of the extraction correlation); the top's register branches are balanced at SS, and at FF the pipes' registers come 15 to 25 ps after the top's, which the hold repair pads on the ingress inputs; the top ECO's hold slack is small (+2.2 ps at FF); the hand-off's timing views drop the path exceptions between `clk` and `ring_clk`, so they are tighter than the constraints there (integration notes).
 
 ## Building and testing
 
@@ -84,6 +89,7 @@ The project needs the installed sign-off command `signoff` and the synthesis, pl
 | `make spef-pipe` | the partition's SPEF |
 | `make netlist-checks` | scan shift through every chain and the four-state reset run, on the routed netlists of both levels |
 | `make flat` | flat timing of the block: the top with the eight partitions' netlists and parasitics, both modes, SS and FF |
+| `make flat-eco` | the same flat sessions on the ECO revision's databases and constraints (outside `make signoff`) |
 | `make miss-link` | latency and sustained rates of the miss links |
 | `make model` | the two Murphi models of the table-update protocol (outside CI) |
 | `make throughput` | the workload at `BATCH_SLOTS` 8 and 16 (outside sign-off) |
