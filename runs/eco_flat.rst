@@ -71,14 +71,17 @@ A third trial let the recovery take the base's hold buffers too, and those on th
 The recovery's estimate counts each buffer's own delay, and a hold buffer placed off the straight route also takes its detour with it, so the estimate is not safe on a large scale.
 That trial ran from a copy of the script outside the repository and is not kept.
 
-Both trials are kept on the branch ``eco-flat-trials`` (commits 10a2359 and e5f48c7) and not on the main line, whose ECO scripts are those that the clean ``make signoff`` signed off.
+A fourth trial set the readies 115 ps earlier: the partition then meets its own budget (+2.6 ps in the flow), but the top ECO's repairs on its views end at -9.7 ps, and flat timing misses by 11.9 ps, again on ``egress6_tready`` into pipe 6.
+The readies are bound at both ends. At FF the partition's view asks 77.8 ps of hold at ``out_tready`` from its clock pin, because the pipe's registers are clocked late against the top there, and the top pads that hold on the port side (28.5 ps of hold slack at FF in that trial), while at SS the same padding and the partition's own ready path leave nothing over the 489 ps budget.
+
+The trials that are kept are on the branch ``eco-flat-trials`` (commits 10a2359, e5f48c7 and 0b42270) and not on the main line, whose ECO scripts are those that the clean ``make signoff`` signed off.
 
 What is left
 ------------
 
 Every class of the ECO's port paths (ingress at 470 ps, egress readies at 489 ps through the partition, commands at 518 ps) ends within about 10 ps of its budget in the top's own timing, and that is the shift of the flat reference.
 The top ECO times its budgets from the mean of its own registers, so its repairs stop short by that shift.
-The fix we take next is to time the top ECO from the mean clock arrival of all the block's registers, which the partition's views carry beside them (``mean_register_clock_ps``), so that its repairs close the paths as flat timing reads them, with the hold recovery above and the partition's ready budget set from the same reference.
+The fix we take next is to time the top ECO from the mean clock arrival of all the block's registers, which the partition's views carry beside them (``mean_register_clock_ps``), so that its repairs close the paths as flat timing reads them, with the hold recovery above, and to split the readies' hold between the top and the partition at both corners, since the base's clock tree, balanced at SS, clocks the pipes' registers later than the top's at FF and cannot change in the ECO.
 The top ECO's change count (4.74% of the 5% allowed) leaves about 130 cells for that.
 Until flat timing passes on the ECO revision, the ECO revision is not closed at the block level and release 1.0 is not made.
 
