@@ -62,7 +62,7 @@ Closed:
 * The base at every level: SIGNOFF PASS with `--record` for the partition and the top in one clean `make signoff` of 7c94151, with the target checks, netlist checks and flat timing passing on the same layouts.
 * The ECO revision level by level: SIGNOFF PASS with `--record` for the partition ECO and the top ECO in the same pass, 0.84% of the partition and 4.77% of the top added or moved, no clock cell added, moved or resized, the moved registers on the base's room leaves, both levels cycle-exact to the base (run record 'Top ECO on the base's room').
 * The hand-off of both revisions (`make handoff`; integration notes, section Deliverables).
-* CI: `.ci/run` runs coverage and mutants at both levels in three pinned lanes; a clean clone of commit 03fc17f with an empty HOME passed 7 of 7 steps in 26.5 minutes on an idle machine (lanes 1,589 s, the top's mutant check the longest), and the landing of 3a35eaa passed it in 1,482 s.
+* CI: `.ci/run` runs coverage and mutants at both levels in three pinned lanes; a clean clone of commit 47f4963 with an empty HOME passed 7 of 7 steps in 1,555 s (25.9 minutes) on an idle machine, the top's mutant check the longest lane.
 
 Open:
 * The ECO revision at the block level: flat timing fails by 11.5 ps at SS. The room leaves hang on the wire-heavy south spine and clock the moved command registers 80 ps early at SS and 60 ps late at FF against the reference, the hold padding this needs costs SS setup, and flat timing counts the budgets from a reference about 10 ps later than the top's own. A hold recovery stage and a tighter partition ready budget, tried on the branch `eco-flat-trials`, bring the miss to 9.1 and 6.4 ps. Next: time the top ECO from the mean arrival of all the block's registers (run record 'Flat timing of the ECO revision').
