@@ -94,8 +94,9 @@ ci-early-top: build/qrx_top/synth.v
 # Both levels from RTL to GDS and both revisions, each level's whole sign-off
 # run with --record, and the project's own checks: targets that sign-off does
 # not measure, scan shift and four-state reset on the routed netlists, flat
-# timing of the block, the ECO's change count and clock cells, the ECO
-# netlists proved cycle-exact to the base's, and the hand-off views.
+# timing of the block in both revisions, the ECO's change count and clock
+# cells, the ECO netlists proved cycle-exact to the base's, and the hand-off
+# views.
 # The steps run in two lanes. The layouts and the own checks run one after
 # another on the cores in SIGNOFF_LANE_CPUS (the partition's layout, alone at
 # first, on its usual cores). Of the whole runs, the two partitions' go side by
@@ -106,7 +107,7 @@ ci-early-top: build/qrx_top/synth.v
 # to build/signoff_steps, and the summary line counts them. The layouts keep
 # the thread counts of their own targets, so their databases repeat.
 SIGNOFF_STEPS := layout-pipe run-qrx_pipe layout-top layout-eco-pipe run-qrx_pipe_eco layout-eco-top \
-	targets-pipe targets-pipe-final targets-top netlist-checks flat eco-changes eco-clock-cells cycle-exact \
+	targets-pipe targets-pipe-final targets-top netlist-checks flat flat-eco eco-changes eco-clock-cells cycle-exact \
 	run-qrx_top run-qrx_top_eco handoff
 SIGNOFF_LANE_CPUS ?= 0-4
 SIGNOFF_PIPE_CPUS ?= 8-14
@@ -153,7 +154,7 @@ $(STEPS)/%.status:
 
 # The lane of the layouts and own checks, one step after another
 LANE_STEPS := layout-top layout-eco-pipe layout-eco-top targets-pipe targets-pipe-final targets-top \
-	netlist-checks flat eco-changes eco-clock-cells cycle-exact handoff
+	netlist-checks flat flat-eco eco-changes eco-clock-cells cycle-exact handoff
 $(STEPS)/layout-top.status: $(STEPS)/layout-pipe.status
 $(STEPS)/layout-eco-pipe.status: $(STEPS)/layout-top.status
 $(STEPS)/layout-eco-top.status: $(STEPS)/layout-eco-pipe.status
@@ -162,7 +163,8 @@ $(STEPS)/targets-pipe-final.status: $(STEPS)/targets-pipe.status
 $(STEPS)/targets-top.status: $(STEPS)/targets-pipe-final.status
 $(STEPS)/netlist-checks.status: $(STEPS)/targets-top.status
 $(STEPS)/flat.status: $(STEPS)/netlist-checks.status
-$(STEPS)/eco-changes.status: $(STEPS)/flat.status
+$(STEPS)/flat-eco.status: $(STEPS)/flat.status
+$(STEPS)/eco-changes.status: $(STEPS)/flat-eco.status
 $(STEPS)/eco-clock-cells.status: $(STEPS)/eco-changes.status
 $(STEPS)/cycle-exact.status: $(STEPS)/eco-clock-cells.status
 $(STEPS)/handoff.status: $(STEPS)/cycle-exact.status

@@ -434,6 +434,153 @@ puts "ECO last round on the sign-off extraction changed [unroute_changed $places
 lock_unchanged
 eco_route
 unlock_unchanged
+
+# HOLD RECOVERY ON THE ECO'S PORT PATHS
+# Flat timing counts the port budgets from the mean clock arrival of all the
+# block's registers, which lies about 10 ps later at SS and 17 ps later at FF
+# than the mean of the top's own registers that sign-off of the top counts
+# from (run record: flat timing of the ECO revision). On the ECO's input
+# ports the top's own hold at FF thus binds one end and flat setup at SS the
+# other. The hold repairs pad in whole buffers, the base's for the base's
+# partition views and the ECO's on top of them, so these inputs carry more
+# hold than either check asks: up to 50 ps at FF on the datagram inputs.
+# On each datagram, command or egress ready input whose setup slack at SS is
+# under 40 ps, the hold buffers on its path to the first register or
+# partition pin (the base's and the ECO's) are weighed, and the set that
+# gains the most setup comes out while every hold path through them keeps
+# 2 ps above the margin at FF and at SS. A buffer costs the delay from its
+# driver's output to its load's input, wire included, since the driver then
+# reaches the load over a new wire whose delay only adds to hold; the room is
+# the worst hold slack through any buffer of the path, so that paths from a
+# gate's other input are counted too. What the estimate misses (a driver's
+# lighter load, a sharper slew at a register) is checked on the sign-off
+# extraction once the buffers are out.
+# Taking out cells does not count against the ECO's change limit.
+set recovery_setup_below 40.0
+extract_as_signoff recovery $partition_lef
+read_constraints 1
+set_propagated_clock [all_clocks]
+proc point_arrival {points pin offset} {
+    set index 0
+    foreach point $points {
+        if {[get_full_name [get_property $point pin]] eq $pin} {
+            return [get_property [lindex $points [expr {$index + $offset}]] arrival]
+        }
+        incr index
+    }
+    error "no point $pin on the path"
+}
+proc worst_path {kind corner args} {
+    lindex [find_timing_paths -path_delay $kind -corner $corner {*}$args] 0
+}
+# The delay that a buffer adds between its driver's output and its load's
+# input, on the worst path of one kind through it
+proc span {name kind corner} {
+    set path [worst_path $kind $corner -through [get_pins $name/Y]]
+    if {$path eq {}} { error "no $kind path at $corner through $name" }
+    set points [get_property $path points]
+    expr {[point_arrival $points $name/Y 1] - [point_arrival $points $name/A -1]}
+}
+# The hold buffers on a port's path, through cells of one load and one
+# output, up to the first register, partition or fan-out
+proc hold_chain {port} {
+    set net [$port getNet]
+    set chain {}
+    while {$net ne "NULL"} {
+        set loads [lmap term [$net getITerms] { if {[$term isInputSignal]} { set term } else continue }]
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential]} break
+        set outputs [lmap term [$inst getITerms] { if {[$term isOutputSignal]} { set term } else continue }]
+        if {[llength $outputs] != 1} break
+        set net [[lindex $outputs 0] getNet]
+        if {![regexp {^hold\d+$} [$inst getName]] || ![string match BUF* [$master getName]]} continue
+        # A buffer that drives a partition pin stays: the partition view's
+        # hold time at the pin rises as the pin's slew sharpens (by up to
+        # 20 ps at FF when a hold buffer on a detour came out in a trial).
+        set drives_partition 0
+        foreach term [$net getITerms] { if {[[[$term getInst] getMaster] isBlock]} { set drives_partition 1 } }
+        if {!$drives_partition} { lappend chain [$inst getName] }
+    }
+    return $chain
+}
+set recovered {}
+set recovered_ports {}
+set weighed 0
+foreach port [$block getBTerms] {
+    if {![regexp {^(cmd_|ingress\d_t|egress\d_(desc_)?tready)} [$port getName]] || [$port getIoType] ne "INPUT"} continue
+    set name [$port getName]
+    set chain [hold_chain $port]
+    if {![llength $chain]} continue
+    set path [worst_path max SS -from [get_ports $name]]
+    if {$path eq {} || [get_property $path slack] >= $recovery_setup_below} continue
+    set setup [get_property $path slack]
+    if {[llength $chain] > 12} { error "hold chain of [llength $chain] buffers on $name" }
+    incr weighed
+    set room_ff Inf
+    set room_ss Inf
+    set costs {}
+    foreach buffer $chain {
+        foreach corner {FF SS} {
+            set slack [get_property [worst_path min $corner -through [get_pins $buffer/Y]] slack]
+            set room_[string tolower $corner] [expr {min([set room_[string tolower $corner]], $slack - $eco_hold_margin - 2.0)}]
+        }
+        lappend costs [list [span $buffer min FF] [span $buffer min SS] [span $buffer max SS]]
+    }
+    # Every subset of the path's buffers; the one that gains the most
+    set best {}
+    set best_gain 0.0
+    for {set subset 1} {$subset < (1 << [llength $chain])} {incr subset} {
+        set ff 0.0; set ss 0.0; set gain 0.0; set taken {}
+        set bit 0
+        foreach buffer $chain cost $costs {
+            if {$subset & (1 << $bit)} {
+                lassign $cost c_ff c_ss c_gain
+                set ff [expr {$ff + $c_ff}]; set ss [expr {$ss + $c_ss}]; set gain [expr {$gain + $c_gain}]
+                lappend taken $buffer
+            }
+            incr bit
+        }
+        if {$ff <= $room_ff && $ss <= $room_ss && $gain > $best_gain} { set best $taken; set best_gain $gain }
+    }
+    puts [format "ECO recovery %s: setup %.1f, hold room %.1f FF %.1f SS, path %s, out {%s} (about %.1f ps at SS)" \
+        $name $setup $room_ff $room_ss $chain $best $best_gain]
+    lappend recovered {*}$best
+    if {[llength $best]} { lappend recovered_ports $name }
+}
+set recovered [lsort -unique $recovered]
+if {[llength $recovered]} {
+    set places [cell_places]
+    eco_begin
+    set merged {}
+    foreach name $recovered {
+        set inst [$block findInst $name]
+        foreach pin {A Y} { lappend merged [[[$inst findITerm $pin] getNet] getName] }
+    }
+    remove_buffers {*}[lmap name $recovered { get_cells $name }]
+    foreach name [lsort -unique $merged] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    lock_unchanged
+    eco_route
+    unlock_unchanged
+    # Every input whose buffers came out keeps the margin at both corners on
+    # the sign-off extraction, or the stage fails.
+    extract_as_signoff recovered $partition_lef
+    read_constraints 1
+    set_propagated_clock [all_clocks]
+    set short {}
+    foreach port $recovered_ports {
+        foreach corner {FF SS} {
+            set slack [get_property [worst_path min $corner -from [get_ports $port]] slack]
+            if {$slack < $eco_hold_margin} { lappend short [format "%s %s %.1f" $port $corner $slack] }
+        }
+    }
+    if {[llength $short]} { error "hold under the margin after the recovery: [join $short {, }]" }
+}
+puts "ECO [llength $recovered] hold buffers taken out on $weighed input paths"
 set antennas [check_antennas -report_file [stage_path eco antenna]]
 foreach inst $locked { $inst setPlacementStatus PLACED }
 save_stage eco
