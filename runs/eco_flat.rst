@@ -76,12 +76,91 @@ The readies are bound at both ends. At FF the partition's view asks 77.8 ps of h
 
 The trials that are kept are on the branch ``eco-flat-trials`` (commits 10a2359, e5f48c7 and 0b42270) and not on the main line, whose ECO scripts are those that the clean ``make signoff`` signed off.
 
-What is left
-------------
+What was left after the trials
+------------------------------
 
-Every class of the ECO's port paths (ingress at 470 ps, egress readies at 489 ps through the partition, commands at 518 ps) ends within about 10 ps of its budget in the top's own timing, and that is the shift of the flat reference.
-The top ECO times its budgets from the mean of its own registers, so its repairs stop short by that shift.
-The fix we take next is to time the top ECO from the mean clock arrival of all the block's registers, which the partition's views carry beside them (``mean_register_clock_ps``), so that its repairs close the paths as flat timing reads them, with the hold recovery above, and to split the readies' hold between the top and the partition at both corners, since the base's clock tree, balanced at SS, clocks the pipes' registers later than the top's at FF and cannot change in the ECO.
-The top ECO's change count (4.74% of the 5% allowed) leaves about 130 cells for that.
-Until flat timing passes on the ECO revision, the ECO revision is not closed at the block level and release 1.0 is not made.
+Every class of the ECO's port paths (ingress at 470 ps, egress readies at 489 ps through the partition, commands at 518 ps) ended within about 10 ps of its budget in the top's own timing, and that is the shift of the flat reference.
+The top ECO times its budgets from the mean of its own registers, as sign-off of the top does, so its repairs stopped short by that shift.
 
+Hold recovery on the input paths
+--------------------------------
+
+The hold padding on the ECO's input paths was read path by path on the signed-off ECO (a probe on its final database and the sign-off extraction, outside the repository).
+The inputs carry more hold than the top's own check at FF asks, because the base's hold repair padded them for the base partition's views and the ECO's repair added whole buffers on top:
+
+.. list-table:: Hold buffers on some input paths of the signed-off ECO (FF hold slack and SS setup slack in the top's own timing, ps; B from the base, E added by the ECO)
+   :header-rows: 1
+
+   * - input
+     - hold buffers
+     - hold at FF
+     - setup at SS
+   * - ``ingress0_tdata[99]``
+     - 3 B, 1 E
+     - 52.5
+     - 6.0
+   * - ``egress6_tready``
+     - 2 B, 1 E
+     - 20.4
+     - 2.1
+   * - ``cmd_data[25]``
+     - 6 E
+     - 37.7
+     - 2.2
+
+Flat timing counts from a reference about 10 ps later at SS than the top's, and about 17 ps later at FF, so it reads the same inputs with less setup and more hold: there the top's own hold at FF binds one end and flat setup at SS the other, and the spare hold of these inputs is the room that flat setup needs.
+The top ECO now ends with a hold recovery stage (commit ee3e713, section HOLD RECOVERY ON THE ECO'S PORT PATHS of the top ECO script).
+On every datagram, command and egress ready input whose setup slack at SS is under 40 ps, it weighs the hold buffers, the base's and the ECO's, on the input's path through cells of one load up to the first register, partition pin or fan-out.
+It takes out the set that gains the most setup at SS while every hold path through them keeps 2 ps above the 8 ps margin at FF and at SS.
+A buffer costs the delay from its driver's output to its load's input, wire included, and the room is the worst hold slack through any buffer of the path.
+A buffer that drives a partition pin stays, and after the buffers are out every such input must keep the margin at both corners on the sign-off extraction, or the stage fails.
+Taking out cells does not count against the ECO's change limit.
+
+Four runs of ``make eco-top flat-eco`` in the project's build, on the partition ECO as signed off:
+
+.. list-table:: Hold recovery runs (top ECO flow figures on the sign-off extraction; flat from ``make flat-eco``)
+   :header-rows: 1
+
+   * - recovery
+     - buffers out
+     - top ECO setup, hold at FF
+     - change count
+     - flat timing
+   * - command and ready inputs, up to the first gate
+     - 22
+     - +1.4, +2.9
+     - 4.73%
+     - -8.8 ps (``ingress0_tdata[99]``); the top's own session -1.4 ps (``egress6_desc_tready``, hold buffers behind its gate)
+   * - every datagram, command and ready input, partition pin drivers included
+     - 370
+     - +7.9, -10.3
+     - not counted
+     - not run
+   * - as above with the partition pin drivers kept, then a hold repair
+     - 307
+     - +3.1, +3.1
+     - 4.88%
+     - -7.1 ps (``cmd_data[8]``)
+   * - as above, the margin checked and no repair (kept, ee3e713)
+     - 307 on 207 inputs
+     - +3.1, +2.9
+     - 4.66% (1,486 added, 916 moved, 911 removed)
+     - passes: setup +1.2 ps at SS, hold +10.1 ps at FF
+
+The second run shows what the estimate leaves out: ``ingress6_tdata[58]`` lost its one hold buffer, which drove the partition pin over a detour, and missed hold by 10.3 ps at FF, about 20 ps more than estimated, because the partition view's hold time at the pin rises as the pin's slew sharpens.
+In the third run the hold repair found only one endpoint under the margin and put 113 buffers and 70 resizes on it without reaching the margin; those buffers cost the command inputs setup. The same recovery in the kept run leaves every recovered input above the margin, so that endpoint is the one at +2.9 ps that the ECO's last round had already left.
+The kept run passes every check of ``make flat-eco``:
+
+.. code-block:: text
+
+   FLAT pipe func SS setup 11.3 hold 27.8
+   FLAT top func SS setup 9.4 hold 34.3
+   FLAT top func FF setup 198.6 hold 4.8
+   FLAT flat func SS setup 1.2 hold 27.8
+   FLAT flat func FF setup 181.2 hold 10.1
+   FLAT TIMING PASS: 388 checks (pipe, top, flat)
+
+Its clock cells equal the base's (``make eco-clock-cells``) and both levels stay cycle-exact to the base (``make cycle-exact``).
+The flat setup margin at SS is small (+1.2 ps); the hold at FF of the top's own timing is +2.9 ps in the flow, on a path that the recovery did not touch.
+The sign-off runs of this ECO are those of the clean ``make signoff`` that follows (run record of the sign-off of the first full pass).
+The time-from-the-flat-mean approach named after the trials was not needed and was not tried.

@@ -528,3 +528,39 @@ Slacks are at SS in ps, hold at SS and FF, overflow from global routing, area in
      - incremental
      - 0 by the router
      - 8,589
+   * - top ECO, hold recovery on the command and ready inputs up to the first gate (22 buffers out), change count 4.73%; make flat-eco -8.8 (ingress0_tdata[99]), top session -1.4 (egress6_desc_tready)
+     - top
+     - ECO, fill and GDS
+     - 1.4
+     - 0
+     - 39.0 SS, 2.9 FF
+     - incremental
+     - 0 by the router
+     - 8,587
+   * - top ECO, hold recovery on every datagram, command and ready input path, partition pin drivers included (370 out)
+     - top
+     - ECO, fill and GDS
+     - 7.9
+     - 0
+     - 36.6 SS, -10.3 FF (ingress6_tdata[58] at the partition pin)
+     - incremental
+     - 0 by the router
+     - 8,559
+   * - as above with the partition pin drivers kept, then a hold repair (113 buffers for one endpoint), change count 4.88%; make flat-eco -7.1 (cmd_data[8])
+     - top
+     - ECO, fill and GDS
+     - 3.1
+     - 0
+     - 39.0 SS, 3.1 FF
+     - incremental
+     - 0 by the router
+     - 8,573
+   * - top ECO of ee3e713: hold recovery with the partition pin drivers kept and the margin checked (307 out on 207 inputs), change count 4.66%; make flat-eco passes (+1.2 SS, hold +10.1 FF)
+     - top
+     - ECO, fill and GDS
+     - 3.1
+     - 0
+     - 39.0 SS, 2.9 FF
+     - incremental
+     - 0 by the router
+     - 8,563

@@ -14,8 +14,9 @@ The top broadcasts table commands to the pipes, merges their misses onto one bus
 The RTL of both levels is frozen at commit 5e9d064, and the frozen base for the ECO revision is commit e86ea7b; the ECO revision is scripts on the base's databases.
 Every figure below comes from one `make signoff` on a clean checkout of commit 7c94151, with build/ a link under /var/cache, unless its row names another run.
 That pass rebuilt both levels of both revisions from RTL to GDS and ran its 17 steps in 4.6 hours: all 17 passed, the four whole sign-off runs with `--record` giving SIGNOFF PASS (partition, top, partition ECO, top ECO) and the project's own checks passing on the same layouts (run record 'Sign-off of the first full pass', section Both revisions from a clean checkout).
-Flat timing of the ECO revision, a check added after that pass (`make flat-eco`, commit e2e1c37), fails by 11.5 ps at SS on the command inputs and the egress readies of pipe 6, which the level-by-level sign-off runs do not see (run record 'Flat timing of the ECO revision').
-The ECO revision is therefore not closed at the block level, no `signoff run --release` has been made, release 1.0 is **not declared** and the design is **not signed off** (the pending list, signoff/pending).
+Flat timing of the ECO revision, a check added after that pass (`make flat-eco`), failed there by 11.5 ps at SS. Since commit ee3e713 the top ECO ends with a hold recovery stage, and in the project's build `make flat-eco` passes on its layout (setup +1.2 ps at SS, hold +10.1 ps at FF; run record 'Flat timing of the ECO revision', section Hold recovery on the input paths).
+A clean `make signoff` of commit de6d998, which runs `make flat-eco` as a step and signs the changed top ECO off again, has not finished yet; until it has, the ECO column below gives the figures of the earlier pass, with the changed rows marked.
+No `signoff run --release` has been made, release 1.0 is **not declared** and the design is **not signed off** (the pending list, signoff/pending).
 Every slack through an SRAM rests on the kit's typical-only SRAM model, so those figures are estimates.
 
 | target | limit | base | ECO revision | run |
@@ -29,7 +30,7 @@ Every slack through an SRAM rests on the kit's typical-only SRAM model, so those
 | cycle-exactness of the revisions | proved at both levels | | both levels' ECO netlists equal to the base's, register for register | `make cycle-exact` |
 | partition setup and hold, SS/TT/FF, both modes | slack at least 0 | setup +34.4 ps (SS), hold +9.5 ps (FF) | setup +12.2 ps (SS), hold +9.8 ps (FF) | partition runs |
 | top setup and hold, SS/TT/FF, both modes | slack at least 0 | setup +12.5 ps (SS), hold +14.0 ps (FF) | setup +1.5 ps (SS), hold +2.2 ps (FF) | top runs, on the partition's views |
-| flat timing across both levels, SS and FF, both modes | slack at least 0 | 388 checks pass: setup +6.0 ps (SS), hold +9.8 ps (FF); the port registers of the pipes within 8.0 ps of the flat mean at SS | **fails** 4 of 388 checks: setup -11.5 ps (SS, `cmd_data[25]`), -9.1 ps into pipe 6 (`egress6_tready`); hold +10.1 ps (FF) | `make flat` in the clean pass; `make flat-eco` on the ECO of bc893b2's scripts |
+| flat timing across both levels, SS and FF, both modes | slack at least 0 | 388 checks pass: setup +6.0 ps (SS), hold +9.8 ps (FF); the port registers of the pipes within 8.0 ps of the flat mean at SS | 388 checks pass: setup +1.2 ps (SS, `cmd_valid` to `cmd_ready`), +1.8 ps into the pipes (`ingress4_tdata[43]`), hold +10.1 ps (FF); on the ECO of bc893b2's scripts it failed by 11.5 ps | `make flat` in the clean pass; `make flat-eco` on the ECO of ee3e713 in the project's build |
 | port registers' clock arrival | within 47 ps of the mean (5% of the period) | partition 7.4 ps, top 22.6 ps | partition 7.7 ps, top 20.8 ps | whole runs |
 | clock-pin slew at TT | at most 60 ps | partition 25.8 ps, top 42.7 ps | partition 25.8 ps, top 50.9 ps | whole runs |
 | partition clock skew | at most 25 ps | 14.8 ps | 15.0 ps | partition runs |
@@ -47,7 +48,7 @@ Every slack through an SRAM rests on the kit's typical-only SRAM model, so those
 | scan shift, every chain | at most 1,000 flops a chain | 10 partition chains of 924 or 925 flops, 96 block chains of 166 to 962 | the same chains | `make netlist-checks` (base); the ECO's on the netlists of bc893b2 (run record 'Top ECO on the base's room') |
 | control outputs after reset, four states | none unknown | 15 partition and 44 top outputs known for 1,000 cycles | as the base | `make netlist-checks` (base); the ECO's on the netlists of bc893b2 |
 | ECO room in the base | clock and scan enable room for the 96 moved registers | six room leaves and six scan enable buffers, room for 96 | | top target check |
-| ECO change count | 2% of the partition's cells, 5% of the top's, added or moved | | partition 0.84% (326 added, 32 moved), top 4.77% (1,527 added, 930 moved, 645 removed) | `make eco-changes` |
+| ECO change count | 2% of the partition's cells, 5% of the top's, added or moved | | partition 0.84% (326 added, 32 moved), top 4.66% (1,486 added, 916 moved, 911 removed) | `make eco-changes` on the ECO of ee3e713 in the project's build (4.77% in the clean pass of 7c94151) |
 | ECO clock tree | clock cells as in the base | | partition 712 and top 1,558 clock cells equal in name, master, place and nets | `make eco-clock-cells`, frozen check of the ECO runs |
 | hand-off views | both levels of both revisions | GDS, LEF, SS/TT/FF Liberty, netlist, SPEF, SDC per mode and pin order of each level | the same; 130 command pins move from the north to the south edge, no other pin changes | `make handoff` |
 | table capacity, random CIDs | about 71% | 751 of 1,024 entries (73%) at the first rejection | as the base | bench check |
@@ -65,8 +66,8 @@ Closed:
 * CI: `.ci/run` runs coverage and mutants at both levels in three pinned lanes; a clean clone of commit 47f4963 with an empty HOME passed 7 of 7 steps in 1,555 s (25.9 minutes) on an idle machine, the top's mutant check the longest lane.
 
 Open:
-* The ECO revision at the block level: flat timing fails by 11.5 ps at SS. The room leaves hang on the wire-heavy south spine and clock the moved command registers 80 ps early at SS and 60 ps late at FF against the reference, the hold padding this needs costs SS setup, and flat timing counts the budgets from a reference about 10 ps later than the top's own. A hold recovery stage and a tighter partition ready budget, tried on the branch `eco-flat-trials`, bring the miss to 9.1 and 6.4 ps. Next: time the top ECO from the mean arrival of all the block's registers (run record 'Flat timing of the ECO revision').
-* Release 1.0: `make release` (each configuration's whole `signoff run --release` on the layouts of a clean `make signoff`) waits for the ECO's flat timing. Until it has run, the design is not released.
+* The ECO revision at the block level: its flat timing passes in the project's build since ee3e713 (+1.2 ps at SS), and the clean `make signoff` of de6d998 that signs the changed top ECO off and runs `make flat-eco` as a step is running.
+* Release 1.0: `make release` (each configuration's whole `signoff run --release` on the layouts of a clean `make signoff`) has not run. Until it has, the design is not released.
 * CI takes about 25 minutes against the 20-minute aim. The top's mutant check is the long pole: about 15 minutes of it pass in reading the RTL and preparing the proofs on one core before the first mutant runs.
 * Weaknesses: a single pipe missing alone sends a record every 4 cycles (5 behind a link stage), and a pair with one of pipes 0 to 3 carries 0.4 records a cycle, below the port's 0.5 (`make miss-link`); the RTL's checks stay off for up to 16 core cycles after the first core reset (design review, L2); the partition's mutant 108 is a real fault at 7 or more batch slots that the testbench catches only at 16; counters are read under traffic with every command applied before it, so the outcome counters and the entries and stash registers are not read while commands change them; the block is 1.8 times the planned 213,000 cells (390,938 placed and routed); the top's IR check reads each partition's drop at the middle of its supply pins; the router's own extraction, used by the repairs before the top's last round and by the partition, reads long coupled wires faster than sign-off's (run record of the extraction correlation); the top's register branches are balanced at SS, and at FF the pipes' registers come 15 to 25 ps after the top's, which the hold repair pads on the ingress inputs; the top ECO's hold slack is small (+2.2 ps at FF); the hand-off's timing views drop the path exceptions between `clk` and `ring_clk`, so they are tighter than the constraints there (integration notes).
 
