@@ -79,7 +79,7 @@ The project needs the installed sign-off command `signoff` and the synthesis, pl
 | target | does |
 |---|---|
 | `.ci/run` (`make ci`) | the test command, seven steps in three lanes side by side, each lane pinned to cores of its own with fixed job and thread counts: sign-off's mutant check at the top (10 cores); its mutant check at the partition, then its lock, design, bench and coverage checks there (3 cores); the partition flow through placement with its constraint, supply, macro, equivalence and floorplan checks, sign-off's early checks at both levels, and its lock, design, bench and coverage checks at the top (2 cores). Every step runs even when another fails; the step logs (build/ci/STEP.log) are printed in a fixed order at the end, and the last line counts the steps passed and failed |
-| `make signoff` | both levels of both revisions from RTL to GDS, each level's whole `signoff run --record`, the floorplan and cell-mix target checks of both levels (the top's on its placed and final databases, the ECO room included), the netlist checks and flat timing, the ECO's change count, its clock cells against the base's, cycle-exactness and the hand-off. The steps run in two lanes: the layouts and own checks one after another, and the whole runs, the two partitions' side by side and then the two tops one at a time (the Makefile's section on sign-off gives the cores and jobs of each); each step's log, status and seconds are in build/signoff_steps |
+| `make signoff` | both levels of both revisions from RTL to GDS, each level's whole `signoff run --record`, the floorplan and cell-mix target checks of both levels (the top's on its placed and final databases, the ECO room included), the netlist checks and flat timing of both revisions, the ECO's change count, its clock cells against the base's, cycle-exactness and the hand-off. The steps run in two lanes: the layouts and own checks one after another, and the whole runs, the two partitions' side by side and then the two tops one at a time (the Makefile's section on sign-off gives the cores and jobs of each); each step's log, status and seconds are in build/signoff_steps |
 | `make release` | after `make signoff`, on its layouts: each configuration's whole `signoff run --release`, which compares the figures with the record and lets nothing stand open; the partitions side by side, then the tops one at a time (reports in build/signoff/NAME_release, step logs in build/release_steps) |
 | `make pipe` | the partition from RTL to GDS and its abstract and timing views |
 | `make top` | the top from RTL to GDS on the partition's views |
@@ -90,7 +90,7 @@ The project needs the installed sign-off command `signoff` and the synthesis, pl
 | `make spef-pipe` | the partition's SPEF |
 | `make netlist-checks` | scan shift through every chain and the four-state reset run, on the routed netlists of both levels |
 | `make flat` | flat timing of the block: the top with the eight partitions' netlists and parasitics, both modes, SS and FF |
-| `make flat-eco` | the same flat sessions on the ECO revision's databases and constraints (outside `make signoff`) |
+| `make flat-eco` | the same flat sessions on the ECO revision's databases and constraints |
 | `make miss-link` | latency and sustained rates of the miss links |
 | `make model` | the two Murphi models of the table-update protocol (outside CI) |
 | `make throughput` | the workload at `BATCH_SLOTS` 8 and 16 (outside sign-off) |
