@@ -924,6 +924,10 @@ Both revisions ship, the base for the current chip floorplan and the ECO for the
   No clock cell changes; the moved registers join the room leaves and scan enable buffers that the base holds for them (section Clock tree), 16 to each, and stay on their scan chain.
 * Limits: at most 2% of a partition's and 5% of the top's cells are added or moved, fill and taps left out (``make eco-changes``).
   Repairs reach only the command path and the datagram port paths, and every other cell and net of the top is held.
+* Hold padding on the ECO's inputs: the top's own sign-off counts the port budgets from the mean clock arrival of the top's registers, and flat timing from that of all the block's registers, about 10 ps later at SS and 17 ps later at FF.
+  So on the datagram, command and ready inputs the top's hold at FF binds one end and flat setup at SS the other.
+  The top ECO ends by taking out the hold buffers, the base's and its own, that those inputs carry beyond what the top's hold at FF asks, with 10 ps of estimated room kept at both corners and the 8 ps margin checked on the sign-off extraction afterwards; a buffer that drives a partition pin stays, since the partition view's hold time there rises as the pin's slew sharpens (run record 'Flat timing of the ECO revision').
+  Taken-out cells do not count against the change limit.
 
 The frozen base is commit e86ea7b: both levels of the base give SIGNOFF PASS with ``--record`` on its scripts in one ``make signoff`` from a clean checkout, and its RTL, constraints and base scripts stay as they are, so make rebuilds the base databases from them.
 The ECO is a script on each level's frozen base database (``make eco``), timed to the ECO's constraints, which source the base ones and replace the port budgets that the ECO moves.
