@@ -7,7 +7,7 @@ The top broadcasts table commands to the pipes, merges their misses onto one bus
 
 ![Routed partition qrx_pipe](runs/pipe_route.png)
 
-*The routed partition `qrx_pipe` at 53% (run record of the outline at RTL freeze): datagrams enter west and leave east, the key SRAMs `u_key0` and `u_key1`, the result SRAMs and the record SRAM `u_rec` stand in columns, commands and the register bus are on the north edge. The routed top of commit c2c7f42 is in runs/top_route.png, and the ECO revision's top of commit bc893b2, with the command pins on the south edge, in runs/top_eco_route.png.*
+*The routed partition `qrx_pipe` at 53% (run record of the outline at RTL freeze): datagrams enter west and leave east, the key SRAMs `u_key0` and `u_key1`, the result SRAMs and the record SRAM `u_rec` stand in columns, commands and the register bus are on the north edge. The routed top of commit c2c7f42 is in runs/top_route.png, and the ECO revision's top of commit ee3e713, with the command pins on the south edge, in runs/top_eco_route.png (both drawn by flow/qrx_top/picture.tcl from the final DEF).*
 
 ## Status
 
