@@ -72,16 +72,16 @@ qrx_top_eco,bench_ingress_datagrams_per_cycle,0.5
 qrx_top_eco,bench_table_entries_at_first_rejection,751
 qrx_top_eco,bench_window_end_ns,7564.7
 qrx_top_eco,bench_window_start_ns,3800.7
-qrx_top_eco,cell_area_um2,8588.96
+qrx_top_eco,cell_area_um2,8562.78
 qrx_top_eco,core_area_um2,214914
 qrx_top_eco,die_area_um2,216230
 qrx_top_eco,excepted_endpoints,572
 qrx_top_eco,exceptions,7
-qrx_top_eco,hold_slack_ns,0.002219
+qrx_top_eco,hold_slack_ns,0.002222
 qrx_top_eco,max_delays_ns,0.941
 qrx_top_eco,period_ns,0.941
-qrx_top_eco,power_mw,269.63
-qrx_top_eco,setup_slack_ns,0.001545
+qrx_top_eco,power_mw,269.612
+qrx_top_eco,setup_slack_ns,0.00355
 qrx_top_eco,synth_cells,26694
 qrx_top_eco,timed_endpoints,68904
-qrx_top_eco,wire_length_um,1.17687e+06
+qrx_top_eco,wire_length_um,1.17665e+06

@@ -342,3 +342,77 @@ The top ECO's run in the project's build had read the block's power as 20.3 mW, 
 The partitions' two runs side by side held up to 39 GB, and the top's run peaked at 42.7 GB, when the equiv and rtl checks each held about 10 GB.
 Flat timing has run on the base only.
 The lock check is not applicable in the clone, which has no lock folder beside it; it passes in the project's tree on the same files.
+
+Both revisions with the ECO's hold recovery (clean make signoff of de6d998)
+---------------------------------------------------------------------------
+
+One ``make signoff`` ran on a clean clone of commit de6d998, with build/ a link to an empty folder under /var/cache, on 15 cores, in the same lanes as the pass above.
+Against that pass, the top ECO ends with the hold recovery on its input paths (commit ee3e713; run record 'Flat timing of the ECO revision', section Hold recovery on the input paths), and ``make flat-eco`` is a step of its own after ``make flat``.
+Every other script and input is as in the pass of 7c94151.
+
+.. code-block:: text
+
+   step                  exit  seconds   step                  exit  seconds
+   layout-pipe              0      218   flat                     0      264
+   run-qrx_pipe             0    3,027   flat-eco                 0      279
+   layout-top               0      859   eco-changes              0       11
+   layout-eco-pipe          0      105   eco-clock-cells          0       12
+   run-qrx_pipe_eco         0    2,714   cycle-exact              0       20
+   layout-eco-top           0      819   handoff                  0      335
+   targets-pipe             0        5   run-qrx_top              0    4,770
+   targets-pipe-final       0        6   run-qrx_top_eco          0    5,261
+   targets-top              0       14
+   netlist-checks           0       58
+   all steps done after 13,929 s; 18 passed, 0 failed
+
+.. code-block:: text
+
+   SIGNOFF PASS qrx_pipe: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS qrx_pipe_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS qrx_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS qrx_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   targets-top: TARGETS 0 failed (place and final); CELLS 51506: RVT 47346, LVT 2513, SLVT 1647 (3.2%)
+   targets-pipe-final: CELLS 42429: RVT 36596, LVT 3957, SLVT 1876 (4.4%)
+   netlist-checks: 4 passed, 0 failed
+   FLAT TIMING PASS: 388 checks (pipe, top, flat); flat func SS setup 6.0, flat func FF hold 9.8 (base)
+   FLAT TIMING PASS: 388 checks (pipe, top, flat); flat func SS setup 1.2, flat func FF hold 10.1 (ECO)
+   ECO CHANGES PASS qrx_pipe: 42434 base cells, 326 added, 32 moved (0.84% of the base, at most 2.0%), 0 removed, 711 resized
+   ECO CHANGES PASS qrx_top: 51514 base cells, 1486 added, 916 moved (4.66% of the base, at most 5.0%), 911 removed, 1069 resized
+   cycle-exact: 2 passed, 0 failed
+
+The clock cell check passed at both levels with 712 and 1,558 clock cells equal in name, master, place and nets.
+The base's and the partition ECO's figures repeat those of the pass of 7c94151, and their rows of runs/signoff.csv did not change.
+The top ECO's run renewed five of its rows, which land with this record:
+
+.. list-table:: Top ECO, sign-off's figures (slack in ps)
+   :header-rows: 1
+
+   * - figure
+     - pass of 7c94151
+     - pass of de6d998
+   * - setup at SS
+     - +1.5
+     - +3.6
+   * - hold at FF
+     - +2.2
+     - +2.2
+   * - cells placed and routed
+     - 52,388
+     - 52,081
+   * - cell area
+     - 8,589.0 um2
+     - 8,562.8 um2
+   * - power at SS on the workload, block
+     - 269.6 mW
+     - 269.6 mW
+   * - port registers' arrival, clock-pin slew at TT, IR drop at SS
+     - 20.8 ps, 50.9 ps, 1.15%
+     - 20.8 ps, 51.0 ps, 1.15%
+   * - drc
+     - 0 violations on 445 of 2,222 windows
+     - 0 violations on 445 of 2,222 windows
+
+The two top runs took 4,770 s and 5,261 s, against 6,166 s and 6,171 s in the pass of 7c94151; the step logs do not say why.
+Used memory peaked at 41.6 GB (sampled every 30 s), in the base top's run.
+The lock check is not applicable in the clone, which has no lock folder beside it; ``signoff lock`` passes in the project's tree.
+No ``signoff run --release`` has been made on these layouts yet.
