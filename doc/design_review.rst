@@ -206,5 +206,5 @@ Each is covered by a named run or check.
      - the top ECO's recorded sign-off figures (run record 'Sign-off of the first full pass', section Top ECO on the frozen base)
    * - E5
      - The ECO revision was judged only level by level. Flat, with the budgets counted from the mean arrival of all the block's registers, it misses setup by 11.5 ps at SS on the command inputs and by 9.1 ps on the egress readies of pipe 6. The room leaves hang on the wire-heavy south spine, so the moved registers are clocked 80 ps early at SS and 60 ps late at FF against the reference.
-     - Closed in the project's build at ee3e713: the top ECO ends with a hold recovery stage that takes out the hold buffers, the base's and the ECO's, that the datagram, command and ready inputs carry beyond what the top's own hold at FF asks, each input kept at the margin on the sign-off extraction.
+     - Closed since ee3e713, and in the clean ``make signoff`` of de6d998: the top ECO ends with a hold recovery stage that takes out the hold buffers, the base's and the ECO's, that the datagram, command and ready inputs carry beyond what the top's own hold at FF asks, each input kept at the margin on the sign-off extraction.
      - ``make flat-eco``, a step of ``make signoff`` since de6d998 (run record 'Flat timing of the ECO revision', section Hold recovery on the input paths): setup +1.2 ps at SS, hold +10.1 ps at FF

@@ -12,11 +12,10 @@ The top broadcasts table commands to the pipes, merges their misses onto one bus
 ## Status
 
 The RTL of both levels is frozen at commit 5e9d064, and the frozen base for the ECO revision is commit e86ea7b; the ECO revision is scripts on the base's databases.
-Every figure below comes from one `make signoff` on a clean checkout of commit 7c94151, with build/ a link under /var/cache, unless its row names another run.
-That pass rebuilt both levels of both revisions from RTL to GDS and ran its 17 steps in 4.6 hours: all 17 passed, the four whole sign-off runs with `--record` giving SIGNOFF PASS (partition, top, partition ECO, top ECO) and the project's own checks passing on the same layouts (run record 'Sign-off of the first full pass', section Both revisions from a clean checkout).
-Flat timing of the ECO revision, a check added after that pass (`make flat-eco`), failed there by 11.5 ps at SS. Since commit ee3e713 the top ECO ends with a hold recovery stage, and in the project's build `make flat-eco` passes on its layout (setup +1.2 ps at SS, hold +10.1 ps at FF; run record 'Flat timing of the ECO revision', section Hold recovery on the input paths).
-A clean `make signoff` of commit de6d998, which runs `make flat-eco` as a step and signs the changed top ECO off again, has not finished yet; until it has, the ECO column below gives the figures of the earlier pass, with the changed rows marked.
-No `signoff run --release` has been made, release 1.0 is **not declared** and the design is **not signed off** (the pending list, signoff/pending).
+Every figure below comes from one `make signoff` on a clean checkout of commit de6d998, with build/ a link under /var/cache, unless its row names another run.
+That pass rebuilt both levels of both revisions from RTL to GDS and ran its 18 steps in 3.9 hours: all 18 passed, the four whole sign-off runs with `--record` giving SIGNOFF PASS (partition, top, partition ECO, top ECO) and the project's own checks passing on the same layouts, flat timing of both revisions included (run record 'Sign-off of the first full pass', section Both revisions with the ECO's hold recovery).
+Flat timing of the ECO revision had failed by 11.5 ps at SS in the earlier pass of 7c94151; the top ECO now ends with a hold recovery stage on its input paths (commit ee3e713; run record 'Flat timing of the ECO revision').
+Every level of both revisions thus gives SIGNOFF PASS, and flat timing of both passes, on the layouts of de6d998; but `make release` (each configuration's `signoff run --release`) has not run on them yet, so release 1.0 is **not declared** and the design is **not signed off** until it passes (the pending list, signoff/pending).
 Every slack through an SRAM rests on the kit's typical-only SRAM model, so those figures are estimates.
 
 | target | limit | base | ECO revision | run |
@@ -29,26 +28,26 @@ Every slack through an SRAM rests on the kit's typical-only SRAM model, so those
 | equivalence, RTL to routed netlist | proved | equiv and rtl pass at both levels | equiv and rtl pass at both levels | whole runs |
 | cycle-exactness of the revisions | proved at both levels | | both levels' ECO netlists equal to the base's, register for register | `make cycle-exact` |
 | partition setup and hold, SS/TT/FF, both modes | slack at least 0 | setup +34.4 ps (SS), hold +9.5 ps (FF) | setup +12.2 ps (SS), hold +9.8 ps (FF) | partition runs |
-| top setup and hold, SS/TT/FF, both modes | slack at least 0 | setup +12.5 ps (SS), hold +14.0 ps (FF) | setup +1.5 ps (SS), hold +2.2 ps (FF) | top runs, on the partition's views |
-| flat timing across both levels, SS and FF, both modes | slack at least 0 | 388 checks pass: setup +6.0 ps (SS), hold +9.8 ps (FF); the port registers of the pipes within 8.0 ps of the flat mean at SS | 388 checks pass: setup +1.2 ps (SS, `cmd_valid` to `cmd_ready`), +1.8 ps into the pipes (`ingress4_tdata[43]`), hold +10.1 ps (FF); on the ECO of bc893b2's scripts it failed by 11.5 ps | `make flat` in the clean pass; `make flat-eco` on the ECO of ee3e713 in the project's build |
+| top setup and hold, SS/TT/FF, both modes | slack at least 0 | setup +12.5 ps (SS), hold +14.0 ps (FF) | setup +3.6 ps (SS), hold +2.2 ps (FF) | top runs, on the partition's views |
+| flat timing across both levels, SS and FF, both modes | slack at least 0 | 388 checks pass: setup +6.0 ps (SS), hold +9.8 ps (FF); the port registers of the pipes within 8.0 ps of the flat mean at SS | 388 checks pass: setup +1.2 ps (SS, `cmd_valid` to `cmd_ready`), +1.8 ps into the pipes (`ingress4_tdata[43]`), hold +10.1 ps (FF) | `make flat` and `make flat-eco` in the clean pass |
 | port registers' clock arrival | within 47 ps of the mean (5% of the period) | partition 7.4 ps, top 22.6 ps | partition 7.7 ps, top 20.8 ps | whole runs |
-| clock-pin slew at TT | at most 60 ps | partition 25.8 ps, top 42.7 ps | partition 25.8 ps, top 50.9 ps | whole runs |
+| clock-pin slew at TT | at most 60 ps | partition 25.8 ps, top 42.7 ps | partition 25.8 ps, top 51.0 ps | whole runs |
 | partition clock skew | at most 25 ps | 14.8 ps | 15.0 ps | partition runs |
 | partition outline | 21,100 to 21,540 um2 die | 21,323 um2 (195.5 x 109.1 um) | the same | partition runs |
 | block outline | 214,000 to 218,400 um2 die | 216,230 um2 (215.5 x 1,003.3 um) | the same | top runs |
 | partition utilization | 53% | 51.9% placed, 53.5% routed (sign-off's figure, taps and fill counted) | 53.6% routed | partition target check, partition runs |
 | channels between partitions | at most 12 um | 11.78 to 11.83 um | the same | top target check |
 | partition size | 25,000 cells planned, 50,000 at most | 35,799 cells synthesized (9,247 flops), 42,429 placed and routed | 42,755 | partition runs |
-| top size | 13,000 cells planned, 26,000 at most, and sign-off's bar of 1.5 times that | 26,694 cells synthesized (14,596 flops), 51,506 routed | 52,388 placed and routed | top runs |
-| block size | 213,000 cells planned | 390,938 placed and routed (8 x 42,429 + 51,506) | 394,428 (8 x 42,755 + 52,388) | partition and top runs |
+| top size | 13,000 cells planned, 26,000 at most, and sign-off's bar of 1.5 times that | 26,694 cells synthesized (14,596 flops), 51,506 routed | 52,081 placed and routed | top runs |
+| block size | 213,000 cells planned | 390,938 placed and routed (8 x 42,429 + 51,506) | 394,121 (8 x 42,755 + 52,081) | partition and top runs |
 | SLVT share | at most 25% of cells | partition 4.4%, top 3.2% (final netlists) | not measured | `make targets-pipe-final`, top target check |
 | routing, DRC, LVS | no violation | 0 router violations; routing, drc and lvs pass at both levels | the same | whole runs |
 | static IR drop at SS | 0.4% in the partition, 1.6% at the top | partition 0.17% (VDD and VSS), top 0.89% VDD and 1.15% VSS | partition 0.17%, top 0.89% VDD and 1.15% VSS | whole runs |
 | power at SS on the workload | no limit | partition 31.1 mW, block 269.0 mW | partition 31.2 mW, block 269.6 mW | whole runs |
-| scan shift, every chain | at most 1,000 flops a chain | 10 partition chains of 924 or 925 flops, 96 block chains of 166 to 962 | the same chains | `make netlist-checks` (base); the ECO's on the netlists of bc893b2 (run record 'Top ECO on the base's room') |
-| control outputs after reset, four states | none unknown | 15 partition and 44 top outputs known for 1,000 cycles | as the base | `make netlist-checks` (base); the ECO's on the netlists of bc893b2 |
+| scan shift, every chain | at most 1,000 flops a chain | 10 partition chains of 924 or 925 flops, 96 block chains of 166 to 962 | the same chains | `make netlist-checks` (base); the ECO's by the same target on the clean pass's ECO netlists (run record 'Sign-off of the first full pass', section Both revisions with the ECO's hold recovery) |
+| control outputs after reset, four states | none unknown | 15 partition and 44 top outputs known for 1,000 cycles | as the base | `make netlist-checks` (base); the ECO's by the same target on the clean pass's ECO netlists |
 | ECO room in the base | clock and scan enable room for the 96 moved registers | six room leaves and six scan enable buffers, room for 96 | | top target check |
-| ECO change count | 2% of the partition's cells, 5% of the top's, added or moved | | partition 0.84% (326 added, 32 moved), top 4.66% (1,486 added, 916 moved, 911 removed) | `make eco-changes` on the ECO of ee3e713 in the project's build (4.77% in the clean pass of 7c94151) |
+| ECO change count | 2% of the partition's cells, 5% of the top's, added or moved | | partition 0.84% (326 added, 32 moved), top 4.66% (1,486 added, 916 moved, 911 removed) | `make eco-changes` |
 | ECO clock tree | clock cells as in the base | | partition 712 and top 1,558 clock cells equal in name, master, place and nets | `make eco-clock-cells`, frozen check of the ECO runs |
 | hand-off views | both levels of both revisions | GDS, LEF, SS/TT/FF Liberty, netlist, SPEF, SDC per mode and pin order of each level | the same; 130 command pins move from the north to the south edge, no other pin changes | `make handoff` |
 | table capacity, random CIDs | about 71% | 751 of 1,024 entries (73%) at the first rejection | as the base | bench check |
@@ -60,16 +59,15 @@ Closed:
 * The specification, the interface, the integration notes and the design review (doc/).
 * The full RTL of both levels at full size (eight pipes, 40 SRAMs), frozen at 5e9d064.
 * The self-checking testbench and reference model, with a run that reads counters over the ring under traffic (testbench run `counters`).
-* The base at every level: SIGNOFF PASS with `--record` for the partition and the top in one clean `make signoff` of 7c94151, with the target checks, netlist checks and flat timing passing on the same layouts.
-* The ECO revision level by level: SIGNOFF PASS with `--record` for the partition ECO and the top ECO in the same pass, 0.84% of the partition and 4.77% of the top added or moved, no clock cell added, moved or resized, the moved registers on the base's room leaves, both levels cycle-exact to the base (run record 'Top ECO on the base's room').
+* The base at every level: SIGNOFF PASS with `--record` for the partition and the top in the clean `make signoff` of de6d998 (as in that of 7c94151), with the target checks, netlist checks and flat timing passing on the same layouts.
+* The ECO revision at every level: SIGNOFF PASS with `--record` for the partition ECO and the top ECO in the same pass, 0.84% of the partition and 4.66% of the top added or moved, no clock cell added, moved or resized, the moved registers on the base's room leaves, both levels cycle-exact to the base (run record 'Top ECO on the base's room'), and flat timing of the ECO revision passing on the same layouts (+1.2 ps at SS; run record 'Flat timing of the ECO revision').
 * The hand-off of both revisions (`make handoff`; integration notes, section Deliverables).
 * CI: `.ci/run` runs coverage and mutants at both levels in three pinned lanes; a clean clone of commit 47f4963 with an empty HOME passed 7 of 7 steps in 1,555 s (25.9 minutes) on an idle machine, the top's mutant check the longest lane.
 
 Open:
-* The ECO revision at the block level: its flat timing passes in the project's build since ee3e713 (+1.2 ps at SS), and the clean `make signoff` of de6d998 that signs the changed top ECO off and runs `make flat-eco` as a step is running.
-* Release 1.0: `make release` (each configuration's whole `signoff run --release` on the layouts of a clean `make signoff`) has not run. Until it has, the design is not released.
+* Release 1.0: `make release` (each configuration's whole `signoff run --release`) has not run on the layouts of the clean `make signoff` of de6d998; it takes about four hours. Until it has passed, release 1.0 is not declared.
 * CI takes about 25 minutes against the 20-minute aim. The top's mutant check is the long pole: about 15 minutes of it pass in reading the RTL and preparing the proofs on one core before the first mutant runs.
-* Weaknesses: a single pipe missing alone sends a record every 4 cycles (5 behind a link stage), and a pair with one of pipes 0 to 3 carries 0.4 records a cycle, below the port's 0.5 (`make miss-link`); the RTL's checks stay off for up to 16 core cycles after the first core reset (design review, L2); the partition's mutant 108 is a real fault at 7 or more batch slots that the testbench catches only at 16; counters are read under traffic with every command applied before it, so the outcome counters and the entries and stash registers are not read while commands change them; the block is 1.8 times the planned 213,000 cells (390,938 placed and routed); the top's IR check reads each partition's drop at the middle of its supply pins; the router's own extraction, used by the repairs before the top's last round and by the partition, reads long coupled wires faster than sign-off's (run record of the extraction correlation); the top's register branches are balanced at SS, and at FF the pipes' registers come 15 to 25 ps after the top's, which the hold repair pads on the ingress inputs; the top ECO's hold slack is small (+2.2 ps at FF); the hand-off's timing views drop the path exceptions between `clk` and `ring_clk`, so they are tighter than the constraints there (integration notes).
+* Weaknesses: a single pipe missing alone sends a record every 4 cycles (5 behind a link stage), and a pair with one of pipes 0 to 3 carries 0.4 records a cycle, below the port's 0.5 (`make miss-link`); the RTL's checks stay off for up to 16 core cycles after the first core reset (design review, L2); the partition's mutant 108 is a real fault at 7 or more batch slots that the testbench catches only at 16; counters are read under traffic with every command applied before it, so the outcome counters and the entries and stash registers are not read while commands change them; the block is 1.8 times the planned 213,000 cells (390,938 placed and routed); the top's IR check reads each partition's drop at the middle of its supply pins; the router's own extraction, used by the repairs before the top's last round and by the partition, reads long coupled wires faster than sign-off's (run record of the extraction correlation); the top's register branches are balanced at SS, and at FF the pipes' registers come 15 to 25 ps after the top's, which the hold repair pads on the ingress inputs; the top ECO's hold slack is small (+2.2 ps at FF), and its flat setup slack too (+1.2 ps at SS, `cmd_valid` to `cmd_ready`); the hand-off's timing views drop the path exceptions between `clk` and `ring_clk`, so they are tighter than the constraints there (integration notes).
 
 ## Building and testing
 
