@@ -416,3 +416,18 @@ The two top runs took 4,770 s and 5,261 s, against 6,166 s and 6,171 s in the pa
 Used memory peaked at 41.6 GB (sampled every 30 s), in the base top's run.
 The lock check is not applicable in the clone, which has no lock folder beside it; ``signoff lock`` passes in the project's tree.
 No ``signoff run --release`` has been made on these layouts yet.
+
+Release runs of the partitions
+------------------------------
+
+On the layouts of that pass, in its clone brought to commit 4eb8218 (which changes only documents, the pending list and the renewed figures file, so no stage was rebuilt), the two partitions' release steps ran side by side as ``make release`` runs them (``make build/release_steps/release-qrx_pipe.status build/release_steps/release-qrx_pipe_eco.status``, 7 and 8 jobs):
+
+.. code-block:: text
+
+   done release-qrx_pipe_eco: exit 0 after 2493 s
+   done release-qrx_pipe: exit 0 after 2658 s
+   PASS  record       23 of 23 items passed
+   SIGNOFF PASS qrx_pipe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS qrx_pipe_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The tops' release steps (``release-qrx_top``, then ``release-qrx_top_eco``, about 80 to 90 minutes each) have not run yet.
