@@ -417,8 +417,8 @@ Used memory peaked at 41.6 GB (sampled every 30 s), in the base top's run.
 The lock check is not applicable in the clone, which has no lock folder beside it; ``signoff lock`` passes in the project's tree.
 No ``signoff run --release`` has been made on these layouts yet.
 
-Release runs of the partitions
-------------------------------
+Release runs of the partitions and the base top
+-----------------------------------------------
 
 On the layouts of that pass, in its clone brought to commit 4eb8218 (which changes only documents, the pending list and the renewed figures file, so no stage was rebuilt), the two partitions' release steps ran side by side as ``make release`` runs them (``make build/release_steps/release-qrx_pipe.status build/release_steps/release-qrx_pipe_eco.status``, 7 and 8 jobs):
 
@@ -430,4 +430,12 @@ On the layouts of that pass, in its clone brought to commit 4eb8218 (which chang
    SIGNOFF PASS qrx_pipe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS qrx_pipe_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
-The tops' release steps (``release-qrx_top``, then ``release-qrx_top_eco``, about 80 to 90 minutes each) have not run yet.
+The base top's release step then ran alone in the same clone at commit 15773de (``make build/release_steps/release-qrx_top.status``, 10 jobs on 12 cores):
+
+.. code-block:: text
+
+   done release-qrx_top: exit 0 after 4768 s
+   PASS  record       24 of 24 items passed
+   SIGNOFF PASS qrx_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The top ECO's release step (``release-qrx_top_eco``, about 90 minutes) has not run yet.

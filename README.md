@@ -15,7 +15,7 @@ The RTL of both levels is frozen at commit 5e9d064, and the frozen base for the 
 Every figure below comes from one `make signoff` on a clean checkout of commit de6d998, with build/ a link under /var/cache, unless its row names another run.
 That pass rebuilt both levels of both revisions from RTL to GDS and ran its 18 steps in 3.9 hours: all 18 passed, the four whole sign-off runs with `--record` giving SIGNOFF PASS (partition, top, partition ECO, top ECO) and the project's own checks passing on the same layouts, flat timing of both revisions included (run record 'Sign-off of the first full pass', section Both revisions with the ECO's hold recovery).
 Flat timing of the ECO revision had failed by 11.5 ps at SS in the earlier pass of 7c94151; the top ECO now ends with a hold recovery stage on its input paths (commit ee3e713; run record 'Flat timing of the ECO revision').
-Every level of both revisions thus gives SIGNOFF PASS, and flat timing of both passes, on the layouts of de6d998; but of `make release` (each configuration's `signoff run --release`) only the partitions' steps have run on them (both SIGNOFF PASS), so release 1.0 is **not declared** and the design is **not signed off** until it passes (the pending list, signoff/pending).
+Every level of both revisions thus gives SIGNOFF PASS, and flat timing of both passes, on the layouts of de6d998; but of `make release` (each configuration's `signoff run --release`) only the steps of the partitions and the base top have run on them (all SIGNOFF PASS), so release 1.0 is **not declared** and the design is **not signed off** until it passes (the pending list, signoff/pending).
 Every slack through an SRAM rests on the kit's typical-only SRAM model, so those figures are estimates.
 
 | target | limit | base | ECO revision | run |
@@ -65,7 +65,7 @@ Closed:
 * CI: `.ci/run` runs coverage and mutants at both levels in three pinned lanes; a clean clone of commit 47f4963 with an empty HOME passed 7 of 7 steps in 1,555 s (25.9 minutes) on an idle machine, the top's mutant check the longest lane.
 
 Open:
-* Release 1.0: on the layouts of the clean `make signoff` of de6d998, the partitions' release steps give SIGNOFF PASS with `--release` (partition and partition ECO, run record 'Sign-off of the first full pass', section Release runs of the partitions); the tops' release steps have not run. Until they have passed, release 1.0 is not declared.
+* Release 1.0: on the layouts of the clean `make signoff` of de6d998, the release steps of the partition, the partition ECO and the base top give SIGNOFF PASS with `--release` (run record 'Sign-off of the first full pass', section Release runs of the partitions and the base top); the top ECO's release step has not run. Until it has passed, release 1.0 is not declared.
 * CI takes about 25 minutes against the 20-minute aim. The top's mutant check is the long pole: about 15 minutes of it pass in reading the RTL and preparing the proofs on one core before the first mutant runs.
 * Weaknesses: a single pipe missing alone sends a record every 4 cycles (5 behind a link stage), and a pair with one of pipes 0 to 3 carries 0.4 records a cycle, below the port's 0.5 (`make miss-link`); the RTL's checks stay off for up to 16 core cycles after the first core reset (design review, L2); the partition's mutant 108 is a real fault at 7 or more batch slots that the testbench catches only at 16; counters are read under traffic with every command applied before it, so the outcome counters and the entries and stash registers are not read while commands change them; the block is 1.8 times the planned 213,000 cells (390,938 placed and routed); the top's IR check reads each partition's drop at the middle of its supply pins; the router's own extraction, used by the repairs before the top's last round and by the partition, reads long coupled wires faster than sign-off's (run record of the extraction correlation); the top's register branches are balanced at SS, and at FF the pipes' registers come 15 to 25 ps after the top's, which the hold repair pads on the ingress inputs; the top ECO's hold slack is small (+2.2 ps at FF), and its flat setup slack too (+1.2 ps at SS, `cmd_valid` to `cmd_ready`); the hand-off's timing views drop the path exceptions between `clk` and `ring_clk`, so they are tighter than the constraints there (integration notes).
 
