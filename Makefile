@@ -92,8 +92,9 @@ ci-early-top: build/qrx_top/synth.v
 
 # SIGN-OFF
 # Both levels from RTL to GDS and both revisions, each level's whole sign-off
-# run with --record, and the project's own checks: targets that sign-off does
-# not measure, scan shift and four-state reset on the routed netlists, flat
+# run with --record, and the project's own checks on both revisions: targets
+# that sign-off does not measure, scan shift and four-state reset on the
+# routed netlists, flat
 # timing of the block in both revisions, the ECO's change count and clock
 # cells, the ECO netlists proved cycle-exact to the base's, and the hand-off
 # views.
@@ -107,8 +108,8 @@ ci-early-top: build/qrx_top/synth.v
 # to build/signoff_steps, and the summary line counts them. The layouts keep
 # the thread counts of their own targets, so their databases repeat.
 SIGNOFF_STEPS := layout-pipe run-qrx_pipe layout-top layout-eco-pipe run-qrx_pipe_eco layout-eco-top \
-	targets-pipe targets-pipe-final targets-top netlist-checks flat flat-eco eco-changes eco-clock-cells cycle-exact \
-	run-qrx_top run-qrx_top_eco handoff
+	targets-pipe targets-pipe-final targets-top netlist-checks targets-pipe-eco targets-top-eco netlist-checks-eco \
+	flat flat-eco eco-changes eco-clock-cells cycle-exact run-qrx_top run-qrx_top_eco handoff
 SIGNOFF_LANE_CPUS ?= 0-4
 SIGNOFF_PIPE_CPUS ?= 8-14
 SIGNOFF_PIPE_JOBS ?= 7
@@ -154,7 +155,7 @@ $(STEPS)/%.status:
 
 # The lane of the layouts and own checks, one step after another
 LANE_STEPS := layout-top layout-eco-pipe layout-eco-top targets-pipe targets-pipe-final targets-top \
-	netlist-checks flat flat-eco eco-changes eco-clock-cells cycle-exact handoff
+	netlist-checks targets-pipe-eco targets-top-eco netlist-checks-eco flat flat-eco eco-changes eco-clock-cells cycle-exact handoff
 $(STEPS)/layout-top.status: $(STEPS)/layout-pipe.status
 $(STEPS)/layout-eco-pipe.status: $(STEPS)/layout-top.status
 $(STEPS)/layout-eco-top.status: $(STEPS)/layout-eco-pipe.status
@@ -162,7 +163,10 @@ $(STEPS)/targets-pipe.status: $(STEPS)/layout-eco-top.status
 $(STEPS)/targets-pipe-final.status: $(STEPS)/targets-pipe.status
 $(STEPS)/targets-top.status: $(STEPS)/targets-pipe-final.status
 $(STEPS)/netlist-checks.status: $(STEPS)/targets-top.status
-$(STEPS)/flat.status: $(STEPS)/netlist-checks.status
+$(STEPS)/targets-pipe-eco.status: $(STEPS)/netlist-checks.status
+$(STEPS)/targets-top-eco.status: $(STEPS)/targets-pipe-eco.status
+$(STEPS)/netlist-checks-eco.status: $(STEPS)/targets-top-eco.status
+$(STEPS)/flat.status: $(STEPS)/netlist-checks-eco.status
 $(STEPS)/flat-eco.status: $(STEPS)/flat.status
 $(STEPS)/eco-changes.status: $(STEPS)/flat-eco.status
 $(STEPS)/eco-clock-cells.status: $(STEPS)/eco-changes.status

@@ -6,7 +6,7 @@ ECO_TOP_BUILD := build/qrx_top_eco
 ECO_PIPE_VIEWS := $(addprefix $(ECO_PIPE_BUILD)/qrx_pipe,.lef _SS.lib _TT.lib _FF.lib)
 ECO_TOP_CPUS ?= 3-6
 
-.PHONY: eco eco-pipe eco-top eco-changes eco-clock-cells signoff-eco-pipe signoff-eco-top eco-always
+.PHONY: eco eco-pipe eco-top eco-changes eco-clock-cells targets-pipe-eco targets-top-eco signoff-eco-pipe signoff-eco-top eco-always
 
 eco: eco-pipe eco-top
 eco-pipe: $(ECO_PIPE_BUILD)/qrx_pipe.gds $(ECO_PIPE_VIEWS)
@@ -78,6 +78,21 @@ signoff-eco-pipe:
 signoff-eco-top:
 	$(MAKE) --no-print-directory eco-top
 	$(MAKE) --no-print-directory run-qrx_top_eco
+
+# CHECKS
+# The floorplan, scan and cell-mix targets that sign-off does not measure, on
+# each ECO level's final database and netlist: the partition's as the base's
+# (its pins are frozen), the top's to the ECO's plan (command pins south, the
+# moved registers on the room's clock leaves and scan enable buffers).
+targets-pipe-eco: $(ECO_PIPE_BUILD)/final.odb
+	TARGETS_BUILD=$(ECO_PIPE_BUILD) TARGETS_STAGE=final $(PNR) flow/qrx_pipe/targets.tcl > $(ECO_PIPE_BUILD)/targets.log 2>&1; \
+		status=$$?; grep -h "^TARGET\|^Error" $(ECO_PIPE_BUILD)/targets.log; exit $$status
+	tclsh flow/lib/cell_mix.tcl $(ECO_PIPE_BUILD)/final.v $(PIPE_SLVT_LIMIT)
+
+targets-top-eco: $(ECO_TOP_BUILD)/final.odb
+	TARGETS_REVISION=eco TARGETS_STAGE=final $(PNR) flow/qrx_top/targets.tcl > $(ECO_TOP_BUILD)/targets_final.log 2>&1; \
+		status=$$?; grep -h "^TARGET\|^Error" $(ECO_TOP_BUILD)/targets_final.log; exit $$status
+	tclsh flow/lib/cell_mix.tcl $(ECO_TOP_BUILD)/final.v $(TOP_SLVT_LIMIT)
 
 # CHANGES
 # Cells added and moved against each level's limit: 2% of the partition's

@@ -24,7 +24,7 @@ NETLIST_TARGETS := scan-shift-pipe scan-shift-top reset-x-pipe reset-x-top
 $(NETLIST_TARGETS) netlist-checks: private CPUS = $(NETLIST_CPUS)
 $(NETLIST_TARGETS) netlist-checks: private THREADS = 4
 
-.PHONY: $(NETLIST_TARGETS) netlist-checks
+.PHONY: $(NETLIST_TARGETS) netlist-checks netlist-checks-eco
 
 # $(call netlist_check,TARGET,FOLDER,NETLIST,PARTITION NETLIST,BENCH,SOURCES)
 # Copies the netlists, traces the scan chains for a scan bench, runs the bench
@@ -65,3 +65,8 @@ netlist-checks:
 	@failed=0; \
 	$(foreach target,$(NETLIST_TARGETS),$(check_$(target)) || failed=$$((failed + 1));) \
 	echo "netlist-checks: $$((4 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# The same four on the ECO revision's final netlists, in a folder of their own
+netlist-checks-eco:
+	@$(MAKE) --no-print-directory netlist-checks PIPE_NETLIST=build/qrx_pipe_eco/final.v \
+		TOP_NETLIST=build/qrx_top_eco/final.v NETLIST_BUILD=build/netlist_checks_eco

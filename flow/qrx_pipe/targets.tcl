@@ -1,9 +1,16 @@
 # Holds the placed partition and the flow's settings to the specification's
 # floorplan, scan and cell-mix targets, which sign-off does not measure.
+# TARGETS_BUILD and TARGETS_STAGE name another database to judge, such as
+# the ECO revision's final one (build/qrx_pipe_eco, final). The placed
+# utilization is a target of the placement only; on a later stage the script
+# prints its figure and does not judge it.
 source flow/qrx_pipe/setup.tcl
 source flow/lib/flow.tcl
 
-load_stage place
+if {[info exists ::env(TARGETS_BUILD)]} { set build_dir $::env(TARGETS_BUILD) }
+set stage [expr {[info exists ::env(TARGETS_STAGE)] ? $::env(TARGETS_STAGE) : "place"}]
+load_stage $stage
+puts "TARGETS on $build_dir/$stage.odb"
 set block [ord::get_db_block]
 
 set failures 0
@@ -42,7 +49,12 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ([$core dx] * [$core dy])}]
-judge placed_utilization [expr {$utilization <= 53.0}] [format %.1f%% $utilization] "at most 53% before the tree and routing"
+if {$stage eq "place"} {
+    judge placed_utilization [expr {$utilization <= 53.0}] [format %.1f%% $utilization] "at most 53% before the tree and routing"
+} else {
+    puts [format "TARGET %-22s %-8s %s (%s)" placed_utilization "not judged" [format %.1f%% $utilization] \
+        "a target of the placed database; this is the $stage stage, with the tree and repairs"]
+}
 
 # MACROS
 set orientation {key0 MY key1 R0 res0 MY res1 MY rec MY}
@@ -219,4 +231,5 @@ foreach inst $cells {
 set share [expr {100.0 * $flavour(SL) / ($flavour(R) + $flavour(L) + $flavour(SL))}]
 judge slvt_share [expr {$share <= 25.0}] [format "%.1f%% of %d cells" $share [llength $cells]] "at most 25%"
 
+puts "TARGETS $failures failed"
 if {$failures} { error "$failures targets missed" }

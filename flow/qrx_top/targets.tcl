@@ -1,11 +1,23 @@
 # Holds the placed top to the floorplan and scan targets of the specification
 # that sign-off does not measure. TARGETS_STAGE names another stage database
-# to judge, such as a floorplan.
+# to judge, such as a floorplan. TARGETS_REVISION=eco judges the ECO
+# revision's database (build/qrx_top_eco, on the ECO partition's abstract)
+# to the ECO's plan: command pins on the south edge, in front of the room,
+# and the moved registers on the room's clock leaves and scan enable
+# buffers. TARGETS_BUILD names another folder to read the database from.
 source flow/qrx_top/setup.tcl
 source flow/lib/flow.tcl
 
+set revision [expr {[info exists ::env(TARGETS_REVISION)] ? $::env(TARGETS_REVISION) : "base"}]
+if {$revision ni {base eco}} { error "TARGETS_REVISION is $revision, not base or eco" }
+if {$revision eq "eco"} {
+    set build_dir build/qrx_top_eco
+    set partition_lef build/qrx_pipe_eco/$partition.lef
+}
+if {[info exists ::env(TARGETS_BUILD)]} { set build_dir $::env(TARGETS_BUILD) }
 set stage [expr {[info exists ::env(TARGETS_STAGE)] ? $::env(TARGETS_STAGE) : "place"}]
 load_top_stage $stage
+puts "TARGETS on $build_dir/$stage.odb, $revision revision"
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
@@ -72,7 +84,9 @@ judge block_size [expr {abs($width - $derived_width) <= $site_width
 # Every port is on the edge and in the range of the plan: datagram ports
 # beside their own pipe, the pipes' scan pins at the channel that the pipe
 # faces, the clock, reset, enable and top chains at channel 3/4, the rest
-# north. Signal pins stay on M7 or below.
+# north; in the ECO revision the command pins on the south edge, within the
+# room's width. A range is in y on the west and east edges and in x on the
+# north and south. Signal pins stay on M7 or below.
 proc pin_place {name} {
     set port [$::block findBTerm $name]
     if {$port eq "NULL"} { error "no port $name" }
@@ -83,7 +97,7 @@ proc pin_place {name} {
         if {$at == $limit} { set side $edge }
     }
     set layer [[[lindex [[lindex [$port getBPins] 0] getBoxes] 0] getTechLayer] getName]
-    list $side [microns [$box yCenter]] $layer
+    list $side [microns [expr {$side in {north south} ? [$box xCenter] : [$box yCenter]}]] $layer
 }
 
 proc span {inst} {
@@ -117,6 +131,8 @@ proc expect {name side {range {}}} {
 }
 
 set middle [list [microns [[[dict get $pipes 3] getBBox] yMax]] [microns [[[dict get $pipes 4] getBBox] yMin]]]
+set room_span [list [expr {[microns [expr {([$core xMin] + [$core xMax]) / 2}]] - $eco_room_width / 2}] \
+    [expr {[microns [expr {([$core xMin] + [$core xMax]) / 2}]] + $eco_room_width / 2}]]
 foreach port [$block getBTerms] {
     set name [$port getName]
     if {[$port getSigType] in {POWER GROUND}} continue
@@ -134,6 +150,8 @@ foreach port [$block getBTerms] {
         }
     } elseif {$name in {clk rst_n scan_en}} {
         expect $name west $middle
+    } elseif {$revision eq "eco" && [regexp {^cmd_} $name]} {
+        expect $name south $room_span
     } elseif {[regexp {^(cmd_|miss_|ring_)} $name]} {
         expect $name north
     } else {
@@ -193,13 +211,26 @@ if {![string match *floorplan* $stage]} {
 
 # ECO ROOM
 # Once the tree is built, the room kept in the south strip holds the clock
-# leaves and scan enable buffers that the ECO hangs its moved registers on,
-# each with the load of room_spare_sinks registers still free, and no leaf
-# clocks only registers that the ECO moves.
+# leaves and scan enable buffers that the ECO hangs its moved registers on.
+# In the base each has room_base_sinks loads at most, with the load of
+# room_spare_sinks registers still free, and no leaf clocks only registers
+# that the ECO moves. In the ECO revision each has at most room_base_sinks
+# plus room_spare_sinks loads, and every moved register's clock and scan
+# enable pins are driven by them.
+proc driver_name {term} {
+    set net [$term getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach other [$net getITerms] { if {[$other isOutputSignal]} { return [[$other getInst] getName] } }
+    return ""
+}
+
 if {$stage ni {floorplan place}} {
     set room_box [list [expr {[microns [$die xCenter]] - $eco_room_width / 2}] [microns [$core yMin]] \
         [expr {[microns [$die xCenter]] + $eco_room_width / 2}] [expr {[microns [$core yMin]] + $eco_room_height}]]
-    foreach {kind pattern} {leaves clk_room_* enables scan_enable_room_*} {
+    set moved_flops [lmap inst [flops] { if {[string match $eco_moved_registers [$inst getName]]} { set inst } else continue }]
+    set moved [llength $moved_flops]
+    set load_limit [expr {$revision eq "eco" ? $room_base_sinks + $room_spare_sinks : $room_base_sinks}]
+    foreach {kind pattern pin} {leaves clk_room_* CLK enables scan_enable_room_* SE} {
         set found 0
         set spare 0
         set faults {}
@@ -213,18 +244,25 @@ if {$stage ni {floorplan place}} {
             if {![$inst isDoNotTouch]} { lappend faults "[$inst getName] not held" }
             set loads 0
             foreach term [[[$inst findITerm Y] getNet] getITerms] { if {[$term isInputSignal]} { incr loads } }
-            if {$loads > $room_base_sinks} { lappend faults "[$inst getName] with $loads loads" }
+            if {$loads > $load_limit} { lappend faults "[$inst getName] with $loads loads" }
             incr spare [expr {$room_base_sinks + $room_spare_sinks - $loads}]
         }
-        set moved 0
-        foreach inst [flops] { if {[string match $eco_moved_registers [$inst getName]]} { incr moved } }
-        judge room_$kind [expr {$found == $eco_room_leaves && ![llength $faults] && $spare >= $moved}] \
-            "$found in the room, room for $spare registers[expr {[llength $faults] ? "; [join [lrange $faults 0 3] {, }]" : ""}]" \
-            "$eco_room_leaves, held, at most $room_base_sinks loads each, room for the $moved moved registers"
+        if {$revision eq "base"} {
+            judge room_$kind [expr {$found == $eco_room_leaves && ![llength $faults] && $spare >= $moved}] \
+                "$found in the room, room for $spare registers[expr {[llength $faults] ? "; [join [lrange $faults 0 3] {, }]" : ""}]" \
+                "$eco_room_leaves, held, at most $room_base_sinks loads each, room for the $moved moved registers"
+        } else {
+            set elsewhere 0
+            foreach inst $moved_flops {
+                if {![string match $pattern [driver_name [$inst findITerm $pin]]]} { incr elsewhere }
+            }
+            judge room_$kind [expr {$found == $eco_room_leaves && ![llength $faults] && $moved > 0 && !$elsewhere}] \
+                "$found in the room, $elsewhere of $moved moved registers' $pin pins driven elsewhere[expr {[llength $faults] ? "; [join [lrange $faults 0 3] {, }]" : ""}]" \
+                "$eco_room_leaves, held, at most $load_limit loads each, driving every moved register's $pin pin"
+        }
     }
     set alone {}
-    foreach inst [flops] {
-        if {![string match $eco_moved_registers [$inst getName]]} continue
+    foreach inst $moved_flops {
         set net [[$inst findITerm CLK] getNet]
         set others 0
         foreach term [$net getITerms] {
@@ -234,6 +272,35 @@ if {$stage ni {floorplan place}} {
     }
     judge moved_leaves [expr {![dict size $alone]}] "[dict size $alone] leaves clock only moved registers" \
         "every leaf of a moved register also clocks another"
+
+    # Every cell of both clock trees, from the clock port through buffers,
+    # inverters and clock gates, drives at least one load.
+    set sinkless {}
+    set tree_cells 0
+    foreach port {clk ring_clk} {
+        set nets [list [[$block findBTerm $port] getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach term [$net getITerms] {
+                if {![$term isInputSignal]} continue
+                set inst [$term getInst]
+                if {![regexp {^(BUF|INV|HB|CKINV|CKBUF|ICG)} [[$inst getMaster] getName]]} continue
+                incr tree_cells
+                foreach out [$inst getITerms] {
+                    if {![$out isOutputSignal]} continue
+                    set loads 0
+                    if {[$out getNet] ne "NULL"} {
+                        foreach other [[$out getNet] getITerms] { if {[$other isInputSignal]} { incr loads } }
+                        incr loads [llength [[$out getNet] getBTerms]]
+                    }
+                    if {$loads} { lappend nets [$out getNet] } else { lappend sinkless [$inst getName] }
+                }
+            }
+        }
+    }
+    judge clock_sinks [expr {$tree_cells > 0 && ![llength $sinkless]}] \
+        "$tree_cells clock cells, [llength $sinkless] without a load[expr {[llength $sinkless] ? ": [join [lrange $sinkless 0 3] {, }]" : ""}]" \
+        "every clock cell drives a load"
 }
 
 puts "TARGETS $failures failed"
