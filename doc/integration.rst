@@ -159,6 +159,7 @@ The chip must provide:
      - may assert and release asynchronously
 
 Every flop has a synchronous reset behind a synchronizer, so both clocks must run while their resets are held.
+Both clocks run at all times; stopping either is not supported.
 The resets can assert and release in any order (QRX interface, section Clocks and resets).
 Until the third edge of its clock after a reset falls, a port shows what the logic behind it was doing, and after power-up that is undefined.
 The chip's logic on the other side must therefore ignore the ports during its own power-up reset.

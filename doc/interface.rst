@@ -36,7 +36,7 @@ While it is asserted, every clock gate of the pipes is forced open, so that ever
 When ``rst_n`` rises, the top's internal reset ends within three ``clk`` edges and the pipes' reset one edge later, and every port is open within eight ``clk`` edges.
 The first transfer after a reset is accepted in the first cycle in which the port shows ready.
 
-A core reset alone clears the pipes, the tables and stashes, the hash keys (to their reset values), the batches, the command hub, the miss queues and every counter.
+A core reset alone clears the pipes, the tables and stashes, the hash keys (to their reset values), the batches, the command hub, the miss queues, every counter, and the registers scratch and batch_timeout (to their reset values).
 The ring station keeps running.
 While the core is in reset and for the cycles until its registers are ready, the station answers every request addressed to it with status ``error`` (see below).
 An access that was crossing to the core when the core reset asserted gets one response: status ``ok`` with its read data if the core completed it, or else status ``error``.
@@ -107,7 +107,7 @@ The splitter walks the packets from byte 0:
 
 The datagram is malformed when any packet is 16 bytes long or shorter, when a Length varint is below 20, when a CID length exceeds 20, or when any field or packet end lies beyond the end of the datagram.
 A Length below 20 leaves no room for the header protection sample, which starts 4 bytes past the packet number and is 16 bytes long (RFC 9001 section 5.4.2).
-A malformed datagram is not split further, so its packet count and ``cid_differs`` cover the packets up to the one in which the walk failed, and it still leaves on egress.
+A malformed datagram is not split further, so its packet count and ``cid_differs`` cover the packets up to and including the one in which the walk failed, and it still leaves on egress.
 A datagram of one beat is always malformed.
 
 Lookup key
@@ -116,7 +116,7 @@ Lookup key
 The first packet's DCID is the lookup key.
 It is taken from bytes 1 to 8 of a short header, or bytes 6 to 13 of a long header.
 The CID value ``cid[63:0]`` holds the first DCID byte on the wire in ``cid[63:56]`` and the eighth in ``cid[7:0]``.
-DCID bytes that lie past the end of the datagram read as 0, here and in later packets.
+A DCID length byte or DCID bytes that lie past the end of the datagram read as 0, here and in later packets.
 A long header whose DCID length is not 8 gives a miss without a table read, with the flag ``cid_length`` set.
 A later packet of the datagram whose DCID length is not 8 or whose DCID differs from the first sets the flag ``cid_differs``.
 
@@ -179,10 +179,10 @@ Without backpressure every beat leaves exactly 12 ``clk`` cycles after it was ac
      - the first packet's DCID length is not 8
    * - 26
      - malformed
-     - last beat only: the datagram is malformed
+     - last beat only, 0 on the others: the datagram is malformed
    * - 27
      - cid_differs
-     - last beat only: a later packet's DCID differs from the first
+     - last beat only, 0 on the others: a later packet's DCID differs from the first
    * - 31:28
      - reserved
      - 0
@@ -314,6 +314,7 @@ Every lookup sees the tables, the stash and the entry in flight as of one clock 
 A lookup therefore never misses an entry that no pending command touches.
 A lookup whose datagram is accepted at ingress before a command's handshake at ``cmd`` sees the state before that command.
 A lookup whose datagram is accepted 512 or more ``clk`` cycles after the handshake, with every pipe advancing and no other command pending, sees its effect.
+A command that follows others gets the same bound, counted from the later of its handshake and the end of the previous command's bound, and a cycle in which any pipe is held starts the 512 cycles again.
 Between those, the outcome is either the old or the new result.
 
 Misses (top, north edge)
@@ -351,6 +352,8 @@ Each miss leaves as a record of two beats, sent when the datagram's last beat pa
      - reserved, 0
 
 ``miss_last`` is high on beat 1.
+``miss_valid``, ``miss_data`` and ``miss_last`` hold until ``miss_ready`` takes the beat, and no other beat comes between the two beats of a record.
+With ``miss_ready`` high and no other record waiting, the first beat of a record is taken 19 ``clk`` cycles after the datagram's last beat was accepted at ingress (20 for pipes 0 to 3).
 Records of one pipe leave in arrival order, and a round-robin arbiter serves every pipe with waiting records at least once in every eight records.
 Misses never stall a pipe: a record that finds its pipe's miss queue full is dropped and counted, and the payload still leaves with ``hit`` clear in ``tuser``.
 While ``miss_ready`` is held low, each pipe holds six records and drops the later ones.
@@ -390,7 +393,10 @@ A request addressed to station 1 is taken off the ring.
 While the core is in reset or not yet ready, it is answered in its own slot by a response with status ``error``.
 While another access of the station is outstanding, it is answered in its own slot with status ``busy``.
 Otherwise it crosses to the core, its slot leaves empty, and its response is sent in the first later cycle whose slot is empty.
-A response carries the request's station, address and tag, the status, and the read data (0 for a write).
+A response carries the request's station, address and tag, the status, and the read data (0 for a write and for every status but ok).
+A crossed access's response is ready within 12 ``ring_clk`` cycles after the station took the request.
+The station answers ``busy`` for at most 12 ``ring_clk`` cycles after a response has left, and 16 after a ring reset ends.
+It answers ``error`` (or ``busy``, for an access still outstanding) from 4 ``clk`` and 3 ``ring_clk`` cycles after ``rst_n`` falls until at most 24 ``clk`` and 6 ``ring_clk`` cycles after ``rst_n`` rises.
 
 Registers
 ~~~~~~~~~
@@ -444,7 +450,7 @@ A write to a read-only register changes nothing and is answered with status ``ok
    * - 1
      - bytes
    * - 2
-     - packets
+     - packets, each datagram's count as in its record (saturates at 255)
    * - 3
      - hits
    * - 4

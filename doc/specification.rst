@@ -290,7 +290,7 @@ A round-robin arbiter puts each record on ``miss_data`` as two beats, starting i
 Without other traffic the first beat of a record is on ``miss_data`` 9 cycles after the pipe's ``miss_valid`` for pipes 4 to 7 and 10 cycles after it for pipes 0 to 3, because the lower half arrives a cycle after the upper one.
 The merge makes a beat only while its skid register is empty, so ``miss_ready`` reaches the output and skid registers alone.
 A credit is back in the slice 8 cycles after it was spent (10 for pipes 0 to 3), so the two credits let one pipe alone send a record every 4 cycles (every 5 for pipes 0 to 3), and it drops records when it misses faster for long.
-Two pipes that miss in every other cycle carry 0.4 records a cycle where one of them is a pipe of 0 to 3, and three such pipes reach the port's one record in two cycles (``make miss-link`` measures the latencies and these rates).
+Two pipes that miss in every other cycle carry 0.4 records a cycle where one of them is a pipe of 0 to 3, and 0.5 where both are pipes of 4 to 7, and three such pipes reach the port's one record in two cycles (``make miss-link`` measures the latencies and these rates).
 
 Ring station and crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~

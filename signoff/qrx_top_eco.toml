@@ -27,10 +27,9 @@ lib = { slow = "build/qrx_pipe_eco/qrx_pipe_SS.lib", typical = "build/qrx_pipe_e
 
 # FROZEN BASE
 # The command input and ready registers move to the south strip and join
-# its clock leaves there, with scan enable buffers of their own, so their
-# clock pins are the only sinks of the tree that change. Three leaves of the
-# north strip fed nothing but those registers (16 each); they stay in place
-# as the base built them, with no sink, and so fall out of the tree.
+# the clock leaves and scan enable buffers that the base keeps in its room,
+# so their clock pins are the only sinks of the tree that change, and every
+# leaf of the north strip keeps a sink.
 [frozen]
 start = "build/qrx_top/final.def"
 keep = ["ports", "logic", "clock_tree", "outline"]
