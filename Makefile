@@ -17,7 +17,7 @@ SHELL := /bin/bash
 .PHONY: help ci signoff release
 
 help:
-	@echo "targets: signoff ci model bench bench-sim throughput pipe views-pipe top netlist-checks flat spef-pipe targets-pipe targets-top equivalence-pipe"
+	@echo "targets: signoff release ci model bench bench-sim throughput pipe views-pipe top eco netlist-checks netlist-checks-eco flat flat-eco spef-pipe targets-pipe targets-pipe-final targets-top targets-pipe-eco targets-top-eco equivalence-pipe"
 
 # CONTINUOUS INTEGRATION
 # The steps run side by side in lanes, each lane on cores of its own (15 in
