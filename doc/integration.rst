@@ -246,7 +246,7 @@ In mode ``shift`` both clocks run at 10 ns, and the ring chain shifts on ``ring_
      - 166
 
 The lengths are those traced on the routed netlists (run record 'Scan shift and four-state reset on the layout netlists', sections Results and Second pass).
-The moved command flops stay on their chains in the ECO, and the netlist checks trace the same 96 chains of 166 to 962 flops on the ECO's netlists (run record 'Hand-off of both revisions', section Rebuild on the kept ECO).
+The moved command flops stay on their chains in the ECO, and the netlist checks trace the same 96 chains of 166 to 962 flops on the ECO's final netlists and shift through every one of them (``make netlist-checks-eco``, a step of ``make signoff``; run record 'Sign-off of the first full pass', section Both revisions with the ECO's own checks).
 
 Power
 -----

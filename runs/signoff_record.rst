@@ -438,4 +438,80 @@ The base top's release step then ran alone in the same clone at commit 15773de (
    PASS  record       24 of 24 items passed
    SIGNOFF PASS qrx_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-The top ECO's release step (``release-qrx_top_eco``, about 90 minutes) has not run yet.
+The top ECO's release step did not run on those layouts, whose build was lost with the machine's cache; the release steps were run again on the layouts of the pass below.
+
+Both revisions with the ECO's own checks (make signoff of 1cf3a09)
+-----------------------------------------------------------------
+
+The project's own checks had run on the base revision only in ``make signoff``: the scan shift and four-state reset runs took the base netlists, and the floorplan, scan and cell-mix targets the base databases.
+The ECO top of commit ee3e713 (hold recovery on the input paths) had therefore had no scan shift and no four-state reset run, and the ECO's cell mix was not measured.
+Commit 22ac4dc adds three steps to the lane of ``make signoff``, after ``netlist-checks``:
+
+* ``targets-pipe-eco``: the partition's targets on the partition ECO's final database (its pins are frozen, so the base's pin plan holds), and the cell mix of its final netlist.
+  The placed utilization is a target of the placement, which the ECO does not redo; on a later stage the script prints the figure and does not judge it.
+* ``targets-top-eco``: the top's targets on the top ECO's final database, to the ECO's plan: the command pins on the south edge within the room's 80 um, the six room leaves and six scan enable buffers held in the room with at most 20 loads each and driving the clock and scan enable pins of all 96 moved registers, no leaf clocking only moved registers, and every cell of both clock trees driving a load; and the cell mix of its final netlist.
+  The last judgement runs on the base too.
+* ``netlist-checks-eco``: the scan shift through every chain and the four-state reset run on both ECO levels' final netlists, in build/netlist_checks_eco.
+
+The ECO has no placement stage, so the top's targets on a placed database run on the base only.
+
+The machine's cache had been emptied, so one ``make signoff`` ran on a clean clone of commit 1cf3a09, with build/ a link to an empty folder under /var/cache, in the lanes of the Makefile.
+The three new steps were committed while it ran; they ran by their step rule (``make build/signoff_steps/netlist-checks-eco.status``, lane cores 5 to 7) in a clone of 22ac4dc whose build/ links to the same folder, after the ECO layouts were built and before the top runs began.
+Between 1cf3a09 and 22ac4dc no script of a layout stage changed, so no stage was rebuilt.
+
+.. code-block:: text
+
+   step                  exit  seconds   step                  exit  seconds
+   layout-pipe              0       80   flat                     0      148
+   run-qrx_pipe             0    1,354   flat-eco                 0      151
+   layout-top               0      290   eco-changes              0        6
+   layout-eco-pipe          0       46   eco-clock-cells          0        7
+   run-qrx_pipe_eco         0    1,317   cycle-exact              0       11
+   layout-eco-top           0      311   handoff                  0      173
+   targets-pipe             0        3   run-qrx_top              0    2,658
+   targets-pipe-final       0        3   run-qrx_top_eco          0    2,387
+   targets-top              0        9
+   netlist-checks           0       28
+   all steps done after 6,779 s; 18 passed, 0 failed
+   (commit 22ac4dc, by the step rule)
+   targets-pipe-eco         0        4
+   targets-top-eco          0        6
+   netlist-checks-eco       0       24
+
+.. code-block:: text
+
+   SIGNOFF PASS qrx_pipe: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS qrx_pipe_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS qrx_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS qrx_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   targets-top: TARGETS 0 failed (place and final); CELLS 51506: RVT 47346, LVT 2513, SLVT 1647 (3.2%)
+   targets-pipe-final: CELLS 42429: RVT 36596, LVT 3957, SLVT 1876 (4.4%)
+   netlist-checks: 4 passed, 0 failed
+   targets-pipe-eco: TARGETS 0 failed; placed_utilization not judged, 53.6% at the final stage
+   targets-pipe-eco: CELLS 42755: RVT 36381, LVT 4173, SLVT 2201 (5.1%)
+   targets-top-eco: TARGETS 0 failed; CELLS 52081: RVT 46288, LVT 3096, SLVT 2697 (5.2%)
+   TARGET pin_sides      pass  4180 of 4180 in place
+   TARGET room_leaves    pass  6 in the room, 0 of 96 moved registers' CLK pins driven elsewhere
+   TARGET room_enables   pass  6 in the room, 0 of 96 moved registers' SE pins driven elsewhere
+   TARGET moved_leaves   pass  0 leaves clock only moved registers
+   TARGET clock_sinks    pass  1558 clock cells, 0 without a load
+   scan-shift-pipe: PASS 10 chains, 9247 flops, 924 to 925 a chain, 1125 shift cycles on clk, on build/qrx_pipe_eco/final.v
+   scan-shift-top: PASS 96 chains, 88572 flops, 166 to 962 a chain, 1162 shift cycles on clk and 366 on ring_clk, on build/qrx_top_eco/final.v
+   reset-x-pipe: PASS 15 control outputs known for 1000 cycles after a reset of 31 cycles, ..., on build/qrx_pipe_eco/final.v
+   reset-x-top: PASS 44 control outputs known for 1000 clk and 100 ring_clk cycles after resets of 32 and 8 cycles, ..., on build/qrx_top_eco/final.v
+   FLAT TIMING PASS: 388 checks (pipe, top, flat); flat func SS setup 6.0, flat func FF hold 9.8 (base)
+   FLAT TIMING PASS: 388 checks (pipe, top, flat); flat func SS setup 1.2, flat func FF hold 10.1 (ECO)
+   ECO CHANGES PASS qrx_pipe: 42434 base cells, 326 added, 32 moved (0.84% of the base, at most 2.0%), 0 removed, 711 resized
+   ECO CHANGES PASS qrx_top: 51514 base cells, 1486 added, 916 moved (4.66% of the base, at most 5.0%), 911 removed, 1069 resized
+   cycle-exact: 2 passed, 0 failed
+
+Every figure of the four whole runs equals that of the pass of de6d998: each run wrote its rows of runs/signoff.csv, and the file did not change.
+The clock cell check passed with 712 and 1,558 clock cells equal, and the hand-off moved 130 top pins from the north to the south edge and no other pin.
+The runs took about half the time of the pass of de6d998 (6,779 s against 13,929 s), on a machine whose layouts also ran two to three times faster; the logs do not say more.
+
+The new judgements were each seen to fail on a bad input, in runs of flow/qrx_top/targets.tcl made outside ``make`` in the same build:
+
+* With ``TARGETS_REVISION=eco`` on the base top's final database: ``pin_sides`` FAIL (4,050 of 4,180 in place, the 130 command pins on the north edge), ``room_leaves`` and ``room_enables`` FAIL (96 of 96 moved registers' CLK and SE pins driven elsewhere); exit 1, TARGETS 3 failed.
+* On a copy of the top ECO's final database in which a one-off script outside the project disconnected the nine register loads of the clock leaf ``clkbuf_leaf_111_clk_leaf_1_out``: ``clock_sinks`` FAIL (1,558 clock cells, 1 without a load); exit 1.
+
+The scan shift and four-state reset benches are those of ``make netlist-checks``, which were seen to fail on bad inputs in their own record (run record 'Scan shift and four-state reset on the layout netlists', section Failing runs on bad inputs).
