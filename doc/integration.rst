@@ -264,8 +264,7 @@ The early IR analysis of the top assumed about 400 mW in all, with 45 mW per pip
 Status
 ------
 
-Both levels of the base revision are routed and give SIGNOFF PASS in a whole sign-off run with ``--record``.
-The partition ECO gives SIGNOFF PASS, and the top ECO passes every check of its whole sign-off run but levels, which wanted the partition ECO's run in the same build folder.
-Run alone after the partition ECO's run was made there, the levels check passes its item of the partition, and a whole top ECO run in one build is still to come (run record 'Sign-off of the first full pass', section Top ECO on the frozen base).
+Both levels of both revisions are routed and give SIGNOFF PASS in whole sign-off runs with ``--record``, all four in one ``make signoff`` from a clean checkout, and SIGNOFF PASS with ``--release`` on the same layouts (run record 'Sign-off of the first full pass', sections Both revisions with the ECO's own checks and Release 1.0).
+The project's own checks pass on both revisions there, flat timing included.
 ``make handoff`` builds the folders of both revisions.
 Every length, power and area above that no run has given is an estimate.

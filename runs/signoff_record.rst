@@ -515,3 +515,26 @@ The new judgements were each seen to fail on a bad input, in runs of flow/qrx_to
 * On a copy of the top ECO's final database in which a one-off script outside the project disconnected the nine register loads of the clock leaf ``clkbuf_leaf_111_clk_leaf_1_out``: ``clock_sinks`` FAIL (1,558 clock cells, 1 without a load); exit 1.
 
 The scan shift and four-state reset benches are those of ``make netlist-checks``, which were seen to fail on bad inputs in their own record (run record 'Scan shift and four-state reset on the layout netlists', section Failing runs on bad inputs).
+
+Release 1.0
+-----------
+
+On the layouts of the pass above, ``make release`` ran in the clone of commit e99ca70 whose build/ links to that pass's folder (only documents and the help text changed since 22ac4dc, so no stage was rebuilt): the two partitions' release steps side by side (7 and 8 jobs), then the two tops one at a time (10 jobs on 12 cores).
+Each compares the run's figures with the record in runs/signoff.csv and lets nothing stand open.
+
+.. code-block:: text
+
+   done release-qrx_pipe_eco: exit 0 after 1084 s
+   done release-qrx_pipe: exit 0 after 1223 s
+   done release-qrx_top: exit 0 after 2583 s
+   done release-qrx_top_eco: exit 0 after 2595 s
+   all steps done after 6401 s
+   4 passed, 0 failed
+   SIGNOFF PASS qrx_pipe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS qrx_pipe_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS qrx_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS qrx_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The record check passed 23 of 23 items at each partition and 24 of 24 at each top.
+The lock check is not applicable in the clone, which has no lock folder beside it; ``signoff lock`` passes in the project's tree.
+With these four runs the pending list is empty.

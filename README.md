@@ -12,10 +12,12 @@ The top broadcasts table commands to the pipes, merges their misses onto one bus
 ## Status
 
 The RTL of both levels is frozen at commit 5e9d064, and the frozen base for the ECO revision is commit e86ea7b; the ECO revision is scripts on the base's databases.
-Every figure below comes from one `make signoff` on a clean checkout of commit de6d998, with build/ a link under /var/cache, unless its row names another run.
-That pass rebuilt both levels of both revisions from RTL to GDS and ran its 18 steps in 3.9 hours: all 18 passed, the four whole sign-off runs with `--record` giving SIGNOFF PASS (partition, top, partition ECO, top ECO) and the project's own checks passing on the same layouts, flat timing of both revisions included (run record 'Sign-off of the first full pass', section Both revisions with the ECO's hold recovery).
-Flat timing of the ECO revision had failed by 11.5 ps at SS in the earlier pass of 7c94151; the top ECO now ends with a hold recovery stage on its input paths (commit ee3e713; run record 'Flat timing of the ECO revision').
-Every level of both revisions thus gives SIGNOFF PASS, and flat timing of both passes, on the layouts of de6d998; but of `make release` (each configuration's `signoff run --release`) only the steps of the partitions and the base top have run on them (all SIGNOFF PASS), so release 1.0 is **not declared** and the design is **not signed off** until it passes (the pending list, signoff/pending).
+**Release 1.0** is declared: every level of both revisions gives SIGNOFF PASS with `--release` on the layouts of one `make signoff`.
+Every figure below comes from that `make signoff`, on a clean checkout of commit 1cf3a09 with build/ a link under /var/cache, unless its row names another run.
+It rebuilt both levels of both revisions from RTL to GDS and ran its 18 steps in 1.9 hours, all passing: the four whole sign-off runs with `--record` gave SIGNOFF PASS (partition, top, partition ECO, top ECO), with every figure as in the earlier pass of de6d998, and the project's own checks passed on the same layouts, flat timing of both revisions included.
+The ECO revision's own checks (its floorplan, scan and cell-mix targets, and the scan shift and four-state reset on its final netlists) are steps of `make signoff` since commit 22ac4dc, and ran by their step rule at that commit on the same layouts, all passing (run record 'Sign-off of the first full pass', section Both revisions with the ECO's own checks).
+`make release` then ran on those layouts at commit e99ca70: each of the four configurations gave SIGNOFF PASS with `--release`, its record check comparing every figure with runs/signoff.csv (same record, section Release 1.0).
+The pending list (signoff/pending) is empty.
 Every slack through an SRAM rests on the kit's typical-only SRAM model, so those figures are estimates.
 
 | target | limit | base | ECO revision | run |
@@ -36,17 +38,17 @@ Every slack through an SRAM rests on the kit's typical-only SRAM model, so those
 | partition outline | 21,100 to 21,540 um2 die | 21,323 um2 (195.5 x 109.1 um) | the same | partition runs |
 | block outline | 214,000 to 218,400 um2 die | 216,230 um2 (215.5 x 1,003.3 um) | the same | top runs |
 | partition utilization | 53% | 51.9% placed, 53.5% routed (sign-off's figure, taps and fill counted) | 53.6% routed | partition target check, partition runs |
-| channels between partitions | at most 12 um | 11.78 to 11.83 um | the same | top target check |
+| channels between partitions | at most 12 um | 11.78 to 11.83 um | the same | `make targets-top`; `make targets-top-eco` |
 | partition size | 25,000 cells planned, 50,000 at most | 35,799 cells synthesized (9,247 flops), 42,429 placed and routed | 42,755 | partition runs |
 | top size | 13,000 cells planned, 26,000 at most, and sign-off's bar of 1.5 times that | 26,694 cells synthesized (14,596 flops), 51,506 routed | 52,081 placed and routed | top runs |
 | block size | 213,000 cells planned | 390,938 placed and routed (8 x 42,429 + 51,506) | 394,121 (8 x 42,755 + 52,081) | partition and top runs |
-| SLVT share | at most 25% of cells | partition 4.4%, top 3.2% (final netlists) | not measured | `make targets-pipe-final`, top target check |
+| SLVT share | at most 25% of cells | partition 4.4%, top 3.2% (final netlists) | partition 5.1%, top 5.2% (final netlists) | `make targets-pipe-final` and `make targets-top`; `make targets-pipe-eco` and `make targets-top-eco` |
 | routing, DRC, LVS | no violation | 0 router violations; routing, drc and lvs pass at both levels | the same | whole runs |
 | static IR drop at SS | 0.4% in the partition, 1.6% at the top | partition 0.17% (VDD and VSS), top 0.89% VDD and 1.15% VSS | partition 0.17%, top 0.89% VDD and 1.15% VSS | whole runs |
 | power at SS on the workload | no limit | partition 31.1 mW, block 269.0 mW | partition 31.2 mW, block 269.6 mW | whole runs |
-| scan shift, every chain | at most 1,000 flops a chain | 10 partition chains of 924 or 925 flops, 96 block chains of 166 to 962 | the same chains | `make netlist-checks` (base); the ECO's by the same target on the clean pass's ECO netlists (run record 'Sign-off of the first full pass', section Both revisions with the ECO's hold recovery) |
-| control outputs after reset, four states | none unknown | 15 partition and 44 top outputs known for 1,000 cycles | as the base | `make netlist-checks` (base); the ECO's by the same target on the clean pass's ECO netlists |
-| ECO room in the base | clock and scan enable room for the 96 moved registers | six room leaves and six scan enable buffers, room for 96 | | top target check |
+| scan shift, every chain | at most 1,000 flops a chain | 10 partition chains of 924 or 925 flops, 96 block chains of 166 to 962 | the same chains, shifted on the ECO's final netlists | `make netlist-checks`; `make netlist-checks-eco` |
+| control outputs after reset, four states | none unknown | 15 partition and 44 top outputs known for 1,000 cycles | 15 partition and 44 top outputs known for 1,000 cycles, on the ECO's final netlists | `make netlist-checks`; `make netlist-checks-eco` |
+| ECO room | clock and scan enable room for the 96 moved registers | six room leaves and six scan enable buffers, room for 96 | the 96 moved registers clocked and enabled by those six and six, at most 20 loads each; every one of the 1,558 clock cells drives a load; the 130 command pins on the south edge, in front of the room | `make targets-top`; `make targets-top-eco` |
 | ECO change count | 2% of the partition's cells, 5% of the top's, added or moved | | partition 0.84% (326 added, 32 moved), top 4.66% (1,486 added, 916 moved, 911 removed) | `make eco-changes` |
 | ECO clock tree | clock cells as in the base | | partition 712 and top 1,558 clock cells equal in name, master, place and nets | `make eco-clock-cells`, frozen check of the ECO runs |
 | hand-off views | both levels of both revisions | GDS, LEF, SS/TT/FF Liberty, netlist, SPEF, SDC per mode and pin order of each level | the same; 130 command pins move from the north to the south edge, no other pin changes | `make handoff` |
@@ -59,13 +61,13 @@ Closed:
 * The specification, the interface, the integration notes and the design review (doc/).
 * The full RTL of both levels at full size (eight pipes, 40 SRAMs), frozen at 5e9d064.
 * The self-checking testbench and reference model, with a run that reads counters over the ring under traffic (testbench run `counters`).
-* The base at every level: SIGNOFF PASS with `--record` for the partition and the top in the clean `make signoff` of de6d998 (as in that of 7c94151), with the target checks, netlist checks and flat timing passing on the same layouts.
-* The ECO revision at every level: SIGNOFF PASS with `--record` for the partition ECO and the top ECO in the same pass, 0.84% of the partition and 4.66% of the top added or moved, no clock cell added, moved or resized, the moved registers on the base's room leaves, both levels cycle-exact to the base (run record 'Top ECO on the base's room'), and flat timing of the ECO revision passing on the same layouts (+1.2 ps at SS; run record 'Flat timing of the ECO revision').
+* Release 1.0: `make release` gives SIGNOFF PASS with `--release` for all four configurations on the layouts of the clean `make signoff` of 1cf3a09.
+* The base at every level: SIGNOFF PASS with `--record` for the partition and the top in the clean `make signoff` of 1cf3a09 (as in those of de6d998 and 7c94151), with the target checks, netlist checks and flat timing passing on the same layouts.
+* The ECO revision at every level: SIGNOFF PASS with `--record` for the partition ECO and the top ECO in the same pass, its own target, cell-mix, scan shift and four-state reset checks passing on its final databases and netlists, 0.84% of the partition and 4.66% of the top added or moved, no clock cell added, moved or resized, the moved registers on the base's room leaves, both levels cycle-exact to the base (run record 'Top ECO on the base's room'), and flat timing of the ECO revision passing on the same layouts (+1.2 ps at SS; run record 'Flat timing of the ECO revision').
 * The hand-off of both revisions (`make handoff`; integration notes, section Deliverables).
 * CI: `.ci/run` runs coverage and mutants at both levels in three pinned lanes; a clean clone of commit ab57d2a with an empty HOME passed 7 of 7 steps in 1,392 s (23.2 minutes) on an idle machine, the top's mutant check the longest lane.
 
 Open:
-* Release 1.0: on the layouts of the clean `make signoff` of de6d998, the release steps of the partition, the partition ECO and the base top give SIGNOFF PASS with `--release` (run record 'Sign-off of the first full pass', section Release runs of the partitions and the base top); the top ECO's release step has not run. Until it has passed, release 1.0 is not declared.
 * CI takes about 23 minutes against the 20-minute aim. The top's mutant check is the long pole: about 15 minutes of it pass in reading the RTL and preparing the proofs on one core before the first mutant runs.
 * Weaknesses: a single pipe missing alone sends a record every 4 cycles (5 behind a link stage), and a pair with one of pipes 0 to 3 carries 0.4 records a cycle, below the port's 0.5 (`make miss-link`); the RTL's checks stay off for up to 16 core cycles after the first core reset (design review, L2); the partition's mutant 108 is a real fault at 7 or more batch slots that the testbench catches only at 16; counters are read under traffic with every command applied before it, so the outcome counters and the entries and stash registers are not read while commands change them; the block is 1.8 times the planned 213,000 cells (390,938 placed and routed); the top's IR check reads each partition's drop at the middle of its supply pins; the router's own extraction, used by the repairs before the top's last round and by the partition, reads long coupled wires faster than sign-off's (run record of the extraction correlation); the top's register branches are balanced at SS, and at FF the pipes' registers come 15 to 25 ps after the top's, which the hold repair pads on the ingress inputs; the top ECO's hold slack is small (+2.2 ps at FF), and its flat setup slack too (+1.2 ps at SS, `cmd_valid` to `cmd_ready`); the hand-off's timing views drop the path exceptions between `clk` and `ring_clk`, so they are tighter than the constraints there (integration notes).
 
@@ -77,7 +79,7 @@ The project needs the installed sign-off command `signoff` and the synthesis, pl
 | target | does |
 |---|---|
 | `.ci/run` (`make ci`) | the test command, seven steps in three lanes side by side, each lane pinned to cores of its own with fixed job and thread counts: sign-off's mutant check at the top (10 cores); its mutant check at the partition, then its lock, design, bench and coverage checks there (3 cores); the partition flow through placement with its constraint, supply, macro, equivalence and floorplan checks, sign-off's early checks at both levels, and its lock, design, bench and coverage checks at the top (2 cores). Every step runs even when another fails; the step logs (build/ci/STEP.log) are printed in a fixed order at the end, and the last line counts the steps passed and failed |
-| `make signoff` | both levels of both revisions from RTL to GDS, each level's whole `signoff run --record`, the floorplan and cell-mix target checks of both levels (the top's on its placed and final databases, the ECO room included), the netlist checks and flat timing of both revisions, the ECO's change count, its clock cells against the base's, cycle-exactness and the hand-off. The steps run in two lanes: the layouts and own checks one after another, and the whole runs, the two partitions' side by side and then the two tops one at a time (the Makefile's section on sign-off gives the cores and jobs of each); each step's log, status and seconds are in build/signoff_steps |
+| `make signoff` | both levels of both revisions from RTL to GDS, each level's whole `signoff run --record`, the floorplan, scan and cell-mix target checks of both levels of both revisions (the base top's on its placed and final databases, the ECO room included), the netlist checks and flat timing of both revisions, the ECO's change count, its clock cells against the base's, cycle-exactness and the hand-off. The steps run in two lanes: the layouts and own checks one after another, and the whole runs, the two partitions' side by side and then the two tops one at a time (the Makefile's section on sign-off gives the cores and jobs of each); each step's log, status and seconds are in build/signoff_steps |
 | `make release` | after `make signoff`, on its layouts: each configuration's whole `signoff run --release`, which compares the figures with the record and lets nothing stand open; the partitions side by side, then the tops one at a time (reports in build/signoff/NAME_release, step logs in build/release_steps) |
 | `make pipe` | the partition from RTL to GDS and its abstract and timing views |
 | `make top` | the top from RTL to GDS on the partition's views |
@@ -87,6 +89,7 @@ The project needs the installed sign-off command `signoff` and the synthesis, pl
 | `make cycle-exact` | each level's ECO netlist proved cycle-exact to the base's, register for register with `scan_en` at 0, the partition first and then the top with the partitions as boxes |
 | `make spef-pipe` | the partition's SPEF |
 | `make netlist-checks` | scan shift through every chain and the four-state reset run, on the routed netlists of both levels |
+| `make netlist-checks-eco` | the same four runs on the ECO revision's final netlists of both levels |
 | `make flat` | flat timing of the block: the top with the eight partitions' netlists and parasitics, both modes, SS and FF |
 | `make flat-eco` | the same flat sessions on the ECO revision's databases and constraints |
 | `make miss-link` | latency and sustained rates of the miss links |
@@ -94,6 +97,7 @@ The project needs the installed sign-off command `signoff` and the synthesis, pl
 | `make throughput` | the workload at `BATCH_SLOTS` 8 and 16 (outside sign-off) |
 | `make additions-top` | the cells that each stage adds to the top, by kind, and its hold buffers by path with their delay at SS |
 | `make targets-pipe-final` | the routed partition's cell mix |
+| `make targets-pipe-eco`, `make targets-top-eco` | the floorplan, scan and cell-mix targets on each ECO level's final database and netlist, the top's to the ECO's plan (command pins south, moved registers on the room's leaves, every clock cell loaded) |
 | `make bench-sim` | the bench runs in the project's simulator, four-state (`BENCH_SIM_RUNS` picks some) |
 | `make handoff` | for the base and the ECO revision, a folder each under build/handoff with both levels' GDS, LEF abstract, SS, TT and FF timing views, final netlist, SPEF, SDC of each mode and pin order, and a manifest of sizes and SHA-256; also the pins that the ECO moves (integration notes, section Deliverables) |
 
