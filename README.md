@@ -65,10 +65,10 @@ Closed:
 * The base at every level: SIGNOFF PASS with `--record` for the partition and the top in the clean `make signoff` of 1cf3a09 (as in those of de6d998 and 7c94151), with the target checks, netlist checks and flat timing passing on the same layouts.
 * The ECO revision at every level: SIGNOFF PASS with `--record` for the partition ECO and the top ECO in the same pass, its own target, cell-mix, scan shift and four-state reset checks passing on its final databases and netlists, 0.84% of the partition and 4.66% of the top added or moved, no clock cell added, moved or resized, the moved registers on the base's room leaves, both levels cycle-exact to the base (run record 'Top ECO on the base's room'), and flat timing of the ECO revision passing on the same layouts (+1.2 ps at SS; run record 'Flat timing of the ECO revision').
 * The hand-off of both revisions (`make handoff`; integration notes, section Deliverables).
-* CI: `.ci/run` runs coverage and mutants at both levels in three pinned lanes; a clean clone of commit ab57d2a with an empty HOME passed 7 of 7 steps in 1,392 s (23.2 minutes) on an idle machine, the top's mutant check the longest lane.
+* CI: `.ci/run` runs coverage and mutants at both levels in three pinned lanes; a clean clone of commit 8009ed6 with an empty HOME passed 7 of 7 steps in 876 s (14.6 minutes), within the 20-minute aim, the top's mutant check the longest lane. An earlier clone, of ab57d2a, took 1,392 s on the machine of the earlier sessions, whose layouts and sign-off runs also ran about twice as long.
 
 Open:
-* CI takes about 23 minutes against the 20-minute aim. The top's mutant check is the long pole: about 15 minutes of it pass in reading the RTL and preparing the proofs on one core before the first mutant runs.
+* CI's margin on its 20-minute aim rests on the machine: the top's mutant check is the long pole, and about 15 minutes of it went to reading the RTL and preparing the proofs on one core on the earlier machine.
 * Weaknesses: a single pipe missing alone sends a record every 4 cycles (5 behind a link stage), and a pair with one of pipes 0 to 3 carries 0.4 records a cycle, below the port's 0.5 (`make miss-link`); the RTL's checks stay off for up to 16 core cycles after the first core reset (design review, L2); the partition's mutant 108 is a real fault at 7 or more batch slots that the testbench catches only at 16; counters are read under traffic with every command applied before it, so the outcome counters and the entries and stash registers are not read while commands change them; the block is 1.8 times the planned 213,000 cells (390,938 placed and routed); the top's IR check reads each partition's drop at the middle of its supply pins; the router's own extraction, used by the repairs before the top's last round and by the partition, reads long coupled wires faster than sign-off's (run record of the extraction correlation); the top's register branches are balanced at SS, and at FF the pipes' registers come 15 to 25 ps after the top's, which the hold repair pads on the ingress inputs; the top ECO's hold slack is small (+2.2 ps at FF), and its flat setup slack too (+1.2 ps at SS, `cmd_valid` to `cmd_ready`); the hand-off's timing views drop the path exceptions between `clk` and `ring_clk`, so they are tighter than the constraints there (integration notes).
 
 ## Building and testing
