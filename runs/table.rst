@@ -573,3 +573,12 @@ Slacks are at SS in ps, hold at SS and FF, overflow from global routing, area in
      - incremental
      - 0 by the router
      - 8,563
+   * - top ECO, clean make signoff of 1cf3a09 (layouts as de6d998's), SIGNOFF PASS with --record, then with --release at e99ca70; make flat-eco passes (+1.2)
+     - top
+     - ECO, fill and GDS
+     - 3.6 (sign-off)
+     - 0
+     - 2.2 FF (sign-off)
+     - incremental
+     - 0 by the router
+     - 8,563
